@@ -1,0 +1,330 @@
+Specification
+=============
+
+The texel prefetch cache (``texel_cache``) sits between the texture address
+unit and the filter unit of one shader cluster. It accepts one sample request
+at a time, walks the footprint's major axis at four bilinear probes per cycle,
+looks the touched 64-byte lines up in a 32 KB cache, pins every line that a
+queued probe still needs, fetches missing lines from L2, and returns 16 texels
+per cycle in request order. The die carries 96 copies, one per shader cluster,
+so area is weighed heavily and the block is implemented flat.
+
+The block is built in ASAP7 on one core clock of 1.0 GHz at the slow corner
+(SS, 0.63 V, 100 C), with a register port on a 200 MHz clock of its own. It
+contains about 50,000 standard cells and exactly 20 SRAM macros. What is seen
+at the ports and registers is specified in the Interface chapter. This
+chapter specifies how the block is built.
+
+Data flows from west to east. Requests enter on the west edge, misses leave
+and fills return on the north edge, texels leave on the east edge, and the
+clocks and the register port enter on the south edge.
+
+Units
+-----
+
+==================  ==========================================================  ========================
+Unit                Function                                                    Storage
+==================  ==========================================================  ========================
+``probe_walk``      Request register, probe positions, clamp or wrap, tile and  registers
+                    quad coordinates, line addresses, merge of a group's lines
+``tag_lookup``      4-way tags, 128 sets in four set-interleaved banks, up to   8 x ``fakeram_32x46``
+                    four lookups a cycle, forwarding of tag writes, victim
+                    choice, valid sweep after reset
+``pin_table``       Pin and miss table of ``PIN_ENTRIES`` entries: use counts,  registers
+                    allocation, L2 requests, fill matching, residency
+``probe_queue``     Four lanes of 128 probe records of 64 bits, in order         4 x ``fakeregfile_128x64``
+``data_array``      Eight banks of 128-bit quad words, fill buffer, bank plan,  8 x ``fakeram_256x128``
+                    read-data registers beside each macro
+``texel_crossbar``  Two registered stages that select 16 texels from 32         registers
+``texel_output``    Output register and two-entry skid queue behind             registers
+                    ``tex_ready``
+``register_port``   Four-phase port on ``reg_clk``, handshake crossing,         registers
+                    configuration and status registers
+==================  ==========================================================  ========================
+
+Every SRAM, clock gate, synchronizer and the test clock multiplexer is placed
+behind a wrapper module (``sram_256x128``, ``sram_32x46``, ``regfile_128x64``,
+``clock_gate``, ``sync_2ff``, ``reset_sync``, ``clock_mux``). The two-port
+macro has a behavioural model of the project's own, because the model shipped
+with the kit has other ports than its LEF and Liberty views.
+
+Addressing and banking
+----------------------
+
+Texels are 32 bits and a 4 x 4 tile is one 64-byte line. The texture layout
+and the 29-bit line address are given in the Interface chapter. The cache
+derives three indices from a line address ``A``:
+
+- set index ``S[3:0] = A[3:0]``, the Morton bits of the tile in its block;
+- set index ``S[6:4] = A[6:4] ^ A[9:7] ^ A[12:10]``;
+- tag ``T = A[28:7]`` (22 bits). ``A[6:4]`` is recovered as
+  ``S[6:4] ^ T[2:0] ^ T[5:3]``, so the tag and set identify the line.
+
+The tag bank is ``S[1:0]``, which is the tile's x and y parity, so the four
+tiles of any 2 x 2 group of neighbouring tiles fall in four different banks.
+Each bank holds 32 sets of four ways. A tag macro row holds two ways (valid
+bit and tag, 23 bits each), so a bank uses two ``fakeram_32x46`` macros, one
+for ways 0 and 1 and one for ways 2 and 3.
+
+The folded set bits avoid the case in which textures on large power-of-two
+bases, or tiles four block rows apart, share a set. Without them, a texture
+256 texels wide puts tiles (2, 0) and (2, 4) in one set, and three textures on
+64 KB bases sampled at the same coordinates pin all four ways of it.
+
+A data word is one aligned 2 x 2 quad of texels (128 bits). With quad
+coordinates ``QX = x >> 1`` and ``QY = y >> 1``, the data bank is
+
+.. math::
+
+   \mathit{bank} = ((QX + 2\lfloor QY/2 \rfloor) \bmod 4) + 4\,(QY \bmod 2)
+
+For the quad ``q = {qy, qx}`` of a line in tag bank ``{ty, tx}`` this is
+``{qy, tx ^ ty, qx}``, so the four quads of a line land in four different
+banks, and lines of tag banks 0 and 3 use banks 0, 1, 4 and 5 while lines of
+tag banks 1 and 2 use banks 2, 3, 6 and 7. The word address in a data bank is
+``{S[6:2], S[0], way}`` (8 bits), so each bank holds exactly 256 words and a
+fill writes four banks in one cycle.
+
+The quads of any window of 4 x 2 or 2 x 4 aligned quads fall in eight
+different banks, so a group whose quads fit such a window is read in one
+cycle. Every group of four probes of a walk within 14 degrees of an axis with
+steps of at most one texel fits such a window: the four probes span at most
+three texels along the axis and 0.75 texel across it, so with their 2 x 2
+footprints they cover at most 5 x 3 texels, which is at most three quads by
+two. No function onto eight banks serves every direction, because the quad
+pairs that some unit-step walk needs together include every pair of a 3 x 3
+quad block. Other groups take a second read cycle when they need two words of
+one bank. The reference model checks the window property exhaustively, and the
+claim about walks on a grid of 1/16 texel in slope, step and start position.
+
+Pipeline
+--------
+
+=================  =============================================================
+Cycle after accept Stage
+=================  =============================================================
+0                  Request register
+1 to 2             Probe positions, clamp or wrap, tile and quad coordinates,
+                   fractions
+3 to 4             Block row times pitch (pipelined), line addresses, merge to
+                   at most four lines in distinct tag banks
+5                  Tag macro read, pin-table compare
+6                  Way compare with forwarded tag writes, victim choice,
+                   use-count update, allocation, miss queued
+7                  Probe record write
+8                  Queue read
+9                  Residency check of the record's pin entries, bank plan
+10                 Bank address, fill arbitration
+11                 Data macro read, use counts lowered
+12                 Read-data registers
+13 to 14          Crossbar, output register
+15                 First beat on ``tex_*``
+=================  =============================================================
+
+The all-hit latency is therefore 15 cycles against the bound of 16. A group
+that needs more than four lines, or two lines in one tag bank, is split, and
+the walk stalls a cycle. The read pipeline from the queue read to the output
+stalls in place. A data macro is read only when its read-data register will
+be free, because the macro does not hold its output without a read, and the
+two-entry skid queue in ``texel_output`` covers the one-cycle delay of the
+registered stall.
+
+Pin and miss table
+------------------
+
+An entry holds a line address, the line's slot (set and way), a state
+(pending, issued or resident), an outstanding bit and a 10-bit use count. The
+entry index is the L2 request id.
+
+- A lookup that pins a line raises its count by the number of lanes of the
+  group that use the line.
+- The counts of a group's lines are lowered when the group's last data macro
+  read is issued, not when its probe record is read, so a line stays pinned
+  until its data has been read even when the output stalls.
+- A resident entry whose count reaches zero is freed. Its line stays in the
+  cache, unpinned.
+- A miss allocates a free entry whose outstanding bit is clear, and a victim
+  way that no entry holds, chosen by pseudo-LRU among the unpinned ways. It
+  writes the new tag with its valid bit set and queues the miss.
+- The compare of four lookups against all entries and the count update form a
+  single-cycle loop, and a lookup in the next cycle sees an entry allocated in
+  this one.
+- A tag hit on a slot that an entry holds for another line counts as a miss.
+- The L2 request arbiter sends first the miss that the oldest queued record
+  waits on (demand), then the others in allocation order (prefetch).
+- Allocation for a group that is not the next to be read stops while fewer
+  entries are free than ``prefetch_reserve``.
+- When all four ways of a set are pinned, or no entry is free, the walk
+  stalls. Records ahead of the stall hold every pin, so the stall always clears
+  once their fills arrive.
+
+The tag macros have one port and no write mask, so a tag write rewrites the
+whole row and takes the bank's port for a cycle, and a following group that
+reads that bank waits one cycle. The tag writes of the last groups are
+forwarded into the way compare and into the partner way of each row write.
+
+Fills and outstanding requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outstanding bit of an entry is set when its request is accepted by L2 and
+cleared when its fill is accepted. A fill names its id, is written to the
+data array through the fill buffer, and then makes the entry resident, so a
+record's lines are resident exactly when its entries are.
+
+A core reset does not clear the outstanding bits, and an entry whose bit is
+set is never allocated, so a fill that returns after a core reset cannot land
+in a new line. A fill captured in the cycle before a core reset keeps its
+valid bit and id until it has cleared the outstanding bit, and a request
+already loaded on ``l2_req_*`` stays there until L2 takes it. The bits are
+cleared only while both resets are asserted together, because a register-port
+reset alone followed by a core reset within one L2 latency would otherwise
+free an entry whose old fill is still on its way.
+
+Data array, crossbar and output
+-------------------------------
+
+Fills wait in a one-entry buffer for a cycle in which the read group does not
+need their four banks. After two cycles of waiting the fill takes priority and
+the read group stalls one cycle. ``l2_fill_ready`` is low while the buffer is
+full or the core is in reset. The eight read-data registers are placed beside
+their macros. The crossbar selects, for each of the 16 output texels, one of
+the 32 texels of the eight read words, in two registered stages near the east
+edge. ``tex_ready`` drives the load enable of the output register directly.
+
+Clocks, resets and modes
+------------------------
+
+======================  ===========  ==============================  ===========================
+Clock                   Port         Period                          Domain
+======================  ===========  ==============================  ===========================
+``clk``                 ``clk``      1.0 ns in func, 10 ns in shift  everything but the
+                                                                     register port
+``reg_clk``             ``reg_clk``  5.0 ns in func, replaced by     register port
+                                     ``clk`` in shift
+======================  ===========  ==============================  ===========================
+
+The two clocks are asynchronous. The register port crosses into the core
+domain by a four-phase handshake through two-flop synchronizers, with address
+and data held stable while the request is high. The crossings are bounded by a
+maximum delay of one core period.
+
+Both resets are taken through two-flop synchronizers in their own domain, on
+assertion as well as on release, so that every port output changes only at a
+clock edge. All flops have synchronous resets, because ASAP7 has no scan flop
+with an asynchronous reset. The core sequence is:
+
+=========================  ===============================================================
+Cycle                      Event
+=========================  ===============================================================
+``rst_n`` sampled low      Synchronizer output falls two or three edges later
+first cycle                ``core_quiesce`` rises: ``req_ready``, ``l2_fill_ready`` and the
+                           register acknowledge are forced low
+second cycle               ``core_reset`` rises: the core domain is held in reset
+``rst_n`` sampled high     ``core_reset`` falls two or three edges later, and the tag sweep
+                           starts
+32 cycles later            The sweep ends and ``core_quiesce`` falls
+=========================  ===============================================================
+
+There are two modes. ``func`` is the functional mode. ``shift`` is scan shift
+at 100 MHz, with ``test_mode`` and ``scan_en`` high. In ``shift`` the
+register-port flops take ``clk`` through the test clock multiplexer, so every
+flop shifts on one clock. Full scan uses 16 chains balanced within 10 flops.
+The synchronizer flops stay out of the chains, and no chain ends on a
+synchronizer. Clock gates are ``ICGx1_ASAP7_75t_R`` cells with the test enable
+on ``scan_en``.
+
+Macro clock latency
+~~~~~~~~~~~~~~~~~~~
+
+The skew target counts the macros' clock pins with an internal clock latency
+stated for each macro shape. The kit's Liberty views of all three shapes give
+every arc from the clock pin (218 ps clock to output, 50 ps setup and hold)
+and contain no clock tree path, so the clock pin is the timing reference of
+the macro and its internal distribution is part of the access time.
+
+======================  ==================  ===============================
+Macro                   Internal latency    Clock pins
+======================  ==================  ===============================
+``fakeram_256x128``     0 ps                8 (``clk``)
+``fakeram_32x46``       0 ps                8 (``clk``)
+``fakeregfile_128x64``  0 ps                8 (``rclk`` and ``wclk``)
+======================  ==================  ===============================
+
+The views are typical only. Sign-off times them with a derate of 10%. The
+kit's cells slow by about 1.45 from the typical to the slow corner, so the RTL
+is designed for about 320 ps of clock to output, and every figure that rests
+on a macro's timing is an estimate.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized for a
+starting utilization of 52%, counted as OpenROAD counts it: standard cells
+and macros over the core area. The macros take 12,905 um2 (eight of 16.72 x
+84 um, four of 8.36 x 33.6 um and eight of 6.08 x 11.2 um). The plan's
+estimate of 9,300 um2 of standard cells gives a core of about 261 x 163 um.
+The first synthesis sets the real figure, and the outline is fixed at RTL
+freeze.
+
+::
+
+   north   L2 request pins          fill pins
+         +------+---------------------------------------------------+
+         |      |  fill capture and broadcast strip                 |
+         | walk | D0  ch  D1 | D2  ch  D3 | D4  ch  D5 | D6  ch  D7  |
+   west  |      |  data row, 84 um, mirrored pairs facing a channel  |  east
+   req   |      +---------------------------------------------------+  tex
+         | walk | tags |   pin table    | queue |  crossbar, output  |
+         +------+------+--------+-------+-------+--------------------+
+   south     reg port        clk         scan
+
+The eight data macros form one row under a thin strip along the north edge,
+in four mirrored pairs (N and FN) whose pins face a shared channel. The
+channel holds the bank address and write logic and the read-data registers.
+Fill data is captured in the north strip and broadcast to the four channels.
+The tag macros form a 2 x 4 cluster between the walk and the pin table. The
+queue macros stand in the south, between the pin table and the crossbar. The
+crossbar and the output queue sit at the east end, below the data row, next to
+the ``tex_`` pins. Every macro has a 1 um halo and only the N and FN
+orientations are used, because the macros' pins are on M4 along one side.
+
+Signal routing uses M2 to M7. M8 and M9 belong to the chip grid. The block
+grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins. The macros' M4 supply pins are joined by M5 straps.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge. A placed trunk runs north to
+the core centre and splits as an H-tree to 16 taps, and the tool builds the
+leaf trees below them. Each macro's clock pin is hung on the leaf net of its
+own read-data and input registers, so that macro and neighbouring flops see
+nearly the same arrival. The budget is about 100 ps for the trunk, 100 ps for
+the H-tree and 100 ps for the clock gate and leaf, against the limit of
+350 ps of insertion delay. Skew is limited to 80 ps over all flops and macro
+clock pins.
+
+Budgets
+-------
+
+================================  ==============================================  ===================
+Item                              Target                                          Measured by
+================================  ==============================================  ===================
+Setup and hold                    1.0 ns at SS with 5% OCV, 30 ps setup and        ``signoff``
+                                  10 ps hold uncertainty, hold also at FF
+                                  (0.77 V, 0 C)
+Port budgets                      400 ps west, 450 ps east, 550 ps north,          ``signoff``
+                                  45% of the ``reg_clk`` period on the register
+                                  port, from the mean clock arrival
+Clock insertion delay             at most 350 ps                                  own script
+Clock skew                        at most 80 ps                                   own script
+Hold buffers                      under 10% of standard-cell area                 own script
+SLVT cells                        at most 25% of cells                            own script
+Static IR drop                    at most 3% per rail                             ``signoff``
+Throughput                        16 texels per cycle (``texels_per_cycle``)      testbench
+All-hit latency                   at most 16 cycles (``hit_latency_cycles``)      testbench
+================================  ==============================================  ===================
+
+The expected critical paths are the pin-table loop, the four-way tag compare
+with forwarding after the macro's clock to output, and the 1,024-bit run from
+the bank channels to the crossbar.

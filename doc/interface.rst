@@ -223,23 +223,25 @@ Both resets are asserted and released asynchronously at the ports, and each is
 taken through a two-flop synchronizer on its own clock, so that every output
 changes only at a clock edge.
 
-Core reset (``rst_n``). Two or three ``clk`` edges after ``rst_n`` falls,
-``req_ready`` and ``l2_fill_ready`` fall. One cycle later the core domain is
-held in reset. ``tex_valid`` falls then, and the sample whose beats were being
+Core reset (``rst_n``). ``req_ready`` and ``l2_fill_ready`` fall at the
+fourth rising edge of ``clk`` after ``rst_n`` falls, or at the fifth when the
+synchronizer misses the first. From the next edge the core domain is held in
+reset. ``tex_valid`` falls then, and the sample whose beats were being
 sent is cut without its ``tex_last``, so the filter unit must discard a partial
 sample when it sees the core reset. Samples accepted before the reset are
 dropped. A request already on ``l2_req_*`` stays there until L2 takes it, and a
 fill already accepted still clears its request's outstanding state. The pin
 table keeps the outstanding state of every request through a core reset, and
 an entry whose request is outstanding is not reused until its fill has been
-accepted and dropped. After ``rst_n`` rises, the tag valid bits are cleared by
-a sweep of 32 cycles. ``req_ready``, ``l2_fill_ready`` and ``reg_ack`` stay low
-until the sweep has ended. The configuration registers return to their reset
+accepted and dropped. After ``rst_n`` rises, the core reset ends at the third or fourth
+``clk`` edge and the tag valid bits are cleared by a sweep of 32 cycles.
+``req_ready`` and ``l2_fill_ready`` rise at most 40 edges after ``rst_n``
+rises, and ``reg_ack`` stays low until the sweep has ended. The configuration registers return to their reset
 values.
 
-Register-port reset (``reg_rst_n``). Two or three ``reg_clk`` edges after
-``reg_rst_n`` falls, ``reg_ack`` and ``reg_rdata`` fall to 0 and the
-register-port domain is held in reset. An access in progress is abandoned; a
+Register-port reset (``reg_rst_n``). ``reg_ack`` and ``reg_rdata`` fall to 0
+at the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, or at the
+fourth, and the register-port domain is held in reset from then on. An access in progress is abandoned; a
 write may or may not have taken effect and must be repeated. Nothing in the
 core domain changes, and the configuration registers keep their values.
 

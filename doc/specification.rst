@@ -213,17 +213,21 @@ assertion as well as on release, so that every port output changes only at a
 clock edge. All flops have synchronous resets, because ASAP7 has no scan flop
 with an asynchronous reset. The core sequence is:
 
-=========================  ===============================================================
-Cycle                      Event
-=========================  ===============================================================
-``rst_n`` sampled low      Synchronizer output falls two or three edges later
-first cycle                ``core_quiesce`` rises: ``req_ready``, ``l2_fill_ready`` and the
-                           register acknowledge are forced low
-second cycle               ``core_reset`` rises: the core domain is held in reset
-``rst_n`` sampled high     ``core_reset`` falls two or three edges later, and the tag sweep
-                           starts
-32 cycles later            The sweep ends and ``core_quiesce`` falls
-=========================  ===============================================================
+=====================  =================================================================
+Edge of ``clk``        Event
+=====================  =================================================================
+E1                     The first synchronizer stage samples ``rst_n`` low (one edge
+                       later if it misses the first)
+E2                     The synchronized reset request rises
+E3                     ``core_quiesce`` rises, and the register port stops completing
+                       accesses
+E4                     ``core_reset`` rises (with ``power_on_reset`` if ``reg_rst_n`` is
+                       low too), and ``req_ready`` and ``l2_fill_ready`` fall
+E5                     The first edge that applies the reset: ``tex_valid`` falls
+F4                     ``core_reset`` falls, counting F1 as the first edge after
+                       ``rst_n`` rises, and the 32-cycle tag sweep starts
+F37, F38               ``core_quiesce`` falls, then the ready outputs rise
+=====================  =================================================================
 
 There are two modes. ``func`` is the functional mode. ``shift`` is scan shift
 at 100 MHz, with ``test_mode`` and ``scan_en`` high. In ``shift`` the

@@ -1,0 +1,104 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
+
+NUM_CORES ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/texel_cache/base
+LOGS := $(WORK_HOME)/logs/asap7/texel_cache/base
+FLOORPLAN_DIR := $(WORK_HOME)/floorplan
+STAMPS := $(WORK_HOME)/stamps
+
+# the platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_VARS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	FLOORPLAN_DIR=$(FLOORPLAN_DIR) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS)
+OPENROAD := openroad -no_splash -threads $(NUM_CORES)
+
+.PHONY: all synth floorplan global-place place cts route final ci-flow test \
+	check-floorplan check-floorplan-bad early signoff-front FORCE
+
+all: place
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so each
+# stage reruns on a change of content and never on a change of date.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(ORFS_VARS)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) flow/config.mk flow/synth.mk)
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	$(call stamp,$< constraints/func.sdc flow/floorplan.mk flow/floorplan.py flow/scan_replace.tcl flow/nonscan.txt flow/pdn.tcl flow/route.mk)
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(call stamp,$< flow/place.mk flow/scan_stitch.tcl)
+
+# synthesis
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# floorplan, macros, pins, scan flops and power grid
+# The netlist is read again with the current constraints, so that a change of
+# the SDC alone does not rerun synthesis.
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	mkdir -p $(FLOORPLAN_DIR)
+	SCAN_EXCLUDE=flow/nonscan.txt $(OPENROAD) -python -exit flow/floorplan.py \
+		$(RESULTS)/1_synth.odb $(FLOORPLAN_DIR)
+	$(ORFS) do-floorplan
+
+# global placement, with the scan chains stitched at its end
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# resizing and detailed placement
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts route final:
+	@echo "$@: not part of the flow yet" >&2
+	@exit 1
+
+# checks
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+		--floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_3_place_gp.odb \
+		--config flow/config.mk
+
+# the bad case must fail, and a pass here is the error
+check-floorplan-bad:
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py \
+		--placed tests/cases/floorplan_bad.def --config flow/config.mk; then \
+		echo "check_floorplan.py passed a bad floorplan" >&2; exit 1; \
+	else echo "check_floorplan.py rejected tests/cases/floorplan_bad.def as expected"; fi
+
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/texel_cache.toml --early $(RESULTS)/3_3_place_gp.odb
+
+signoff-front:
+	signoff run signoff/texel_cache.toml --only lock,design,bench
+
+ci-flow: global-place
+
+test: signoff-front ci-flow early check-floorplan check-floorplan-bad
+
+FORCE:

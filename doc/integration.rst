@@ -1,0 +1,56 @@
+Integration notes
+=================
+
+The block is delivered as a hard macro for the shader cluster. Chip
+integration receives the GDS, the LEF abstract, Liberty views at the slow and
+fast corners, the routed netlist, SPEF, the constraints of both modes and the
+clock arrival report of the macro clock pins. ``make handoff`` writes them
+under ``build/handoff``.
+
+Placement and pins
+------------------
+
+==========  ===================================================================
+Edge        Pins
+==========  ===================================================================
+West        ``req_*`` from the texture address unit, which abuts the block
+East        ``tex_*`` to the filter unit
+North       ``l2_*`` to and from the cluster crossbar, requests toward the west
+            half and fills above the data row
+South       ``clk`` at the middle of the edge, ``reg_clk``, ``rst_n``,
+            ``reg_rst_n``, ``reg_*``, ``test_mode``, ``scan_en``, ``scan_in``,
+            ``scan_out``
+==========  ===================================================================
+
+The block routes signals on M1 to M7 and leaves M8 and M9 free for the chip
+grid. Its supply pins are the M7 straps of ``VDD`` and ``VSS``. The chip's M8
+straps must cross them, and the block's IR-drop figures assume a via stack at
+every crossing.
+
+Timing budgets
+--------------
+
+Every port is timed from the mean clock arrival at the block's registers. The
+budgets leave this share of the core period outside the block:
+
+=============  =================  ==========================================
+Port group     Outside the block  Reason
+=============  =================  ==========================================
+``req_*``      400 ps             abutting neighbour
+``tex_*``      450 ps             filter unit
+``l2_*``       550 ps             through the cluster crossbar
+``reg_*``      45% of 5.0 ns      register port on ``reg_clk``
+=============  =================  ==========================================
+
+There is no combinational path from an input to an output, so the budgets do
+not chain through the block.
+
+Resets and L2
+-------------
+
+``rst_n`` and ``reg_rst_n`` may be asserted and released at any time; each is
+synchronized in the block. A core reset alone may be applied in mid-traffic.
+The filter unit must discard a partial sample when it sees the core reset,
+because the cut sample ends without ``tex_last``. L2 must have no request of
+this block in flight when both resets are asserted together, since that is the
+only event that clears the block's record of outstanding requests.

@@ -1,0 +1,3 @@
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16

@@ -1,0 +1,51 @@
+MODEL_SOURCE ?= model/murphi
+MODEL_CASES ?= tests/cases/murphi
+MODEL_BUILD ?= build/model
+MODEL_NAMES := pin_protocol lookup_pipeline
+MODEL_VARIANTS := $(basename $(notdir $(wildcard $(MODEL_CASES)/*.patch)))
+
+RUMUR ?= rumur
+RUMUR_FLAGS := --threads 2 --deadlock-detection stuck --counterexample-trace diff
+MODEL_CC ?= cc
+MODEL_CFLAGS := -O2 -mcx16
+MODEL_TIME_LIMIT := 300
+
+.PHONY: model model-check model-variants
+.SECONDARY:
+
+model: model-check model-variants
+
+model-check: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
+
+model-variants: $(MODEL_VARIANTS:%=$(MODEL_BUILD)/variants/%.caught)
+
+$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
+	@mkdir -p $(@D)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/variants/%.m: $(MODEL_CASES)/%.patch $(MODEL_SOURCE)/*.m
+	@mkdir -p $(@D)
+	patch --silent --output=- $(MODEL_SOURCE)/$(firstword $(subst ., ,$*)).m $< > $@.tmp
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/variants/%.c: $(MODEL_BUILD)/variants/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# the verifier exits non-zero on an error, a violated property or a time-out
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
+	rm -f $@
+	timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 40 $(MODEL_BUILD)/$*.log; exit 1; }
+	grep -A 2 'State Space Explored' $(MODEL_BUILD)/$*.log | tee $@
+
+# a variant must be caught by the property named on the patch's expect line
+$(MODEL_BUILD)/variants/%.caught: $(MODEL_BUILD)/variants/%.verifier $(MODEL_CASES)/%.patch
+	expect="$$(sed -n 's/^expect: //p' $(MODEL_CASES)/$*.patch)"; \
+	test -n "$$expect" || { echo "$*: no expect line"; exit 1; }; \
+	if timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_BUILD)/variants/$*.log 2>&1; then \
+	  echo "$*: variant passed"; exit 1; \
+	fi; \
+	grep -qF "$$expect" $(MODEL_BUILD)/variants/$*.log || { echo "$*: expected '$$expect'"; tail -n 20 $(MODEL_BUILD)/variants/$*.log; exit 1; }; \
+	echo "$*: $$expect" | tee $@

@@ -1,0 +1,1267 @@
+module texel_cache_tb;
+  import texel_tb_pkg::*;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  real period_ns = 1.0;
+  real reg_period_ns = 5.0;
+  string test_name = "workload";
+  int seed = 1;
+
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [127:0] req_data = '0;
+  logic tex_valid;
+  logic tex_ready = 1'b0;
+  logic [511:0] tex_data;
+  logic [63:0] tex_weight;
+  logic [3:0] tex_lanes;
+  logic tex_last;
+  logic l2_req_valid;
+  logic l2_req_ready;
+  logic [28:0] l2_req_line;
+  logic [ID_WIDTH-1:0] l2_req_id;
+  logic l2_fill_valid;
+  logic l2_fill_ready;
+  logic [ID_WIDTH-1:0] l2_fill_id;
+  logic [511:0] l2_fill_data;
+  logic reg_req = 1'b0;
+  logic reg_ack;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic [15:0] scan_out;
+
+  texel_cache dut (
+    .clk(clk),
+    .reg_clk(reg_clk),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .tex_valid(tex_valid),
+    .tex_ready(tex_ready),
+    .tex_data(tex_data),
+    .tex_weight(tex_weight),
+    .tex_lanes(tex_lanes),
+    .tex_last(tex_last),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_line(l2_req_line),
+    .l2_req_id(l2_req_id),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_ready(l2_fill_ready),
+    .l2_fill_id(l2_fill_id),
+    .l2_fill_data(l2_fill_data),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata)
+  );
+
+  // bench state
+  bit armed = 1'b0;
+  bit reg_armed = 1'b0;
+  longint cycle = 0;
+  logic [127:0] request_queue[$];
+  int request_gap_percent = 0;
+  bit request_hold = 1'b0;
+  int requests_taken = 0;
+  int requests_seen = 0;
+  int tex_ready_percent = 100;
+  bit tex_stall = 1'b0;
+  int l2_ready_percent = 100;
+  int latency_min = 20;
+  int latency_max = 60;
+  int fill_percent = 100;
+  bit hold_fills = 1'b0;
+  bit stream_fills = 1'b0;
+  int l2_outstanding;
+  int l2_requests;
+  int l2_fills;
+  int l2_most_outstanding;
+  int most_outstanding = 0;
+  int measure_first = 1 << 30;
+  int measure_last = 1 << 30;
+  int samples_accepted;
+  int samples_dropped;
+  int beats_pending;
+  int beats_checked;
+  longint last_transfer_cycle;
+  longint measure_texels;
+  longint measure_start_cycle;
+  longint measure_end_cycle;
+  int idle_cycles = 0;
+
+  l2_model u_l2 (
+    .clk(clk),
+    .armed(armed),
+    .ready_percent(l2_ready_percent),
+    .latency_min(latency_min),
+    .latency_max(latency_max),
+    .fill_percent(fill_percent),
+    .hold_fills(hold_fills),
+    .stream_fills(stream_fills),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_line(l2_req_line),
+    .l2_req_id(l2_req_id),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_ready(l2_fill_ready),
+    .l2_fill_id(l2_fill_id),
+    .l2_fill_data(l2_fill_data),
+    .outstanding(l2_outstanding),
+    .requests_taken(l2_requests),
+    .fills_accepted(l2_fills),
+    .most_outstanding(l2_most_outstanding)
+  );
+
+  scoreboard u_scoreboard (
+    .clk(clk),
+    .armed(armed),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .tex_valid(tex_valid),
+    .tex_ready(tex_ready),
+    .tex_data(tex_data),
+    .tex_weight(tex_weight),
+    .tex_lanes(tex_lanes),
+    .tex_last(tex_last),
+    .measure_first(measure_first),
+    .measure_last(measure_last),
+    .samples_accepted(samples_accepted),
+    .samples_dropped(samples_dropped),
+    .beats_pending(beats_pending),
+    .beats_checked(beats_checked),
+    .last_transfer_cycle(last_transfer_cycle),
+    .measure_texels(measure_texels),
+    .measure_start_cycle(measure_start_cycle),
+    .measure_end_cycle(measure_end_cycle)
+  );
+
+  port_checker u_checker (
+    .clk(clk),
+    .reg_clk(reg_clk),
+    .armed(armed),
+    .reg_armed(reg_armed),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .tex_valid(tex_valid),
+    .tex_ready(tex_ready),
+    .tex_data(tex_data),
+    .tex_weight(tex_weight),
+    .tex_lanes(tex_lanes),
+    .tex_last(tex_last),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_line(l2_req_line),
+    .l2_req_id(l2_req_id),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_ready(l2_fill_ready),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_rdata(reg_rdata)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #1.3;
+        forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+      end
+    join_none
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // request source
+  always @(posedge clk)
+    if (armed && req_valid && req_ready)
+      requests_taken++;
+
+  always @(negedge clk) begin
+    if (req_valid && requests_taken != requests_seen)
+      req_valid = 1'b0;
+    requests_seen = requests_taken;
+    if (!req_valid && !request_hold && request_queue.size() > 0 && $urandom_range(99) >= request_gap_percent) begin
+      req_data = request_queue.pop_front();
+      req_valid = 1'b1;
+    end
+  end
+
+  // filter unit
+  always @(negedge clk)
+    tex_ready = !tex_stall && $urandom_range(99) < tex_ready_percent;
+
+  always @(posedge clk)
+    if (l2_outstanding > most_outstanding)
+      most_outstanding = l2_outstanding;
+
+  // progress watchdog
+  always @(posedge clk) begin
+    if ((tex_valid && tex_ready) || (req_valid && req_ready) || (l2_fill_valid && l2_fill_ready) ||
+        (l2_req_valid && l2_req_ready) || tex_stall || hold_fills || !rst_n ||
+        (beats_pending == 0 && request_queue.size() == 0 && !req_valid && l2_outstanding == 0))
+      idle_cycles = 0;
+    else
+      idle_cycles++;
+    if (idle_cycles == 5000) begin
+      fail($sformatf("no transfer for %0d cycles with %0d beats pending, %0d samples queued, %0d L2 requests outstanding",
+                     idle_cycles, beats_pending, request_queue.size(), l2_outstanding));
+      end_run();
+    end
+  end
+
+  // the larger helpers stay out of line to keep the Verilator build small
+  function automatic int random_between(int low, int high);
+    /*verilator no_inline_task*/
+    if (high <= low)
+      return low;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic int magnitude(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic int coordinate(int value);
+    if (value > 1048575)
+      return 1048575;
+    if (value < -1048576)
+      return -1048576;
+    return value;
+  endfunction
+
+  // walks inside the texture, with steps in 1/256 texel
+  function automatic logic [127:0] walk_request(texture_t texture, int shortest, int longest, int count,
+                                                bit diagonal);
+    /*verilator no_inline_task*/
+    int major;
+    int minor;
+    int step_u;
+    int step_v;
+    int reach_u;
+    int reach_v;
+    if (diagonal) begin
+      major = random_between(shortest, longest);
+      minor = $urandom_range(1) ? major : -major;
+    end else begin
+      // 0.2493 is tan 14 degrees
+      do begin
+        major = random_between(shortest, longest);
+        minor = random_between(-(major * 2493) / 10000, (major * 2493) / 10000);
+      end while (major * major + minor * minor > longest * longest);
+    end
+    if ($urandom_range(1))
+      major = -major;
+    if ($urandom_range(1)) begin
+      step_u = major;
+      step_v = minor;
+    end else begin
+      step_u = minor;
+      step_v = major;
+    end
+    reach_u = ((count - 1) * magnitude(step_u) + 1) / 2 + 1;
+    reach_v = ((count - 1) * magnitude(step_v) + 1) / 2 + 1;
+    return texture_request(texture, random_between(reach_u, (texture.width - 1) * 256 - 1 - reach_u),
+                           random_between(reach_v, (texture.height - 1) * 256 - 1 - reach_v),
+                           step_u, step_v, count);
+  endfunction
+
+  function automatic logic [127:0] near_axis_request(texture_t texture, int shortest, int longest);
+    /*verilator no_inline_task*/
+    logic [127:0] request;
+    do
+      request = walk_request(texture, shortest, longest, 16, 1'b0);
+    while (!sample_in_one_cycle(request));
+    return request;
+  endfunction
+
+  // traffic over several textures, half of it near the last sample
+  texture_t last_texture = '{32'h20000, 16, 256, 256, 1'b0};
+  int last_center_u = 100 * 256;
+  int last_center_v = 100 * 256;
+
+  function automatic texture_t traffic_texture(int index);
+    case (index)
+      0: return '{32'h20000, 16, 256, 256, 1'b0};
+      1: return '{32'h21000, 4, 64, 64, 1'b1};
+      2: return '{32'h22000, 63, 1000, 300, 1'b0};
+      3: return '{32'h30000, 32, 512, 512, 1'b1};
+      4: return '{32'h1FFFFD8, 8, 128, 128, 1'b0};
+      default: return '{32'h40000, 2, 32, 4096, 1'b0};
+    endcase
+  endfunction
+
+  function automatic logic [127:0] random_request();
+    int kind;
+    int step_u;
+    int step_v;
+    int count;
+    if ($urandom_range(99) < 50) begin
+      last_center_u = coordinate(last_center_u + random_between(-8 * 256, 8 * 256));
+      last_center_v = coordinate(last_center_v + random_between(-8 * 256, 8 * 256));
+    end else begin
+      last_texture = traffic_texture(random_between(0, 5));
+      last_center_u = coordinate(random_between(-16 * 256, (last_texture.width + 16) * 256));
+      last_center_v = coordinate(random_between(-16 * 256, (last_texture.height + 16) * 256));
+    end
+    count = $urandom_range(1) ? 16 : random_between(1, 16);
+    kind = $urandom_range(99);
+    if (kind < 55) begin
+      step_u = random_between(-256, 256);
+      step_v = random_between(-64, 64);
+      if ($urandom_range(1)) begin
+        int swap;
+        swap = step_u;
+        step_u = step_v;
+        step_v = swap;
+      end
+    end else if (kind < 80) begin
+      step_u = random_between(-640, 640);
+      step_v = random_between(-640, 640);
+    end else if (kind < 92) begin
+      step_u = 0;
+      step_v = 0;
+    end else begin
+      step_u = $urandom_range(1) ? -2048 : 2047;
+      step_v = random_between(-2048, 2047);
+    end
+    return texture_request(last_texture, last_center_u, last_center_v, step_u, step_v, count);
+  endfunction
+
+  // samples with many lines each, in a texture of their own
+  function automatic logic [127:0] miss_request(int base_block);
+    /*verilator no_inline_task*/
+    texture_t texture;
+    texture = '{base_block, 16, 256, 256, 1'b0};
+    return texture_request(texture, random_between(20 * 256, 236 * 256), random_between(4 * 256, 250 * 256),
+                           $urandom_range(1) ? 512 : -512, random_between(-64, 64), 16);
+  endfunction
+
+  task automatic push_samples(int total);
+    repeat (total)
+      request_queue.push_back(random_request());
+  endtask
+
+  // register port, served by one process so that the handshake is not copied into every caller
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } register_access_t;
+
+  register_access_t register_requests[$];
+  logic [31:0] register_results[$];
+  int register_issued = 0;
+  int register_served = 0;
+
+  initial begin
+    forever begin
+      register_access_t access;
+      int waited;
+      wait (register_requests.size() != 0);
+      access = register_requests.pop_front();
+      @(negedge reg_clk);
+      reg_write = access.write;
+      reg_addr = access.address;
+      reg_wdata = access.data;
+      reg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 4000);
+      register_results.push_back(reg_rdata);
+      if (reg_ack !== 1'b1)
+        fail($sformatf("no reg_ack for the access to %h", access.address));
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 4000);
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack stayed high after the access to %h", access.address));
+      register_served++;
+    end
+  end
+
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    int ticket;
+    ticket = register_issued;
+    register_issued++;
+    register_requests.push_back('{write, address, data});
+    wait (register_served > ticket);
+    read_data = register_results.pop_front();
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data);
+    register_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // waits
+  task automatic wait_cycles(int total);
+    repeat (total) @(posedge clk);
+  endtask
+
+  task automatic wait_request_ready(int limit);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (req_ready !== 1'b1 && waited < limit);
+    if (req_ready !== 1'b1)
+      fail($sformatf("req_ready still low %0d cycles after the wait began", limit));
+  endtask
+
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && (request_queue.size() != 0 || req_valid || beats_pending != 0 ||
+                              l2_outstanding != 0 || l2_fill_valid)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == limit)
+      fail($sformatf("not drained after %0d cycles: %0d samples queued, %0d beats pending, %0d L2 requests outstanding",
+                     limit, request_queue.size(), beats_pending, l2_outstanding));
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_outstanding(int least, int limit);
+    int waited;
+    waited = 0;
+    while (l2_outstanding < least && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic expect_idle(string what);
+    expect_register(ADDRESS_STATUS, 32'h0, {what, ", status when idle"});
+  endtask
+
+  // resets, each falling and rising inside a clock cycle
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(6);
+    armed = 1'b1;
+    repeat (5) @(posedge reg_clk);
+    reg_armed = 1'b1;
+    wait_cycles(4);
+    #(0.3 * period_ns);
+    reg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait_request_ready(400);
+  endtask
+
+  task automatic core_reset_fall();
+    @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_rise();
+    @(posedge clk);
+    #(0.6 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_fall();
+    @(posedge reg_clk);
+    #(0.35 * reg_period_ns);
+    reg_rst_n = 1'b0;
+  endtask
+
+  task automatic reg_reset_rise();
+    @(posedge reg_clk);
+    #(0.45 * reg_period_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // the first edge at which each port may transfer after a core reset
+  task automatic check_first_access();
+    bit request_seen;
+    bit fill_seen;
+    int waited;
+    request_seen = 1'b0;
+    fill_seen = !l2_fill_valid;
+    waited = 0;
+    while (!(request_seen && fill_seen) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+      if (!request_seen && req_ready === 1'b1) begin
+        request_seen = 1'b1;
+        if (!req_valid)
+          fail("no sample waiting at the first edge after the core reset");
+        $display("INFO first sample after the core reset taken %0d cycles after rst_n rose", waited);
+      end
+      if (!fill_seen && l2_fill_ready === 1'b1) begin
+        fill_seen = 1'b1;
+        if (!l2_fill_valid)
+          fail("no fill waiting at the first edge after the core reset");
+        $display("INFO first fill after the core reset taken %0d cycles after rst_n rose", waited);
+      end
+    end
+    if (!(request_seen && fill_seen))
+      fail("req_ready or l2_fill_ready did not rise after the core reset");
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    texture_t surface;
+    logic [127:0] samples[64];
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    int requests_before;
+    real rate;
+    surface = '{32'h10000, 4, 64, 32, 1'b0};
+    foreach (samples[index])
+      samples[index] = near_axis_request(surface, 128, 256);
+
+    // warm-up
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    wait_drained(20000);
+    register_read(ADDRESS_STALLS, stalls_before);
+
+    // all hits, back to back
+    requests_before = l2_requests;
+    measure_first = samples_accepted + 8;
+    measure_last = samples_accepted + 119;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    repeat (2)
+      foreach (samples[index])
+        request_queue.push_back(samples[index]);
+    wait_drained(20000);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    register_read(ADDRESS_STALLS, stalls_after);
+    rate = real'(measure_texels) / real'(measure_end_cycle - measure_start_cycle + 1);
+    $display("FIGURE texels_per_cycle %0.3f", rate);
+    $display("INFO %0d texels in %0d cycles, %0d walk stall cycles, %0d L2 requests after the warm-up",
+             measure_texels, measure_end_cycle - measure_start_cycle + 1, stalls_after - stalls_before,
+             l2_requests - requests_before);
+  endtask
+
+  task automatic measure_latency(input logic [127:0] request, output int latency);
+    longint accepted;
+    request_queue.push_back(request);
+    do
+      @(posedge clk);
+    while (!(req_valid && req_ready));
+    accepted = cycle;
+    do
+      @(posedge clk);
+    while (tex_valid !== 1'b1 && cycle - accepted < 400);
+    latency = int'(cycle - 1 - accepted);
+    wait_drained(2000);
+  endtask
+
+  task automatic run_latency();
+    texture_t surface;
+    logic [127:0] samples[5];
+    string names[5];
+    int latency;
+    int worst;
+    surface = '{32'h10000, 4, 64, 32, 1'b0};
+    samples[0] = near_axis_request(surface, 128, 256);
+    samples[1] = texture_request(surface, 20 * 256 + 77, 9 * 256 + 5, 0, 0, 1);
+    samples[2] = texture_request(surface, 40 * 256 + 128, 20 * 256 + 128, 0, 0, 16);
+    samples[3] = walk_request(surface, 200, 256, 4, 1'b0);
+    samples[4] = texture_request(surface, 30 * 256, 16 * 256, 0, 256, 16);
+    names = '{"16 probes near axis", "1 probe", "16 probes, step zero", "4 probes", "16 probes vertical"};
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    wait_drained(4000);
+    worst = 0;
+    foreach (samples[index]) begin
+      wait_cycles(40);
+      measure_latency(samples[index], latency);
+      $display("INFO all-hit latency %0d cycles: %s", latency, names[index]);
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  task automatic run_cases();
+    logic [131:0] case_requests[1024];
+    logic [583:0] case_beats[4096];
+    int beat_index;
+    int total;
+    foreach (case_requests[index])
+      case_requests[index] = '0;
+    foreach (case_beats[index])
+      case_beats[index] = '0;
+    latency_min = 10;
+    latency_max = 120;
+    l2_ready_percent = 80;
+    fill_percent = 70;
+    tex_ready_percent = 85;
+    request_gap_percent = 10;
+    $readmemh("tests/cases/requests.hex", case_requests);
+    $readmemh("tests/cases/beats.hex", case_beats);
+    beat_index = 0;
+    total = 0;
+    while (total < 1024 && case_requests[total][131:128] == 4'h1) begin
+      logic [127:0] request;
+      request = case_requests[total][127:0];
+      for (int beat_number = 0; beat_number < beat_count(request); beat_number++) begin
+        if (expected_beat(request, beat_number) !== case_beats[beat_index][580:0])
+          fail($sformatf("case %0d beat %0d: the bench's beat differs from the reference model's", total,
+                         beat_number));
+        beat_index++;
+      end
+      request_queue.push_back(request);
+      total++;
+    end
+    if (total < 100)
+      fail($sformatf("only %0d cases read from tests/cases", total));
+    $display("INFO %0d cases with %0d beats", total, beat_index);
+    wait_drained(60000);
+  endtask
+
+  task automatic run_misses();
+    latency_min = 20;
+    latency_max = 250;
+    l2_ready_percent = 70;
+    fill_percent = 80;
+    tex_ready_percent = 90;
+    request_gap_percent = 10;
+    push_samples(300);
+    wait_drained(100000);
+    $display("INFO %0d L2 requests, at most %0d outstanding", l2_requests, most_outstanding);
+  endtask
+
+  task automatic run_backpressure();
+    bit done;
+    latency_min = 1;
+    latency_max = 400;
+    l2_ready_percent = 30;
+    fill_percent = 40;
+    tex_ready_percent = 35;
+    request_gap_percent = 40;
+    done = 1'b0;
+    fork
+      while (!done) begin
+        wait_cycles(random_between(100, 600));
+        tex_stall = !done;
+        wait_cycles(random_between(20, 300));
+        tex_stall = 1'b0;
+        wait_cycles(random_between(50, 300));
+        hold_fills = !done;
+        wait_cycles(random_between(20, 200));
+        hold_fills = 1'b0;
+      end
+    join_none
+    push_samples(200);
+    wait_drained(150000);
+    done = 1'b1;
+    wait_drained(4000);
+    $display("INFO %0d L2 requests, at most %0d outstanding", l2_requests, most_outstanding);
+  endtask
+
+  task automatic run_core_reset();
+    logic [127:0] held;
+    logic [31:0] config_value;
+    bit config_done;
+    longint reset_rise_cycle;
+    longint config_ack_cycle;
+    int samples_before;
+    int fills_before;
+
+    // a beat held on the east port, eight or more misses outstanding and a request held on the L2 port
+    register_write(ADDRESS_CONFIG, 32'h15);
+    held = texture_request('{32'h4F000, 4, 64, 64, 1'b0}, 20 * 256, 20 * 256, 256, 0, 16);
+    request_queue.push_back(held);
+    wait_drained(2000);
+    tex_stall = 1'b1;
+    request_queue.push_back(held);
+    latency_min = 300;
+    latency_max = 500;
+    repeat (24)
+      request_queue.push_back(miss_request(32'h50000));
+    wait_outstanding(12, 3000);
+    l2_ready_percent = 0;
+    wait_cycles(4);
+    for (int waited = 0; waited < 400 && !l2_req_valid; waited++)
+      @(posedge clk);
+    if (!l2_req_valid)
+      fail("no request waiting on the L2 port before the core reset");
+    if (l2_outstanding < 8)
+      fail($sformatf("only %0d misses outstanding before the core reset", l2_outstanding));
+    if (!tex_valid)
+      fail("no beat waiting on the east port before the core reset");
+    $display("INFO core reset with %0d misses outstanding, %0d samples queued", l2_outstanding,
+             request_queue.size());
+    core_reset_fall();
+    hold_fills = 1'b1;
+    wait_cycles(2);
+    tex_stall = 1'b0;
+    wait_cycles(8);
+    l2_ready_percent = 100;
+
+    // a register read during the reset waits for the sweep
+    config_done = 1'b0;
+    fork
+      begin
+        register_read(ADDRESS_CONFIG, config_value);
+        config_ack_cycle = cycle;
+        config_done = 1'b1;
+      end
+    join_none
+    wait_cycles(12);
+    repeat (6)
+      request_queue.push_back(miss_request(32'h50000));
+    core_reset_rise();
+    reset_rise_cycle = cycle;
+    samples_before = samples_accepted;
+    check_first_access();
+    hold_fills = 1'b0;
+    wait (config_done);
+    if (config_value !== CONFIG_RESET)
+      fail($sformatf("CONFIG reads %h after the core reset, expected %h", config_value, CONFIG_RESET));
+    if (config_ack_cycle - reset_rise_cycle < 32)
+      fail("register access acknowledged before the tag sweep can end");
+
+    // old fills return among the new traffic
+    latency_min = 20;
+    latency_max = 300;
+    l2_ready_percent = 80;
+    repeat (30)
+      request_queue.push_back(miss_request(32'h50000));
+    wait_drained(60000);
+    expect_idle("after the first core reset");
+    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), "samples since the core reset");
+
+    // a fill taken in the cycle before the core reset
+    latency_min = 200;
+    latency_max = 300;
+    l2_ready_percent = 100;
+    repeat (16)
+      request_queue.push_back(miss_request(32'h58000));
+    wait_outstanding(12, 3000);
+    repeat (4)
+      request_queue.push_back(miss_request(32'h58000));
+    stream_fills = 1'b1;
+    fills_before = l2_fills;
+    while (l2_fills == fills_before)
+      @(posedge clk);
+    fills_before = l2_fills;
+    core_reset_fall();
+    wait_cycles(4);
+    hold_fills = 1'b1;
+    stream_fills = 1'b0;
+    $display("INFO %0d fills taken after rst_n fell, %0d misses outstanding", l2_fills - fills_before,
+             l2_outstanding);
+    if (l2_fills == fills_before)
+      fail("no fill was taken between the fall of rst_n and the core reset");
+    if (!l2_fill_valid)
+      fail("no fill held on the port through the core reset");
+    wait_cycles(10);
+    core_reset_rise();
+    samples_before = samples_accepted;
+    check_first_access();
+    hold_fills = 1'b0;
+    latency_min = 20;
+    latency_max = 200;
+    repeat (20)
+      request_queue.push_back(miss_request(32'h58000));
+    wait_drained(60000);
+    expect_idle("after the second core reset");
+    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), "samples since the core reset");
+    $display("INFO %0d samples dropped by the core resets", samples_dropped);
+  endtask
+
+  task automatic run_register_reset();
+    logic [31:0] data;
+    int samples_before;
+
+    // a write cut by the reset
+    latency_min = 20;
+    latency_max = 200;
+    l2_ready_percent = 80;
+    tex_ready_percent = 80;
+    push_samples(150);
+    register_write(ADDRESS_CONFIG, 32'h11);
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = ADDRESS_CONFIG;
+    reg_wdata = 32'h22;
+    reg_req = 1'b1;
+    reg_reset_fall();
+    repeat (6)
+      @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    repeat (3)
+      @(posedge reg_clk);
+    reg_reset_rise();
+    register_read(ADDRESS_CONFIG, data);
+    if (data !== 32'h11 && data !== 32'h22)
+      fail($sformatf("CONFIG reads %h after a write cut by the register-port reset", data));
+    register_write(ADDRESS_CONFIG, 32'h33);
+    expect_register(ADDRESS_CONFIG, 32'h33, "write after the register-port reset");
+
+    // a reset while an acknowledge is high
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_ID;
+    reg_req = 1'b1;
+    do
+      @(posedge reg_clk);
+    while (reg_ack !== 1'b1);
+    reg_reset_fall();
+    repeat (6)
+      @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    reg_reset_rise();
+    expect_register(ADDRESS_ID, ID_VALUE, "first access after the register-port reset");
+    expect_register(ADDRESS_CONFIG, 32'h33, "CONFIG through a register-port reset");
+    wait_drained(80000);
+    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted), "samples through register-port resets");
+
+    // a register-port reset, then a core reset within one L2 latency
+    latency_min = 250;
+    latency_max = 350;
+    l2_ready_percent = 100;
+    tex_ready_percent = 100;
+    repeat (24)
+      request_queue.push_back(miss_request(32'h60000));
+    wait_outstanding(10, 3000);
+    reg_reset_fall();
+    repeat (4)
+      @(posedge reg_clk);
+    reg_reset_rise();
+    wait_cycles(40);
+    if (l2_outstanding < 8)
+      fail($sformatf("only %0d misses outstanding at the core reset", l2_outstanding));
+    $display("INFO core reset after a register-port reset with %0d misses outstanding", l2_outstanding);
+    core_reset_fall();
+    hold_fills = 1'b1;
+    wait_cycles(12);
+    core_reset_rise();
+    samples_before = samples_accepted;
+    wait_request_ready(400);
+    hold_fills = 1'b0;
+    latency_min = 20;
+    latency_max = 300;
+    repeat (30)
+      request_queue.push_back(miss_request(32'h60000));
+    wait_drained(60000);
+    expect_idle("after the register-port and core resets");
+    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), "samples since the core reset");
+    expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after the core reset");
+  endtask
+
+  task automatic run_registers();
+    texture_t surface;
+    logic [127:0] samples[24];
+    logic [15:0] unused[9];
+    logic [31:0] data;
+    logic [31:0] lookups_before;
+    logic [31:0] misses_cold;
+    logic [31:0] misses_warm;
+    int lookups;
+    int requests_before;
+    bit seen[logic [28:0]];
+
+    // reset values
+    expect_register(ADDRESS_ID, ID_VALUE, "ID");
+    expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG reset value");
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS reset value");
+    expect_register(ADDRESS_SAMPLES, 32'h0, "SAMPLES reset value");
+    expect_register(ADDRESS_LOOKUPS, 32'h0, "LOOKUPS reset value");
+    expect_register(ADDRESS_MISSES, 32'h0, "MISSES reset value");
+    expect_register(ADDRESS_STALLS, 32'h0, "STALLS reset value");
+
+    // unused addresses and byte offsets
+    unused = '{16'h001C, 16'h0020, 16'h0024, 16'h0040, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC};
+    foreach (unused[index])
+      expect_register(unused[index], 32'h0, "unused address");
+    expect_register(16'h0001, ID_VALUE, "ID at byte offset 1");
+    expect_register(16'h0003, ID_VALUE, "ID at byte offset 3");
+    expect_register(16'h0006, CONFIG_RESET, "CONFIG at byte offset 2");
+    expect_register(16'h000B, 32'h0, "STATUS at byte offset 3");
+
+    // writes that have no effect
+    register_write(ADDRESS_ID, 32'h0);
+    register_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    register_write(ADDRESS_SAMPLES, 32'h5);
+    register_write(ADDRESS_LOOKUPS, 32'h6);
+    register_write(ADDRESS_MISSES, 32'h7);
+    register_write(ADDRESS_STALLS, 32'h1234);
+    foreach (unused[index])
+      register_write(unused[index], 32'hFFFF_FFFF);
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after a write");
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after a write");
+    expect_register(ADDRESS_SAMPLES, 32'h0, "SAMPLES after a write");
+    expect_register(ADDRESS_LOOKUPS, 32'h0, "LOOKUPS after a write");
+    expect_register(ADDRESS_MISSES, 32'h0, "MISSES after a write");
+    expect_register(ADDRESS_STALLS, 32'h0, "STALLS after a write");
+    expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after writes elsewhere");
+    foreach (unused[index])
+      expect_register(unused[index], 32'h0, "unused address after a write");
+
+    // CONFIG
+    register_write(ADDRESS_CONFIG, 32'h2A);
+    expect_register(ADDRESS_CONFIG, 32'h2A, "CONFIG");
+    register_write(ADDRESS_CONFIG, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_CONFIG, 32'h7F, "CONFIG holds bits 6 to 0");
+    register_write(16'h0005, 32'h13);
+    expect_register(ADDRESS_CONFIG, 32'h13, "CONFIG written at byte offset 1");
+    register_write(ADDRESS_CONFIG, CONFIG_RESET);
+
+    // counters over a cold pass and an all-hit pass
+    surface = '{32'h10000, 4, 64, 32, 1'b0};
+    foreach (samples[index])
+      samples[index] = near_axis_request(surface, 128, 256);
+    lookups = 0;
+    foreach (samples[index]) begin
+      for (int group = 0; group < 4; group++) begin
+        lookups += distinct_lines(samples[index], group);
+        for (int lane = 0; lane < 4; lane++) begin
+          int x0;
+          int y0;
+          x0 = position_u(samples[index], 4 * group + lane) >>> 9;
+          y0 = position_v(samples[index], 4 * group + lane) >>> 9;
+          for (int texel = 0; texel < 4; texel++)
+            seen[line_address(samples[index], map_coordinate(x0 + texel % 2, surface.width - 1, 1'b0),
+                              map_coordinate(y0 + texel / 2, surface.height - 1, 1'b0))] = 1'b1;
+        end
+      end
+    end
+    latency_min = 20;
+    latency_max = 120;
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    wait_drained(20000);
+    if (l2_requests != seen.num())
+      fail($sformatf("%0d L2 requests for the %0d lines of a cold pass", l2_requests, seen.num()));
+    expect_register(ADDRESS_SAMPLES, 32'd24, "SAMPLES after a cold pass");
+    register_read(ADDRESS_LOOKUPS, lookups_before);
+    register_read(ADDRESS_MISSES, misses_cold);
+    requests_before = l2_requests;
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    wait_drained(20000);
+    if (l2_requests != requests_before)
+      fail($sformatf("%0d L2 requests in an all-hit pass", l2_requests - requests_before));
+    expect_register(ADDRESS_LOOKUPS, lookups_before + 32'(lookups), "LOOKUPS over an all-hit pass");
+    expect_register(ADDRESS_SAMPLES, 32'd48, "SAMPLES after an all-hit pass");
+    register_read(ADDRESS_MISSES, misses_warm);
+    register_read(ADDRESS_STALLS, data);
+    $display("INFO %0d lines, %0d lookups per pass, MISSES %0d after the cold pass and %0d after the all-hit pass, %0d stall cycles",
+             seen.num(), lookups, misses_cold, misses_warm, data);
+
+    // MISSES counts pin entries allocated, which a hit on an unpinned line also does, so only its bounds are known
+    if (misses_cold < 32'(seen.num()) || misses_cold > lookups_before)
+      fail($sformatf("MISSES reads %0d after a cold pass of %0d lines and %0d lookups", misses_cold, seen.num(),
+                     lookups_before));
+    if (misses_warm < misses_cold || misses_warm - misses_cold > 32'(lookups))
+      fail($sformatf("MISSES rose by %0d in an all-hit pass of %0d lookups", misses_warm - misses_cold, lookups));
+
+    // prefetch reserve
+    latency_min = 150;
+    latency_max = 200;
+    register_write(ADDRESS_CONFIG, 32'h7F);
+    wait_cycles(20);
+    most_outstanding = 0;
+    repeat (12)
+      request_queue.push_back(miss_request(32'h68000));
+    wait_drained(40000);
+    $display("INFO at most %0d misses outstanding with a reserve of 127 entries", most_outstanding);
+    if (most_outstanding > 8)
+      fail($sformatf("%0d misses outstanding with a reserve of 127 entries", most_outstanding));
+    register_write(ADDRESS_CONFIG, 32'h0);
+    wait_cycles(20);
+    most_outstanding = 0;
+    repeat (12)
+      request_queue.push_back(miss_request(32'h6C000));
+    wait_drained(40000);
+    $display("INFO at most %0d misses outstanding with no reserve", most_outstanding);
+    if (most_outstanding < 16)
+      fail($sformatf("only %0d misses outstanding with no reserve", most_outstanding));
+
+    // a core reset returns every register to its reset value
+    register_write(ADDRESS_CONFIG, 32'h21);
+    core_reset_fall();
+    wait_cycles(10);
+    core_reset_rise();
+    wait_request_ready(400);
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after a core reset");
+    expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after a core reset");
+    expect_register(ADDRESS_SAMPLES, 32'h0, "SAMPLES after a core reset");
+    expect_register(ADDRESS_LOOKUPS, 32'h0, "LOOKUPS after a core reset");
+    expect_register(ADDRESS_MISSES, 32'h0, "MISSES after a core reset");
+    expect_register(ADDRESS_STALLS, 32'h0, "STALLS after a core reset");
+  endtask
+
+  task automatic run_conflicts();
+    texture_t first;
+    texture_t second;
+    texture_t narrow;
+    texture_t same_set[5];
+    texture_t apart[3];
+    logic [127:0] walks[8];
+    logic [31:0] stalls_start;
+    logic [31:0] stalls_cold;
+    logic [31:0] stalls_warm;
+    longint cycles_warm;
+    real rate;
+
+    latency_min = 30;
+    latency_max = 120;
+    l2_ready_percent = 80;
+    tex_ready_percent = 90;
+
+    // two textures 8 KB apart at one footprint, back to back
+    first = '{32'h60000, 4, 64, 32, 1'b0};
+    second = '{32'h60008, 4, 64, 32, 1'b0};
+    repeat (12) begin
+      int center_u;
+      int center_v;
+      int step_u;
+      center_u = random_between(10 * 256, 54 * 256);
+      center_v = random_between(6 * 256, 26 * 256);
+      step_u = random_between(100, 256);
+      request_queue.push_back(texture_request(first, center_u, center_v, step_u, 20, 16));
+      request_queue.push_back(texture_request(second, center_u, center_v, step_u, 20, 16));
+      request_queue.push_back(texture_request(first, center_u, center_v, step_u, 20, 16));
+    end
+    wait_drained(40000);
+
+    // five textures 512 KB apart share every set and evict one another
+    foreach (same_set[index])
+      same_set[index] = '{32'h70000 + 32'h200 * index, 4, 64, 64, 1'b0};
+    repeat (10) begin
+      int center_u;
+      int center_v;
+      center_u = random_between(8 * 256, 56 * 256);
+      center_v = random_between(10 * 256, 54 * 256);
+      foreach (same_set[index])
+        request_queue.push_back(texture_request(same_set[index], center_u, center_v, 0, 256, 16));
+      request_queue.push_back(texture_request(same_set[0], center_u, center_v, 0, 256, 16));
+    end
+    wait_drained(60000);
+
+    // fills that meet back-to-back hits on their data banks
+    latency_min = 1;
+    latency_max = 6;
+    l2_ready_percent = 100;
+    tex_ready_percent = 100;
+    foreach (walks[index])
+      walks[index] = near_axis_request(first, 128, 256);
+    foreach (walks[index])
+      request_queue.push_back(walks[index]);
+    wait_drained(4000);
+    for (int round = 0; round < 12; round++) begin
+      foreach (walks[index])
+        request_queue.push_back(walks[index]);
+      request_queue.push_back(texture_request('{32'h64000, 16, 256, 256, 1'b0}, (8 + 16 * (round % 12)) * 256,
+                                              (8 + 16 * (round / 12)) * 256, 256, 0, 16));
+    end
+    wait_drained(20000);
+    tex_ready_percent = 90;
+    l2_ready_percent = 80;
+    latency_min = 30;
+    latency_max = 120;
+
+    // vertical walk with step 4 in a texture 128 texels wide
+    narrow = '{32'h78000, 8, 128, 128, 1'b0};
+    repeat (2)
+      foreach (walks[index])
+        request_queue.push_back(texture_request(narrow, (3 + 17 * index) * 256 + 77, 64 * 256,
+                                                index % 3 - 1, 1024, 16));
+    wait_drained(40000);
+
+    // three textures 64 KB apart, vertical walks at one footprint
+    foreach (apart[index])
+      apart[index] = '{32'h80000 + 32'h40 * index, 16, 256, 256, 1'b0};
+    foreach (walks[index])
+      walks[index] = texture_request(apart[0], random_between(100, 140) * 256 + 40,
+                                     random_between(100, 140) * 256 + 99, 0, 256, 16);
+    latency_min = 60;
+    latency_max = 60;
+    l2_ready_percent = 100;
+    tex_ready_percent = 100;
+    register_read(ADDRESS_STALLS, stalls_start);
+    foreach (walks[index])
+      foreach (apart[surface])
+        request_queue.push_back({walks[index][127:25], 25'(apart[surface].base_block)});
+    wait_drained(40000);
+    register_read(ADDRESS_STALLS, stalls_cold);
+    measure_first = samples_accepted;
+    measure_last = samples_accepted + 23;
+    foreach (walks[index])
+      foreach (apart[surface])
+        request_queue.push_back({walks[index][127:25], 25'(apart[surface].base_block)});
+    wait_drained(40000);
+    register_read(ADDRESS_STALLS, stalls_warm);
+    cycles_warm = measure_end_cycle - measure_start_cycle + 1;
+    rate = real'(measure_texels) / real'(cycles_warm);
+    $display("INFO three textures 64 KB apart, vertical 16:1 walks: %0d stall cycles with misses, %0d stall cycles all hit, %0.3f texels per cycle all hit",
+             stalls_cold - stalls_start, stalls_warm - stalls_cold, rate);
+  endtask
+
+  task automatic run_pinning();
+    texture_t same_set[8];
+    logic [31:0] status;
+    int center_u;
+    int center_v;
+    foreach (same_set[index])
+      same_set[index] = '{32'h90000 + 32'h200 * index, 4, 64, 64, 1'b0};
+    latency_min = 40;
+    latency_max = 80;
+    center_u = 30 * 256 + 100;
+    center_v = 30 * 256 + 60;
+
+    // the first texture resident, then its read held back while seven others miss in its sets
+    request_queue.push_back(texture_request(same_set[0], center_u, center_v, 256, 0, 16));
+    wait_drained(4000);
+    tex_stall = 1'b1;
+    foreach (same_set[index])
+      request_queue.push_back(texture_request(same_set[index], center_u, center_v, 256, 0, 16));
+    request_queue.push_back(texture_request(same_set[0], center_u, center_v, 256, 0, 16));
+    wait_cycles(1500);
+    register_read(ADDRESS_STATUS, status);
+    $display("INFO during the stall: %0d pinned entries, %0d outstanding, samples in flight %0d, %0d samples queued",
+             status[6:0], status[14:8], status[17], request_queue.size());
+    if (!status[17] || status[6:0] == 0)
+      fail($sformatf("STATUS %h during a tex_ready stall shows no pinned entries or no sample in flight", status));
+    tex_stall = 1'b0;
+    wait_drained(20000);
+
+    // the same with random footprints and a stalling filter unit
+    tex_ready_percent = 60;
+    repeat (6) begin
+      center_u = random_between(9 * 256, 54 * 256);
+      center_v = random_between(2 * 256, 60 * 256);
+      tex_stall = 1'b1;
+      foreach (same_set[index])
+        request_queue.push_back(texture_request(same_set[(index * 3) % 8], center_u, center_v, 256,
+                                                random_between(-40, 40), 16));
+      wait_cycles(random_between(200, 800));
+      tex_stall = 1'b0;
+      wait_cycles(random_between(0, 100));
+    end
+    wait_drained(40000);
+  endtask
+
+  task automatic rate_pass(texture_t surface, int shortest, int longest, bit diagonal, string what);
+    logic [127:0] samples[32];
+    int in_condition;
+    real rate;
+    in_condition = 0;
+    foreach (samples[index]) begin
+      samples[index] = walk_request(surface, shortest, longest, 16, diagonal);
+      in_condition += sample_in_one_cycle(samples[index]);
+    end
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    wait_drained(20000);
+    measure_first = samples_accepted + 4;
+    measure_last = samples_accepted + 59;
+    repeat (2)
+      foreach (samples[index])
+        request_queue.push_back(samples[index]);
+    wait_drained(20000);
+    rate = real'(measure_texels) / real'(measure_end_cycle - measure_start_cycle + 1);
+    $display("INFO %s: %0.3f texels per cycle all hit, %0d of 32 samples within the one-cycle condition", what,
+             rate, in_condition);
+  endtask
+
+  task automatic run_rates();
+    texture_t surface;
+    surface = '{32'hA0000, 4, 64, 64, 1'b0};
+    latency_min = 20;
+    latency_max = 80;
+    rate_pass(surface, 257, 512, 1'b0, "steps of one to two texels within 14 degrees of an axis");
+    rate_pass(surface, 90, 181, 1'b1, "45 degree walks with steps up to one texel");
+    rate_pass(surface, 128, 256, 1'b0, "steps up to one texel within 14 degrees of an axis");
+  endtask
+
+  task automatic end_run();
+    $display("INFO %0d samples, %0d beats checked, %0d L2 requests, %0d errors", samples_accepted, beats_checked,
+             l2_requests, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // run selection
+  initial begin
+    real watchdog_us;
+    watchdog_us = 300.0;
+    #0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+        end_run();
+      end
+    join_none
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "cases": run_cases();
+      "misses": run_misses();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "register_reset": run_register_reset();
+      "registers": run_registers();
+      "conflicts": run_conflicts();
+      "pinning": run_pinning();
+      "rates": run_rates();
+      default: fail({"unknown test ", test_name});
+    endcase
+    wait_drained(100000);
+    expect_idle({"end of test ", test_name});
+    end_run();
+  end
+
+endmodule

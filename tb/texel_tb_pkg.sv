@@ -1,0 +1,279 @@
+package texel_tb_pkg;
+
+  localparam int PIN_ENTRIES = 64;
+  localparam int ID_WIDTH = $clog2(PIN_ENTRIES);
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_CONFIG = 16'h0004;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
+  localparam logic [15:0] ADDRESS_SAMPLES = 16'h000C;
+  localparam logic [15:0] ADDRESS_LOOKUPS = 16'h0010;
+  localparam logic [15:0] ADDRESS_MISSES = 16'h0014;
+  localparam logic [15:0] ADDRESS_STALLS = 16'h0018;
+  localparam logic [31:0] ID_VALUE = 32'h5458_4301;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_0008;
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [63:0] weight;
+    logic [3:0] lanes;
+    logic last;
+  } beat_t;
+
+  typedef struct {
+    int base_block;
+    int pitch_blocks;
+    int width;
+    int height;
+    bit wrap;
+  } texture_t;
+
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("ERROR at %0t ps: %s", $time, message);
+  endfunction
+
+  // request fields
+
+  function automatic logic [127:0] make_request(int base_block, int pitch_blocks, int width, int height,
+                                                bit wrap, int center_u, int center_v, int step_u,
+                                                int step_v, int count);
+    /*verilator no_inline_task*/
+    logic [127:0] request;
+    request = '0;
+    request[24:0] = base_block[24:0];
+    request[32:25] = pitch_blocks[7:0];
+    request[44:33] = 12'(width - 1);
+    request[56:45] = 12'(height - 1);
+    request[57] = wrap;
+    request[78:58] = center_u[20:0];
+    request[99:79] = center_v[20:0];
+    request[111:100] = step_u[11:0];
+    request[123:112] = step_v[11:0];
+    request[127:124] = 4'(count - 1);
+    return request;
+  endfunction
+
+  function automatic logic [127:0] texture_request(texture_t texture, int center_u, int center_v,
+                                                   int step_u, int step_v, int count);
+    /*verilator no_inline_task*/
+    return make_request(texture.base_block, texture.pitch_blocks, texture.width, texture.height,
+                        texture.wrap, center_u, center_v, step_u, step_v, count);
+  endfunction
+
+  function automatic int probe_count(logic [127:0] request);
+    return int'(request[127:124]) + 1;
+  endfunction
+
+  function automatic int beat_count(logic [127:0] request);
+    return int'(request[127:126]) + 1;
+  endfunction
+
+  function automatic int position_u(logic [127:0] request, int index);
+    int center;
+    int step;
+    center = int'($signed(request[78:58]));
+    step = int'($signed(request[111:100]));
+    return 2 * center + (2 * index - int'(request[127:124])) * step;
+  endfunction
+
+  function automatic int position_v(logic [127:0] request, int index);
+    int center;
+    int step;
+    center = int'($signed(request[99:79]));
+    step = int'($signed(request[123:112]));
+    return 2 * center + (2 * index - int'(request[127:124])) * step;
+  endfunction
+
+  function automatic int map_coordinate(int value, int size_m1, bit wrap);
+    if (wrap)
+      return value & size_m1;
+    if (value < 0)
+      return 0;
+    if (value > size_m1)
+      return size_m1;
+    return value;
+  endfunction
+
+  // texture layout, with the larger functions kept out of line because Verilator would otherwise copy their
+  // unrolled loops into every caller
+
+  function automatic logic [28:0] line_address(logic [127:0] request, int x, int y);
+    /*verilator no_inline_task*/
+    logic [24:0] block;
+    logic [3:0] tile;
+    block = 25'(int'(request[24:0]) + (y >> 4) * int'(request[32:25]) + (x >> 4));
+    tile = {y[3], x[3], y[2], x[2]};
+    return {block, tile};
+  endfunction
+
+  function automatic logic [3:0] texel_index(int x, int y);
+    return {y[1], x[1], y[0], x[0]};
+  endfunction
+
+  function automatic logic [6:0] set_index(logic [28:0] line);
+    return {line[6:4] ^ line[9:7] ^ line[12:10], line[3:0]};
+  endfunction
+
+  function automatic int data_bank(int x, int y);
+    int quad_x;
+    int quad_y;
+    quad_x = x >> 1;
+    quad_y = y >> 1;
+    return ((quad_x + 2 * (quad_y >> 1)) & 3) + 4 * (quad_y & 1);
+  endfunction
+
+  // backing memory of the L2 model
+
+  function automatic logic [31:0] texel_value(logic [28:0] line, logic [3:0] index);
+    return {line[27:0], index} ^ {line[28], 31'b0};
+  endfunction
+
+  function automatic logic [511:0] line_data(logic [28:0] line);
+    /*verilator no_inline_task*/
+    logic [511:0] data;
+    for (int index = 0; index < 16; index++)
+      data[32*index +: 32] = texel_value(line, 4'(index));
+    return data;
+  endfunction
+
+  // expected beats
+
+  function automatic beat_t expected_beat(logic [127:0] request, int beat_number);
+    /*verilator no_inline_task*/
+    beat_t beat;
+    int width_m1;
+    int height_m1;
+    bit wrap;
+    beat = '0;
+    width_m1 = int'(request[44:33]);
+    height_m1 = int'(request[56:45]);
+    wrap = request[57];
+    for (int lane = 0; lane < 4; lane++) begin
+      int index;
+      int u;
+      int v;
+      int x0;
+      int y0;
+      index = 4 * beat_number + lane;
+      if (index >= probe_count(request))
+        continue;
+      u = position_u(request, index);
+      v = position_v(request, index);
+      x0 = u >>> 9;
+      y0 = v >>> 9;
+      beat.lanes[lane] = 1'b1;
+      beat.weight[16*lane +: 8] = u[8:1];
+      beat.weight[16*lane+8 +: 8] = v[8:1];
+      for (int texel = 0; texel < 4; texel++) begin
+        int x;
+        int y;
+        x = map_coordinate(x0 + texel % 2, width_m1, wrap);
+        y = map_coordinate(y0 + texel / 2, height_m1, wrap);
+        beat.data[128*lane+32*texel +: 32] = texel_value(line_address(request, x, y), texel_index(x, y));
+      end
+    end
+    beat.last = beat_number == beat_count(request) - 1;
+    return beat;
+  endfunction
+
+  // one-cycle condition of a group: at most four lines in distinct tag banks, one word per data bank
+
+  function automatic bit group_in_one_cycle(logic [127:0] request, int group);
+    /*verilator no_inline_task*/
+    logic [28:0] lines[4];
+    int line_total;
+    logic [28:0] bank_line[8];
+    int bank_quad[8];
+    bit bank_used[8];
+    bit ok;
+    line_total = 0;
+    ok = 1'b1;
+    for (int bank = 0; bank < 8; bank++)
+      bank_used[bank] = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int index;
+      int x0;
+      int y0;
+      index = 4 * group + lane;
+      if (index >= probe_count(request))
+        continue;
+      x0 = position_u(request, index) >>> 9;
+      y0 = position_v(request, index) >>> 9;
+      for (int texel = 0; texel < 4; texel++) begin
+        int x;
+        int y;
+        int bank;
+        logic [28:0] line;
+        bit known;
+        x = map_coordinate(x0 + texel % 2, int'(request[44:33]), request[57]);
+        y = map_coordinate(y0 + texel / 2, int'(request[56:45]), request[57]);
+        line = line_address(request, x, y);
+        known = 1'b0;
+        for (int seen = 0; seen < line_total; seen++) begin
+          if (lines[seen] == line)
+            known = 1'b1;
+          else if (lines[seen][1:0] == line[1:0])
+            ok = 1'b0;
+        end
+        if (!known && line_total == 4)
+          ok = 1'b0;
+        else if (!known) begin
+          lines[line_total] = line;
+          line_total++;
+        end
+        bank = data_bank(x, y);
+        if (bank_used[bank] && (bank_line[bank] != line || bank_quad[bank] != int'(texel_index(x, y) >> 2)))
+          ok = 1'b0;
+        bank_used[bank] = 1'b1;
+        bank_line[bank] = line;
+        bank_quad[bank] = int'(texel_index(x, y) >> 2);
+      end
+    end
+    return ok;
+  endfunction
+
+  function automatic bit sample_in_one_cycle(logic [127:0] request);
+    /*verilator no_inline_task*/
+    for (int group = 0; group < beat_count(request); group++)
+      if (!group_in_one_cycle(request, group))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int distinct_lines(logic [127:0] request, int group);
+    /*verilator no_inline_task*/
+    logic [28:0] lines[16];
+    int line_total;
+    line_total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int index;
+      int x0;
+      int y0;
+      index = 4 * group + lane;
+      if (index >= probe_count(request))
+        continue;
+      x0 = position_u(request, index) >>> 9;
+      y0 = position_v(request, index) >>> 9;
+      for (int texel = 0; texel < 4; texel++) begin
+        logic [28:0] line;
+        bit known;
+        line = line_address(request, map_coordinate(x0 + texel % 2, int'(request[44:33]), request[57]),
+                            map_coordinate(y0 + texel / 2, int'(request[56:45]), request[57]));
+        known = 1'b0;
+        for (int seen = 0; seen < line_total; seen++)
+          if (lines[seen] == line)
+            known = 1'b1;
+        if (!known) begin
+          lines[line_total] = line;
+          line_total++;
+        end
+      end
+    end
+    return line_total;
+  endfunction
+
+endpackage

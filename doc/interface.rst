@@ -224,7 +224,7 @@ taken through a two-flop synchronizer on its own clock, so that every output
 changes only at a clock edge.
 
 Core reset (``rst_n``). ``req_ready`` and ``l2_fill_ready`` fall at the
-fourth rising edge of ``clk`` after ``rst_n`` falls, or at the fifth when the
+third rising edge of ``clk`` after ``rst_n`` falls, or at the fourth when the
 synchronizer misses the first. From the next edge the core domain is held in
 reset. ``tex_valid`` falls then, and the sample whose beats were being
 sent is cut without its ``tex_last``, so the filter unit must discard a partial
@@ -233,7 +233,7 @@ dropped. A request already on ``l2_req_*`` stays there until L2 takes it, and a
 fill already accepted still clears its request's outstanding state. The pin
 table keeps the outstanding state of every request through a core reset, and
 an entry whose request is outstanding is not reused until its fill has been
-accepted and dropped. After ``rst_n`` rises, the core reset ends at the third or fourth
+accepted and dropped. After ``rst_n`` rises, the core reset ends at the second or third
 ``clk`` edge and the tag valid bits are cleared by a sweep of 32 cycles.
 ``req_ready`` and ``l2_fill_ready`` rise at most 40 edges after ``rst_n``
 rises, and ``reg_ack`` stays low until the sweep has ended. The configuration registers return to their reset

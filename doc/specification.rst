@@ -218,15 +218,16 @@ Edge of ``clk``        Event
 =====================  =================================================================
 E1                     The first synchronizer stage samples ``rst_n`` low (one edge
                        later if it misses the first)
-E2                     The synchronized reset request rises
-E3                     ``core_quiesce`` rises, and the register port stops completing
-                       accesses
-E4                     ``core_reset`` rises (with ``power_on_reset`` if ``reg_rst_n`` is
-                       low too), and ``req_ready`` and ``l2_fill_ready`` fall
-E5                     The first edge that applies the reset: ``tex_valid`` falls
-F4                     ``core_reset`` falls, counting F1 as the first edge after
+E2                     The synchronized reset request rises, and ``core_quiesce``
+                       with it
+E3                     ``req_ready`` and ``l2_fill_ready`` fall, the register port
+                       stops completing accesses, and ``core_reset`` rises (with
+                       ``power_on_reset`` if ``reg_rst_n`` is low too)
+E4                     The first edge that applies the reset: ``tex_valid`` falls
+F3                     ``core_reset`` falls, counting F1 as the first edge after
                        ``rst_n`` rises, and the 32-cycle tag sweep starts
-F37, F38               ``core_quiesce`` falls, then the ready outputs rise
+F36 to F38             The sweep ends, ``core_quiesce`` falls and the ready outputs
+                       rise
 =====================  =================================================================
 
 There are two modes. ``func`` is the functional mode. ``shift`` is scan shift

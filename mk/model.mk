@@ -13,6 +13,9 @@ MODEL_TIME_LIMIT := 300
 .PHONY: model model-check model-variants
 .SECONDARY:
 
+# each verifier takes two threads, so the runs go one after another even under make -j
+.NOTPARALLEL: model model-check model-variants
+
 model: model-check model-variants
 
 model-check: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
@@ -34,18 +37,20 @@ $(MODEL_BUILD)/variants/%.c: $(MODEL_BUILD)/variants/%.m
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
-# the verifier exits non-zero on an error, a violated property or a time-out
+# the verifier exits non-zero on an error, a failed property or a time-out
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
-	rm -f $@
-	timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 40 $(MODEL_BUILD)/$*.log; exit 1; }
-	grep -A 2 'State Space Explored' $(MODEL_BUILD)/$*.log | tee $@
+	@rm -f $@
+	timeout $(MODEL_TIME_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 40 $(MODEL_BUILD)/$*.log; exit 1; }
+	@grep -A 2 'State Space Explored' $(MODEL_BUILD)/$*.log | sed -n 's/^\t*/$*: /p' | tail -n 1 | tee $@
 
-# a variant must be caught by the property named on the patch's expect line
+# a variant passes only when its verifier fails with the message on the patch's expect line
 $(MODEL_BUILD)/variants/%.caught: $(MODEL_BUILD)/variants/%.verifier $(MODEL_CASES)/%.patch
-	expect="$$(sed -n 's/^expect: //p' $(MODEL_CASES)/$*.patch)"; \
+	@rm -f $@
+	@expect="$$(sed -n 's/^expect: //p' $(MODEL_CASES)/$*.patch)"; \
 	test -n "$$expect" || { echo "$*: no expect line"; exit 1; }; \
-	if timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_BUILD)/variants/$*.log 2>&1; then \
-	  echo "$*: variant passed"; exit 1; \
+	if timeout $(MODEL_TIME_LIMIT) $< > $(MODEL_BUILD)/variants/$*.log 2>&1; then \
+	  echo "$*: variant passed"; \
+	  exit 1; \
 	fi; \
-	grep -qF "$$expect" $(MODEL_BUILD)/variants/$*.log || { echo "$*: expected '$$expect'"; tail -n 20 $(MODEL_BUILD)/variants/$*.log; exit 1; }; \
-	echo "$*: $$expect" | tee $@
+	grep -qF "$$expect" $(MODEL_BUILD)/variants/$*.log || { echo "$*: expected $$expect"; tail -n 20 $(MODEL_BUILD)/variants/$*.log; exit 1; }; \
+	echo "$*: caught, $$expect" | tee $@

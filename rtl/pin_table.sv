@@ -93,6 +93,7 @@ module pin_table #(
   logic [3:0]             candidate_valid;
   logic [3:0]             decide_allocate;
   logic [PIN_ENTRIES-1:0] allocate_here;
+  logic [PIN_ENTRIES-1:0] capture_here;
   logic [PIN_ENTRIES-1:0] raise_here;
   logic [2:0]             allocate_count;
   logic                   any_miss;
@@ -247,11 +248,11 @@ module pin_table #(
       hit_onehot = bypass ? (QUARTER'(1) << last_entry[k][ID_WIDTH-1:2]) : live_match;
     end
 
-    // a slot that an entry holds for another line is not a usable hit
     always_ff @(posedge clk) begin
       previous_way <= decide_way[k];
     end
 
+    // a slot that an entry holds for another line is not a usable hit
     always_comb begin
       pinned = pinned8;
       if (same_set8 & last_commit & last_allocate[k]) begin
@@ -297,6 +298,7 @@ module pin_table #(
 
     for (genvar i = 0; i < QUARTER; i++) begin : g_update
       assign allocate_here[4 * i + k] = decide_allocate[k] & (candidate_index == INDEX_WIDTH'(i));
+      assign capture_here[4 * i + k] = decide_valid & need_allocate[k] & candidate_valid[k] & (candidate_index == INDEX_WIDTH'(i));
       assign raise_here[4 * i + k] = decide_commit & pin_hit[k] & hit_onehot[i];
     end
   end
@@ -384,9 +386,11 @@ module pin_table #(
       end
     end
 
+    // the line is captured whether or not the pass commits, because a free
+    // entry's line is never looked at
     clock_gate u_line_gate (
       .clk       (clk),
-      .enable    (allocate_here[e]),
+      .enable    (capture_here[e]),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );

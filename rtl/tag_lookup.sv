@@ -179,6 +179,9 @@ module tag_lookup (
     logic        previous_pair;
     logic [45:0] previous_data;
     logic [2:0]  plru [32];
+    logic        touch_valid;
+    logic [4:0]  touch_row;
+    logic [1:0]  touch_way;
 
     assign issue_row = set_row(ring[issue[1:0]][LINE_LOW + 29 * bank + 2 +: 11]);
     assign stage7_line[bank] = ring[stage7_index][LINE_LOW + 29 * bank +: 29];
@@ -241,7 +244,7 @@ module tag_lookup (
     assign decide_tag_hit[bank] = hit8;
     assign decide_hit_way[bank] = hit_way8;
 
-    // rows written after this pass read them replace what it read
+    // a row written after this pass read it replaces the stale copy
     assign decide_row = set_row(decide_line[bank][12:2]);
 
     always_comb begin
@@ -264,7 +267,7 @@ module tag_lookup (
 
     clock_gate u_write_gate (
       .clk       (clk),
-      .enable    (decide_new_tag[bank] | write_valid[bank]),
+      .enable    ((decide_valid & decide_active[bank]) | write_valid[bank]),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
@@ -282,19 +285,30 @@ module tag_lookup (
       previous_data <= write_data;
     end
 
-    // pseudo-LRU update on every committed lookup
+    // pseudo-LRU update a cycle after each committed lookup, which only
+    // delays the replacement order and keeps the decision off this path
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        touch_valid <= 1'b0;
+      end else begin
+        touch_valid <= decide_commit & decide_active[bank];
+      end
+      touch_row <= decide_row;
+      touch_way <= decide_way[bank];
+    end
+
     always_ff @(posedge clk) begin
       if (core_reset) begin
         for (int row = 0; row < 32; row++) begin
           plru[row] <= 3'd0;
         end
-      end else if (decide_commit & decide_active[bank]) begin
-        if (decide_way[bank][1]) begin
-          plru[decide_row][0] <= 1'b0;
-          plru[decide_row][2] <= ~decide_way[bank][0];
+      end else if (touch_valid) begin
+        if (touch_way[1]) begin
+          plru[touch_row][0] <= 1'b0;
+          plru[touch_row][2] <= ~touch_way[0];
         end else begin
-          plru[decide_row][0] <= 1'b1;
-          plru[decide_row][1] <= ~decide_way[bank][0];
+          plru[touch_row][0] <= 1'b1;
+          plru[touch_row][1] <= ~touch_way[0];
         end
       end
     end

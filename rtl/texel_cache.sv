@@ -47,9 +47,9 @@ module texel_cache #(
   logic                   reg_reset;
   logic                   core_reset_request;
   logic                   port_reset_request;
-  logic                   core_reset_delay;
   logic                   core_reset;
   logic                   core_quiesce;
+  logic                   quiesce_held;
   logic                   power_on_reset;
 
   // walk to lookup
@@ -164,18 +164,19 @@ module texel_cache #(
   );
 
   // core reset sequence
-  // quiesce rises a cycle ahead of the core reset and stays high through the tag
-  // sweep, so that every ready output is low before the logic behind it is
-  // cleared and until it is usable again
+  // quiesce follows the synchronized request at once, so that the ready flops
+  // fall at the edge where core_reset rises, a cycle before the first edge that
+  // clears the logic behind them, and it stays high through the tag sweep
   always_ff @(posedge clk) begin
-    core_reset_delay <= core_reset_request;
-    core_reset       <= core_reset_delay;
-    core_quiesce     <= core_reset_request | core_reset_delay | core_reset | sweep_busy;
+    core_reset   <= core_reset_request;
+    quiesce_held <= core_reset_request | core_reset | sweep_busy;
   end
+
+  assign core_quiesce = core_reset_request | quiesce_held;
 
   // both resets together also clear what a core reset keeps
   always_ff @(posedge clk) begin
-    power_on_reset <= core_reset_delay & port_reset_request;
+    power_on_reset <= core_reset_request & port_reset_request;
   end
 
   // units

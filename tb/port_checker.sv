@@ -28,6 +28,7 @@ module port_checker
 );
 
   localparam int SWEEP_CYCLES = 32;
+  localparam int FILL_WAIT_LIMIT = 8;
 
   logic held_tex_valid;
   logic [580:0] held_tex;
@@ -39,6 +40,8 @@ module port_checker
   int sweep_edges;
   int reg_reset_edges;
   bit swept;
+  bit fill_port_open;
+  int fill_wait;
 
   initial begin
     held_tex_valid = 1'b0;
@@ -51,6 +54,8 @@ module port_checker
     sweep_edges = SWEEP_CYCLES + 1;
     reg_reset_edges = 0;
     swept = 1'b0;
+    fill_port_open = 1'b0;
+    fill_wait = 0;
   end
 
   // core clock ports
@@ -80,6 +85,15 @@ module port_checker
       if (rst_n && swept && sweep_edges <= SWEEP_CYCLES && (req_ready || l2_fill_ready))
         fail($sformatf("ready raised %0d edges after the core reset, before the tag sweep can end",
                        sweep_edges));
+
+      // a full fill buffer waits at most two cycles for its banks
+      if (!rst_n)
+        fill_port_open = 1'b0;
+      else if (l2_fill_ready)
+        fill_port_open = 1'b1;
+      fill_wait = (l2_fill_ready || !fill_port_open || !rst_n) ? 0 : fill_wait + 1;
+      if (fill_wait == FILL_WAIT_LIMIT)
+        fail($sformatf("l2_fill_ready low for %0d cycles outside a core reset", FILL_WAIT_LIMIT));
 
       // valid held until transfer
       if (held_tex_valid && rst_n) begin

@@ -622,6 +622,8 @@ module texel_cache_tb;
         worst = latency;
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 16)
+      fail($sformatf("all-hit latency of %0d cycles, above 16", worst));
   endtask
 
   task automatic run_cases();
@@ -1014,6 +1016,15 @@ module texel_cache_tb;
     $display("INFO at most %0d misses outstanding with a reserve of 127 entries", most_outstanding);
     if (most_outstanding > 8)
       fail($sformatf("%0d misses outstanding with a reserve of 127 entries", most_outstanding));
+    register_write(ADDRESS_CONFIG, 32'h20);
+    wait_cycles(20);
+    most_outstanding = 0;
+    repeat (12)
+      request_queue.push_back(miss_request(32'h6A000));
+    wait_drained(40000);
+    $display("INFO at most %0d misses outstanding with a reserve of 32 entries", most_outstanding);
+    if (most_outstanding < 20 || most_outstanding > 40)
+      fail($sformatf("%0d misses outstanding with a reserve of 32 of 64 entries", most_outstanding));
     register_write(ADDRESS_CONFIG, 32'h0);
     wait_cycles(20);
     most_outstanding = 0;
@@ -1021,8 +1032,25 @@ module texel_cache_tb;
       request_queue.push_back(miss_request(32'h6C000));
     wait_drained(40000);
     $display("INFO at most %0d misses outstanding with no reserve", most_outstanding);
-    if (most_outstanding < 16)
+    if (most_outstanding < 48)
       fail($sformatf("only %0d misses outstanding with no reserve", most_outstanding));
+
+    // STATUS while fills are held back
+    hold_fills = 1'b1;
+    repeat (12)
+      request_queue.push_back(miss_request(32'h6E000));
+    for (int quiet = 0; quiet < 200; quiet++) begin
+      @(posedge clk);
+      if (l2_req_valid)
+        quiet = 0;
+    end
+    register_read(ADDRESS_STATUS, data);
+    $display("INFO with fills held: STATUS %h, %0d misses outstanding", data, l2_outstanding);
+    if (data[14:8] != 7'(l2_outstanding) || data[6:0] < data[14:8] || !data[17] || data[16] ||
+        data[31:18] != 0 || data[15] || data[7])
+      fail($sformatf("STATUS reads %h with %0d misses outstanding and samples in flight", data, l2_outstanding));
+    hold_fills = 1'b0;
+    wait_drained(40000);
 
     // a core reset returns every register to its reset value
     register_write(ADDRESS_CONFIG, 32'h21);
@@ -1048,6 +1076,8 @@ module texel_cache_tb;
     logic [31:0] stalls_start;
     logic [31:0] stalls_cold;
     logic [31:0] stalls_warm;
+    int most_per_set;
+    int requests_before;
     longint cycles_warm;
     real rate;
 
@@ -1086,9 +1116,9 @@ module texel_cache_tb;
     end
     wait_drained(60000);
 
-    // fills that meet back-to-back hits on their data banks
-    latency_min = 1;
-    latency_max = 6;
+    // fills that meet a run of hits on their data banks
+    latency_min = 15;
+    latency_max = 15;
     l2_ready_percent = 100;
     tex_ready_percent = 100;
     foreach (walks[index])
@@ -1096,13 +1126,19 @@ module texel_cache_tb;
     foreach (walks[index])
       request_queue.push_back(walks[index]);
     wait_drained(4000);
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 8; round++) begin
+      int requests_before;
+      tex_stall = 1'b1;
       foreach (walks[index])
         request_queue.push_back(walks[index]);
-      request_queue.push_back(texture_request('{32'h64000, 16, 256, 256, 1'b0}, (8 + 16 * (round % 12)) * 256,
-                                              (8 + 16 * (round / 12)) * 256, 256, 0, 16));
+      request_queue.push_back(texture_request('{32'h64000, 16, 256, 256, 1'b0}, (8 + 24 * round) * 256,
+                                              8 * 256, 256, 0, 16));
+      requests_before = l2_requests;
+      while (l2_requests == requests_before)
+        @(posedge clk);
+      tex_stall = 1'b0;
+      wait_drained(4000);
     end
-    wait_drained(20000);
     tex_ready_percent = 90;
     l2_ready_percent = 80;
     latency_min = 30;
@@ -1119,9 +1155,28 @@ module texel_cache_tb;
     // three textures 64 KB apart, vertical walks at one footprint
     foreach (apart[index])
       apart[index] = '{32'h80000 + 32'h40 * index, 16, 256, 256, 1'b0};
-    foreach (walks[index])
-      walks[index] = texture_request(apart[0], random_between(100, 140) * 256 + 40,
-                                     random_between(100, 140) * 256 + 99, 0, 256, 16);
+    do begin
+      bit lines[logic [28:0]];
+      int per_set[128];
+      most_per_set = 0;
+      foreach (walks[index])
+        walks[index] = texture_request(apart[0], random_between(100, 140) * 256 + 40,
+                                       random_between(100, 140) * 256 + 99, 0, 256, 16);
+      foreach (walks[index])
+        foreach (apart[surface])
+          for (int probe = 0; probe < 16; probe++)
+            for (int texel = 0; texel < 4; texel++)
+              lines[line_address({walks[index][127:25], 25'(apart[surface].base_block)},
+                                 (position_u(walks[index], probe) >>> 9) + texel % 2,
+                                 (position_v(walks[index], probe) >>> 9) + texel / 2)] = 1'b1;
+      foreach (per_set[set])
+        per_set[set] = 0;
+      foreach (lines[line]) begin
+        per_set[set_index(line)]++;
+        if (per_set[set_index(line)] > most_per_set)
+          most_per_set = per_set[set_index(line)];
+      end
+    end while (most_per_set > 2);
     latency_min = 60;
     latency_max = 60;
     l2_ready_percent = 100;
@@ -1132,6 +1187,7 @@ module texel_cache_tb;
         request_queue.push_back({walks[index][127:25], 25'(apart[surface].base_block)});
     wait_drained(40000);
     register_read(ADDRESS_STALLS, stalls_cold);
+    requests_before = l2_requests;
     measure_first = samples_accepted;
     measure_last = samples_accepted + 23;
     foreach (walks[index])
@@ -1141,8 +1197,10 @@ module texel_cache_tb;
     register_read(ADDRESS_STALLS, stalls_warm);
     cycles_warm = measure_end_cycle - measure_start_cycle + 1;
     rate = real'(measure_texels) / real'(cycles_warm);
-    $display("INFO three textures 64 KB apart, vertical 16:1 walks: %0d stall cycles with misses, %0d stall cycles all hit, %0.3f texels per cycle all hit",
-             stalls_cold - stalls_start, stalls_warm - stalls_cold, rate);
+    $display("INFO three textures 64 KB apart, vertical 16:1 walks: %0d stall cycles with misses, %0d stall cycles all hit, %0.3f texels per cycle all hit, %0d L2 requests in the all-hit pass",
+             stalls_cold - stalls_start, stalls_warm - stalls_cold, rate, l2_requests - requests_before);
+    if (rate < 16.0)
+      fail($sformatf("vertical walks of three textures 64 KB apart run at %0.3f texels per cycle all hit", rate));
   endtask
 
   task automatic run_pinning();
@@ -1170,6 +1228,16 @@ module texel_cache_tb;
              status[6:0], status[14:8], status[17], request_queue.size());
     if (!status[17] || status[6:0] == 0)
       fail($sformatf("STATUS %h during a tex_ready stall shows no pinned entries or no sample in flight", status));
+    tex_stall = 1'b0;
+    wait_drained(20000);
+
+    // one line pinned by hundreds of lanes while the other textures miss in its set
+    tex_stall = 1'b1;
+    repeat (40)
+      request_queue.push_back(texture_request(same_set[1], 40 * 256 + 128, 40 * 256 + 128, 0, 0, 16));
+    foreach (same_set[index])
+      request_queue.push_back(texture_request(same_set[index], 40 * 256 + 128, 40 * 256 + 128, 0, 0, 16));
+    wait_cycles(800);
     tex_stall = 1'b0;
     wait_drained(20000);
 
@@ -1210,6 +1278,8 @@ module texel_cache_tb;
     rate = real'(measure_texels) / real'(measure_end_cycle - measure_start_cycle + 1);
     $display("INFO %s: %0.3f texels per cycle all hit, %0d of 32 samples within the one-cycle condition", what,
              rate, in_condition);
+    if (in_condition == 32 && rate < 16.0)
+      fail($sformatf("%s run at %0.3f texels per cycle within the one-cycle condition", what, rate));
   endtask
 
   task automatic run_rates();

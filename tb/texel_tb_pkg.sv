@@ -129,7 +129,7 @@ package texel_tb_pkg;
   // backing memory of the L2 model
 
   function automatic logic [31:0] texel_value(logic [28:0] line, logic [3:0] index);
-    return {line[27:0], index} ^ {line[28], 31'b0};
+    return {line[27:0], index ^ line[3:0]} ^ {line[28], 31'b0};
   endfunction
 
   function automatic logic [511:0] line_data(logic [28:0] line);

@@ -274,7 +274,7 @@ begin
   Pop();
 end;
 
--- resets
+-- reset clearing
 
 procedure ClearCore();
 begin
@@ -420,6 +420,7 @@ end;
 
 -- resets
 
+-- both resets together need l2 to hold no request of the block, as the interface requires
 rule "core reset asserted"
   core != HELD & resets_left > 0 & (!register_reset | Quiet())
 ==>
@@ -439,7 +440,7 @@ begin
   core := SWEEPING;
 end;
 
--- the captured fill is resolved in the first cycle after the reset, long before the 32-cycle sweep ends
+-- the sweep waits for an empty fill buffer, which the design empties in the first cycle of its 32-cycle sweep
 rule "tag sweep ends"
   core = SWEEPING & !captured.valid
 ==>
@@ -447,7 +448,6 @@ begin
   core := RUNNING;
 end;
 
--- the interface requires l2 to hold no request of the block when both resets are asserted together
 rule "register reset asserted"
   !register_reset & resets_left > 0 & (core != HELD | Quiet())
 ==>

@@ -1,5 +1,6 @@
 package texel_tb_pkg;
 
+  // the design's default, which the bench does not override
   localparam int PIN_ENTRIES = 64;
   localparam int ID_WIDTH = $clog2(PIN_ENTRIES);
 
@@ -180,7 +181,7 @@ package texel_tb_pkg;
     return beat;
   endfunction
 
-  // one-cycle condition of a group: at most four lines in distinct tag banks, one word per data bank
+  // one-cycle condition, at most four lines in distinct tag banks and one word per data bank
 
   function automatic bit group_in_one_cycle(logic [127:0] request, int group);
     /*verilator no_inline_task*/

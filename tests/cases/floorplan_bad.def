@@ -1,3 +1,5 @@
+# faults that scripts/check_floorplan.py must reject: data bank 3 flipped to FS,
+# req_valid on the east edge, and a VDD strap on M8
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

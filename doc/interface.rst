@@ -20,7 +20,8 @@ Parameters
 ==================  =======  ===================================================
 Parameter           Default  Meaning
 ==================  =======  ===================================================
-``PIN_ENTRIES``     64       Entries of the pin and miss table (48 to 96)
+``PIN_ENTRIES``     48       Entries of the pin and miss table (48 to 96, a
+                             multiple of 4)
 ``ID_WIDTH``        6        ``$clog2(PIN_ENTRIES)``, width of the L2 ids
 ==================  =======  ===================================================
 
@@ -206,7 +207,7 @@ Address  Name              Type  Reset        Content
                                               [17] samples in flight
 0x000C   ``SAMPLES``       RO    0            Samples accepted, wraps
 0x0010   ``LOOKUPS``       RO    0            Line lookups, wraps
-0x0014   ``MISSES``        RO    0            Line misses (pin entries allocated), wraps
+0x0014   ``MISSES``        RO    0            Line misses (lines requested from L2), wraps
 0x0018   ``STALLS``        RO    0            Cycles in which the walk stalled, wraps
 =======  ================  ====  ===========  =============================================
 

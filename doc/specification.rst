@@ -115,8 +115,8 @@ Cycle after accept Stage
 8                  Queue read
 9                  Residency check of the record's pin entries, bank plan
 10                 Bank address, fill arbitration
-11                 Data macro read, use counts lowered
-12                 Read-data registers
+11                 Data macro read
+12                 Read-data registers, use counts lowered
 13 to 14          Crossbar, output register
 15                 First beat on ``tex_*``
 =================  =============================================================
@@ -139,8 +139,9 @@ entry index is the L2 request id.
 - A lookup that pins a line raises its count by the number of lanes of the
   group that use the line.
 - The counts of a group's lines are lowered when the group's last data macro
-  read is issued, not when its probe record is read, so a line stays pinned
-  until its data has been read even when the output stalls.
+  read has landed in the read-data registers, not when its probe record is
+  read, so a line stays pinned until its data has been read even when the
+  output stalls.
 - A resident entry whose count reaches zero is freed. Its line stays in the
   cache, unpinned.
 - A miss allocates a free entry whose outstanding bit is clear, and a victim
@@ -162,6 +163,36 @@ The tag macros have one port and no write mask, so a tag write rewrites the
 whole row and takes the bank's port for a cycle, and a following group that
 reads that bank waits one cycle. The tag writes of the last groups are
 forwarded into the way compare and into the partner way of each row write.
+
+Entries are split by tag bank: entry ``e`` holds only lines of tag bank
+``e mod 4``, so each of the four lookups of a group is compared against a
+quarter of the table. ``PIN_ENTRIES`` must therefore be a multiple of 4. A walk
+that touches only two tag banks can use only half the entries for its misses.
+
+A pass that cannot allocate (no free entry in its bank, all four ways of its
+set pinned, or the prefetch reserve reached) is not committed. It and the
+passes behind it are issued again from a four-pass ring, which costs three
+cycles and keeps the walk in order. A group that needs two lines of one tag
+bank becomes several queue rows, and a row that needs two words of one data
+bank is read in two parts that the crossbar merges into one beat.
+
+The protocol models settled these rules, which the RTL follows:
+
+- An entry is allocated only when its outstanding bit is clear and neither the
+  request on ``l2_req_*`` nor the fill buffer names its id.
+- A group held or issued again at the tag decision sees every tag write to its
+  row, through the forwarding path, or reads the row again.
+- A raised and a lowered count on the same entry in one cycle add up, and the
+  entry is freed only when the sum is zero and the entry is resident.
+- Allocation and victim choice see the table as it stands at the clock edge,
+  and an entry or way freed in a cycle can be taken from the next cycle.
+- The walk waits while the probe queue has no room for the group's record.
+- The fill buffer clears the outstanding bit in the cycle after the fill is
+  accepted, also during a core reset, and drops the fill then if its entry is
+  free. The entry becomes resident at the edge at which the fill data is
+  written.
+- The prefetch reserve is compared against the entries that could be
+  allocated under the first rule.
 
 Fills and outstanding requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

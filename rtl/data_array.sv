@@ -1,5 +1,5 @@
 module data_array #(
-  parameter int PIN_ENTRIES = 64,
+  parameter int PIN_ENTRIES = 48,
   parameter int ID_WIDTH = $clog2(PIN_ENTRIES)
 ) (
   input  logic                  clk,

@@ -1,5 +1,5 @@
 module pin_table #(
-  parameter int PIN_ENTRIES = 64,
+  parameter int PIN_ENTRIES = 48,
   parameter int ID_WIDTH = $clog2(PIN_ENTRIES)
 ) (
   input  logic                        clk,
@@ -11,6 +11,8 @@ module pin_table #(
   input  logic                        stage7_valid,
   input  logic [3:0]                  stage7_active,
   input  logic [3:0][28:0]            stage7_line,
+  input  logic [3:0][3:0]             stage7_row_valid,
+  input  logic [3:0][2:0]             stage7_plru,
 
   input  logic                        decide_valid,
   input  logic [3:0]                  decide_active,
@@ -18,12 +20,11 @@ module pin_table #(
   input  logic [3:0][2:0]             decide_uses,
   input  logic [3:0]                  decide_tag_hit,
   input  logic [3:0][1:0]             decide_hit_way,
-  input  logic [3:0][3:0]             decide_row_valid,
-  input  logic [3:0][2:0]             decide_plru,
   output logic                        decide_commit,
   output logic                        decide_fail,
   output logic [3:0]                  decide_new_tag,
   output logic [3:0][1:0]             decide_way,
+  output logic [3:0][1:0]             decide_victim,
   output logic [3:0][6:0]             decide_entry,
   output logic [3:0]                  decide_resident,
 
@@ -62,18 +63,14 @@ module pin_table #(
   localparam int COUNT_WIDTH = 10;
   localparam int MISS_DEPTH = 1 << ID_WIDTH;
 
-  localparam logic [1:0] STATE_FREE = 2'd0;
-  localparam logic [1:0] STATE_PENDING = 2'd1;
-  localparam logic [1:0] STATE_ISSUED = 2'd2;
-  localparam logic [1:0] STATE_RESIDENT = 2'd3;
-
-  // entry storage
-  logic [1:0]             entry_state [PIN_ENTRIES];
+  // entry storage, state one-hot (pending, issued, resident) with a valid copy
+  logic [PIN_ENTRIES-1:0] entry_valid;
+  logic [PIN_ENTRIES-1:0] entry_pending;
+  logic [PIN_ENTRIES-1:0] entry_issued;
   logic [COUNT_WIDTH-1:0] entry_count [PIN_ENTRIES];
   logic [28:0]            entry_line [PIN_ENTRIES];
   logic [1:0]             entry_way [PIN_ENTRIES];
   logic [PIN_ENTRIES-1:0] entry_outstanding;
-  logic [PIN_ENTRIES-1:0] entry_valid;
   logic [PIN_ENTRIES-1:0] entry_free;
   logic [PIN_ENTRIES-1:0] out_hold;
 
@@ -82,7 +79,6 @@ module pin_table #(
   logic [3:0]             last_allocate;
   logic [3:0]             last_miss;
   logic [ID_WIDTH-1:0]    last_entry [4];
-  logic [PIN_ENTRIES-1:0] last_allocate_mask;
 
   // decision
   logic [3:0]             pin_hit;
@@ -91,10 +87,10 @@ module pin_table #(
   logic [3:0]             need_victim;
   logic [3:0]             victim_found;
   logic [3:0]             candidate_valid;
-  logic [3:0]             decide_allocate;
-  logic [PIN_ENTRIES-1:0] allocate_here;
-  logic [PIN_ENTRIES-1:0] capture_here;
-  logic [PIN_ENTRIES-1:0] raise_here;
+  logic [PIN_ENTRIES-1:0] candidate_vector;
+  logic [PIN_ENTRIES-1:0] hit_vector;
+  logic [PIN_ENTRIES-1:0] allocate_vector;
+  logic [3:0][1:0]        allocate_way;
   logic [2:0]             allocate_count;
   logic                   any_miss;
   logic                   miss_room;
@@ -118,12 +114,15 @@ module pin_table #(
   logic                   pick_take;
   logic [ID_WIDTH-1:0]    pick_next;
   logic                   pick_from_queue;
-  logic                   next_valid;
-  logic [ID_WIDTH-1:0]    next_id;
-  logic [28:0]            next_line;
-  logic                   next_load;
+  logic [1:0]             slot_valid;
+  logic [ID_WIDTH-1:0]    slot_id [2];
+  logic [28:0]            slot_line [2];
+  logic                   slot_write;
+  logic                   slot_read;
+  logic                   slot_room;
   logic                   out_load;
-  logic                   out_accept;
+  logic                   accept_valid;
+  logic [ID_WIDTH-1:0]    accept_id;
   logic [PIN_ENTRIES-1:0] picked;
   logic [PIN_ENTRIES-1:0] filled;
 
@@ -131,18 +130,32 @@ module pin_table #(
     set_row = {line[6:4] ^ line[9:7] ^ line[12:10], line[3:2]};
   endfunction
 
+  // victim among the available ways, empty ways first, then pseudo-LRU
+  function automatic logic [2:0] choose_victim(input logic [3:0] available, input logic [3:0] row_valid, input logic [2:0] plru);
+    logic [3:0] empty_ways;
+    logic [1:0] way;
+    empty_ways = available & ~row_valid;
+    if (|empty_ways) begin
+      way = empty_ways[0] ? 2'd0 : empty_ways[1] ? 2'd1 : empty_ways[2] ? 2'd2 : 2'd3;
+    end else if ((plru[0] & |available[3:2]) | ~|available[1:0]) begin
+      way = (plru[2] & available[3]) | ~available[2] ? 2'd3 : 2'd2;
+    end else begin
+      way = (plru[1] & available[1]) | ~available[0] ? 2'd1 : 2'd0;
+    end
+    choose_victim = {|available, way};
+  endfunction
+
   // entry status
   always_comb begin
     for (int e = 0; e < PIN_ENTRIES; e++) begin
-      entry_valid[e] = entry_state[e] != STATE_FREE;
-      entry_resident[e] = entry_state[e] == STATE_RESIDENT;
-      out_hold[e] = l2_req_valid & (l2_req_id == ID_WIDTH'(e));
+      out_hold[e] = (l2_req_valid & (l2_req_id == ID_WIDTH'(e))) | (accept_valid & (accept_id == ID_WIDTH'(e)));
       entry_free[e] = ~entry_valid[e] & ~entry_outstanding[e] & ~out_hold[e];
     end
   end
 
-  // the free count is a cycle old, so the entries taken by the previous
-  // decision are subtracted here and entries freed since are not yet counted
+  // the free count and the free-entry candidates are a cycle old, so the
+  // entries taken by the previous decision are left out here, and entries
+  // freed since are not used until the next cycle
   logic [2:0] last_count;
   logic [7:0] reserve_base;
 
@@ -167,37 +180,68 @@ module pin_table #(
     logic [QUARTER-1:0]     quarter_valid;
     logic [QUARTER-1:0]     quarter_free;
     logic [QUARTER-1:0]     quarter_resident;
-    logic [QUARTER-1:0]     quarter_fresh;
+    logic [QUARTER-1:0]     first_free;
+    logic [QUARTER-1:0]     second_free;
+    logic [INDEX_WIDTH-1:0] first_index;
+    logic [INDEX_WIDTH-1:0] second_index;
+    logic                   first_valid;
+    logic                   second_valid;
+    logic                   first_taken;
+    logic [QUARTER-1:0]     candidate_onehot;
+    logic [INDEX_WIDTH-1:0] candidate_index;
     logic [QUARTER-1:0]     match7;
     logic [3:0]             pinned7;
     logic                   same_line7;
     logic                   same_set7;
     logic [4:0]             row7;
+    logic [2:0]             victim7 [5];
     logic [QUARTER-1:0]     match8;
     logic [3:0]             pinned8;
     logic                   same_line8;
     logic                   same_set8;
+    logic [2:0]             victim8 [5];
     logic                   stage8_clk;
     logic [QUARTER-1:0]     live_match;
     logic [INDEX_WIDTH-1:0] pin_index;
     logic [1:0]             pin_way;
     logic                   bypass;
+    logic                   previous_hold;
+    logic [2:0]             victim;
     logic [INDEX_WIDTH-1:0] hit_index;
     logic [QUARTER-1:0]     hit_onehot;
-    logic [3:0]             pinned;
-    logic [3:0]             available;
-    logic [3:0]             empty_ways;
-    logic [2:0]             plru;
-    logic [1:0]             victim_way;
-    logic [INDEX_WIDTH-1:0] candidate_index;
     logic [1:0]             previous_way;
 
     for (genvar i = 0; i < QUARTER; i++) begin : g_view
       assign quarter_valid[i] = entry_valid[4 * i + k];
       assign quarter_free[i] = entry_free[4 * i + k];
       assign quarter_resident[i] = entry_resident[4 * i + k];
-      assign quarter_fresh[i] = ~last_allocate_mask[4 * i + k];
     end
+
+    // first and second free entry, registered for the next decision
+    always_ff @(posedge clk) begin
+      first_free <= quarter_free & ~(quarter_free - QUARTER'(1));
+      second_free <= (quarter_free & (quarter_free - QUARTER'(1))) & ~((quarter_free & (quarter_free - QUARTER'(1))) - QUARTER'(1));
+    end
+
+    always_comb begin
+      first_valid = |first_free;
+      second_valid = |second_free;
+      first_index = '0;
+      second_index = '0;
+      for (int i = 0; i < QUARTER; i++) begin
+        if (first_free[i]) begin
+          first_index = first_index | INDEX_WIDTH'(i);
+        end
+        if (second_free[i]) begin
+          second_index = second_index | INDEX_WIDTH'(i);
+        end
+      end
+    end
+
+    assign first_taken = last_commit & last_allocate[k] & (last_entry[k][ID_WIDTH-1:2] == first_index);
+    assign candidate_valid[k] = first_taken ? second_valid : first_valid;
+    assign candidate_onehot = first_taken ? second_free : first_free;
+    assign candidate_index = first_taken ? second_index : first_index;
 
     // stage 7 compare
     assign row7 = set_row(stage7_line[k][12:2]);
@@ -216,6 +260,14 @@ module pin_table #(
       end
     end
 
+    // victims for each way that the decision ahead may still take in this set
+    always_comb begin
+      victim7[4] = choose_victim(~pinned7, stage7_row_valid[k], stage7_plru[k]);
+      for (int w = 0; w < 4; w++) begin
+        victim7[w] = choose_victim(~pinned7 & ~(4'b0001 << w), stage7_row_valid[k], stage7_plru[k]);
+      end
+    end
+
     clock_gate u_stage8_gate (
       .clk       (clk),
       .enable    (stage7_valid),
@@ -228,10 +280,13 @@ module pin_table #(
       pinned8 <= pinned7;
       same_line8 <= same_line7;
       same_set8 <= same_set7;
+      for (int j = 0; j < 5; j++) begin
+        victim8[j] <= victim7[j];
+      end
     end
 
     // pin hit, with a bypass of the previous decision
-    assign live_match = match8 & quarter_valid & quarter_fresh & {QUARTER{decide_active[k]}};
+    assign live_match = match8 & quarter_valid;
     assign bypass = decide_active[k] & same_line8 & last_commit & last_allocate[k];
     assign pin_hit[k] = |live_match | bypass;
 
@@ -252,54 +307,26 @@ module pin_table #(
       previous_way <= decide_way[k];
     end
 
-    // a slot that an entry holds for another line is not a usable hit
-    always_comb begin
-      pinned = pinned8;
-      if (same_set8 & last_commit & last_allocate[k]) begin
-        pinned[previous_way] = 1'b1;
-      end
-    end
+    // the way that the previous decision took in this set is pinned as well,
+    // and a slot that an entry holds for another line is not a usable hit
+    assign previous_hold = same_set8 & last_commit & last_allocate[k];
+    assign victim = previous_hold ? victim8[{1'b0, previous_way}] : victim8[4];
+    assign victim_found[k] = victim[2];
+    assign decide_victim[k] = victim[1:0];
 
-    assign hit_usable[k] = decide_tag_hit[k] & ~pinned[decide_hit_way[k]];
+    assign hit_usable[k] = decide_tag_hit[k] & ~pinned8[decide_hit_way[k]] & ~(previous_hold & (previous_way == decide_hit_way[k]));
     assign need_allocate[k] = decide_active[k] & ~pin_hit[k];
     assign need_victim[k] = need_allocate[k] & ~hit_usable[k];
-
-    // victim among unpinned ways, empty ways first, then pseudo-LRU
-    assign available = ~pinned;
-    assign empty_ways = available & ~decide_row_valid[k];
-    assign plru = decide_plru[k];
-    assign victim_found[k] = |available;
-
-    always_comb begin
-      if (|empty_ways) begin
-        victim_way = empty_ways[0] ? 2'd0 : empty_ways[1] ? 2'd1 : empty_ways[2] ? 2'd2 : 2'd3;
-      end else if ((plru[0] & |available[3:2]) | ~|available[1:0]) begin
-        victim_way = (plru[2] & available[3]) | ~available[2] ? 2'd3 : 2'd2;
-      end else begin
-        victim_way = (plru[1] & available[1]) | ~available[0] ? 2'd1 : 2'd0;
-      end
-    end
-
-    // first free entry of the quarter
-    always_comb begin
-      candidate_valid[k] = 1'b0;
-      candidate_index = '0;
-      for (int i = QUARTER - 1; i >= 0; i--) begin
-        if (quarter_free[i]) begin
-          candidate_valid[k] = 1'b1;
-          candidate_index = INDEX_WIDTH'(i);
-        end
-      end
-    end
+    assign allocate_way[k] = hit_usable[k] ? decide_hit_way[k] : victim[1:0];
 
     assign decide_entry[k] = 7'({pin_hit[k] ? hit_index : candidate_index, 2'(k)});
-    assign decide_way[k] = bypass ? previous_way : |live_match ? pin_way : hit_usable[k] ? decide_hit_way[k] : victim_way;
+    assign decide_way[k] = bypass ? previous_way : |live_match ? pin_way : allocate_way[k];
     assign decide_resident[k] = pin_hit[k] ? |(hit_onehot & quarter_resident) : hit_usable[k];
 
     for (genvar i = 0; i < QUARTER; i++) begin : g_update
-      assign allocate_here[4 * i + k] = decide_allocate[k] & (candidate_index == INDEX_WIDTH'(i));
-      assign capture_here[4 * i + k] = decide_valid & need_allocate[k] & candidate_valid[k] & (candidate_index == INDEX_WIDTH'(i));
-      assign raise_here[4 * i + k] = decide_commit & pin_hit[k] & hit_onehot[i];
+      assign candidate_vector[4 * i + k] = candidate_onehot[i];
+      assign hit_vector[4 * i + k] = pin_hit[k] & hit_onehot[i];
+      assign allocate_vector[4 * i + k] = need_allocate[k] & candidate_onehot[i];
     end
   end
 
@@ -310,7 +337,6 @@ module pin_table #(
     reserve_ok = reserve_met[allocate_count] | queue_empty;
     decide_fail = decide_valid & (|(need_allocate & ~candidate_valid) | |(need_victim & ~victim_found) | (any_miss & (~reserve_ok | ~miss_room)));
     decide_commit = decide_valid & ~decide_fail;
-    decide_allocate = need_allocate & {4{decide_commit}};
     decide_new_tag = need_victim & {4{decide_commit}};
   end
 
@@ -319,12 +345,10 @@ module pin_table #(
       last_commit <= 1'b0;
       last_allocate <= 4'b0000;
       last_miss <= 4'b0000;
-      last_allocate_mask <= '0;
     end else begin
       last_commit <= decide_commit;
-      last_allocate <= decide_allocate;
+      last_allocate <= need_allocate & {4{decide_commit}};
       last_miss <= decide_new_tag;
-      last_allocate_mask <= allocate_here;
     end
   end
 
@@ -346,6 +370,8 @@ module pin_table #(
     end
   end
 
+  // every entry works out its next count and state for both outcomes of the
+  // decision, and the commit picks one at the end
   for (genvar e = 0; e < PIN_ENTRIES; e++) begin : g_entry
     localparam int BANK = e % 4;
 
@@ -353,51 +379,70 @@ module pin_table #(
     logic [COUNT_WIDTH-1:0] decrement;
     logic [COUNT_WIDTH-1:0] count_kept;
     logic [COUNT_WIDTH-1:0] count_raised;
-    logic [COUNT_WIDTH-1:0] count_next;
+    logic [COUNT_WIDTH-1:0] count_decided;
+    logic                   kept_zero;
+    logic                   raised_zero;
+    logic                   free_kept;
+    logic                   free_decided;
     logic                   line_clk;
     logic [28:0]            line_stored;
     logic [1:0]             way_stored;
 
-    // both sums are formed before the decision settles, which then picks one
     assign increment = COUNT_WIDTH'(decide_uses[BANK]);
     assign decrement = release_valid & release_line_valid[BANK] & (release_entry[BANK] == 7'(e)) ? COUNT_WIDTH'(release_uses[BANK]) : '0;
     assign count_kept = entry_count[e] - decrement;
     assign count_raised = count_kept + increment;
-    assign count_next = raise_here[e] ? count_raised : count_kept;
+    assign kept_zero = entry_count[e] == decrement;
+    assign raised_zero = count_raised == '0;
+    assign count_decided = allocate_vector[e] ? increment : hit_vector[e] ? count_raised : count_kept;
+    assign free_kept = entry_resident[e] & kept_zero;
+    assign free_decided = entry_resident[e] & (hit_vector[e] ? raised_zero : kept_zero);
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
-        entry_state[e] <= STATE_FREE;
         entry_count[e] <= '0;
-      end else if (allocate_here[e]) begin
-        entry_state[e] <= hit_usable[BANK] ? STATE_RESIDENT : STATE_PENDING;
-        entry_count[e] <= increment;
       end else begin
-        entry_count[e] <= count_next;
-        if ((entry_state[e] == STATE_PENDING) & picked[e]) begin
-          entry_state[e] <= STATE_ISSUED;
+        entry_count[e] <= decide_commit ? count_decided : count_kept;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        entry_valid[e] <= 1'b0;
+        entry_pending[e] <= 1'b0;
+        entry_issued[e] <= 1'b0;
+        entry_resident[e] <= 1'b0;
+      end else if (decide_commit & allocate_vector[e]) begin
+        entry_valid[e] <= 1'b1;
+        entry_pending[e] <= ~hit_usable[BANK];
+        entry_resident[e] <= hit_usable[BANK];
+      end else if (decide_commit ? free_decided : free_kept) begin
+        entry_valid[e] <= 1'b0;
+        entry_resident[e] <= 1'b0;
+      end else begin
+        if (entry_pending[e] & picked[e]) begin
+          entry_pending[e] <= 1'b0;
+          entry_issued[e] <= 1'b1;
         end
-        if ((entry_state[e] == STATE_ISSUED) & filled[e]) begin
-          entry_state[e] <= STATE_RESIDENT;
-        end
-        if ((entry_state[e] == STATE_RESIDENT) & (count_next == '0)) begin
-          entry_state[e] <= STATE_FREE;
+        if (entry_issued[e] & filled[e]) begin
+          entry_issued[e] <= 1'b0;
+          entry_resident[e] <= 1'b1;
         end
       end
     end
 
-    // the line is captured whether or not the pass commits, because a free
-    // entry's line is never looked at
+    // the line is captured into the candidate whether or not the pass
+    // allocates or commits, because a free entry's line is never looked at
     clock_gate u_line_gate (
       .clk       (clk),
-      .enable    (capture_here[e]),
+      .enable    (decide_valid & decide_active[BANK] & candidate_vector[e]),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
 
     always_ff @(posedge line_clk) begin
       line_stored <= decide_line[BANK];
-      way_stored <= decide_way[BANK];
+      way_stored <= allocate_way[BANK];
     end
 
     assign entry_line[e] = line_stored;
@@ -408,7 +453,7 @@ module pin_table #(
     always_ff @(posedge clk) begin
       if (power_on_reset) begin
         entry_outstanding[e] <= 1'b0;
-      end else if (out_accept & (l2_req_id == ID_WIDTH'(e))) begin
+      end else if (accept_valid & (accept_id == ID_WIDTH'(e))) begin
         entry_outstanding[e] <= 1'b1;
       end else if (fill_match_valid & (fill_match_id == ID_WIDTH'(e))) begin
         entry_outstanding[e] <= 1'b0;
@@ -420,7 +465,7 @@ module pin_table #(
   logic [12:0] fill_line;
 
   assign fill_line = entry_line[fill_match_id][12:0];
-  assign fill_match_pending = entry_state[fill_match_id] == STATE_ISSUED;
+  assign fill_match_pending = entry_issued[fill_match_id];
   assign fill_match_slot = {set_row(fill_line[12:2]), fill_line[1:0], entry_way[fill_match_id]};
 
   // miss queue in allocation order
@@ -433,7 +478,7 @@ module pin_table #(
   assign miss_used = miss_write - miss_read;
   assign miss_room = miss_used <= (ID_WIDTH + 1)'(MISS_DEPTH - 8);
   assign miss_head = miss_queue[miss_read[ID_WIDTH-1:0]];
-  assign head_pending = ~miss_empty & (entry_state[miss_head] == STATE_PENDING);
+  assign head_pending = ~miss_empty & entry_pending[miss_head];
 
   // a head that a demand pick has already sent is dropped without a pick
   assign miss_pop = ~miss_empty & (~head_pending | (pick_load & ~demand_found));
@@ -463,16 +508,14 @@ module pin_table #(
   // demand first: a pending line that the oldest queued record waits on
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      demand[j] = head_valid & head_line_valid[j] & (entry_state[ID_WIDTH'(head_entry[j])] == STATE_PENDING);
+      demand[j] = head_valid & head_line_valid[j] & entry_pending[ID_WIDTH'(head_entry[j])];
     end
     demand_found = |demand;
     demand_entry = demand[0] ? ID_WIDTH'(head_entry[0]) : demand[1] ? ID_WIDTH'(head_entry[1]) : demand[2] ? ID_WIDTH'(head_entry[2]) : ID_WIDTH'(head_entry[3]);
   end
 
-  assign out_accept = l2_req_valid & l2_req_ready;
-  assign out_load = l2_req_ready | ~l2_req_valid;
-  assign next_load = ~next_valid | out_load;
-  assign pick_take = pick_valid & next_load;
+  assign slot_room = ~&slot_valid;
+  assign pick_take = pick_valid & slot_room;
   assign pick_load = ~pick_valid | pick_take;
   assign pick_from_queue = ~demand_found & head_pending;
   assign pick_next = demand_found ? demand_entry : miss_head;
@@ -482,7 +525,6 @@ module pin_table #(
       miss_write <= '0;
       miss_read <= '0;
       pick_valid <= 1'b0;
-      next_valid <= 1'b0;
     end else begin
       miss_write <= miss_write + (ID_WIDTH + 1)'($countones(last_miss));
       if (miss_pop) begin
@@ -491,9 +533,6 @@ module pin_table #(
       if (pick_load) begin
         pick_valid <= demand_found | head_pending;
       end
-      if (next_load) begin
-        next_valid <= pick_valid;
-      end
     end
   end
 
@@ -501,26 +540,65 @@ module pin_table #(
     if (pick_load) begin
       pick_id <= pick_next;
     end
-    if (next_load) begin
-      next_id <= pick_id;
-      next_line <= entry_line[pick_id];
+  end
+
+  // two request slots, so that the arbiter can refill one from registered
+  // state while the output register takes the other
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      slot_valid <= 2'b00;
+      slot_write <= 1'b0;
+      slot_read <= 1'b0;
+    end else begin
+      if (pick_take) begin
+        slot_valid[slot_write] <= 1'b1;
+        slot_write <= ~slot_write;
+      end
+      if (out_load & slot_valid[slot_read]) begin
+        slot_valid[slot_read] <= 1'b0;
+        slot_read <= ~slot_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_take) begin
+      slot_id[slot_write] <= pick_id;
+      slot_line[slot_write] <= entry_line[pick_id];
     end
   end
 
   // request register, kept through a core reset until L2 takes it
+  assign out_load = l2_req_ready | ~l2_req_valid;
+
   always_ff @(posedge clk) begin
     if (power_on_reset) begin
       l2_req_valid <= 1'b0;
     end else if (out_load) begin
-      l2_req_valid <= next_valid & ~core_reset;
+      l2_req_valid <= slot_valid[slot_read] & ~core_reset;
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      l2_req_line <= next_line;
-      l2_req_id <= next_id;
+      l2_req_line <= slot_line[slot_read];
+      l2_req_id <= slot_id[slot_read];
     end
+  end
+
+  // l2_req_ready only loads the request register, and the acceptance reaches
+  // the outstanding bits a cycle later through this flag, which a core reset
+  // keeps like the request itself
+  always_ff @(posedge clk) begin
+    if (power_on_reset) begin
+      accept_valid <= 1'b0;
+    end else begin
+      accept_valid <= l2_req_valid & l2_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_id <= l2_req_id;
   end
 
   // status and events
@@ -532,7 +610,7 @@ module pin_table #(
     end else begin
       status_pinned <= 7'($countones(entry_valid));
       status_outstanding <= 7'($countones(entry_outstanding));
-      event_misses <= 3'($countones(decide_allocate));
+      event_misses <= 3'($countones(last_miss));
     end
   end
 

@@ -1,5 +1,5 @@
 module probe_queue #(
-  parameter int PIN_ENTRIES = 64
+  parameter int PIN_ENTRIES = 48
 ) (
   input  logic                   clk,
   input  logic                   scan_en,

@@ -14,6 +14,8 @@ module tag_lookup (
   output logic                  stage7_valid,
   output logic [3:0]            stage7_active,
   output logic [3:0][28:0]      stage7_line,
+  output logic [3:0][3:0]       stage7_row_valid,
+  output logic [3:0][2:0]       stage7_plru,
 
   output logic                  decide_valid,
   output logic [3:0]            decide_active,
@@ -22,12 +24,11 @@ module tag_lookup (
   output logic [3:0][2:0]       decide_uses,
   output logic [3:0]            decide_tag_hit,
   output logic [3:0][1:0]       decide_hit_way,
-  output logic [3:0][3:0]       decide_row_valid,
-  output logic [3:0][2:0]       decide_plru,
   input  logic                  decide_commit,
   input  logic                  decide_fail,
   input  logic [3:0]            decide_new_tag,
   input  logic [3:0][1:0]       decide_way,
+  input  logic [3:0][1:0]       decide_victim,
 
   output logic                  lookup_busy,
   output logic                  sweep_busy,
@@ -39,10 +40,12 @@ module tag_lookup (
   localparam int LINE_LOW = 4;
   localparam int RECORD_LOW = 4 + 4 * 29;
   localparam int SLOT_BITS = 4 + 4 * 29 + 4 * 64;
+  localparam int USES_LOW = 53;
 
   // pass ring
   logic [SLOT_BITS-1:0] ring [4];
   logic [SLOT_BITS-1:0] walk_slot;
+  logic [SLOT_BITS-1:0] issue_slot;
   logic [2:0]           tail;
   logic [2:0]           issue;
   logic [2:0]           commit;
@@ -56,11 +59,12 @@ module tag_lookup (
   logic [3:0] issue_active;
 
   // stage 7 and 8
-  logic [1:0]           stage7_index;
-  logic [1:0]           stage8_index;
-  logic [SLOT_BITS-1:0] decide_slot;
-  logic                 stage7_clk;
-  logic                 stage8_clk;
+  logic [1:0]      stage7_index;
+  logic [3:0][2:0] stage7_uses;
+  logic [1:0]      stage8_index;
+  logic [255:0]    decide_records;
+  logic            stage7_clk;
+  logic            stage8_clk;
 
   // tag writes
   logic [3:0] write_valid;
@@ -119,7 +123,8 @@ module tag_lookup (
   end
 
   // issue, held while a tag write owns one of its banks
-  assign issue_active = ring[issue[1:0]][3:0];
+  assign issue_slot = ring[issue[1:0]];
+  assign issue_active = issue_slot[3:0];
   assign issue_ready = (issue != tail) & queue_room & ~sweep_active;
   assign issue_conflict = |(issue_active & write_valid);
   assign issue_valid = issue_ready & ~issue_conflict;
@@ -134,6 +139,8 @@ module tag_lookup (
     end
   end
 
+  // the lines and counts of a pass are copied along the two stages, so that
+  // the decision does not start behind the ring multiplexer
   clock_gate u_stage7_gate (
     .clk       (clk),
     .enable    (issue_valid),
@@ -143,6 +150,11 @@ module tag_lookup (
 
   always_ff @(posedge stage7_clk) begin
     stage7_index <= issue[1:0];
+    stage7_active <= issue_active;
+    for (int bank = 0; bank < 4; bank++) begin
+      stage7_line[bank] <= issue_slot[LINE_LOW + 29 * bank +: 29];
+      stage7_uses[bank] <= issue_slot[RECORD_LOW + 64 * bank + USES_LOW +: 3];
+    end
   end
 
   clock_gate u_stage8_gate (
@@ -154,20 +166,28 @@ module tag_lookup (
 
   always_ff @(posedge stage8_clk) begin
     stage8_index <= stage7_index;
+    decide_active <= stage7_active;
+    decide_line <= stage7_line;
+    decide_uses <= stage7_uses;
   end
 
-  assign decide_slot = ring[stage8_index];
-  assign stage7_active = ring[stage7_index][3:0];
-  assign decide_active = decide_slot[3:0];
+  assign decide_records = ring[stage8_index][SLOT_BITS-1:RECORD_LOW];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_record
+    assign decide_record[bank] = decide_records[64 * bank +: 64];
+  end
 
   // one tag bank per lookup
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [4:0]  issue_row;
+    logic [4:0]  stage7_row;
     logic [45:0] read_row [2];
     logic [3:0]  way_hit;
     logic        hit8;
     logic [1:0]  hit_way8;
     logic [45:0] row8 [2];
+    logic        ahead_same;
+    logic        older_same;
     logic [4:0]  decide_row;
     logic [45:0] current_row [2];
     logic [22:0] new_entry;
@@ -175,7 +195,6 @@ module tag_lookup (
     logic [4:0]  write_row;
     logic        write_pair;
     logic [45:0] write_data;
-    logic [4:0]  previous_row;
     logic        previous_pair;
     logic [45:0] previous_data;
     logic [2:0]  plru [32];
@@ -183,11 +202,9 @@ module tag_lookup (
     logic [4:0]  touch_row;
     logic [1:0]  touch_way;
 
-    assign issue_row = set_row(ring[issue[1:0]][LINE_LOW + 29 * bank + 2 +: 11]);
-    assign stage7_line[bank] = ring[stage7_index][LINE_LOW + 29 * bank +: 29];
-    assign decide_line[bank] = decide_slot[LINE_LOW + 29 * bank +: 29];
-    assign decide_record[bank] = decide_slot[RECORD_LOW + 64 * bank +: 64];
-    assign decide_uses[bank] = decide_record[bank][55:53];
+    assign issue_row = set_row(issue_slot[LINE_LOW + 29 * bank + 2 +: 11]);
+    assign stage7_row = set_row(stage7_line[bank][12:2]);
+    assign decide_row = set_row(decide_line[bank][12:2]);
 
     // tag macros, pair 0 holds ways 0 and 1, pair 1 ways 2 and 3
     for (genvar pair = 0; pair < 2; pair++) begin : g_pair
@@ -226,6 +243,8 @@ module tag_lookup (
     end
 
     // way compare on the macro output
+    // ways written after this read are pinned by the entries that wrote them,
+    // so the raw row is good enough for the hit and for the victim choice
     always_comb begin
       for (int w = 0; w < 4; w++) begin
         logic [22:0] half;
@@ -234,33 +253,34 @@ module tag_lookup (
       end
     end
 
+    assign stage7_row_valid[bank] = {read_row[1][45], read_row[1][22], read_row[0][45], read_row[0][22]};
+    assign stage7_plru[bank] = plru[stage7_row];
+
     always_ff @(posedge stage8_clk) begin
       hit8 <= stage7_active[bank] & |way_hit;
       hit_way8 <= way_hit[3] ? 2'd3 : way_hit[2] ? 2'd2 : way_hit[1] ? 2'd1 : 2'd0;
       row8[0] <= read_row[0];
       row8[1] <= read_row[1];
+      ahead_same <= stage7_row == decide_row;
+      older_same <= stage7_row == write_row;
     end
 
     assign decide_tag_hit[bank] = hit8;
     assign decide_hit_way[bank] = hit_way8;
 
-    // a row written after this pass read it replaces the stale copy
-    assign decide_row = set_row(decide_line[bank][12:2]);
-
+    // rows written after this pass read the macro replace the stale copy: the
+    // write of the pass ahead is in write_data, the one before in previous_data
     always_comb begin
       for (int pair = 0; pair < 2; pair++) begin
         current_row[pair] = row8[pair];
-        if (previous_valid[bank] & (previous_row == decide_row) & (previous_pair == 1'(pair))) begin
+        if (previous_valid[bank] & older_same & (previous_pair == 1'(pair))) begin
           current_row[pair] = previous_data;
         end
-        if (write_valid[bank] & (write_row == decide_row) & (write_pair == 1'(pair))) begin
+        if (write_valid[bank] & ahead_same & (write_pair == 1'(pair))) begin
           current_row[pair] = write_data;
         end
       end
     end
-
-    assign decide_row_valid[bank] = {current_row[1][45], current_row[1][22], current_row[0][45], current_row[0][22]};
-    assign decide_plru[bank] = plru[decide_row];
 
     // tag write of an allocated miss, rewriting the partner way as well
     assign new_entry = {1'b1, decide_line[bank][28:7]};
@@ -272,15 +292,16 @@ module tag_lookup (
       .gated_clk (write_clk)
     );
 
+    // a row is written only for a new tag, whose way is the victim, so the
+    // data is built from the victim alone and not from the final way choice
     always_ff @(posedge write_clk) begin
       write_row <= decide_row;
-      write_pair <= decide_way[bank][1];
-      if (decide_way[bank][0]) begin
-        write_data <= {new_entry, current_row[decide_way[bank][1]][22:0]};
+      write_pair <= decide_victim[bank][1];
+      if (decide_victim[bank][0]) begin
+        write_data <= {new_entry, current_row[decide_victim[bank][1]][22:0]};
       end else begin
-        write_data <= {current_row[decide_way[bank][1]][45:23], new_entry};
+        write_data <= {current_row[decide_victim[bank][1]][45:23], new_entry};
       end
-      previous_row <= write_row;
       previous_pair <= write_pair;
       previous_data <= write_data;
     end

@@ -1,5 +1,5 @@
 module texel_cache #(
-  parameter  int PIN_ENTRIES = 64,
+  parameter  int PIN_ENTRIES = 48,
   localparam int ID_WIDTH    = $clog2(PIN_ENTRIES)
 ) (
   input  logic                req_valid,
@@ -63,6 +63,8 @@ module texel_cache #(
   logic                   stage7_valid;
   logic [3:0]             stage7_active;
   logic [3:0][28:0]       stage7_line;
+  logic [3:0][3:0]        stage7_row_valid;
+  logic [3:0][2:0]        stage7_plru;
   logic                   decide_valid;
   logic [3:0]             decide_active;
   logic [3:0][28:0]       decide_line;
@@ -70,12 +72,11 @@ module texel_cache #(
   logic [3:0][2:0]        decide_uses;
   logic [3:0]             decide_tag_hit;
   logic [3:0][1:0]        decide_hit_way;
-  logic [3:0][3:0]        decide_row_valid;
-  logic [3:0][2:0]        decide_plru;
   logic                   decide_commit;
   logic                   decide_fail;
   logic [3:0]             decide_new_tag;
   logic [3:0][1:0]        decide_way;
+  logic [3:0][1:0]        decide_victim;
   logic [3:0][6:0]        decide_entry;
   logic [3:0]             decide_resident;
 
@@ -214,6 +215,8 @@ module texel_cache #(
     .stage7_valid     (stage7_valid),
     .stage7_active    (stage7_active),
     .stage7_line      (stage7_line),
+    .stage7_row_valid (stage7_row_valid),
+    .stage7_plru      (stage7_plru),
     .decide_valid     (decide_valid),
     .decide_active    (decide_active),
     .decide_line      (decide_line),
@@ -221,12 +224,11 @@ module texel_cache #(
     .decide_uses      (decide_uses),
     .decide_tag_hit   (decide_tag_hit),
     .decide_hit_way   (decide_hit_way),
-    .decide_row_valid (decide_row_valid),
-    .decide_plru      (decide_plru),
     .decide_commit    (decide_commit),
     .decide_fail      (decide_fail),
     .decide_new_tag   (decide_new_tag),
     .decide_way       (decide_way),
+    .decide_victim    (decide_victim),
     .lookup_busy      (lookup_busy),
     .sweep_busy       (sweep_busy),
     .status_sweep     (status_sweep),
@@ -244,18 +246,19 @@ module texel_cache #(
     .stage7_valid       (stage7_valid),
     .stage7_active      (stage7_active),
     .stage7_line        (stage7_line),
+    .stage7_row_valid   (stage7_row_valid),
+    .stage7_plru        (stage7_plru),
     .decide_valid       (decide_valid),
     .decide_active      (decide_active),
     .decide_line        (decide_line),
     .decide_uses        (decide_uses),
     .decide_tag_hit     (decide_tag_hit),
     .decide_hit_way     (decide_hit_way),
-    .decide_row_valid   (decide_row_valid),
-    .decide_plru        (decide_plru),
     .decide_commit      (decide_commit),
     .decide_fail        (decide_fail),
     .decide_new_tag     (decide_new_tag),
     .decide_way         (decide_way),
+    .decide_victim      (decide_victim),
     .decide_entry       (decide_entry),
     .decide_resident    (decide_resident),
     .queue_empty        (queue_empty),

@@ -842,8 +842,8 @@ module texel_cache_tb;
     register_read(ADDRESS_CONFIG, data);
     if (data !== 32'h11 && data !== 32'h22)
       fail($sformatf("CONFIG reads %h after a write cut by the register-port reset", data));
-    register_write(ADDRESS_CONFIG, 32'h33);
-    expect_register(ADDRESS_CONFIG, 32'h33, "write after the register-port reset");
+    register_write(ADDRESS_CONFIG, 32'h15);
+    expect_register(ADDRESS_CONFIG, 32'h15, "write after the register-port reset");
 
     // a reset while an acknowledge is high
     @(negedge reg_clk);
@@ -860,7 +860,7 @@ module texel_cache_tb;
     reg_req = 1'b0;
     reg_reset_rise();
     expect_register(ADDRESS_ID, ID_VALUE, "first access after the register-port reset");
-    expect_register(ADDRESS_CONFIG, 32'h33, "CONFIG through a register-port reset");
+    expect_register(ADDRESS_CONFIG, 32'h15, "CONFIG through a register-port reset");
     wait_drained(80000);
     expect_register(ADDRESS_SAMPLES, 32'(samples_accepted), "samples through register-port resets");
 
@@ -997,12 +997,11 @@ module texel_cache_tb;
     $display("INFO %0d lines, %0d lookups per pass, MISSES %0d after the cold pass and %0d after the all-hit pass, %0d stall cycles",
              seen.num(), lookups, misses_cold, misses_warm, data);
 
-    // MISSES counts pin entries allocated, which a hit on an unpinned line also does, so only its bounds are known
-    if (misses_cold < 32'(seen.num()) || misses_cold > lookups_before)
-      fail($sformatf("MISSES reads %0d after a cold pass of %0d lines and %0d lookups", misses_cold, seen.num(),
-                     lookups_before));
-    if (misses_warm < misses_cold || misses_warm - misses_cold > 32'(lookups))
-      fail($sformatf("MISSES rose by %0d in an all-hit pass of %0d lookups", misses_warm - misses_cold, lookups));
+    // MISSES counts lines requested from L2
+    if (misses_cold != 32'(seen.num()))
+      fail($sformatf("MISSES reads %0d after a cold pass of %0d lines", misses_cold, seen.num()));
+    if (misses_warm != misses_cold)
+      fail($sformatf("MISSES rose by %0d in an all-hit pass", misses_warm - misses_cold));
 
     // prefetch reserve
     latency_min = 150;
@@ -1016,15 +1015,16 @@ module texel_cache_tb;
     $display("INFO at most %0d misses outstanding with a reserve of 127 entries", most_outstanding);
     if (most_outstanding > 8)
       fail($sformatf("%0d misses outstanding with a reserve of 127 entries", most_outstanding));
-    register_write(ADDRESS_CONFIG, 32'h20);
+    register_write(ADDRESS_CONFIG, 32'(PIN_ENTRIES / 2));
     wait_cycles(20);
     most_outstanding = 0;
     repeat (12)
       request_queue.push_back(miss_request(32'h6A000));
     wait_drained(40000);
-    $display("INFO at most %0d misses outstanding with a reserve of 32 entries", most_outstanding);
-    if (most_outstanding < 20 || most_outstanding > 40)
-      fail($sformatf("%0d misses outstanding with a reserve of 32 of 64 entries", most_outstanding));
+    $display("INFO at most %0d misses outstanding with a reserve of %0d entries", most_outstanding, PIN_ENTRIES / 2);
+    if (most_outstanding < PIN_ENTRIES * 5 / 16 || most_outstanding > PIN_ENTRIES * 5 / 8)
+      fail($sformatf("%0d misses outstanding with a reserve of %0d of %0d entries", most_outstanding, PIN_ENTRIES / 2,
+                     PIN_ENTRIES));
     register_write(ADDRESS_CONFIG, 32'h0);
     wait_cycles(20);
     most_outstanding = 0;
@@ -1032,7 +1032,7 @@ module texel_cache_tb;
       request_queue.push_back(miss_request(32'h6C000));
     wait_drained(40000);
     $display("INFO at most %0d misses outstanding with no reserve", most_outstanding);
-    if (most_outstanding < 48)
+    if (most_outstanding < PIN_ENTRIES * 2 / 3)
       fail($sformatf("only %0d misses outstanding with no reserve", most_outstanding));
 
     // STATUS while fills are held back

@@ -1,7 +1,7 @@
 package texel_tb_pkg;
 
   // the design's default, which the bench does not override
-  localparam int PIN_ENTRIES = 64;
+  localparam int PIN_ENTRIES = 48;
   localparam int ID_WIDTH = $clog2(PIN_ENTRIES);
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;

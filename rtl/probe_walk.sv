@@ -56,6 +56,7 @@ module probe_walk (
   logic [3:0]  group_lanes;
   logic        group_load;
   logic        group_step;
+  logic        group_reload;
   logic        group_clk;
 
   // coordinates
@@ -193,6 +194,10 @@ module probe_walk (
   assign group_load = setup_valid & (~group_valid | (group_step & group_last));
   assign setup_take = group_load;
 
+  // the generator clock runs only on a load or a step, so the choice between
+  // the two can be made without waiting for the pass select
+  assign group_reload = setup_valid & (~group_valid | group_last);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       group_valid <= 1'b0;
@@ -211,7 +216,7 @@ module probe_walk (
   );
 
   always_ff @(posedge group_clk) begin
-    if (group_load) begin
+    if (group_reload) begin
       for (int lane = 0; lane < 4; lane++) begin
         group_u[lane] <= 23'($signed(setup_twice_u)) - 23'($signed(setup_span_u)) + 23'($signed(setup_offset_u[lane]));
         group_v[lane] <= 23'($signed(setup_twice_v)) - 23'($signed(setup_span_v)) + 23'($signed(setup_offset_v[lane]));

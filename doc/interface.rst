@@ -17,52 +17,52 @@ runs from an input to an output.
 Parameters
 ----------
 
-==================  =======  ===================================================
-Parameter           Default  Meaning
-==================  =======  ===================================================
-``PIN_ENTRIES``     48       Entries of the pin and miss table (48 to 96, a
-                             multiple of 4)
-``ID_WIDTH``        6        ``$clog2(PIN_ENTRIES)``, width of the L2 ids
-==================  =======  ===================================================
+===============  =======  ==============================================
+Parameter        Default  Meaning
+===============  =======  ==============================================
+``PIN_ENTRIES``  48       Entries of the pin and miss table (48 to 96, a
+                          multiple of 4)
+``ID_WIDTH``     6        ``$clog2(PIN_ENTRIES)``, width of the L2 ids
+===============  =======  ==============================================
 
 Ports
 -----
 
-=========================  ===  =========  ==========================================
-Port                       Dir  Clock      Function
-=========================  ===  =========  ==========================================
-``req_valid``              in   ``clk``    Sample request valid
-``req_ready``              out  ``clk``    Request accepted at this edge if valid
-``req_data[127:0]``        in   ``clk``    Sample request, see `Sample request`_
-``tex_valid``              out  ``clk``    Texel beat valid
-``tex_ready``              in   ``clk``    Filter unit takes the beat at this edge
-``tex_data[511:0]``        out  ``clk``    16 texels, see `Texel beats`_
-``tex_weight[63:0]``       out  ``clk``    Bilinear fractions, two per lane
-``tex_lanes[3:0]``         out  ``clk``    Lanes that carry a probe
-``tex_last``               out  ``clk``    Last beat of the sample
-``l2_req_valid``           out  ``clk``    Line request valid
-``l2_req_ready``           in   ``clk``    L2 takes the request at this edge
-``l2_req_line[28:0]``      out  ``clk``    Line address (64-byte lines)
-``l2_req_id[ID_WIDTH-1:0]`` out ``clk``    Request id (pin entry index)
-``l2_fill_valid``          in   ``clk``    Fill valid
-``l2_fill_ready``          out  ``clk``    Fill accepted at this edge if valid
-``l2_fill_id[ID_WIDTH-1:0]`` in ``clk``    Id of the request that this fill answers
-``l2_fill_data[511:0]``    in   ``clk``    Line data, texel k at bits 32k+31 to 32k
-``reg_req``                in   ``reg_clk`` Register access request (four-phase)
-``reg_ack``                out  ``reg_clk`` Register access acknowledge
-``reg_write``              in   ``reg_clk`` 1 for a write, 0 for a read
-``reg_addr[15:0]``         in   ``reg_clk`` Byte address of a 32-bit register
-``reg_wdata[31:0]``        in   ``reg_clk`` Write data
-``reg_rdata[31:0]``        out  ``reg_clk`` Read data, valid while ``reg_ack`` is high
-``clk``                    in              Core clock, 1.0 GHz
-``reg_clk``                in              Register-port clock, 200 MHz, asynchronous
-``rst_n``                  in   async      Core reset, active low
-``reg_rst_n``              in   async      Register-port reset, active low
-``test_mode``              in   static     0 in functional mode
-``scan_en``                in   ``clk``    Scan shift enable
-``scan_in[15:0]``          in   ``clk``    Scan chain inputs
-``scan_out[15:0]``         out  ``clk``    Scan chain outputs
-=========================  ===  =========  ==========================================
+============================  ===  ===========  ==========================================
+Port                          Dir  Clock        Function
+============================  ===  ===========  ==========================================
+``req_valid``                 in   ``clk``      Sample request valid
+``req_ready``                 out  ``clk``      Request accepted at this edge if valid
+``req_data[127:0]``           in   ``clk``      Sample request, see `Sample request`_
+``tex_valid``                 out  ``clk``      Texel beat valid
+``tex_ready``                 in   ``clk``      Filter unit takes the beat at this edge
+``tex_data[511:0]``           out  ``clk``      16 texels, see `Texel beats`_
+``tex_weight[63:0]``          out  ``clk``      Bilinear fractions, two per lane
+``tex_lanes[3:0]``            out  ``clk``      Lanes that carry a probe
+``tex_last``                  out  ``clk``      Last beat of the sample
+``l2_req_valid``              out  ``clk``      Line request valid
+``l2_req_ready``              in   ``clk``      L2 takes the request at this edge
+``l2_req_line[28:0]``         out  ``clk``      Line address (64-byte lines)
+``l2_req_id[ID_WIDTH-1:0]``   out  ``clk``      Request id (pin entry index)
+``l2_fill_valid``             in   ``clk``      Fill valid
+``l2_fill_ready``             out  ``clk``      Fill accepted at this edge if valid
+``l2_fill_id[ID_WIDTH-1:0]``  in   ``clk``      Id of the request that this fill answers
+``l2_fill_data[511:0]``       in   ``clk``      Line data, texel k at bits 32k+31 to 32k
+``reg_req``                   in   ``reg_clk``  Register access request (four-phase)
+``reg_ack``                   out  ``reg_clk``  Register access acknowledge
+``reg_write``                 in   ``reg_clk``  1 for a write, 0 for a read
+``reg_addr[15:0]``            in   ``reg_clk``  Byte address of a 32-bit register
+``reg_wdata[31:0]``           in   ``reg_clk``  Write data
+``reg_rdata[31:0]``           out  ``reg_clk``  Read data, valid while ``reg_ack`` is high
+``clk``                       in                Core clock, 1.0 GHz
+``reg_clk``                   in                Register-port clock, 200 MHz, asynchronous
+``rst_n``                     in   async        Core reset, active low
+``reg_rst_n``                 in   async        Register-port reset, active low
+``test_mode``                 in   static       0 in functional mode
+``scan_en``                   in   ``clk``      Scan shift enable
+``scan_in[15:0]``             in   ``clk``      Scan chain inputs
+``scan_out[15:0]``            out  ``clk``      Scan chain outputs
+============================  ===  ===========  ==========================================
 
 A transfer on a valid/ready port takes place at a rising edge of ``clk`` at
 which both signals are high. A valid output, once raised, stays high with its
@@ -79,20 +79,20 @@ Sample request
 ``req_data`` holds one sample. Coordinates are in texels, in two's complement
 fixed point with 8 fraction bits.
 
-==========  ================  =======================================================
-Bits        Field             Meaning
-==========  ================  =======================================================
-24:0        ``base_block``    Texture base, in 1 KB blocks (line address bits 28 to 4)
-32:25       ``pitch_blocks``  Blocks per block row, 0 to 255
-44:33       ``width_m1``      Texture width minus one, in texels
-56:45       ``height_m1``     Texture height minus one, in texels
-57          ``wrap``          0 clamps coordinates to the texture, 1 wraps them
-78:58       ``center_u``      Footprint center, x, signed, 12.8
-99:79       ``center_v``      Footprint center, y, signed, 12.8
-111:100     ``step_u``        Major-axis step, x, signed, 3.8
-123:112     ``step_v``        Major-axis step, y, signed, 3.8
-127:124     ``count_m1``      Probe count minus one (1 to 16 probes)
-==========  ================  =======================================================
+=======  ================  ========================================================
+Bits     Field             Meaning
+=======  ================  ========================================================
+24:0     ``base_block``    Texture base, in 1 KB blocks (line address bits 28 to 4)
+32:25    ``pitch_blocks``  Blocks per block row, 0 to 255
+44:33    ``width_m1``      Texture width minus one, in texels
+56:45    ``height_m1``     Texture height minus one, in texels
+57       ``wrap``          0 clamps coordinates to the texture, 1 wraps them
+78:58    ``center_u``      Footprint center, x, signed, 12.8
+99:79    ``center_v``      Footprint center, y, signed, 12.8
+111:100  ``step_u``        Major-axis step, x, signed, 3.8
+123:112  ``step_v``        Major-axis step, y, signed, 3.8
+127:124  ``count_m1``      Probe count minus one (1 to 16 probes)
+=======  ================  ========================================================
 
 A sample of ``n = count_m1 + 1`` probes places probe ``i`` (0 to n-1)
 symmetrically about the center. Its position in units of 1/512 texel is
@@ -135,17 +135,17 @@ A sample returns ``ceil(n / 4)`` beats in request order, with no beat of
 another sample between them. Beat ``j`` carries probes ``4j`` to ``4j + 3`` in
 lanes 0 to 3.
 
-===========================================  =============================================
-Field                                        Content
-===========================================  =============================================
-``tex_lanes[l]``                             1 if probe ``4j + l`` exists
-``tex_data[128l + 32t + 31 : 128l + 32t]``   texel ``t`` of lane ``l``: t = 0 ``(x0, y0)``,
-                                             1 ``(x0+1, y0)``, 2 ``(x0, y0+1)``,
-                                             3 ``(x0+1, y0+1)``, after clamp or wrap
-``tex_weight[16l + 7 : 16l]``                ``fx`` of lane ``l``
-``tex_weight[16l + 15 : 16l + 8]``           ``fy`` of lane ``l``
-``tex_last``                                 1 on the sample's last beat
-===========================================  =============================================
+==========================================  ==============================================
+Field                                       Content
+==========================================  ==============================================
+``tex_lanes[l]``                            1 if probe ``4j + l`` exists
+``tex_data[128l + 32t + 31 : 128l + 32t]``  texel ``t`` of lane ``l``: t = 0 ``(x0, y0)``,
+                                            1 ``(x0+1, y0)``, 2 ``(x0, y0+1)``,
+                                            3 ``(x0+1, y0+1)``, after clamp or wrap
+``tex_weight[16l + 7 : 16l]``               ``fx`` of lane ``l``
+``tex_weight[16l + 15 : 16l + 8]``          ``fy`` of lane ``l``
+``tex_last``                                1 on the sample's last beat
+==========================================  ==============================================
 
 The data and weight bits of a lane whose ``tex_lanes`` bit is 0 are 0.
 
@@ -196,20 +196,20 @@ Registers are 32 bits at word-aligned byte addresses (``reg_addr[1:0]`` is
 ignored). A read of an unused address returns 0. A write to a read-only or
 unused address is acknowledged and has no effect.
 
-=======  ================  ====  ===========  =============================================
-Address  Name              Type  Reset        Content
-=======  ================  ====  ===========  =============================================
-0x0000   ``ID``            RO    0x54584301   Block identifier
-0x0004   ``CONFIG``        RW    0x00000008   [6:0] ``prefetch_reserve``: free pin entries
-                                              kept for demand misses
-0x0008   ``STATUS``        RO    0            [6:0] pinned entries, [14:8] outstanding
-                                              requests, [16] tag sweep running,
-                                              [17] samples in flight
-0x000C   ``SAMPLES``       RO    0            Samples accepted, wraps
-0x0010   ``LOOKUPS``       RO    0            Line lookups, wraps
-0x0014   ``MISSES``        RO    0            Line misses (lines requested from L2), wraps
-0x0018   ``STALLS``        RO    0            Cycles in which the walk stalled, wraps
-=======  ================  ====  ===========  =============================================
+=======  ===========  ====  ==========  ============================================
+Address  Name         Type  Reset       Content
+=======  ===========  ====  ==========  ============================================
+0x0000   ``ID``       RO    0x54584301  Block identifier
+0x0004   ``CONFIG``   RW    0x00000008  [6:0] ``prefetch_reserve``: free pin entries
+                                        kept for demand misses
+0x0008   ``STATUS``   RO    0           [6:0] pinned entries, [14:8] outstanding
+                                        requests, [16] tag sweep running,
+                                        [17] samples in flight
+0x000C   ``SAMPLES``  RO    0           Samples accepted, wraps
+0x0010   ``LOOKUPS``  RO    0           Line lookups, wraps
+0x0014   ``MISSES``   RO    0           Line misses (lines requested from L2), wraps
+0x0018   ``STALLS``   RO    0           Cycles in which the walk stalled, wraps
+=======  ===========  ====  ==========  ============================================
 
 The registers live in the core domain, so a core reset returns them to their
 reset values and a register-port reset leaves them as they are. A write to
@@ -256,24 +256,24 @@ for the register port, the absence of ``reg_ack``) allows it is served in full.
 Ordering and shared resources
 -----------------------------
 
-=================================================  =================================================
-Case                                               Outcome
-=================================================  =================================================
-Two probes of one group in one line                One lookup and one pin entry; the line's use
-                                                   count rises by the number of lanes that use it
-Two samples, or groups, in one line                One pin entry; both groups return that line's
-                                                   data; a miss is requested once
-A lookup of a line whose fill is pending           Hits the pin entry and waits for the fill
-A miss whose set has all four ways pinned          The walk stalls until a way is unpinned
-A miss with no free pin entry                      The walk stalls until an entry is freed
-A prefetch with fewer free entries than            The walk stalls, unless the miss is one that
-``prefetch_reserve``                               the oldest queued record waits on
-A fill and a probe read of the same data bank      The probe read goes first for at most two
-                                                   cycles, then the fill
-Two misses ready for L2 in one cycle               The one the oldest queued record waits on
-                                                   goes first, then allocation order
-A fill returning out of order                      Written when it arrives; beats stay in order
-A register access during a core reset or sweep     ``reg_ack`` waits until the sweep has ended
-A ``CONFIG`` write while samples are in flight     Applies to allocations from the next cycle;
-                                                   texels are unaffected
-=================================================  =================================================
+==============================================  ==============================================
+Case                                            Outcome
+==============================================  ==============================================
+Two probes of one group in one line             One lookup and one pin entry; the line's use
+                                                count rises by the number of lanes that use it
+Two samples, or groups, in one line             One pin entry; both groups return that line's
+                                                data; a miss is requested once
+A lookup of a line whose fill is pending        Hits the pin entry and waits for the fill
+A miss whose set has all four ways pinned       The walk stalls until a way is unpinned
+A miss with no free pin entry                   The walk stalls until an entry is freed
+A prefetch with fewer free entries than         The walk stalls, unless the miss is one that
+``prefetch_reserve``                            the oldest queued record waits on
+A fill and a probe read of the same data bank   The probe read goes first for at most two
+                                                cycles, then the fill
+Two misses ready for L2 in one cycle            The one the oldest queued record waits on
+                                                goes first, then allocation order
+A fill returning out of order                   Written when it arrives; beats stay in order
+A register access during a core reset or sweep  ``reg_ack`` waits until the sweep has ended
+A ``CONFIG`` write while samples are in flight  Applies to allocations from the next cycle;
+                                                texels are unaffected
+==============================================  ==============================================

@@ -22,9 +22,9 @@ clocks and the register port enter on the south edge.
 Units
 -----
 
-==================  ==========================================================  ========================
+==================  ==========================================================  ==========================
 Unit                Function                                                    Storage
-==================  ==========================================================  ========================
+==================  ==========================================================  ==========================
 ``probe_walk``      Request register, probe positions, clamp or wrap, tile and  registers
                     quad coordinates, line addresses, merge of a group's lines
 ``tag_lookup``      4-way tags, 128 sets in four set-interleaved banks, up to   8 x ``fakeram_32x46``
@@ -32,7 +32,7 @@ Unit                Function                                                    
                     choice, valid sweep after reset
 ``pin_table``       Pin and miss table of ``PIN_ENTRIES`` entries: use counts,  registers
                     allocation, L2 requests, fill matching, residency
-``probe_queue``     Four lanes of 128 probe records of 64 bits, in order         4 x ``fakeregfile_128x64``
+``probe_queue``     Four lanes of 128 probe records of 64 bits, in order        4 x ``fakeregfile_128x64``
 ``data_array``      Eight banks of 128-bit quad words, fill buffer, bank plan,  8 x ``fakeram_256x128``
                     read-data registers beside each macro
 ``texel_crossbar``  Two registered stages that select 16 texels from 32         registers
@@ -40,7 +40,7 @@ Unit                Function                                                    
                     ``tex_ready``
 ``register_port``   Four-phase port on ``reg_clk``, handshake crossing,         registers
                     configuration and status registers
-==================  ==========================================================  ========================
+==================  ==========================================================  ==========================
 
 Every SRAM, clock gate, synchronizer and the test clock multiplexer is placed
 behind a wrapper module (``sram_256x128``, ``sram_32x46``, ``regfile_128x64``,
@@ -76,7 +76,7 @@ coordinates ``QX = x >> 1`` and ``QY = y >> 1``, the data bank is
 
 .. math::
 
-   \mathit{bank} = ((QX + 2\lfloor QY/2 \rfloor) \bmod 4) + 4\,(QY \bmod 2)
+   \mathit{bank} = ((QX + 2\lfloor QY/2 \rfloor) \ \mathrm{mod}\  4) + 4\,(QY \ \mathrm{mod}\  2)
 
 For the quad ``q = {qy, qx}`` of a line in tag bank ``{ty, tx}`` this is
 ``{qy, tx ^ ty, qx}``, so the four quads of a line land in four different
@@ -100,26 +100,26 @@ claim about walks on a grid of 1/16 texel in slope, step and start position.
 Pipeline
 --------
 
-=================  =============================================================
-Cycle after accept Stage
-=================  =============================================================
-0                  Request register
-1 to 2             Probe positions, clamp or wrap, tile and quad coordinates,
-                   fractions
-3 to 4             Block row times pitch (pipelined), line addresses, merge to
-                   at most four lines in distinct tag banks
-5                  Tag macro read, pin-table compare
-6                  Way compare with forwarded tag writes, victim choice,
-                   use-count update, allocation, miss queued
-7                  Probe record write
-8                  Queue read
-9                  Residency check of the record's pin entries, bank plan
-10                 Bank address, fill arbitration
-11                 Data macro read
-12                 Read-data registers, use counts lowered
-13 to 14          Crossbar, output register
-15                 First beat on ``tex_*``
-=================  =============================================================
+========================  ===========================================================
+Cycle after accept        Stage
+========================  ===========================================================
+0                         Request register
+1 to 2                    Probe positions, clamp or wrap, tile and quad coordinates,
+                          fractions
+3 to 4                    Block row times pitch (pipelined), line addresses, merge to
+                          at most four lines in distinct tag banks
+5                         Tag macro read, pin-table compare
+6                         Way compare with forwarded tag writes, victim choice,
+                          use-count update, allocation, miss queued
+7                         Probe record write
+8                         Queue read
+9                         Residency check of the record's pin entries, bank plan
+10                        Bank address, fill arbitration
+11                        Data macro read
+12                        Read-data registers, use counts lowered
+13 to 14                  Crossbar, output register
+15                        First beat on ``tex_*``
+========================  ===========================================================
 
 The all-hit latency is therefore 15 cycles against the bound of 16. A group
 that needs more than four lines, or two lines in one tag bank, is split, and
@@ -225,14 +225,14 @@ edge. ``tex_ready`` drives the load enable of the output register directly.
 Clocks, resets and modes
 ------------------------
 
-======================  ===========  ==============================  ===========================
-Clock                   Port         Period                          Domain
-======================  ===========  ==============================  ===========================
-``clk``                 ``clk``      1.0 ns in func, 10 ns in shift  everything but the
-                                                                     register port
-``reg_clk``             ``reg_clk``  5.0 ns in func, replaced by     register port
-                                     ``clk`` in shift
-======================  ===========  ==============================  ===========================
+===========  ===========  ==============================  ==================
+Clock        Port         Period                          Domain
+===========  ===========  ==============================  ==================
+``clk``      ``clk``      1.0 ns in func, 10 ns in shift  everything but the
+                                                          register port
+``reg_clk``  ``reg_clk``  5.0 ns in func, replaced by     register port
+                          ``clk`` in shift
+===========  ===========  ==============================  ==================
 
 The two clocks are asynchronous. The register port crosses into the core
 domain by a four-phase handshake through two-flop synchronizers, with address
@@ -244,22 +244,22 @@ assertion as well as on release, so that every port output changes only at a
 clock edge. All flops have synchronous resets, because ASAP7 has no scan flop
 with an asynchronous reset. The core sequence is:
 
-=====================  =================================================================
-Edge of ``clk``        Event
-=====================  =================================================================
-E1                     The first synchronizer stage samples ``rst_n`` low (one edge
-                       later if it misses the first)
-E2                     The synchronized reset request rises, and ``core_quiesce``
-                       with it
-E3                     ``req_ready`` and ``l2_fill_ready`` fall, the register port
-                       stops completing accesses, and ``core_reset`` rises (with
-                       ``power_on_reset`` if ``reg_rst_n`` is low too)
-E4                     The first edge that applies the reset: ``tex_valid`` falls
-F3                     ``core_reset`` falls, counting F1 as the first edge after
-                       ``rst_n`` rises, and the 32-cycle tag sweep starts
-F36 to F38             The sweep ends, ``core_quiesce`` falls and the ready outputs
-                       rise
-=====================  =================================================================
+===============  ============================================================
+Edge of ``clk``  Event
+===============  ============================================================
+E1               The first synchronizer stage samples ``rst_n`` low (one edge
+                 later if it misses the first)
+E2               The synchronized reset request rises, and ``core_quiesce``
+                 with it
+E3               ``req_ready`` and ``l2_fill_ready`` fall, the register port
+                 stops completing accesses, and ``core_reset`` rises (with
+                 ``power_on_reset`` if ``reg_rst_n`` is low too)
+E4               The first edge that applies the reset: ``tex_valid`` falls
+F3               ``core_reset`` falls, counting F1 as the first edge after
+                 ``rst_n`` rises, and the 32-cycle tag sweep starts
+F36 to F38       The sweep ends, ``core_quiesce`` falls and the ready outputs
+                 rise
+===============  ============================================================
 
 There are two modes. ``func`` is the functional mode. ``shift`` is scan shift
 at 100 MHz, with ``test_mode`` and ``scan_en`` high. In ``shift`` the
@@ -278,13 +278,13 @@ every arc from the clock pin (218 ps clock to output, 50 ps setup and hold)
 and contain no clock tree path, so the clock pin is the timing reference of
 the macro and its internal distribution is part of the access time.
 
-======================  ==================  ===============================
-Macro                   Internal latency    Clock pins
-======================  ==================  ===============================
-``fakeram_256x128``     0 ps                8 (``clk``)
-``fakeram_32x46``       0 ps                8 (``clk``)
-``fakeregfile_128x64``  0 ps                8 (``rclk`` and ``wclk``)
-======================  ==================  ===============================
+======================  ================  =========================
+Macro                   Internal latency  Clock pins
+======================  ================  =========================
+``fakeram_256x128``     0 ps              8 (``clk``)
+``fakeram_32x46``       0 ps              8 (``clk``)
+``fakeregfile_128x64``  0 ps              8 (``rclk`` and ``wclk``)
+======================  ================  =========================
 
 The views are typical only. Sign-off times them with a derate of 10%. The
 kit's cells slow by about 1.45 from the typical to the slow corner, so the RTL
@@ -343,23 +343,23 @@ clock pins.
 Budgets
 -------
 
-================================  ==============================================  ===================
-Item                              Target                                          Measured by
-================================  ==============================================  ===================
-Setup and hold                    1.0 ns at SS with 5% OCV, 30 ps setup and        ``signoff``
-                                  10 ps hold uncertainty, hold also at FF
-                                  (0.77 V, 0 C)
-Port budgets                      400 ps west, 450 ps east, 550 ps north,          ``signoff``
-                                  45% of the ``reg_clk`` period on the register
-                                  port, from the mean clock arrival
-Clock insertion delay             at most 350 ps                                  own script
-Clock skew                        at most 80 ps                                   own script
-Hold buffers                      under 10% of standard-cell area                 own script
-SLVT cells                        at most 25% of cells                            own script
-Static IR drop                    at most 3% per rail                             ``signoff``
-Throughput                        16 texels per cycle (``texels_per_cycle``)      testbench
-All-hit latency                   at most 16 cycles (``hit_latency_cycles``)      testbench
-================================  ==============================================  ===================
+=====================  =============================================  ===========
+Item                   Target                                         Measured by
+=====================  =============================================  ===========
+Setup and hold         1.0 ns at SS with 5% OCV, 30 ps setup and      ``signoff``
+                       10 ps hold uncertainty, hold also at FF
+                       (0.77 V, 0 C)
+Port budgets           400 ps west, 450 ps east, 550 ps north,        ``signoff``
+                       45% of the ``reg_clk`` period on the register
+                       port, from the mean clock arrival
+Clock insertion delay  at most 350 ps                                 own script
+Clock skew             at most 80 ps                                  own script
+Hold buffers           under 10% of standard-cell area                own script
+SLVT cells             at most 25% of cells                           own script
+Static IR drop         at most 3% per rail                            ``signoff``
+Throughput             16 texels per cycle (``texels_per_cycle``)     testbench
+All-hit latency        at most 16 cycles (``hit_latency_cycles``)     testbench
+=====================  =============================================  ===========
 
 The expected critical paths are the pin-table loop, the four-way tag compare
 with forwarding after the macro's clock to output, and the 1,024-bit run from

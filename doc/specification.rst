@@ -100,26 +100,28 @@ claim about walks on a grid of 1/16 texel in slope, step and start position.
 Pipeline
 --------
 
-========================  ===========================================================
-Cycle after accept        Stage
-========================  ===========================================================
-0                         Request register
-1 to 2                    Probe positions, clamp or wrap, tile and quad coordinates,
-                          fractions
-3 to 4                    Block row times pitch (pipelined), line addresses, merge to
-                          at most four lines in distinct tag banks
-5                         Tag macro read, pin-table compare
-6                         Way compare with forwarded tag writes, victim choice,
-                          use-count update, allocation, miss queued
-7                         Probe record write
-8                         Queue read
-9                         Residency check of the record's pin entries, bank plan
-10                        Bank address, fill arbitration
-11                        Data macro read
-12                        Read-data registers, use counts lowered
-13 to 14                  Crossbar, output register
-15                        First beat on ``tex_*``
-========================  ===========================================================
+=====  ===================================================================
+Edge   Registers loaded at edge E + n, with the request accepted at edge E
+=====  ===================================================================
+0      Request register
+1      Count times step and the lane offsets
+2      Probe positions
+3      Clamped or wrapped coordinates and fractions
+4      Tile equality between lanes, block row times pitch
+5      Pass selection, at most one line per tag bank
+6      Line addresses, written into a ring of four passes
+7      Tag macro read
+8      Way compare and pin-table compare
+9      Decision (hit with bypass, victim, allocation, use counts) and the
+       probe record, loaded directly into the queue head when the queue is
+       empty
+10     Bank plan
+11     Data macro read
+12     Read-data registers, use counts lowered
+13     Crossbar gather stage
+14     Crossbar select stage
+15     Output register: the first beat is on ``tex_*``
+=====  ===================================================================
 
 The all-hit latency is therefore 15 cycles against the bound of 16. A group
 that needs more than four lines, or two lines in one tag bank, is split, and

@@ -94,9 +94,14 @@ module pin_table #(
   logic [2:0]             allocate_count;
   logic                   any_miss;
   logic                   miss_room;
-  logic [7:0]             free_count;
+  logic [3:0]             quarter_free_count [4];
+  logic [3:0]             quarter_pinned [4];
+  logic [3:0]             quarter_outstanding [4];
+  logic [8:0]             headroom;
+  logic [2:0]             last_count;
   logic [4:0]             reserve_met;
   logic                   reserve_ok;
+  logic [3:0][2:0]        raise_uses;
 
   // miss queue and request path
   logic [ID_WIDTH-1:0]    miss_queue [MISS_DEPTH];
@@ -153,25 +158,29 @@ module pin_table #(
     end
   end
 
-  // the free count and the free-entry candidates are a cycle old, so the
-  // entries taken by the previous decision are left out here, and entries
-  // freed since are not used until the next cycle
-  logic [2:0] last_count;
-  logic [7:0] reserve_base;
+  // the free count reaches the decision two cycles old and misses the entries
+  // of the two decisions before it: headroom[m] is registered with the
+  // entries of the decision then last taken off, and the shift below takes
+  // off those of the decision now last
+  logic [6:0] free_total;
+  logic [3:0] last_taken;
+
+  assign free_total = 7'(quarter_free_count[0]) + 7'(quarter_free_count[1]) + 7'(quarter_free_count[2]) + 7'(quarter_free_count[3]);
+  assign last_taken = last_commit ? 4'(last_count) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      free_count <= '0;
+      headroom <= '0;
     end else begin
-      free_count <= 8'($countones(entry_free));
+      for (int m = 0; m < 9; m++) begin
+        headroom[m] <= 8'(free_total) >= 8'(prefetch_reserve) + 8'(last_taken) + 8'(m);
+      end
     end
   end
 
   always_comb begin
-    last_count = 3'($countones(last_allocate & {4{last_commit}}));
-    reserve_base = 8'(prefetch_reserve) + 8'(last_count);
     for (int j = 0; j < 5; j++) begin
-      reserve_met[j] = free_count >= reserve_base + 8'(j);
+      reserve_met[j] = headroom[last_taken + 4'(j)];
     end
   end
 
@@ -180,6 +189,8 @@ module pin_table #(
     logic [QUARTER-1:0]     quarter_valid;
     logic [QUARTER-1:0]     quarter_free;
     logic [QUARTER-1:0]     quarter_resident;
+    logic [QUARTER-1:0]     quarter_outstanding_bits;
+    logic [QUARTER-1:0]     later_free;
     logic [QUARTER-1:0]     first_free;
     logic [QUARTER-1:0]     second_free;
     logic [INDEX_WIDTH-1:0] first_index;
@@ -215,12 +226,21 @@ module pin_table #(
       assign quarter_valid[i] = entry_valid[4 * i + k];
       assign quarter_free[i] = entry_free[4 * i + k];
       assign quarter_resident[i] = entry_resident[4 * i + k];
+      assign quarter_outstanding_bits[i] = entry_outstanding[4 * i + k];
+    end
+
+    always_ff @(posedge clk) begin
+      quarter_free_count[k] <= 4'($countones(quarter_free));
+      quarter_pinned[k] <= 4'($countones(quarter_valid));
+      quarter_outstanding[k] <= 4'($countones(quarter_outstanding_bits));
     end
 
     // first and second free entry, registered for the next decision
+    assign later_free = quarter_free & (quarter_free - QUARTER'(1));
+
     always_ff @(posedge clk) begin
-      first_free <= quarter_free & ~(quarter_free - QUARTER'(1));
-      second_free <= (quarter_free & (quarter_free - QUARTER'(1))) & ~((quarter_free & (quarter_free - QUARTER'(1))) - QUARTER'(1));
+      first_free <= quarter_free & ~later_free;
+      second_free <= later_free & ~(later_free - QUARTER'(1));
     end
 
     always_comb begin
@@ -344,10 +364,12 @@ module pin_table #(
     if (core_reset) begin
       last_commit <= 1'b0;
       last_allocate <= 4'b0000;
+      last_count <= 3'd0;
       last_miss <= 4'b0000;
     end else begin
       last_commit <= decide_commit;
       last_allocate <= need_allocate & {4{decide_commit}};
+      last_count <= allocate_count;
       last_miss <= decide_new_tag;
     end
   end
@@ -370,39 +392,37 @@ module pin_table #(
     end
   end
 
-  // every entry works out its next count and state for both outcomes of the
-  // decision, and the commit picks one at the end
+  // a pin reaches the count a cycle later through raise_pending, so the
+  // commit only sets that flag and the state bits
+  always_ff @(posedge clk) begin
+    raise_uses <= decide_uses;
+  end
+
   for (genvar e = 0; e < PIN_ENTRIES; e++) begin : g_entry
     localparam int BANK = e % 4;
 
+    logic                   raise_pending;
     logic [COUNT_WIDTH-1:0] increment;
     logic [COUNT_WIDTH-1:0] decrement;
-    logic [COUNT_WIDTH-1:0] count_kept;
-    logic [COUNT_WIDTH-1:0] count_raised;
-    logic [COUNT_WIDTH-1:0] count_decided;
-    logic                   kept_zero;
-    logic                   raised_zero;
-    logic                   free_kept;
-    logic                   free_decided;
+    logic                   free_now;
     logic                   line_clk;
     logic [28:0]            line_stored;
     logic [1:0]             way_stored;
 
-    assign increment = COUNT_WIDTH'(decide_uses[BANK]);
+    assign increment = raise_pending ? COUNT_WIDTH'(raise_uses[BANK]) : '0;
     assign decrement = release_valid & release_line_valid[BANK] & (release_entry[BANK] == 7'(e)) ? COUNT_WIDTH'(release_uses[BANK]) : '0;
-    assign count_kept = entry_count[e] - decrement;
-    assign count_raised = count_kept + increment;
-    assign kept_zero = entry_count[e] == decrement;
-    assign raised_zero = count_raised == '0;
-    assign count_decided = allocate_vector[e] ? increment : hit_vector[e] ? count_raised : count_kept;
-    assign free_kept = entry_resident[e] & kept_zero;
-    assign free_decided = entry_resident[e] & (hit_vector[e] ? raised_zero : kept_zero);
+
+    // a pin adds at least one lane, so an entry pinned in this cycle, or with
+    // a pin still to be added, is not freed
+    assign free_now = entry_resident[e] & ~raise_pending & (entry_count[e] == decrement) & ~(decide_commit & hit_vector[e]);
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
+        raise_pending <= 1'b0;
         entry_count[e] <= '0;
       end else begin
-        entry_count[e] <= decide_commit ? count_decided : count_kept;
+        raise_pending <= decide_commit & (hit_vector[e] | allocate_vector[e]);
+        entry_count[e] <= entry_count[e] - decrement + increment;
       end
     end
 
@@ -416,7 +436,7 @@ module pin_table #(
         entry_valid[e] <= 1'b1;
         entry_pending[e] <= ~hit_usable[BANK];
         entry_resident[e] <= hit_usable[BANK];
-      end else if (decide_commit ? free_decided : free_kept) begin
+      end else if (free_now) begin
         entry_valid[e] <= 1'b0;
         entry_resident[e] <= 1'b0;
       end else begin
@@ -476,7 +496,15 @@ module pin_table #(
 
   assign miss_empty = miss_write == miss_read;
   assign miss_used = miss_write - miss_read;
-  assign miss_room = miss_used <= (ID_WIDTH + 1)'(MISS_DEPTH - 8);
+  // the room is a cycle old and the queue is written a cycle after each
+  // decision, so it keeps space for three decisions of four misses
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      miss_room <= 1'b1;
+    end else begin
+      miss_room <= miss_used <= (ID_WIDTH + 1)'(MISS_DEPTH - 12);
+    end
+  end
   assign miss_head = miss_queue[miss_read[ID_WIDTH-1:0]];
   assign head_pending = ~miss_empty & entry_pending[miss_head];
 
@@ -608,8 +636,8 @@ module pin_table #(
       status_outstanding <= '0;
       event_misses <= '0;
     end else begin
-      status_pinned <= 7'($countones(entry_valid));
-      status_outstanding <= 7'($countones(entry_outstanding));
+      status_pinned <= 7'(quarter_pinned[0]) + 7'(quarter_pinned[1]) + 7'(quarter_pinned[2]) + 7'(quarter_pinned[3]);
+      status_outstanding <= 7'(quarter_outstanding[0]) + 7'(quarter_outstanding[1]) + 7'(quarter_outstanding[2]) + 7'(quarter_outstanding[3]);
       event_misses <= 3'($countones(last_miss));
     end
   end

@@ -189,14 +189,17 @@ module probe_queue #(
   end
 
   // room for the passes still in the lookup pipeline
-  assign stored_used = write_pointer - read_pointer;
   assign queue_empty = ~head_valid & ~data_valid & ~write_valid & stored_empty;
   assign queue_busy = ~queue_empty;
 
+  // stored_used follows write_pointer - read_pointer, kept as its own count so
+  // that the room is compared on a register
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      stored_used <= 8'd0;
       queue_room <= 1'b0;
     end else begin
+      stored_used <= stored_used + 8'(write_valid) - 8'(read_next);
       queue_room <= stored_used < 8'd120;
     end
   end

@@ -82,6 +82,8 @@ module probe_walk (
   logic [7:0]  tile_fy [4];
   logic [7:0]  tile_x_equal [8];
   logic [7:0]  tile_y_equal [8];
+  logic [11:0] tile_product_low [8];
+  logic [11:0] tile_product_high [8];
   logic [15:0] tile_product [8];
   logic [24:0] tile_base;
   logic [15:0] tile_pending;
@@ -314,7 +316,8 @@ module probe_walk (
         tile_x_equal[i][j] <= coord_x[i][11:2] == coord_x[j][11:2];
         tile_y_equal[i][j] <= coord_y[i][11:2] == coord_y[j][11:2];
       end
-      tile_product[i] <= coord_y[i][11:4] * coord_texture[32:25];
+      tile_product_low[i] <= coord_y[i][7:4] * coord_texture[32:25];
+      tile_product_high[i] <= coord_y[i][11:8] * coord_texture[32:25];
     end
     for (int i = 0; i < 8; i++) begin
       tile_x[i] <= coord_x[i];
@@ -327,6 +330,14 @@ module probe_walk (
     tile_lanes <= coord_lanes;
     tile_last <= coord_last;
     tile_base <= coord_texture[24:0];
+  end
+
+  // the block row product is taken in two halves in the tile stage and
+  // summed here, beside the pass select
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      tile_product[i] = 16'(tile_product_low[i]) + {tile_product_high[i], 4'd0};
+    end
   end
 
   // pass select: per tag bank the first pending texel names the line, and every

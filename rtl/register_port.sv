@@ -64,6 +64,7 @@ module register_port (
   logic [31:0] lookup_count;
   logic [31:0] miss_count;
   logic [31:0] stall_count;
+  logic [3:0]  carry_busy;
 
   // register-port side
   // a new request waits until the core side has seen the last one fall, so that
@@ -124,7 +125,9 @@ module register_port (
 
   // core side handshake
   assign core_start   = request_synced & ~core_ack & ~command_valid & ~core_quiesce;
-  assign core_perform = command_valid & request_synced & ~core_quiesce;
+  // an access waits while a counter carry is on its way up, so that a read
+  // never sees a count with a byte not yet carried into
+  assign core_perform = command_valid & request_synced & ~core_quiesce & ~|carry_busy;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -186,21 +189,45 @@ module register_port (
       miss_event   <= 3'd0;
       stall_event  <= 1'b0;
       status_value <= '0;
-      sample_count <= '0;
-      lookup_count <= '0;
-      miss_count   <= '0;
-      stall_count  <= '0;
     end else begin
       sample_event <= event_sample;
       lookup_event <= event_lookups;
       miss_event   <= event_misses;
       stall_event  <= event_stall;
       status_value <= {14'd0, status_busy, status_sweep, 1'b0, status_outstanding, 1'b0, status_pinned};
-      sample_count <= sample_count + {31'd0, sample_event};
-      lookup_count <= lookup_count + {29'd0, lookup_event};
-      miss_count   <= miss_count + {29'd0, miss_event};
-      stall_count  <= stall_count + {31'd0, stall_event};
     end
   end
+
+  event_counter u_sample_counter (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .increment  ({2'd0, sample_event}),
+    .count      (sample_count),
+    .carry_busy (carry_busy[0])
+  );
+
+  event_counter u_lookup_counter (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .increment  (lookup_event),
+    .count      (lookup_count),
+    .carry_busy (carry_busy[1])
+  );
+
+  event_counter u_miss_counter (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .increment  (miss_event),
+    .count      (miss_count),
+    .carry_busy (carry_busy[2])
+  );
+
+  event_counter u_stall_counter (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .increment  ({2'd0, stall_event}),
+    .count      (stall_count),
+    .carry_busy (carry_busy[3])
+  );
 
 endmodule

@@ -29,6 +29,10 @@ module l2_model
   longint cycle;
   int fills_presented;
 
+  // lines answered before any other, in this order, and lines held back until released
+  logic [28:0] first_lines[$];
+  bit withheld[logic [28:0]];
+
   initial begin
     l2_req_ready = 1'b0;
     l2_fill_valid = 1'b0;
@@ -63,6 +67,8 @@ module l2_model
         most_outstanding = outstanding;
     end
     if (armed && l2_fill_valid && l2_fill_ready) begin
+      if (first_lines.size() != 0 && pending_line[l2_fill_id] == first_lines[0])
+        void'(first_lines.pop_front());
       pending[l2_fill_id] = 1'b0;
       fills_accepted++;
       outstanding--;
@@ -78,7 +84,8 @@ module l2_model
     if (armed && !l2_fill_valid && !hold_fills && $urandom_range(99) < fill_percent) begin
       automatic int candidates[$];
       for (int id = 0; id < PIN_ENTRIES; id++)
-        if (pending[id] && (stream_fills || due_cycle[id] <= cycle))
+        if (pending[id] && (stream_fills || due_cycle[id] <= cycle) && !withheld.exists(pending_line[id]) &&
+            (first_lines.size() == 0 || pending_line[id] == first_lines[0]))
           candidates.push_back(id);
       if (candidates.size() > 0) begin
         automatic int id;

@@ -5,6 +5,9 @@ module texel_cache_tb;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic register_clk;
+  bit reg_clk_stopped = 1'b0;
   real period_ns = 1.0;
   real reg_period_ns = 5.0;
   string test_name = "workload";
@@ -40,7 +43,7 @@ module texel_cache_tb;
     .reg_clk(reg_clk),
     .rst_n(rst_n),
     .reg_rst_n(reg_rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(16'h0000),
     .scan_out(scan_out),
@@ -75,6 +78,8 @@ module texel_cache_tb;
   longint cycle = 0;
   logic [127:0] request_queue[$];
   int request_gap_percent = 0;
+  int request_spacing = 0;
+  int spacing_left = 0;
   bit request_hold = 1'b0;
   int requests_taken = 0;
   int requests_seen = 0;
@@ -153,7 +158,7 @@ module texel_cache_tb;
 
   port_checker u_checker (
     .clk(clk),
-    .reg_clk(reg_clk),
+    .reg_clk(register_clk),
     .armed(armed),
     .reg_armed(reg_armed),
     .rst_n(rst_n),
@@ -188,10 +193,13 @@ module texel_cache_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #1.3;
-        forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+        forever #(reg_period_ns / 2.0) reg_clk = reg_clk_stopped ? 1'b1 : ~reg_clk;
       end
     join_none
   end
+
+  // in test mode the register port runs on clk through the test clock multiplexer
+  assign register_clk = test_mode ? clk : reg_clk;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -202,10 +210,15 @@ module texel_cache_tb;
       requests_taken++;
 
   always @(negedge clk) begin
-    if (req_valid && requests_taken != requests_seen)
+    if (req_valid && requests_taken != requests_seen) begin
       req_valid = 1'b0;
+      spacing_left = request_spacing;
+    end else if (!req_valid && spacing_left > 0) begin
+      spacing_left--;
+    end
     requests_seen = requests_taken;
-    if (!req_valid && !request_hold && request_queue.size() > 0 && $urandom_range(99) >= request_gap_percent) begin
+    if (!req_valid && !request_hold && spacing_left == 0 && request_queue.size() > 0 &&
+        $urandom_range(99) >= request_gap_percent) begin
       req_data = request_queue.pop_front();
       req_valid = 1'b1;
     end
@@ -384,24 +397,24 @@ module texel_cache_tb;
       int waited;
       wait (register_requests.size() != 0);
       access = register_requests.pop_front();
-      @(negedge reg_clk);
+      @(negedge register_clk);
       reg_write = access.write;
       reg_addr = access.address;
       reg_wdata = access.data;
       reg_req = 1'b1;
       waited = 0;
       do begin
-        @(posedge reg_clk);
+        @(posedge register_clk);
         waited++;
       end while (reg_ack !== 1'b1 && waited < 4000);
       register_results.push_back(reg_rdata);
       if (reg_ack !== 1'b1)
         fail($sformatf("no reg_ack for the access to %h", access.address));
-      @(negedge reg_clk);
+      @(negedge register_clk);
       reg_req = 1'b0;
       waited = 0;
       do begin
-        @(posedge reg_clk);
+        @(posedge register_clk);
         waited++;
       end while (reg_ack !== 1'b0 && waited < 4000);
       if (reg_ack !== 1'b0)
@@ -485,7 +498,7 @@ module texel_cache_tb;
     reg_rst_n = 1'b0;
     wait_cycles(6);
     armed = 1'b1;
-    repeat (5) @(posedge reg_clk);
+    repeat (5) @(posedge register_clk);
     reg_armed = 1'b1;
     wait_cycles(4);
     #(0.3 * period_ns);
@@ -507,15 +520,38 @@ module texel_cache_tb;
   endtask
 
   task automatic reg_reset_fall();
-    @(posedge reg_clk);
-    #(0.35 * reg_period_ns);
+    @(posedge register_clk);
+    #(0.35 * (test_mode ? period_ns : reg_period_ns));
     reg_rst_n = 1'b0;
   endtask
 
   task automatic reg_reset_rise();
-    @(posedge reg_clk);
-    #(0.45 * reg_period_ns);
+    @(posedge register_clk);
+    #(0.45 * (test_mode ? period_ns : reg_period_ns));
     reg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets_fall();
+    @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  endtask
+
+  task automatic both_resets_rise();
+    @(posedge clk);
+    #(0.6 * period_ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // a short core reset that leaves the cache empty for the next case
+  task automatic fresh_core();
+    wait_drained(20000);
+    core_reset_fall();
+    wait_cycles(3);
+    core_reset_rise();
+    wait_request_ready(400);
   endtask
 
   // the first edge at which each port may transfer after a core reset
@@ -544,6 +580,504 @@ module texel_cache_tb;
     end
     if (!(request_seen && fill_seen))
       fail("req_ready or l2_fill_ready did not rise after the core reset");
+  endtask
+
+  // sample families of the protocol-model cases: S(k) of one bank all fall in set 0 of that tag bank, and
+  // U(j) puts 64 lines in 64 different sets, tag banks 0 and 1 for j below 32 and 2 and 3 above
+  function automatic logic [127:0] set_sample(int bank, int k);
+    return make_request(32'h10000 + 32'h200 * k, 1, 16, 16, 1'b0, 32'h180 + 32'h400 * (bank % 2),
+                        32'h180 + 32'h400 * (bank / 2), 0, 0, 4);
+  endfunction
+
+  function automatic logic [127:0] spread_sample(int base_block, int j);
+    return make_request(base_block + j % 8, 1, 16, 16, 1'b0, 32'h180 + 32'h400 * (j / 8 % 4),
+                        32'h180 + 32'h400 * (j / 32), 0, 0, 4);
+  endfunction
+
+  function automatic logic [28:0] sample_line(logic [127:0] request);
+    return line_address(request, position_u(request, 0) >>> 9, position_v(request, 0) >>> 9);
+  endfunction
+
+  task automatic wait_requests(int total);
+    for (int waited = 0; waited < 2000 && l2_requests < total; waited++)
+      @(posedge clk);
+    if (l2_requests < total)
+      fail($sformatf("only %0d of %0d L2 requests taken", l2_requests, total));
+  endtask
+
+  task automatic expect_requests(int requests_before, int expected, string what);
+    if (l2_requests - requests_before != expected)
+      fail($sformatf("%s: %0d L2 requests, expected %0d", what, l2_requests - requests_before, expected));
+  endtask
+
+  task automatic l2_defaults();
+    latency_min = 20;
+    latency_max = 20;
+    l2_ready_percent = 100;
+    fill_percent = 100;
+    tex_ready_percent = 100;
+    request_gap_percent = 0;
+  endtask
+
+  // back-to-back misses into one set, then conflict misses that evict every way
+  task automatic case_set_forwarding();
+    l2_defaults();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int order = 0; order < 4; order++) begin
+        fresh_core();
+        request_spacing = order % 3;
+        for (int pass = 0; pass < 4; pass++) begin
+          int first;
+          int expected;
+          int requests_before;
+          first = (pass == 1 || pass == 2) ? 4 : 0;
+          expected = pass == 2 ? 0 : 4;
+          requests_before = l2_requests;
+          for (int k = first; k < first + 4; k++) begin
+            if (order == 3 && expected != 0)
+              u_l2.withheld[sample_line(set_sample(bank, k))] = 1'b1;
+            request_queue.push_back(set_sample(bank, k));
+          end
+
+          // fills in reverse order
+          if (order == 3 && expected != 0) begin
+            wait_requests(requests_before + 4);
+            for (int k = first + 3; k >= first; k--)
+              u_l2.first_lines.push_back(sample_line(set_sample(bank, k)));
+            u_l2.withheld.delete();
+          end
+          wait_drained(4000);
+          expect_requests(requests_before, expected, $sformatf("set of tag bank %0d, order %0d, pass %0d", bank, order, pass));
+        end
+        request_spacing = 0;
+      end
+    end
+  endtask
+
+  // a miss that waits on four pinned ways while the row is written around it
+  task automatic case_full_set_wait();
+    l2_defaults();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int rotation = 0; rotation < 4; rotation++) begin
+        int requests_before;
+        int fills_before;
+        string what;
+        what = $sformatf("full set in tag bank %0d, rotation %0d", bank, rotation);
+        fresh_core();
+
+        // warm the set, then touch it in a rotated order to vary the pseudo-LRU state
+        for (int k = 5; k < 9; k++)
+          request_queue.push_back(set_sample(bank, k));
+        wait_drained(4000);
+        for (int k = 0; k < 4; k++)
+          request_queue.push_back(set_sample(bank, 5 + (k + rotation) % 4));
+        wait_drained(4000);
+
+        requests_before = l2_requests;
+        for (int k = 0; k < 4; k++)
+          u_l2.withheld[sample_line(set_sample(bank, k))] = 1'b1;
+        for (int k = 0; k < 3; k++)
+          request_queue.push_back(set_sample(bank, k));
+        wait_requests(requests_before + 3);
+        request_queue.push_back(set_sample(bank, 3));
+        request_queue.push_back(set_sample(bank, 4));
+        wait_requests(requests_before + 4);
+        wait_cycles(30);
+        expect_requests(requests_before, 4, {what, ", with every way pinned"});
+
+        // S(0) first, the other fills 40 cycles later
+        fills_before = l2_fills;
+        u_l2.withheld.delete(sample_line(set_sample(bank, 0)));
+        for (int waited = 0; waited < 400 && l2_fills == fills_before; waited++)
+          @(posedge clk);
+        wait_cycles(40);
+        u_l2.withheld.delete();
+        wait_drained(4000);
+        expect_requests(requests_before, 5, what);
+
+        // S(1) to S(4) are left in the set
+        requests_before = l2_requests;
+        for (int k = 1; k < 5; k++)
+          request_queue.push_back(set_sample(bank, k));
+        wait_drained(4000);
+        expect_requests(requests_before, 0, {what, ", lines left in the set"});
+      end
+    end
+  endtask
+
+  // one line in consecutive groups
+  task automatic case_same_line_twice();
+    l2_defaults();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int spacing = 0; spacing < 2; spacing++) begin
+        int requests_before;
+        fresh_core();
+        requests_before = l2_requests;
+        request_spacing = spacing;
+        request_queue.push_back(set_sample(bank, 0));
+        request_queue.push_back(set_sample(bank, 0));
+        wait_drained(4000);
+        request_spacing = 0;
+        expect_requests(requests_before, 1, $sformatf("one line twice in tag bank %0d", bank));
+      end
+    end
+  endtask
+
+  // a pin held until the data of its last record is read
+  task automatic case_pin_until_read();
+    l2_defaults();
+    for (int bank = 0; bank < 4; bank++) begin
+      int requests_before;
+      longint start;
+      string what;
+      what = $sformatf("pin held for a stalled read in tag bank %0d", bank);
+      fresh_core();
+      start = cycle;
+      tex_stall = 1'b1;
+      requests_before = l2_requests;
+      request_queue.push_back(set_sample(bank, 0));
+      request_queue.push_back(set_sample(bank, 0));
+      wait_requests(requests_before + 1);
+      latency_min = 2;
+      latency_max = 2;
+      for (int k = 1; k < 5; k++)
+        request_queue.push_back(set_sample(bank, k));
+      while (cycle - start < 80)
+        @(posedge clk);
+      tex_stall = 1'b0;
+      wait_drained(4000);
+      latency_min = 20;
+      latency_max = 20;
+      expect_requests(requests_before, 5, what);
+      requests_before = l2_requests;
+      for (int k = 1; k < 5; k++)
+        request_queue.push_back(set_sample(bank, k));
+      wait_drained(4000);
+      expect_requests(requests_before, 0, {what, ", lines left in the set"});
+    end
+  endtask
+
+  // a core reset with fills outstanding, first eight of them, then every entry
+  task automatic case_reset_with_fills_out();
+    int requests_before;
+    int order[$];
+    l2_defaults();
+    fresh_core();
+    requests_before = l2_requests;
+    for (int j = 0; j < 8; j++) begin
+      u_l2.withheld[sample_line(spread_sample(32'h20000, j))] = 1'b1;
+      request_queue.push_back(spread_sample(32'h20000, j));
+    end
+    wait_requests(requests_before + 8);
+    wait_cycles(10);
+    core_reset_fall();
+    wait_cycles(3);
+    for (int j = 8; j < 16; j++)
+      request_queue.push_back(spread_sample(32'h20000, j));
+    core_reset_rise();
+    check_first_access();
+    wait_cycles(5);
+    for (int j = 0; j < 8; j++)
+      u_l2.first_lines.push_back(sample_line(spread_sample(32'h20000, j)));
+    u_l2.withheld.delete();
+    wait_drained(20000);
+    expect_idle("after a core reset with eight fills outstanding");
+
+    // twelve lines of each tag bank first, so that every entry is taken
+    for (int j = 0; j < 64; j++)
+      if (j % 8 < 6)
+        order.push_back(j);
+    for (int j = 0; j < 64; j++)
+      if (j % 8 >= 6)
+        order.push_back(j);
+    register_write(ADDRESS_CONFIG, 32'h0);
+    foreach (order[index]) begin
+      u_l2.withheld[sample_line(spread_sample(32'h20100, order[index]))] = 1'b1;
+      request_queue.push_back(spread_sample(32'h20100, order[index]));
+    end
+    wait_outstanding(PIN_ENTRIES, 3000);
+    wait_cycles(20);
+    if (l2_outstanding != PIN_ENTRIES)
+      fail($sformatf("%0d of %0d entries outstanding before the core reset", l2_outstanding, PIN_ENTRIES));
+    core_reset_fall();
+    wait_cycles(3);
+    foreach (order[index])
+      request_queue.push_back(spread_sample(32'h20100, order[index]));
+    core_reset_rise();
+    wait_request_ready(400);
+    requests_before = l2_requests;
+    wait_cycles(50);
+    expect_requests(requests_before, 0, "every entry outstanding through a core reset");
+    u_l2.withheld.delete();
+    wait_drained(20000);
+    expect_idle("after a core reset with every entry outstanding");
+  endtask
+
+  // a fill raised 0 to 3 cycles after rst_n falls
+  task automatic case_fill_before_reset();
+    l2_defaults();
+    for (int delay = 0; delay < 4; delay++) begin
+      int requests_before;
+      int fills_before;
+      fresh_core();
+      requests_before = l2_requests;
+      u_l2.withheld[sample_line(spread_sample(32'h20000, 0))] = 1'b1;
+      request_queue.push_back(spread_sample(32'h20000, 0));
+      wait_requests(requests_before + 1);
+      wait_cycles(30);
+      fills_before = l2_fills;
+      core_reset_fall();
+      repeat (delay)
+        @(posedge clk);
+      u_l2.withheld.delete();
+      wait_cycles(10 - delay);
+      for (int j = 0; j < 64; j++)
+        request_queue.push_back(spread_sample(32'h20000, j));
+      $display("INFO fill raised %0d cycles after rst_n fell, %s", delay,
+               l2_fills != fills_before ? "taken before the core reset" : "held through the core reset");
+      core_reset_rise();
+      wait_request_ready(400);
+      wait_drained(20000);
+      expect_idle($sformatf("after a fill raised %0d cycles into a core reset", delay));
+    end
+  endtask
+
+  // a request on l2_req through a core reset, answered last
+  task automatic case_request_through_reset();
+    logic [28:0] held_line;
+    logic [ID_WIDTH-1:0] held_id;
+    int requests_before;
+    int waited;
+    l2_defaults();
+    fresh_core();
+    l2_ready_percent = 0;
+    request_queue.push_back(spread_sample(32'h20000, 0));
+    for (waited = 0; waited < 400 && !l2_req_valid; waited++)
+      @(posedge clk);
+    wait_cycles(2);
+    held_line = l2_req_line;
+    held_id = l2_req_id;
+    if (!l2_req_valid || held_line != sample_line(spread_sample(32'h20000, 0)))
+      fail("the request of U(0) is not on the L2 port before the core reset");
+    u_l2.withheld[held_line] = 1'b1;
+    core_reset_fall();
+    wait_cycles(3);
+    for (int j = 1; j < 64; j++)
+      request_queue.push_back(spread_sample(32'h20000, j));
+    core_reset_rise();
+    wait_request_ready(400);
+    wait_cycles(20);
+    requests_before = l2_requests;
+    l2_ready_percent = 100;
+    wait_requests(requests_before + 1);
+    if (!u_l2.pending[held_id] || u_l2.pending_line[held_id] != held_line)
+      fail($sformatf("the first request after the core reset is not the held one (id %0d, line %h)", held_id,
+                     held_line));
+
+    // its fill after every other
+    waited = 0;
+    while (waited < 20000 && (request_queue.size() != 0 || req_valid || beats_pending != 0 || l2_outstanding != 1)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!u_l2.pending[held_id])
+      fail("the held request is not outstanding when the rest has drained");
+    u_l2.withheld.delete();
+    wait_drained(4000);
+    expect_idle("after a request held through a core reset");
+  endtask
+
+  // an old fill waiting on the port when the sweep ends
+  task automatic case_fill_at_sweep_end();
+    int requests_before;
+    l2_defaults();
+    fresh_core();
+    requests_before = l2_requests;
+    u_l2.withheld[sample_line(spread_sample(32'h20000, 0))] = 1'b1;
+    request_queue.push_back(spread_sample(32'h20000, 0));
+    wait_requests(requests_before + 1);
+    wait_cycles(30);
+    core_reset_fall();
+    wait_cycles(6);
+    u_l2.withheld.delete();
+    for (int j = 0; j < 64; j++)
+      request_queue.push_back(spread_sample(32'h20000, j));
+    wait_cycles(4);
+    if (!l2_fill_valid)
+      fail("the old fill is not waiting on the port during the core reset");
+    core_reset_rise();
+    check_first_access();
+    wait_drained(20000);
+    expect_idle("after an old fill at the end of the sweep");
+  endtask
+
+  // a register-port reset, then a core reset within one L2 latency
+  task automatic case_port_reset_then_core_reset();
+    logic [31:0] status;
+    bit status_done;
+    int requests_before;
+    int most_at_ack;
+    l2_defaults();
+    fresh_core();
+    requests_before = l2_requests;
+    for (int j = 0; j < 8; j++) begin
+      u_l2.withheld[sample_line(spread_sample(32'h20000, j))] = 1'b1;
+      request_queue.push_back(spread_sample(32'h20000, j));
+    end
+    wait_requests(requests_before + 8);
+    wait_cycles(10);
+    reg_reset_fall();
+    repeat (2)
+      @(posedge register_clk);
+    reg_reset_rise();
+    most_outstanding = 0;
+    status_done = 1'b0;
+    fork
+      begin
+        register_read(ADDRESS_STATUS, status);
+        most_at_ack = most_outstanding;
+        status_done = 1'b1;
+      end
+    join_none
+    wait_cycles(10);
+    core_reset_fall();
+    wait_cycles(3);
+    for (int j = 8; j < 64; j++)
+      request_queue.push_back(spread_sample(32'h20000, j));
+    core_reset_rise();
+    wait_request_ready(400);
+    for (int waited = 0; waited < 50 || (!status_done && waited < 400); waited++)
+      @(posedge clk);
+    if (!status_done)
+      fail("no reg_ack for the STATUS read 400 cycles after the core reset");
+    for (int j = 0; j < 8; j++)
+      u_l2.first_lines.push_back(sample_line(spread_sample(32'h20000, j)));
+    u_l2.withheld.delete();
+    wait (status_done);
+    $display("INFO STATUS %h after a register-port reset and a core reset, at most %0d requests outstanding", status,
+             most_at_ack);
+    if (int'(status[14:8]) < 8 || int'(status[14:8]) > most_at_ack || status[31:15] != 0 || status[7])
+      fail($sformatf("STATUS reads %h with eight old requests and at most %0d in all outstanding", status,
+                     most_at_ack));
+    wait_drained(20000);
+    expect_idle("after a register-port reset and a core reset");
+  endtask
+
+  // both resets together while samples hit
+  task automatic case_both_resets();
+    int start;
+    l2_defaults();
+    fresh_core();
+    for (int j = 0; j < 64; j++)
+      request_queue.push_back(spread_sample(32'h20000, j));
+    wait_drained(20000);
+    start = samples_accepted;
+    for (int j = 0; j < 64; j++)
+      request_queue.push_back(spread_sample(32'h20000, j));
+    while (samples_accepted < start + 20)
+      @(posedge clk);
+    if (l2_outstanding != 0)
+      fail("L2 holds a request of the block when both resets are asserted");
+    both_resets_fall();
+    wait_cycles(3);
+    for (int j = 0; j < 64; j++)
+      request_queue.push_back(spread_sample(32'h20000, j));
+    both_resets_rise();
+    check_first_access();
+    wait_drained(20000);
+    expect_idle("after both resets together");
+    expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after both resets together");
+  endtask
+
+  // STATUS against the bench's own count while entries fill up one line at a time, to a full table
+  task automatic status_staircase();
+    int checkpoints[10] = '{1, 2, 3, 5, 8, 13, 21, 34, 47, 48};
+    int bank_lines[4][$];
+    logic [127:0] samples[$];
+    logic [31:0] status;
+    int requests_before;
+    int sent;
+    l2_defaults();
+    register_write(ADDRESS_CONFIG, 32'h0);
+    for (int j = 0; j < 64; j++)
+      bank_lines[2 * ((j >> 5) & 1) + ((j >> 3) & 1)].push_back(j);
+    for (int n = 0; n < PIN_ENTRIES + 1; n++)
+      samples.push_back(spread_sample(32'h24000, bank_lines[n % 4][n / 4]));
+    hold_fills = 1'b1;
+    requests_before = l2_requests;
+    sent = 0;
+    foreach (checkpoints[index]) begin
+      while (sent < checkpoints[index]) begin
+        request_queue.push_back(samples[sent]);
+        sent++;
+      end
+      wait_requests(requests_before + sent);
+      wait_cycles(20);
+      register_read(ADDRESS_STATUS, status);
+      if (status !== {14'd0, 2'b10, 1'b0, 7'(sent), 1'b0, 7'(sent)} || l2_outstanding != sent)
+        fail($sformatf("STATUS reads %h with %0d lines pinned and %0d requests outstanding", status, sent,
+                       l2_outstanding));
+    end
+
+    // one line more has no entry to go to
+    request_queue.push_back(samples[PIN_ENTRIES]);
+    wait_cycles(100);
+    expect_requests(requests_before, PIN_ENTRIES, "a miss with every entry outstanding");
+    expect_register(ADDRESS_STATUS, {14'd0, 2'b10, 1'b0, 7'(PIN_ENTRIES), 1'b0, 7'(PIN_ENTRIES)},
+                    "STATUS with every entry outstanding");
+    hold_fills = 1'b0;
+    wait_drained(20000);
+    expect_requests(requests_before, PIN_ENTRIES + 1, "a full table");
+  endtask
+
+  // the register port on clk through the test clock multiplexer, with reg_clk stopped high
+  task automatic test_clock_accesses();
+    texture_t surface;
+    logic [31:0] misses;
+    int requests_before;
+    wait_drained(20000);
+    both_resets_fall();
+    repeat (4)
+      @(posedge reg_clk);
+    reg_clk_stopped = 1'b1;
+    test_mode = 1'b1;
+    wait_cycles(10);
+    both_resets_rise();
+    wait_request_ready(400);
+    expect_register(ADDRESS_ID, ID_VALUE, "ID in test mode");
+    expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG in test mode");
+    register_write(ADDRESS_CONFIG, 32'h35);
+    expect_register(ADDRESS_CONFIG, 32'h35, "CONFIG written in test mode");
+
+    // traffic and the counters
+    surface = '{32'h18000, 4, 64, 32, 1'b0};
+    requests_before = l2_requests;
+    repeat (6)
+      request_queue.push_back(near_axis_request(surface, 128, 256));
+    wait_drained(20000);
+    expect_register(ADDRESS_SAMPLES, 32'd6, "SAMPLES in test mode");
+    register_read(ADDRESS_MISSES, misses);
+    if (misses != 32'(l2_requests - requests_before))
+      fail($sformatf("MISSES reads %0d in test mode after %0d L2 requests", misses, l2_requests - requests_before));
+
+    // a register-port reset alone keeps the core registers
+    reg_reset_fall();
+    repeat (4)
+      @(posedge register_clk);
+    reg_reset_rise();
+    expect_register(ADDRESS_CONFIG, 32'h35, "CONFIG through a register-port reset in test mode");
+    expect_idle("in test mode");
+
+    // back to functional mode
+    both_resets_fall();
+    wait_cycles(10);
+    test_mode = 1'b0;
+    reg_clk_stopped = 1'b0;
+    repeat (4)
+      @(posedge reg_clk);
+    both_resets_rise();
+    wait_request_ready(400);
+    expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG back in functional mode");
   endtask
 
   // runs
@@ -813,6 +1347,10 @@ module texel_cache_tb;
     expect_idle("after the second core reset");
     expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), "samples since the core reset");
     $display("INFO %0d samples dropped by the core resets", samples_dropped);
+    case_reset_with_fills_out();
+    case_fill_before_reset();
+    case_request_through_reset();
+    case_fill_at_sweep_end();
   endtask
 
   task automatic run_register_reset();
@@ -826,18 +1364,18 @@ module texel_cache_tb;
     tex_ready_percent = 80;
     push_samples(150);
     register_write(ADDRESS_CONFIG, 32'h11);
-    @(negedge reg_clk);
+    @(negedge register_clk);
     reg_write = 1'b1;
     reg_addr = ADDRESS_CONFIG;
     reg_wdata = 32'h22;
     reg_req = 1'b1;
     reg_reset_fall();
     repeat (6)
-      @(posedge reg_clk);
-    @(negedge reg_clk);
+      @(posedge register_clk);
+    @(negedge register_clk);
     reg_req = 1'b0;
     repeat (3)
-      @(posedge reg_clk);
+      @(posedge register_clk);
     reg_reset_rise();
     register_read(ADDRESS_CONFIG, data);
     if (data !== 32'h11 && data !== 32'h22)
@@ -846,17 +1384,17 @@ module texel_cache_tb;
     expect_register(ADDRESS_CONFIG, 32'h15, "write after the register-port reset");
 
     // a reset while an acknowledge is high
-    @(negedge reg_clk);
+    @(negedge register_clk);
     reg_write = 1'b0;
     reg_addr = ADDRESS_ID;
     reg_req = 1'b1;
     do
-      @(posedge reg_clk);
+      @(posedge register_clk);
     while (reg_ack !== 1'b1);
     reg_reset_fall();
     repeat (6)
-      @(posedge reg_clk);
-    @(negedge reg_clk);
+      @(posedge register_clk);
+    @(negedge register_clk);
     reg_req = 1'b0;
     reg_reset_rise();
     expect_register(ADDRESS_ID, ID_VALUE, "first access after the register-port reset");
@@ -874,7 +1412,7 @@ module texel_cache_tb;
     wait_outstanding(10, 3000);
     reg_reset_fall();
     repeat (4)
-      @(posedge reg_clk);
+      @(posedge register_clk);
     reg_reset_rise();
     wait_cycles(40);
     if (l2_outstanding < 8)
@@ -895,6 +1433,8 @@ module texel_cache_tb;
     expect_idle("after the register-port and core resets");
     expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), "samples since the core reset");
     expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after the core reset");
+    case_port_reset_then_core_reset();
+    case_both_resets();
   endtask
 
   task automatic run_registers();
@@ -1051,6 +1591,7 @@ module texel_cache_tb;
       fail($sformatf("STATUS reads %h with %0d misses outstanding and samples in flight", data, l2_outstanding));
     hold_fills = 1'b0;
     wait_drained(40000);
+    status_staircase();
 
     // a core reset returns every register to its reset value
     register_write(ADDRESS_CONFIG, 32'h21);
@@ -1064,6 +1605,7 @@ module texel_cache_tb;
     expect_register(ADDRESS_LOOKUPS, 32'h0, "LOOKUPS after a core reset");
     expect_register(ADDRESS_MISSES, 32'h0, "MISSES after a core reset");
     expect_register(ADDRESS_STALLS, 32'h0, "STALLS after a core reset");
+    test_clock_accesses();
   endtask
 
   task automatic run_conflicts();
@@ -1201,6 +1743,8 @@ module texel_cache_tb;
              stalls_cold - stalls_start, stalls_warm - stalls_cold, rate, l2_requests - requests_before);
     if (rate < 16.0)
       fail($sformatf("vertical walks of three textures 64 KB apart run at %0.3f texels per cycle all hit", rate));
+    case_set_forwarding();
+    case_full_set_wait();
   endtask
 
   task automatic run_pinning();
@@ -1255,6 +1799,8 @@ module texel_cache_tb;
       wait_cycles(random_between(0, 100));
     end
     wait_drained(40000);
+    case_same_line_twice();
+    case_pin_until_read();
   endtask
 
   task automatic rate_pass(texture_t surface, int shortest, int longest, bit diagonal, string what);

@@ -20,7 +20,7 @@ ORFS_VARS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS)
 OPENROAD := openroad -no_splash -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan global-place place cts route final ci-flow test \
+.PHONY: all synth floorplan global-place place report image cts route final ci-flow test \
 	check-floorplan check-floorplan-bad early signoff-front FORCE
 
 all: place
@@ -41,7 +41,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$< constraints/func.sdc flow/floorplan.mk flow/floorplan.py flow/scan_replace.tcl flow/nonscan.txt flow/pdn.tcl flow/route.mk)
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call stamp,$< flow/place.mk flow/scan_stitch.tcl)
+	$(call stamp,$< flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl)
 
 # synthesis
 synth: $(RESULTS)/1_2_yosys.v
@@ -74,9 +74,22 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-cts route final:
-	@echo "$@: not part of the flow yet" >&2
-	@exit 1
+# slack, area and threshold voltage mix of the placed design
+report: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl REPORT_ODB=3_place.odb \
+		REPORT_SDC=3_place.sdc RUN_LOG_NAME_STEM=report_place
+
+# layout picture of the placed design
+image: $(RESULTS)/3_place.odb
+	IMAGE_ODB=$< IMAGE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/layout_image.tcl
+
+# clock tree, routing, GDS, ECO, hand-off and sign-off
+include mk/backend.mk
+
+# the project's own checks and the protocol models
+include mk/own_checks.mk
+include mk/model.mk
 
 # checks
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
@@ -84,21 +97,36 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 		--floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_3_place_gp.odb \
 		--config flow/config.mk
 
-# the bad case must fail, and a pass here is the error
+# the bad case must fail on each of its planted faults
+BAD_FLOORPLAN_ITEMS := macro_orientation macro_pins_on_tracks pin_sides layers
 check-floorplan-bad:
-	@if $(OPENROAD) -python -exit scripts/check_floorplan.py \
-		--placed tests/cases/floorplan_bad.def --config flow/config.mk; then \
-		echo "check_floorplan.py passed a bad floorplan" >&2; exit 1; \
-	else echo "check_floorplan.py rejected tests/cases/floorplan_bad.def as expected"; fi
+	@mkdir -p $(WORK_HOME)
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py --placed tests/cases/floorplan_bad.def \
+		--config flow/config.mk > $(WORK_HOME)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan.py passed tests/cases/floorplan_bad.def" >&2; exit 1; fi
+	@for item in $(BAD_FLOORPLAN_ITEMS); do \
+		grep "FAIL $$item:" $(WORK_HOME)/check_floorplan_bad.log || \
+		{ echo "check_floorplan.py missed $$item in tests/cases/floorplan_bad.def" >&2; exit 1; }; done
 
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/texel_cache.toml --early $(RESULTS)/3_3_place_gp.odb
 
 signoff-front:
-	signoff run signoff/texel_cache.toml --only lock,design,bench
+	signoff run signoff/texel_cache.toml --only lock,design,bench,coverage,mutants --out build/signoff/front
+
+model-test:
+	python3 -m pytest -q model
+
+# no input reaches an output without a register, on the synthesized netlist
+synth-feedthrough: $(RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory own-feedthrough OWN_NETLIST=$(RESULTS)/1_2_yosys.v
 
 ci-flow: global-place
 
-test: signoff-front ci-flow early check-floorplan check-floorplan-bad
+test-function: signoff-front model-test own-xprop own-checks-selftest
+
+test-flow: ci-flow early check-floorplan check-floorplan-bad synth-feedthrough
+
+test: test-function test-flow
 
 FORCE:

@@ -54,10 +54,10 @@ set_output_delay {*}$core_edge -max 550 $north_out
 set_output_delay {*}$core_edge -min 0 $north_out
 
 # south edge scan ports
-set scan_edge [expr {0.5 * 1000}]
-set_input_delay {*}$core_edge -max $scan_edge [get_ports {scan_in[*]}]
+set scan_budget [expr {0.5 * 1000}]
+set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max $scan_edge [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # south edge register port

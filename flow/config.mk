@@ -21,6 +21,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the first threshold voltage gives the flops and the clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# the stock timing reports take minutes a stage at this size, so
+# flow/report_place.tcl reports instead
+export SKIP_REPORT_METRICS = 1
+
 include $(PROJECT_DIR)/flow/synth.mk
 include $(PROJECT_DIR)/flow/floorplan.mk
 include $(PROJECT_DIR)/flow/place.mk

@@ -1,7 +1,5 @@
-"""Derive the outline of texel_cache from its synthesized netlist and write
-the Tcl that places its pins and its 20 SRAM macros.
+"""Outline, pins and macros of texel_cache, derived from the synthesized netlist.
 
-Run it in OpenROAD's Python:
     openroad -python -exit flow/floorplan.py 1_synth.odb OUTPUT_DIR
 """
 
@@ -26,8 +24,10 @@ Y_GRID = 2.16
 NORTH_STRIP = 6.48
 WALK_SHARE = 0.12
 QUEUE_EAST_SHARE = 0.75
-TAG_CHANNEL = 4.32
-QUEUE_CHANNEL = 6.48
+# a channel between two macros must hold a whole VDD and VSS pair of the M5
+# straps (5.4 um pitch), or its row rails float
+TAG_CHANNEL = 8.64
+QUEUE_CHANNEL = 8.64
 MIN_DATA_CHANNEL = 12.0
 
 # pins sit on the tracks of M4 (west and east) and M5 (north and south)

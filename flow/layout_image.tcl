@@ -1,14 +1,10 @@
 read_db $::env(IMAGE_ODB)
 
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-
-set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 700.0}] $::env(IMAGE_PNG)
+# single cells are below a pixel at this size, so the placement density map
+# stands in for them
+save_image -width 900 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Placement Density} true} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(IMAGE_PNG)

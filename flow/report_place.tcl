@@ -23,6 +23,9 @@ dict for {flavor count} $counts {
     puts [format "cells %-3s %6d  %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
 }
 
-# worst endpoints and paths
-report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
-report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+# worst endpoints and paths of the core clock
+report_checks -path_group clk -path_delay max -group_path_count 60 -endpoint_path_count 1 -format end
+report_checks -path_group clk -path_delay max -group_path_count 60 -endpoint_path_count 1 -format summary
+report_checks -path_group clk -path_delay max -group_path_count 6 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -fields {fanout cap slew} -digits 1
+report_checks -path_group clk -path_delay min -group_path_count 10 -format end

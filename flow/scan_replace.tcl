@@ -16,44 +16,59 @@ close $listing
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# listed flops, and the flop that a first listed stage drives directly, since
-# that is the second stage of the same synchronizer
+# the flop that drives a net, through inverters and buffers
+proc scan_driving_flop {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match DFF* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(INV|BUF)x} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# listed flops, and the flop that a first listed stage drives, since that is
+# the second stage of the same synchronizer and is named after its output
 set listed {}
 set unmatched $exclusions
+set flops {}
 foreach inst [$block getInsts] {
     if {![string match DFFHQN* [[$inst getMaster] getName]]} {
         continue
     }
+    lappend flops $inst
     foreach pattern $exclusions {
         if {[string match $pattern [$inst getName]]} {
-            dict set listed [$inst getName] $inst
+            dict set listed [$inst getName] 1
             set unmatched [lsearch -all -inline -not -exact $unmatched $pattern]
         }
     }
 }
-set second {}
-dict for {name inst} $listed {
-    set input [[$inst findITerm D] getNet]
-    set fed_by_listed 0
-    if {$input ne "NULL"} {
-        foreach driver [$input getITerms] {
-            if {[$driver isOutputSignal] && [dict exists $listed [[$driver getInst] getName]]} {
-                set fed_by_listed 1
-            }
-        }
-    }
-    set output [[$inst findITerm QN] getNet]
-    if {$fed_by_listed || $output eq "NULL"} {
-        continue
-    }
-    foreach sink [$output getITerms] {
-        set next [$sink getInst]
-        if {[[$sink getMTerm] getName] eq "D" && [string match DFFHQN* [[$next getMaster] getName]]} {
-            dict set second [$next getName] $next
-        }
+set firsts {}
+foreach name [dict keys $listed] {
+    set source [scan_driving_flop [[[$block findInst $name] findITerm D] getNet]]
+    if {![dict exists $listed $source]} {
+        dict set firsts $name 1
     }
 }
-set listed [dict merge $listed $second]
+foreach inst $flops {
+    if {[dict exists $firsts [scan_driving_flop [[$inst findITerm D] getNet]]]} {
+        dict set listed [$inst getName] 1
+    }
+}
 
 # swap every other DFFHQN for the SDFH of the same drive and threshold voltage
 set swapped 0

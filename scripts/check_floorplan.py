@@ -1,9 +1,9 @@
-"""Hold the placed texel_cache and the flow settings to the floorplan and scan targets.
+"""Floorplan and scan targets of the placed texel_cache and of the flow settings.
 
     openroad -python -exit scripts/check_floorplan.py --placed PLACED.odb
         [--floorplan FLOORPLAN.odb] [--config flow/config.mk]
 
-A DEF is read with the kit's LEFs. Every failed or unrunnable item is a failure.
+A DEF is read with the kit's LEFs. An item that cannot run fails.
 """
 
 import argparse
@@ -13,6 +13,7 @@ import re
 import sys
 
 import odb
+from openroad import Design, Tech
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
@@ -42,20 +43,28 @@ def report(name, passed, detail):
 
 
 def load(path):
-    db = odb.dbDatabase.create()
+    """The placed design in the tool's own database, where its Tcl commands can reach it."""
+    tech = Tech()
+    design = Design(tech)
+    design.tech = tech
     if path.endswith(".def"):
         lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
-        tech_lef = os.path.join(lef_dir, KIT_LEFS[0])
-        odb.read_lef(db, tech_lef)
-        for name in KIT_LEFS[1:]:
-            odb.read_lef(db, os.path.join(lef_dir, name))
-        odb.read_def(db.getTech(), path)
+        for name in KIT_LEFS:
+            design.evalTclString(f"read_lef {os.path.join(lef_dir, name)}")
+        design.evalTclString(f"read_def {path}")
     else:
-        odb.read_db(db, path)
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
+        design.readDb(path)
+    if design.getBlock() is None:
         raise RuntimeError(f"{path} holds no design")
-    return chip.getBlock()
+    return design
+
+
+def load_other(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    if db.getChip() is None:
+        raise RuntimeError(f"{path} holds no design")
+    return db.getChip().getBlock()
 
 
 def read_settings(path, settings=None):
@@ -249,6 +258,13 @@ def check_layers(block):
     report("supply_pins", supply_pins == {SUPPLY_PIN_LAYER}, f"supply pins on {', '.join(sorted(supply_pins)) or 'no layer'}")
 
 
+def check_grid(design):
+    for name in ("VDD", "VSS"):
+        failed = design.evalTclString(f"catch {{check_power_grid -floorplanning -net {name}}}")
+        report(f"grid_{name}", failed == "0",
+               "every shape is connected" if failed == "0" else "check_power_grid found unconnected shapes")
+
+
 def check_supplies(block):
     loose = []
     for inst in block.getInsts():
@@ -260,20 +276,31 @@ def check_supplies(block):
                 loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
     report("supply_connections", not loose,
            f"{len(loose)} supply pins unconnected, first {loose[0]}" if loose else "every supply pin is on VDD or VSS")
-    for name in ("VDD", "VSS"):
-        net = block.findNet(name)
-        report(f"grid_{name}", net is not None and len(net.getSWires()) > 0,
-               f"{name} has {len(net.getSWires()) if net else 0} special wire sets")
 
 
 def check_scan(block, exclusions):
     def listed(inst):
         return any(fnmatch.fnmatchcase(inst.getName(), p) for p in exclusions)
 
+    def driving_flop(net):
+        while net is not None:
+            drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()]
+            if not drivers:
+                return None
+            master = drivers[0].getMaster().getName()
+            if master.startswith("DFF"):
+                return drivers[0]
+            if not re.match(r"(INV|BUF)x", master):
+                return None
+            net = drivers[0].findITerm("A").getNet()
+        return None
+
     def second_stage(inst):
-        net = inst.findITerm("D").getNet()
-        return net is not None and any(it.isOutputSignal() and it.getInst().getMaster().getName().startswith("DFFHQN")
-                                       and listed(it.getInst()) for it in net.getITerms())
+        source = driving_flop(inst.findITerm("D").getNet())
+        if source is None or not listed(source):
+            return False
+        earlier = driving_flop(source.findITerm("D").getNet())
+        return earlier is None or not listed(earlier)
 
     plain = [i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("DFFHQN")
              and not listed(i) and not second_stage(i)]
@@ -315,7 +342,7 @@ def check_scan(block, exclusions):
         problems.append(f"{missing} scan flops in no chain")
     report("scan_chains", not problems, "; ".join(problems[:4]) if problems else f"{CHAINS} chains hold {len(seen)} flops")
     spread = max(lengths) - min(lengths) if lengths else None
-    report("scan_balance", spread is not None and spread <= CHAIN_SPREAD,
+    report("scan_balance", spread is not None and spread <= CHAIN_SPREAD and min(lengths) > 0,
            f"lengths {min(lengths)} to {max(lengths)}" if lengths else "no chain")
 
 
@@ -331,8 +358,9 @@ def main():
     try:
         settings = read_settings(args.config)
         steps.append(("settings", lambda: check_settings(settings)))
-        block = load(args.placed)
-        floorplan = load(args.floorplan) if args.floorplan else None
+        design = load(args.placed)
+        block = design.getBlock()
+        floorplan = load_other(args.floorplan) if args.floorplan else None
         with open(args.nonscan) as listing:
             exclusions = [line.split()[0] for line in listing if line.strip() and not line.startswith("#")]
     except (OSError, RuntimeError) as error:
@@ -345,6 +373,7 @@ def main():
                   ("pins", lambda: check_pins(block)),
                   ("layers", lambda: check_layers(block)),
                   ("supplies", lambda: check_supplies(block)),
+                  ("grid", lambda: check_grid(design)),
                   ("scan", lambda: check_scan(block, exclusions))]
     for name, step in steps:
         try:

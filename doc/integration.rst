@@ -24,8 +24,11 @@ South       ``clk`` at the middle of the edge, ``reg_clk``, ``rst_n``,
 
 The block routes signals on M1 to M7 and leaves M8 and M9 free for the chip
 grid. Its supply pins are the M7 straps of ``VDD`` and ``VSS``. The chip's M8
-straps must cross them, and the block's IR-drop figures assume a via stack at
-every crossing.
+straps of each net must cross them every 43.2 um, the first 21.6 um above the
+bottom edge of the core, with a via stack at every crossing. The block's
+IR-drop figures are computed with the supply fed at exactly these crossings
+(``flow/supply_sources.py`` writes them into the sign-off configuration), so
+the drop of the chip grid above them comes on top of the block's own.
 
 Timing budgets
 --------------

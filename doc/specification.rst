@@ -149,9 +149,11 @@ entry index is the L2 request id.
 - A miss allocates a free entry whose outstanding bit is clear, and a victim
   way that no entry holds, chosen by pseudo-LRU among the unpinned ways. It
   writes the new tag with its valid bit set and queues the miss.
-- The compare of four lookups against all entries and the count update form a
-  single-cycle loop, and a lookup in the next cycle sees an entry allocated in
-  this one.
+- The compare of four lookups against all entries and the pin decision form a
+  single-cycle loop, and a lookup in the next cycle sees an entry allocated or
+  pinned in this one. The count itself is raised a cycle later from a
+  registered flag, and an entry is never freed while such a raise is pending
+  or while the current decision pins it.
 - A tag hit on a slot that an entry holds for another line counts as a miss.
 - The L2 request arbiter sends first the miss that the oldest queued record
   waits on (demand), then the others in allocation order (prefetch).
@@ -163,8 +165,12 @@ entry index is the L2 request id.
 
 The tag macros have one port and no write mask, so a tag write rewrites the
 whole row and takes the bank's port for a cycle, and a following group that
-reads that bank waits one cycle. The tag writes of the last groups are
-forwarded into the way compare and into the partner way of each row write.
+reads that bank waits one cycle. The tag writes of the last two passes are
+forwarded into the partner way of each row write. The way compare and the
+victim choice use the row as read from the macro: every way written since
+that read is held by a pending entry, so a tag hit on a slot that an entry
+holds for another line is counted as a miss, and such a slot is never a
+victim. A later write to the row blocks the issue of the pass.
 
 Entries are split by tag bank: entry ``e`` holds only lines of tag bank
 ``e mod 4``, so each of the four lookups of a group is compared against a
@@ -181,13 +187,15 @@ bank is read in two parts that the crossbar merges into one beat.
 The protocol models settled these rules, which the RTL follows:
 
 - An entry is allocated only when its outstanding bit is clear and neither the
-  request on ``l2_req_*`` nor the fill buffer names its id.
-- A group held or issued again at the tag decision sees every tag write to its
-  row, through the forwarding path, or reads the row again.
+  request slots toward ``l2_req_*`` nor the acceptance flag name its id. The
+  fill buffer only holds ids whose outstanding bit is still set.
+- A group that fails its decision is issued again and reads its row again,
+  so it sees every tag write to that row.
 - A raised and a lowered count on the same entry in one cycle add up, and the
   entry is freed only when the sum is zero and the entry is resident.
-- Allocation and victim choice see the table as it stands at the clock edge,
-  and an entry or way freed in a cycle can be taken from the next cycle.
+- Allocation and victim choice see the table as it stands at the clock edge.
+  The free-entry candidates are registered, so an entry or way freed in cycle
+  t can be taken from cycle t + 2.
 - The walk waits while the probe queue has no room for the group's record.
 - The fill buffer clears the outstanding bit in the cycle after the fill is
   accepted, also during a core reset, and drops the fill then if its entry is

@@ -13,6 +13,7 @@ Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  
 =====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
 1      3fe307c     global placement        -834    -2,507,193  -17    n/a       n/a  25,863     `Run 1 and 2`_
 2      9e75232     detailed placement      -174    -91,009     -14    n/a       n/a  25,695     `Run 1 and 2`_
+3      see record  detailed placement      -1.6    -3.25       -14    n/a       n/a  25,024     `Run 3`_
 =====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
 
 Run 1 and 2
@@ -49,3 +50,23 @@ Cells were 34.7% LVT, 55.9% RVT and 9.4% SLVT. The fix that followed
 chooses the victim way a cycle ahead, keeps registered free-entry candidates
 per tag bank, and sets ``PIN_ENTRIES`` to 48, the smallest accepted table,
 since the cell count stood far above the estimate of about 50,000.
+
+Run 3
+-----
+
+Synthesized from the working tree of 09:14, whose RTL lies between commits
+5214f36 and cf94930 (the stages pipelined later in 1af3b13 are not in it), so
+the run is repeated on a committed RTL as run 4. Synthesis gave 80,746 cells (8,176 of them buffers), 14,228 scan flops
+and 12 synchronizer flops kept out of scan, and 10,510 um2 of standard cells
+beside 12,904 um2 of macros. The core is 272.16 x 170.64 um (aspect 1.595) at
+52.5% utilization after the floorplan and 54% after placement. The scan
+chains came out at 888 to 889 flops each.
+
+Nine endpoints miss by at most 1.6 ps (TNS -3.25 ps), all from
+``u_probe_walk.tile_x[*]`` to ``u_probe_walk.group_texture[*]`` and
+``group_v[*][*]``, 19 cells and 943 ps, most of the excess in two high-fanout
+stages near the end (an AND2x4 driving 10 loads, 96 ps, and a BUFx5 driving
+38 loads, 113 ps). Hold with ideal clocks reads -14.4 ps on 724 endpoints,
+which the repair after the clock tree is meant to fix. Cells are 33.9% LVT,
+55.9% RVT and 10.2% SLVT. The figures were read from the flow's report after
+detailed placement; its log was overwritten by the next run and is not kept.

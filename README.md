@@ -1,19 +1,71 @@
 # texel_cache
 
-The anisotropic texel prefetch cache of a GPU texture processor: one sample
-request at a time, four bilinear probes per cycle, a 32 KB cache of 64-byte
-lines with a pin and miss table in front of L2, and 16 texels per cycle to the
-filter unit. ASAP7, 1.0 GHz at SS, built flat with about 50,000 cells and 20
-SRAM macros.
+The anisotropic texel prefetch cache of a GPU texture processor. It takes one
+sample request at a time from the texture address unit, walks the footprint's
+major axis at four bilinear probes per cycle, looks the touched 64-byte lines
+up in a 32 KB cache, pins every line that a queued probe still needs, fetches
+missing lines from L2, and returns 16 texels per cycle to the filter unit in
+request order. It is built flat in ASAP7 at 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C), with 20 SRAM macros.
 
-The design is in progress and not signed off.
+![placed design](runs/placed.png)
+
+The design is not signed off. The RTL, testbench, protocol models and the
+flow through detailed placement are complete. The clock tree, routing and the
+full sign-off run are in progress, and every target that needs them is open.
+
+## Targets
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -1.6 ps after detailed placement (ideal clocks, estimated parasitics) | run 3, RTL between 5214f36 and cf94930 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | open: needs the clock tree | |
+| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | constrained; `signoff --early` passes sdc and constrained | run 3 |
+| Clock insertion delay | <= 350 ps | open | |
+| Clock skew, flops and 24 macro clock pins | <= 80 ps | open | |
+| Hold buffers | < 10% of cell area | open | |
+| SLVT cells | <= 25% | 10.2% after placement | run 3 |
+| Static IR drop | <= 3% per rail | open | |
+| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | bench, 5f97f81 |
+| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | bench, 5f97f81 |
+| Starting utilization, aspect ratio | 52%, 1.6 | 52.5%, 1.595 (core 272.2 x 170.6 um) | run 3 |
+| Size | about 50,000 cells | 80,746 cells, 14,240 flops after synthesis | run 3 |
+| Combinational input-to-output paths | none | none in the synthesized netlist | CI |
+
+Runs are listed in `runs/runs.rst`.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file, and the model of the two-port macro |
+| `tb/` | Self-checking top-level testbench with an out-of-order L2 model |
+| `model/` | Python reference model and its tests; Murphi models of the pin-table protocol |
+| `constraints/` | SDC of the functional and scan shift modes |
+| `flow/` | OpenROAD-flow-scripts configuration, floorplan generator, power grid, scan, clock tree and routing scripts |
+| `scripts/` | The project's own checks of targets that `signoff` does not measure |
+| `signoff/` | Sign-off configuration, locked limits and the list of open items |
+| `doc/` | Specification, interface, integration notes, design review, protocol models |
+| `runs/` | Run table and records, layout pictures |
+| `tests/` | Inputs the project writes (`cases/`) and takes from elsewhere (`fixtures/`) |
 
 ## Tools
 
 The project needs the tools installed on the build machine: Yosys with
 read_slang, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
-Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the
-project's sign-off. `.ci/run` installs what else it uses.
+Verilator, Icarus Verilog, KLayout, Rumur (installed by `make model`'s
+instructions through apt), and the `signoff` command, which is the project's
+sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | What CI runs: bench, coverage and mutants, model tests, four-state simulation, own-check self-tests, and the flow through global placement with `signoff --early` and the floorplan check |
+| `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow` |
+| `make cts route final` | Clock tree, routing and GDS |
+| `make signoff` | The full sign-off run and the project's own checks |
+| `make model` | The protocol models (outside CI) |
 
 ## Test
 

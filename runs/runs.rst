@@ -14,6 +14,7 @@ Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  
 1      3fe307c     global placement        -834    -2,507,193  -17    n/a       n/a  25,863     `Run 1 and 2`_
 2      9e75232     detailed placement      -174    -91,009     -14    n/a       n/a  25,695     `Run 1 and 2`_
 3      see record  detailed placement      -1.6    -3.25       -14    n/a       n/a  25,024     `Run 3`_
+4      fa34977     detailed placement      +3.5    0           -15    n/a       n/a  24,874     `Run 4`_
 =====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
 
 Run 1 and 2
@@ -70,3 +71,28 @@ stages near the end (an AND2x4 driving 10 loads, 96 ps, and a BUFx5 driving
 which the repair after the clock tree is meant to fix. Cells are 33.9% LVT,
 55.9% RVT and 10.2% SLVT. The figures were read from the flow's report after
 detailed placement; its log was overwritten by the next run and is not kept.
+
+Run 4
+-----
+
+The RTL of fa34977, with every timing change of the pin table, the tag
+decision and the walk, run from a clean checkout by ``.ci/run`` and then
+``make place report``. Synthesis gave 78,848 cells, 14,422 flops and 122
+clock gates, 23,604 um2 with the macros. The core is 271.24 x 170.64 um
+(aspect 1.590) at 52.4% utilization after the floorplan, and the 16 scan chains
+hold 900 to 901 flops each. Setup is met after detailed placement:
+
+::
+
+   tns max 0.00
+   wns max 0.00
+   worst slack max 3.49
+   worst slack min -14.53
+   u_data_array.g_bank[2].u_ram.u_macro/addr_in[4] (fakeram_256x128)  920.00  916.51    3.49 (MET)
+
+The worst paths now end at the data macros' address pins, whose 50 ps setup
+and 10% derate of the typical-only view leave 920 ps. Cells are 34.4% LVT,
+55.6% RVT and 10.0% SLVT. Hold with ideal clocks is left to the repair after
+the clock tree. The CI run took 32 minutes on 8 threads, against an aim of 20,
+most of it in global placement. The picture in ``runs/placed.png`` is this
+run's placement density.

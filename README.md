@@ -18,19 +18,19 @@ full sign-off run are in progress, and every target that needs them is open.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -1.6 ps after detailed placement (ideal clocks, estimated parasitics) | run 3, RTL between 5214f36 and cf94930 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +3.5 ps after detailed placement (ideal clocks, estimated parasitics) | run 4, fa34977 |
 | Hold at SS and FF, 10 ps uncertainty | slack >= 0 | open: needs the clock tree | |
-| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | constrained; `signoff --early` passes sdc and constrained | run 3 |
+| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | constrained; `signoff --early` passes sdc, constrained and exceptions | run 4, fa34977 |
 | Clock insertion delay | <= 350 ps | open | |
 | Clock skew, flops and 24 macro clock pins | <= 80 ps | open | |
 | Hold buffers | < 10% of cell area | open | |
-| SLVT cells | <= 25% | 10.2% after placement | run 3 |
+| SLVT cells | <= 25% | 10.0% after placement | run 4, fa34977 |
 | Static IR drop | <= 3% per rail | open | |
 | Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | bench, 5f97f81 |
 | All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | bench, 5f97f81 |
-| Starting utilization, aspect ratio | 52%, 1.6 | 52.5%, 1.595 (core 272.2 x 170.6 um) | run 3 |
-| Size | about 50,000 cells | 80,746 cells, 14,240 flops after synthesis | run 3 |
-| Combinational input-to-output paths | none | none in the synthesized netlist | CI |
+| Starting utilization, aspect ratio | 52%, 1.6 | 52.4%, 1.590 (core 271.2 x 170.6 um) | run 4, fa34977 |
+| Size | about 50,000 cells | 78,848 cells, 14,422 flops after synthesis | run 4, fa34977 |
+| Combinational input-to-output paths | none | none in the synthesized netlist | run 4, fa34977 |
 
 Runs are listed in `runs/runs.rst`.
 

@@ -36,6 +36,7 @@ module port_checker
   logic [28+ID_WIDTH:0] held_l2;
   logic held_reg_ack;
   logic [31:0] held_reg_rdata;
+  logic [32:0] low_phase_reg_outputs;
   int core_reset_edges;
   int sweep_edges;
   int reg_reset_edges;
@@ -50,6 +51,7 @@ module port_checker
     held_l2 = '0;
     held_reg_ack = 1'b0;
     held_reg_rdata = '0;
+    low_phase_reg_outputs = '0;
     core_reset_edges = 0;
     sweep_edges = SWEEP_CYCLES + 1;
     reg_reset_edges = 0;
@@ -115,9 +117,14 @@ module port_checker
     end
   end
 
-  // register port
+  // register port, whose outputs change only at a rising edge
+  always @(negedge reg_clk)
+    low_phase_reg_outputs = {reg_ack, reg_rdata};
+
   always @(posedge reg_clk) begin
     if (reg_armed) begin
+      if ({reg_ack, reg_rdata} !== low_phase_reg_outputs)
+        fail("reg_ack or reg_rdata changed between rising edges of the register clock");
       if ($isunknown({reg_ack, reg_rdata}))
         fail("unknown value on reg_ack or reg_rdata");
       reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;

@@ -107,6 +107,8 @@ module texel_cache_tb;
   longint measure_start_cycle;
   longint measure_end_cycle;
   int idle_cycles = 0;
+  longint lookups_expected = 0;
+  bit core_reset_seen = 1'b0;
 
   l2_model u_l2 (
     .clk(clk),
@@ -206,8 +208,11 @@ module texel_cache_tb;
 
   // request source
   always @(posedge clk)
-    if (armed && req_valid && req_ready)
+    if (armed && req_valid && req_ready) begin
       requests_taken++;
+      for (int group = 0; group < beat_count(req_data); group++)
+        lookups_expected += distinct_lines(req_data, group);
+    end
 
   always @(negedge clk) begin
     if (req_valid && requests_taken != requests_seen) begin
@@ -508,6 +513,7 @@ module texel_cache_tb;
   endtask
 
   task automatic core_reset_fall();
+    core_reset_seen = 1'b1;
     @(posedge clk);
     #(0.4 * period_ns);
     rst_n = 1'b0;
@@ -532,6 +538,7 @@ module texel_cache_tb;
   endtask
 
   task automatic both_resets_fall();
+    core_reset_seen = 1'b1;
     @(posedge clk);
     #(0.4 * period_ns);
     rst_n = 1'b0;
@@ -626,12 +633,14 @@ module texel_cache_tb;
       for (int order = 0; order < 4; order++) begin
         fresh_core();
         request_spacing = order % 3;
-        for (int pass = 0; pass < 4; pass++) begin
+
+        // S(0) to S(3), then S(4) to S(7) evicting them, then S(0) to S(3) again, each followed by a pass of hits
+        for (int pass = 0; pass < 6; pass++) begin
           int first;
           int expected;
           int requests_before;
-          first = (pass == 1 || pass == 2) ? 4 : 0;
-          expected = pass == 2 ? 0 : 4;
+          first = pass / 2 == 1 ? 4 : 0;
+          expected = pass % 2 == 0 ? 4 : 0;
           requests_before = l2_requests;
           for (int k = first; k < first + 4; k++) begin
             if (order == 3 && expected != 0)
@@ -647,9 +656,86 @@ module texel_cache_tb;
             u_l2.withheld.delete();
           end
           wait_drained(4000);
-          expect_requests(requests_before, expected, $sformatf("set of tag bank %0d, order %0d, pass %0d", bank, order, pass));
+          expect_requests(requests_before, expected, $sformatf("set of tag bank %0d, order %0d, pass %0d", bank, order,
+                                                               pass));
         end
         request_spacing = 0;
+      end
+    end
+  endtask
+
+  // a group split into two passes that reach the tag decision back to back: lanes 0 and 2 read one tile of
+  // blocks 0x1F and 0x20, which fold to one set, and lanes 1 and 3 wrap into the other tag bank of the column
+  function automatic logic [127:0] split_sample(int texture, int column);
+    return make_request(32'h3001F + 32'h200 * texture, 16, 256, 8, 1'b1, (1 + 4 * column) * 256 + 64 + 3071,
+                        256 + 64 + 1536, 2047, 1024, 4);
+  endfunction
+
+  // lanes 2 and 3 of the split sample alone, which pin its second pass
+  function automatic logic [127:0] second_pass_sample(int texture, int column);
+    return make_request(32'h3001F + 32'h200 * texture, 16, 256, 8, 1'b1, (17 + 4 * column) * 256 + 64 + 1023,
+                        256 + 64 + 512, 2046, 1024, 2);
+  endfunction
+
+  task automatic split_pass(int column, int first, int total, int expected, string what);
+    int requests_before;
+    requests_before = l2_requests;
+    for (int texture = first; texture < first + total; texture++)
+      request_queue.push_back(split_sample(texture, column));
+    wait_drained(4000);
+    expect_requests(requests_before, expected, what);
+  endtask
+
+  task automatic case_split_forwarding();
+    l2_defaults();
+    for (int column = 0; column < 2; column++) begin
+      // both passes into one way pair, then conflict misses
+      fresh_core();
+      split_pass(column, 0, 2, 8, "two split groups into an empty set");
+      split_pass(column, 0, 2, 0, "two split groups after they filled the set");
+      split_pass(column, 2, 2, 8, "two split groups evicting two others");
+      split_pass(column, 2, 2, 0, "two split groups after they evicted two others");
+
+      // the first pass into one way pair and the second into the other, with the second ways of both pairs
+      // pinned and the pair of the first pass set by the order of the pins
+      for (int order = 0; order < 2; order++) begin
+        int requests_before;
+        fresh_core();
+        split_pass(column, 0, 2, 8, "two split groups into an empty set");
+        tex_stall = 1'b1;
+        repeat (10) begin
+          request_queue.push_back(second_pass_sample(order, column));
+          request_queue.push_back(second_pass_sample(1 - order, column));
+        end
+        requests_before = l2_requests;
+        request_queue.push_back(split_sample(2, column));
+        wait_requests(requests_before + 4);
+        tex_stall = 1'b0;
+        wait_drained(4000);
+        expect_requests(requests_before, 4, $sformatf("split group across both way pairs, order %0d", order));
+        requests_before = l2_requests;
+        request_queue.push_back(second_pass_sample(0, column));
+        request_queue.push_back(second_pass_sample(1, column));
+        request_queue.push_back(split_sample(2, column));
+        wait_drained(4000);
+        expect_requests(requests_before, 0, $sformatf("lines left after a split group across both way pairs, order %0d",
+                                                      order));
+      end
+    end
+  endtask
+
+  // a line looked up two groups behind the miss that evicts it, while its tag is still in the row read
+  task automatic case_evicted_hit();
+    l2_defaults();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int old = 0; old < 4; old++) begin
+        fresh_core();
+        for (int k = 0; k < 4; k++)
+          request_queue.push_back(set_sample(bank, k));
+        wait_drained(4000);
+        request_queue.push_back(set_sample(bank, 4));
+        request_queue.push_back(set_sample(bank, old));
+        wait_drained(4000);
       end
     end
   endtask
@@ -1030,7 +1116,61 @@ module texel_cache_tb;
     expect_requests(requests_before, PIN_ENTRIES + 1, "a full table");
   endtask
 
-  // the register port on clk through the test clock multiplexer, with reg_clk stopped high
+  task automatic wait_requests_settled(int limit);
+    int quiet;
+    int last;
+    quiet = 0;
+    last = l2_requests;
+    for (int waited = 0; waited < limit && quiet < 60; waited++) begin
+      @(posedge clk);
+      quiet = (l2_requests == last && !l2_req_valid) ? quiet + 1 : 0;
+      last = l2_requests;
+    end
+  endtask
+
+  // with fills held, prefetches stop with exactly prefetch_reserve entries left free
+  task automatic reserve_exact();
+    int reserves[6] = '{1, 2, 4, 13, 22, 47};
+    l2_defaults();
+    foreach (reserves[index]) begin
+      int requests_before;
+      register_write(ADDRESS_CONFIG, 32'(reserves[index]));
+      hold_fills = 1'b1;
+      requests_before = l2_requests;
+      for (int n = 0; n < PIN_ENTRIES; n++)
+        request_queue.push_back(spread_sample(32'h26000 + 32'h200 * index, 8 * (n % 8) + n / 8));
+      wait_requests_settled(2000);
+      if (l2_requests - requests_before != PIN_ENTRIES - reserves[index])
+        fail($sformatf("%0d lines requested with fills held and a reserve of %0d, expected %0d",
+                       l2_requests - requests_before, reserves[index], PIN_ENTRIES - reserves[index]));
+      hold_fills = 1'b0;
+      wait_drained(20000);
+    end
+
+    // groups of four lines, one in each tag bank, allocate all four or wait
+    foreach (reserves[index]) begin
+      int requests_before;
+      int expected;
+      texture_t corners;
+      corners = '{32'h28000 + 32'h200 * index, 16, 128, 64, 1'b0};
+      expected = 4 * (1 + (reserves[index] > PIN_ENTRIES - 4 ? 0 : (PIN_ENTRIES - 4 - reserves[index]) / 4));
+      register_write(ADDRESS_CONFIG, 32'(reserves[index]));
+      hold_fills = 1'b1;
+      requests_before = l2_requests;
+      for (int n = 0; n < PIN_ENTRIES / 4; n++)
+        request_queue.push_back(texture_request(corners, (3 + 8 * (n % 6)) * 256 + 64, (3 + 8 * (n / 6)) * 256 + 64, 0,
+                                                0, 1));
+      wait_requests_settled(2000);
+      if (l2_requests - requests_before != expected)
+        fail($sformatf("%0d lines requested in groups of four with fills held and a reserve of %0d, expected %0d",
+                       l2_requests - requests_before, reserves[index], expected));
+      hold_fills = 1'b0;
+      wait_drained(20000);
+    end
+  endtask
+
+  // The register port runs on clk through the test clock multiplexer. reg_clk is stopped high, so that a
+  // multiplexer that still let it through would hold the port's clock and lose every access.
   task automatic test_clock_accesses();
     texture_t surface;
     logic [31:0] misses;
@@ -1467,6 +1607,16 @@ module texel_cache_tb;
     expect_register(16'h0006, CONFIG_RESET, "CONFIG at byte offset 2");
     expect_register(16'h000B, 32'h0, "STATUS at byte offset 3");
 
+    // every word address one bit away from a register
+    for (int word = 0; word < 7; word++) begin
+      for (int bit_index = 2; bit_index < 16; bit_index++) begin
+        logic [15:0] address;
+        address = 16'(4 * word) ^ (16'h1 << bit_index);
+        expect_register(address, address == ADDRESS_ID ? ID_VALUE : address == ADDRESS_CONFIG ? CONFIG_RESET : 32'h0,
+                        "address one bit away from a register");
+      end
+    end
+
     // writes that have no effect
     register_write(ADDRESS_ID, 32'h0);
     register_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
@@ -1493,6 +1643,9 @@ module texel_cache_tb;
     expect_register(ADDRESS_CONFIG, 32'h7F, "CONFIG holds bits 6 to 0");
     register_write(16'h0005, 32'h13);
     expect_register(ADDRESS_CONFIG, 32'h13, "CONFIG written at byte offset 1");
+    for (int bit_index = 2; bit_index < 16; bit_index++)
+      register_write(ADDRESS_CONFIG ^ (16'h1 << bit_index), 32'h6C);
+    expect_register(ADDRESS_CONFIG, 32'h13, "CONFIG after writes one address bit away");
     register_write(ADDRESS_CONFIG, CONFIG_RESET);
 
     // counters over a cold pass and an all-hit pass
@@ -1592,6 +1745,7 @@ module texel_cache_tb;
     hold_fills = 1'b0;
     wait_drained(40000);
     status_staircase();
+    reserve_exact();
 
     // a core reset returns every register to its reset value
     register_write(ADDRESS_CONFIG, 32'h21);
@@ -1681,6 +1835,29 @@ module texel_cache_tb;
       tex_stall = 1'b0;
       wait_drained(4000);
     end
+
+    // fills against reads that take all eight data banks in every cycle: each group spans four quads across
+    // and two down, at steps of two texels
+    for (int round = 0; round < 4; round++) begin
+      logic [127:0] wide;
+      int requests_before;
+      wide = texture_request('{32'h66000, 16, 256, 256, 1'b0}, (8 * (2 + round) + 15) * 256 + 64,
+                             (3 + 4 * round) * 256 + 64, 512, 0, 16);
+      request_queue.push_back(wide);
+      wait_drained(4000);
+      tex_stall = 1'b1;
+      hold_fills = 1'b1;
+      repeat (24)
+        request_queue.push_back(wide);
+      requests_before = l2_requests;
+      for (int k = 0; k < 3; k++)
+        request_queue.push_back(spread_sample(32'h67000 + 32'h40 * round, 8 * k + round));
+      wait_requests(requests_before + 3);
+      tex_stall = 1'b0;
+      wait_cycles(20);
+      hold_fills = 1'b0;
+      wait_drained(4000);
+    end
     tex_ready_percent = 90;
     l2_ready_percent = 80;
     latency_min = 30;
@@ -1744,6 +1921,8 @@ module texel_cache_tb;
     if (rate < 16.0)
       fail($sformatf("vertical walks of three textures 64 KB apart run at %0.3f texels per cycle all hit", rate));
     case_set_forwarding();
+    case_split_forwarding();
+    case_evicted_hit();
     case_full_set_wait();
   endtask
 
@@ -1877,6 +2056,13 @@ module texel_cache_tb;
     endcase
     wait_drained(100000);
     expect_idle({"end of test ", test_name});
+
+    // event counters since power-up
+    if (!core_reset_seen) begin
+      expect_register(ADDRESS_SAMPLES, 32'(samples_accepted), "SAMPLES at the end of the test");
+      expect_register(ADDRESS_LOOKUPS, 32'(lookups_expected), "LOOKUPS at the end of the test");
+      expect_register(ADDRESS_MISSES, 32'(l2_requests), "MISSES at the end of the test");
+    end
     end_run();
   end
 

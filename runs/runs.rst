@@ -15,6 +15,7 @@ Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  
 2      9e75232     detailed placement      -174    -91,009     -14    n/a       n/a  25,695     `Run 1 and 2`_
 3      see record  detailed placement      -1.6    -3.25       -14    n/a       n/a  25,024     `Run 3`_
 4      fa34977     detailed placement      +3.5    0           -15    n/a       n/a  24,874     `Run 4`_
+5      9e75232     global route            -991    n/a         -102   0         n/a  n/a        `Run 5`_
 =====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
 
 Run 1 and 2
@@ -96,3 +97,26 @@ and 10% derate of the typical-only view leave 920 ps. Cells are 34.4% LVT,
 the clock tree. The CI run took 32 minutes on 8 threads, against an aim of 20,
 most of it in global placement. The picture in ``runs/placed.png`` is this
 run's placement density.
+
+Run 5
+-----
+
+A first pass of the back end on the netlist of run 2 (commit 9e75232), placed
+again after a change of the floorplan script, to try the clock tree and
+routing scripts before the timing fixes of run 4 reached the layout. The
+trunk and a 16-tap H-tree were placed by ``flow/cts.tcl``, the leaf trees
+built by the tool, and the macro clock pins hung on the leaf nets of their
+neighbouring registers. The tree took 11.2 minutes on 6 threads. With the
+wire RC of M5, the estimated insertion delay ranged from 162 to 472 ps across
+the sinks, so the tree misses both the 350 ps insertion and the 80 ps skew
+targets. Hold repair then inserted 12,167 buffers, and the slack with
+placement parasitics read -991 ps for setup and -102 ps for hold.
+
+Global routing on M2 to M7 took 15 minutes of pin access and 14 of routing,
+with no overflow on any layer and 1,079,248 um of wire (27% of the routing
+resources). The antenna check on the global routes had not ended after 30
+minutes, because ``scan_en`` reaches 14,872 scan-flop pins with no buffer: the
+functional constraints hold it at 0 by case analysis, so no repair step
+buffers it. The run was stopped there. The next pass balances the H-tree,
+with gate copies of at most 30 flops, and repairs the design and timing
+right after the tree. ``scan_en`` still needs a buffer tree of its own.

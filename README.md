@@ -10,9 +10,24 @@ request order. It is built flat in ASAP7 at 1.0 GHz at the slow corner (SS,
 
 ![placed design](runs/placed.png)
 
-The design is not signed off. The RTL, testbench, protocol models and the
-flow through detailed placement are complete. The clock tree, routing and the
-full sign-off run are in progress, and every target that needs them is open.
+The design is not signed off, and no full sign-off run has been made yet.
+
+Closed: the specification and interface, the review table, the reference
+model, the protocol models, the full RTL (every unit and all 20 macros at
+their specified size), the testbench with its coverage and mutant bars, the
+constraints of both modes, and the flow through detailed placement, where
+setup is met at the slow corner with estimated parasitics (run 4). CI holds
+the placed design to the floorplan and scan targets and runs `signoff --early`
+on it.
+
+Open: the clock tree as the plan designs it (the first trunk and H-tree gave
+162 to 472 ps of insertion, far over the skew target, and about 12,000 hold
+buffers), routing, the GDS, the ECO stage and the hand-off views, and with
+them every target that needs a routed layout: hold, clock insertion and skew,
+hold-buffer area, IR drop, and the layout and deck checks. `scan_en` is not
+yet buffered, which stopped the antenna check after global routing. The cell
+count is about 79,000 against the estimate of 50,000, with the pin table at
+its smallest accepted size of 48 entries.
 
 ## Targets
 

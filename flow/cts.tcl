@@ -34,11 +34,12 @@ utl::report "cts: [expr {[llength $::macro_clock_pins] / 2}] macro clock pins ta
 # platform's default estimate
 set_wire_rc -clock -layer M5
 
-# the sixteenth of the core that a point lies in, four columns by four rows
-proc region_of {x y} {
-    set column [expr {min(3, max(0, int(($x - $::core_x) * 4 / $::core_width)))}]
-    set row [expr {min(3, max(0, int(($y - $::core_y) * 4 / $::core_height)))}]
-    return [expr {4 * $row + $column}]
+# the cell of a grid of divisions by divisions over the core that a point
+# lies in, numbered by rows from the south-west
+proc region_of {x y {divisions 4}} {
+    set column [expr {min($divisions - 1, max(0, int(($x - $::core_x) * $divisions / $::core_width)))}]
+    set row [expr {min($divisions - 1, max(0, int(($y - $::core_y) * $divisions / $::core_height)))}]
+    return [expr {$divisions * $row + $column}]
 }
 
 proc centre_of {iterms} {
@@ -52,52 +53,71 @@ proc centre_of {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# halves of a group of pins, split across its longer side, until each holds
+# at most limit pins
+proc split_pins {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_pins [lrange $sorted $half end] $limit]]
+}
+
 # clock gates by region
-# A gate whose registers spread over several regions is cloned once for each,
-# at the middle of that region's registers, so that no gated tree crosses the
-# block. The clones share the clock, the enable and the test enable.
+# A gate's registers are split by quadrant of a tap and then into groups of at most
+# CLOCK_GATE_FANOUT, and each group gets a copy of the gate at its middle, so
+# that a gated tree is one buffer deep and never crosses the block. The copies
+# share the clock, the enable and the test enable.
 set clones 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
     }
     set gated [[$gate findITerm GCLK] getNet]
-    set groups [dict create]
+    set regions [dict create]
     foreach iterm [$gated getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
-            dict lappend groups [region_of $x $y] $iterm
+            dict lappend regions [region_of $x $y 8] $iterm
         }
     }
-    set order [lsort -integer -decreasing -stride 2 -index 1 \
-        [concat {*}[lmap {region loads} $groups {list $region [llength $loads]}]]]
-    set first 1
-    foreach {region count} $order {
-        set loads [dict get $groups $region]
+    set groups {}
+    dict for {region loads} $regions {
+        lappend groups {*}[split_pins $loads $::env(CLOCK_GATE_FANOUT)]
+    }
+    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+    lassign [centre_of [lindex $groups 0]] x y
+    $gate setLocation $x $y
+    foreach loads [lrange $groups 1 end] {
         lassign [centre_of $loads] x y
-        if {$first} {
-            $gate setLocation $x $y
-            set first 0
-            continue
-        }
-        set name "[$gate getName]_region$region"
-        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        incr clones
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$clones"]
         $clone setLocation $x $y
         $clone setPlacementStatus PLACED
         foreach pin {CLK ENA SE} {
             [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $block "[$gated getName]_region$region"]
+        set net [odb::dbNet_create $block "[$gated getName]_copy$clones"]
         $net setSigType CLOCK
         [$clone findITerm GCLK] connect $net
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $net
         }
-        incr clones
     }
 }
-utl::report "cts: $clones clock gate clones"
+utl::report "cts: $clones clock gate copies"
 
 # macro keep-outs, halos included
 set halo [expr {round(1.0 * $scale)}]
@@ -170,18 +190,16 @@ set clock_net [$clock_port getNet]
 set sinks [$clock_net getITerms]
 
 # trunk from the clock pin at the middle of the south edge to the core centre
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+# The port's driver takes the trunk wire to the centre buffer, since a
+# buffer at the pin cost more than the wire it drove.
 set centre_x [expr {$::core_x + $::core_width / 2}]
 set centre_y [expr {$::core_y + $::core_height / 2}]
-set trunk [clock_net clock_trunk]
-clock_buffer clock_trunk_south BUFx24_ASAP7_75t_L $pin_x [expr {$::core_y + $scale}] $clock_net $trunk
 set htree [clock_net clock_htree]
-clock_buffer clock_trunk_centre BUFx24_ASAP7_75t_L $centre_x $centre_y $trunk $htree
+clock_buffer clock_trunk BUFx24_ASAP7_75t_L $centre_x $centre_y $clock_net $htree
 
 # two levels of H, each buffer driving the four ends of its H
 set taps [dict create]
-set trunk_nets [list $trunk $htree]
+set trunk_nets [list $clock_net $htree]
 set branch 0
 foreach quarter_x {-1 1} {
     foreach quarter_y {-1 1} {
@@ -204,11 +222,30 @@ foreach quarter_x {-1 1} {
     }
 }
 
-# every sink moves to the tap of its region
+# quadrants
+# Each tap drives a small H of its own to four quadrant buffers, which take
+# the clock gates and the free registers of their quadrant.
+set quadrants [dict create]
+dict for {tap tap_net} $taps {
+    set tap_x [expr {$::core_x + ($tap % 4 + 0.5) * $::core_width / 4}]
+    set tap_y [expr {$::core_y + ($tap / 4 + 0.5) * $::core_height / 4}]
+    foreach sixteenth_x {-1 1} {
+        foreach sixteenth_y {-1 1} {
+            set quadrant_x [expr {$tap_x + $sixteenth_x * $::core_width / 16}]
+            set quadrant_y [expr {$tap_y + $sixteenth_y * $::core_height / 16}]
+            set quadrant [region_of $quadrant_x $quadrant_y 8]
+            set quadrant_net [clock_net clock_quadrant_$quadrant]
+            clock_buffer clock_quadrant_$quadrant BUFx16f_ASAP7_75t_L $quadrant_x $quadrant_y $tap_net $quadrant_net
+            dict set quadrants $quadrant $quadrant_net
+        }
+    }
+}
+
+# every sink moves to the buffer of its quadrant
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     $iterm disconnect
-    $iterm connect [dict get $taps [region_of $x $y]]
+    $iterm connect [dict get $quadrants [region_of $x $y 8]]
 }
 
 # double width and spacing on the trunk and the H-tree
@@ -217,15 +254,43 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# leaf trees below the taps, and below every clock gate and the test clock
-# multiplexer that a tap drives, since the tree builder builds only the nets
-# that it is given
+# free registers
+# The registers of a quadrant that no gate drives are put behind one buffer
+# of their own, so that they see one cell ahead of their leaf tree, as the
+# gated registers see their gate.
+proc is_register {inst} {
+    return [regexp {^(SDFH|DFFH|DFFL|DFFASRHQN)} [[$inst getMaster] getName]]
+}
+
 set leaf_nets {}
-dict for {tap net} $taps {
-    lappend leaf_nets [$net getName]
+dict for {quadrant net} $quadrants {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+            lappend registers $iterm
+        }
+    }
+    if {[llength $registers] == 0} {
+        continue
+    }
+    lassign [centre_of $registers] x y
+    set free_net [clock_net clock_free_$quadrant]
+    clock_buffer clock_free_$quadrant BUFx16f_ASAP7_75t_L $x $y $net $free_net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $free_net
+    }
+    lappend leaf_nets [$free_net getName]
+}
+
+# leaf trees below the free buffers, every clock gate and the test clock
+# multiplexer. The taps and quadrants are not given to the tree builder,
+# which would otherwise put two more levels ahead of the gates.
+dict for {quadrant net} $quadrants {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [regexp {^(SDFH|DFFH|DFFL|DFFASRHQN)} [[$inst getMaster] getName]]} {
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [string match BUF* [$master getName]]} {
             continue
         }
         foreach output [$inst getITerms] {
@@ -235,7 +300,7 @@ dict for {tap net} $taps {
         }
     }
 }
-utl::report "cts: [dict size $taps] taps, [llength $leaf_nets] nets for the leaf trees"
+utl::report "cts: [dict size $taps] taps, [dict size $quadrants] quadrants, [llength $leaf_nets] nets for the leaf trees"
 
 # the tree builder takes the nets as one string of names
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \

@@ -1,6 +1,6 @@
 # slack at each corner
-# The stock report reads the SPEF once, and the fast corner then keeps the slow
-# corner's annotation, so each corner reads it again.
+# Read once for all corners, the SPEF left the fast corner's hold a few ps off
+# sign-off's, and read for each corner it matched.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -9,4 +9,3 @@ foreach corner {slow fast} {
     report_worst_slack -min -corner $corner
     report_tns -corner $corner
 }
-report_clock_skew

@@ -31,14 +31,21 @@ proc is_register {inst} {
     return [regexp {^(SDFH|DFFH|DFFL|DFFASRHQN)} [[$inst getMaster] getName]]
 }
 
-# a leaf net drives registers and nothing else
+# a leaf net drives registers and nothing else but the tree builder's dummy
+# loads, whose outputs are left open
 proc only_registers {net} {
     if {[llength [$net getBTerms]] > 0} {
         return 0
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![is_register [$iterm getInst]]} {
-            return 0
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_register $inst]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                return 0
+            }
         }
     }
     return 1
@@ -56,38 +63,120 @@ foreach inst [$block getInsts] {
     }
 }
 
-# macro clock pins onto leaf nets
-# Each macro takes the ungated leaf net whose buffer stands nearest to its
-# clock pin. Its read-data registers sit behind clock gates, and a gated net
-# would stop the macro clock.
-set leaf_drivers {}
-dict for {name free} $free_leaves {
-    if {!$free} {
-        continue
-    }
-    foreach iterm [[$block findNet $name] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend leaf_drivers $iterm
+# registers on a macro's signal pins, through buffers and inverters
+proc macro_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set front [list [$iterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+            set next {}
+            foreach net $front {
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set inst [$other getInst]
+                    if {$inst eq $macro} {
+                        continue
+                    }
+                    if {[is_register $inst]} {
+                        lappend found $inst
+                    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                        foreach pin [$inst getITerms] {
+                            if {[$pin getSigType] eq "SIGNAL" && $pin ne $other} {
+                                lappend next [$pin getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set front $next
         }
     }
+    return [lsort -unique $found]
 }
+
+# the ungated net that clocks a register, or else its clock gate
+proc ungated_net {register} {
+    set net [[$register findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[dict exists $::free_leaves [$net getName]] && [dict get $::free_leaves [$net getName]]} {
+            return $net
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[$driver findITerm CLK] getNet]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# macro clock pins onto leaf nets
+# A macro takes the ungated net that clocks its own registers, or their clock
+# gate, whose driver stands nearest to its clock pin. Its read-data registers
+# sit behind clock gates, and a gated net would stop the macro clock.
+set ::free_leaves $free_leaves
 foreach {macro_name pin} $::macro_clock_pins {
-    set iterm [[$block findInst $macro_name] findITerm $pin]
+    set macro [$block findInst $macro_name]
+    set iterm [$macro findITerm $pin]
     lassign [$iterm getAvgXY] found x y
+    set candidates {}
+    foreach register [macro_registers $macro] {
+        set net [ungated_net $register]
+        if {$net ne ""} {
+            lappend candidates $net
+        }
+    }
+    if {[llength $candidates] == 0} {
+        dict for {name free} $free_leaves {
+            if {$free} {
+                lappend candidates [$block findNet $name]
+            }
+        }
+    }
     set best ""
-    foreach driver $leaf_drivers {
+    foreach net [lsort -unique $candidates] {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
         lassign [$driver getAvgXY] found driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < $best} {
             set best $distance
-            set net [$driver getNet]
+            set chosen $net
         }
     }
     if {$best eq ""} {
-        utl::error FLW 922 "no ungated leaf net for $macro_name/$pin"
+        utl::error FLW 922 "no ungated clock net for $macro_name/$pin"
     }
-    $iterm connect $net
-    utl::report [format "cts: %s/%s on %s, %.1f um from its buffer" $macro_name $pin [$net getName] \
+    $iterm connect $chosen
+    utl::report [format "cts: %s/%s on %s, %.1f um from its driver" $macro_name $pin [$chosen getName] \
         [expr {double($best) / [$block getDbUnitsPerMicron]}]]
 }
 
@@ -99,12 +188,19 @@ source $::env(TIMING_SDC)
 # of the core clock, so scan_en is left free to let the repair see the chains.
 unset_case_analysis [get_ports scan_en]
 
-# timing repair
-# Setup repair works on the worst endpoint alone (TNS_END_PERCENT), because a
-# path that misses by more than the tree can give back is a matter for the
-# RTL, and each endpoint costs seconds here.
 estimate_parasitics -placement
-repair_timing_helper -setup
+source $::env(PROJECT_DIR)/flow/cts_balance.tcl
+
+# timing repair
+# repair_design comes first, for the enables of the gate copies and the scan
+# enable, whose nets now cross the block. Setup repair is left out while
+# CTS_SETUP_REPAIR is 0. On a placement that misses by more than the tree can
+# give back, it ran for over 20 minutes without moving the worst path.
+estimate_parasitics -placement
+repair_design_helper
+if {$::env(CTS_SETUP_REPAIR)} {
+    repair_timing_helper -setup
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -4,9 +4,14 @@ CTS_VARS := \
 	PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
 	POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
 	SKIP_CTS_REPAIR_TIMING=1 \
-	CTS_BUF_LIST="BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+	CTS_BUF_LIST="BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+	CTS_CLUSTER_SIZE=30 \
+	CTS_CLUSTER_DIAMETER=60 \
+	CLOCK_GATE_FANOUT=30 \
+	CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_L \
+	CLOCK_DELAY_STEP=25 \
 	HOLD_SLACK_MARGIN=15 \
-	TNS_END_PERCENT=0
+	CTS_SETUP_REPAIR=1
 
 # global and detailed route
 ROUTE_VARS := \
@@ -24,7 +29,7 @@ FINAL_VARS := \
 BACKEND_VARS := $(CTS_VARS) $(ROUTE_VARS) $(FINAL_VARS)
 BACKEND := $(ORFS) $(BACKEND_VARS)
 
-.PHONY: eco handoff signoff
+.PHONY: eco handoff routed-image signoff
 
 # content stamps of the later stages
 define backend_stamp
@@ -34,13 +39,16 @@ define backend_stamp
 endef
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call backend_stamp,$< constraints/func.sdc flow/cts.tcl flow/post_cts.tcl)
+	$(call backend_stamp,$< constraints/func.sdc flow/cts.tcl flow/post_cts.tcl flow/cts_balance.tcl)
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call backend_stamp,$< flow/global_route.tcl flow/post_route.tcl)
 
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call backend_stamp,$< flow/final.tcl)
+
+$(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
+	$(call backend_stamp,$< flow/eco.tcl)
 
 # clock tree, with the timing repair that follows it
 cts: $(RESULTS)/4_cts.odb
@@ -59,3 +67,55 @@ final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
 	$(BACKEND) do-finish do-gds
+
+# ECO round on the routed database
+# It writes 6_1_fill.odb of its own flow variant, from which the stock final
+# report and GDS steps make 6_final.* again. Setup repair follows the worst
+# endpoint alone (TNS_END_PERCENT), which bounds its run time on a database
+# that misses by a wide margin.
+ECO_RESULTS := $(WORK_HOME)/results/asap7/texel_cache/eco
+ECO := $(BACKEND) FLOW_VARIANT=eco TNS_END_PERCENT=0
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha $(RESULTS)/6_final.gds
+	mkdir -p $(ECO_RESULTS)
+	for kind in odb sdc spef; do cp $(RESULTS)/6_final.$$kind $(ECO_RESULTS)/6_routed.$$kind; done
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO) do-6_report do-gds
+
+# hand-off views
+# write_timing_model counts the port's driving cell into every arc, so the
+# views come from a copy of the constraints without it, one corner a session.
+HANDOFF := $(CURDIR)/build/handoff
+
+handoff: $(HANDOFF)/texel_cache.lef
+
+$(HANDOFF)/texel_cache.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/views.sdc
+	for corner in slow fast; do \
+		$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+			CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/texel_cache.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/texel_cache.v
+	cp constraints/func.sdc $(HANDOFF)/texel_cache_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/texel_cache_shift.sdc
+	-$(MAKE) --no-print-directory -f mk/own_checks.mk own-clock-tree-slow OWN_RESULTS=$(ECO_RESULTS) \
+		OWN_TABLE=$(HANDOFF)/macro_clock_arrivals.rst
+	test -s $(HANDOFF)/macro_clock_arrivals.rst
+
+# layout picture of the routed design
+routed-image: $(ECO_RESULTS)/6_final.gds
+	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/layout_image.tcl
+
+# full sign-off run, then the project's own checks on the same database
+SIGNOFF_OUT := build/signoff/full
+
+signoff: $(ECO_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/texel_cache.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -f mk/own_checks.mk own-checks OWN_RESULTS=$(ECO_RESULTS) || status=1; \
+	exit $$status

@@ -109,6 +109,7 @@ module texel_cache_tb;
   int idle_cycles = 0;
   longint lookups_expected = 0;
   bit core_reset_seen = 1'b0;
+  longint counting_since = 0;
 
   l2_model u_l2 (
     .clk(clk),
@@ -509,6 +510,7 @@ module texel_cache_tb;
     #(0.3 * period_ns);
     reg_rst_n = 1'b1;
     rst_n = 1'b1;
+    counting_since = cycle;
     wait_request_ready(400);
   endtask
 
@@ -523,6 +525,7 @@ module texel_cache_tb;
     @(posedge clk);
     #(0.6 * period_ns);
     rst_n = 1'b1;
+    counting_since = cycle;
   endtask
 
   task automatic reg_reset_fall();
@@ -550,6 +553,7 @@ module texel_cache_tb;
     #(0.6 * period_ns);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    counting_since = cycle;
   endtask
 
   // a short core reset that leaves the cache empty for the next case
@@ -1938,6 +1942,30 @@ module texel_cache_tb;
     center_u = 30 * 256 + 100;
     center_v = 30 * 256 + 60;
 
+    // a walk stall long enough to take STALLS past bit 15
+    begin
+      logic [31:0] stalls_before;
+      logic [31:0] stalls_after;
+      longint read_cycle;
+      longint stall_cycles;
+      request_queue.push_back(texture_request(same_set[0], center_u, center_v, 256, 0, 16));
+      wait_drained(4000);
+      register_read(ADDRESS_STALLS, stalls_before);
+      read_cycle = cycle;
+      tex_stall = 1'b1;
+      repeat (60)
+        request_queue.push_back(texture_request(same_set[0], center_u, center_v, 256, 0, 16));
+      wait_cycles(34000);
+      tex_stall = 1'b0;
+      wait_drained(4000);
+      register_read(ADDRESS_STALLS, stalls_after);
+      stall_cycles = longint'(stalls_after - stalls_before);
+      $display("INFO %0d walk stall cycles over a filter stall of 34000 cycles", stall_cycles);
+      if (stall_cycles < 33000 || stall_cycles > cycle - read_cycle)
+        fail($sformatf("STALLS rose by %0d over a filter stall of 34000 cycles, in %0d cycles between the reads",
+                       stall_cycles, cycle - read_cycle));
+    end
+
     // the first texture resident, then its read held back while seven others miss in its sets
     request_queue.push_back(texture_request(same_set[0], center_u, center_v, 256, 0, 16));
     wait_drained(4000);
@@ -2057,7 +2085,14 @@ module texel_cache_tb;
     wait_drained(100000);
     expect_idle({"end of test ", test_name});
 
-    // event counters since power-up
+    // event counters
+    begin
+      logic [31:0] stalls;
+      register_read(ADDRESS_STALLS, stalls);
+      if (longint'(stalls) > cycle - counting_since)
+        fail($sformatf("STALLS reads %0d, more than the %0d cycles since the core reset", stalls,
+                       cycle - counting_since));
+    end
     if (!core_reset_seen) begin
       expect_register(ADDRESS_SAMPLES, 32'(samples_accepted), "SAMPLES at the end of the test");
       expect_register(ADDRESS_LOOKUPS, 32'(lookups_expected), "LOOKUPS at the end of the test");

@@ -71,26 +71,27 @@ The ten cases that the protocol models produced run inside ``conflicts``,
 Results
 -------
 
-================================  ===============================  =====================================
-Figure                            Value                            Run
-================================  ===============================  =====================================
-Bench runs                        11 of 11 pass                    ``signoff --only design,bench`` on
-                                                                   commit 7f8b3fa
-``texels_per_cycle``              16                               same
-``hit_latency_cycles``            15                               same
-Line coverage                     100%                             ``signoff --only coverage``, CI run
-                                                                   on fa34977
-Branch coverage                   99.7%                            same
-Mutants, general draw             29 of 30 (85% needed)            ``signoff --only mutants`` on
-                                                                   7d375c7 with the bench of 7f8b3fa
-Mutants, control draw             19 of 20 (70% needed)            same
-Mutants with ``--seed 2``         28 of 30 and 20 of 20            same
-================================  ===============================  =====================================
+===========================  ============================  ===============================
+Figure                       Value                         Run
+===========================  ============================  ===============================
+Bench runs                   11 of 11 pass                 ``signoff --only lock,design,
+                                                           bench,coverage,mutants`` on
+                                                           commit 3d2a4e9
+``texels_per_cycle``         16                            same
+``hit_latency_cycles``       15                            same
+Line coverage                100%                          same
+Branch coverage              99.7%                         same
+Mutants, general draw        29 of 30 (85% needed)         same
+Mutants, control draw        19 of 20 (70% needed)         same
+Mutants with ``--seed 2``    28 of 30 and 20 of 20         on 7d375c7, before the last
+                                                           two bench additions
+===========================  ============================  ===============================
 
 The branch left uncovered is the fill buffer still full after two cycles of
-waiting. The two survivors with ``--seed 2`` are a carry compare in the byte
-of the stall counter that a short run never reaches, and the probe-queue write
-enable stuck at 1, which shows only once the queue is full.
+waiting. The survivors of the default draw are carries between the bytes of the miss
+counter, which a short run never reaches. The two survivors with ``--seed 2``
+are a carry compare in the stall counter and the probe-queue write enable
+stuck at 1, which shows only once the queue is full.
 
 Four-state simulation
 ---------------------

@@ -41,8 +41,8 @@ its smallest accepted size of 48 entries.
 | Hold buffers | < 10% of cell area | open | |
 | SLVT cells | <= 25% | 10.0% after placement | run 4, fa34977 |
 | Static IR drop | <= 3% per rail | open | |
-| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | bench, 5f97f81 |
-| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | bench, 5f97f81 |
+| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | bench, 3d2a4e9 |
+| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | bench, 3d2a4e9 |
 | Starting utilization, aspect ratio | 52%, 1.6 | 52.4%, 1.590 (core 271.2 x 170.6 um) | run 4, fa34977 |
 | Size | about 50,000 cells | 78,848 cells, 14,422 flops after synthesis | run 4, fa34977 |
 | Combinational input-to-output paths | none | none in the synthesized netlist | run 4, fa34977 |

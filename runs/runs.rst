@@ -16,6 +16,7 @@ Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  
 3      see record  detailed placement      -1.6    -3.25       -14    n/a       n/a  25,024     `Run 3`_
 4      fa34977     detailed placement      +3.5    0           -15    n/a       n/a  24,874     `Run 4`_
 5      9e75232     global route            -991    n/a         -102   0         n/a  n/a        `Run 5`_
+6      9e75232     clock tree              -52     -678        -55    n/a       n/a  n/a        `Run 6`_
 =====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
 
 Run 1 and 2
@@ -120,3 +121,23 @@ functional constraints hold it at 0 by case analysis, so no repair step
 buffers it. The run was stopped there. The next pass balances the H-tree,
 with gate copies of at most 30 flops, and repairs the design and timing
 right after the tree. ``scan_en`` still needs a buffer tree of its own.
+
+Run 6
+-----
+
+The second pass of the clock tree on the placement of run 5, with the H-tree
+balanced over 64 quadrants, clock-gate copies of at most 30 flops, and design,
+setup and hold repair right after the tree. It took 42.2 minutes on 6 threads
+and added 678 gate copies, 3,987 delay buffers in the tree, 830 buffers from
+the design repair and 15,381 hold buffers. With placement parasitics and M5
+wire RC for the clock, the estimated insertion delay is 453 ps and the skew
+67 ps at SS. Setup reads -52 ps (TNS -678 ps) and hold -55 ps at SS, with
+``scan_en`` left free so that shift paths get hold repair.
+
+The skew now meets its 80 ps target, but the insertion delay is 103 ps over
+the 350 ps limit. The balancing adds delay to the early branches (the 3,987
+delay buffers) to match the latest one, so the latest branch sets the
+insertion delay of the whole tree and has to be shortened first. The hold-buffer count is about
+a fifth of the cells, so the 10% area limit is very likely missed as well; it
+was not measured on this database. The run was made on the old netlist and
+was not taken to detailed routing.

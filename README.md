@@ -20,9 +20,9 @@ setup is met at the slow corner with estimated parasitics (run 4). CI holds
 the placed design to the floorplan and scan targets and runs `signoff --early`
 on it.
 
-Open: the clock tree as the plan designs it (the first trunk and H-tree gave
-162 to 472 ps of insertion, far over the skew target, and about 12,000 hold
-buffers), routing, the GDS, the ECO stage and the hand-off views, and with
+Open: the clock tree as the plan designs it (the balanced trunk and H-tree
+of run 6 reach 67 ps of skew but 453 ps of insertion, and need about 15,000
+hold buffers), routing, the GDS, the ECO stage and the hand-off views, and with
 them every target that needs a routed layout: hold, clock insertion and skew,
 hold-buffer area, IR drop, and the layout and deck checks. `scan_en` is not
 yet buffered, which stopped the antenna check after global routing. The cell
@@ -36,8 +36,8 @@ its smallest accepted size of 48 entries.
 | Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +3.5 ps after detailed placement (ideal clocks, estimated parasitics) | run 4, fa34977 |
 | Hold at SS and FF, 10 ps uncertainty | slack >= 0 | open: needs the clock tree | |
 | Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | constrained; `signoff --early` passes sdc, constrained and exceptions | run 4, fa34977 |
-| Clock insertion delay | <= 350 ps | open | |
-| Clock skew, flops and 24 macro clock pins | <= 80 ps | open | |
+| Clock insertion delay | <= 350 ps | open; 453 ps estimated after the tree (placement parasitics) | run 6, 9e75232 |
+| Clock skew, flops and 24 macro clock pins | <= 80 ps | open; 67 ps estimated after the tree | run 6, 9e75232 |
 | Hold buffers | < 10% of cell area | open | |
 | SLVT cells | <= 25% | 10.0% after placement | run 4, fa34977 |
 | Static IR drop | <= 3% per rail | open | |

@@ -308,9 +308,11 @@ The outline is a rectangle 1.6 times as wide as it is tall, sized for a
 starting utilization of 52%, counted as OpenROAD counts it: standard cells
 and macros over the core area. The macros take 12,905 um2 (eight of 16.72 x
 84 um, four of 8.36 x 33.6 um and eight of 6.08 x 11.2 um). The plan's
-estimate of 9,300 um2 of standard cells gives a core of about 261 x 163 um.
-The first synthesis sets the real figure, and the outline is fixed at RTL
-freeze.
+estimate of 9,300 um2 of standard cells gave a core of about 261 x 163 um.
+The netlist of run 4 (see the run records) has 10,700 um2 of standard cells
+with its scan flops, so 23,604 um2 of instances in all, and
+``flow/floorplan.py`` sizes the core at 271.24 x 170.64 um (aspect 1.59),
+which is 52.4% utilization. The outline is fixed at RTL freeze.
 
 ::
 

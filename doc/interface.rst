@@ -162,8 +162,11 @@ while every group of four probes touches at most four lines, in four
 different tag banks, and its quads fit a window of 4 x 2 or 2 x 4 aligned
 quads. Every group of a walk within 14 degrees of an axis with steps of at most
 one texel meets this condition. Other groups take a second read cycle or a
-second lookup cycle. The testbench reports the sustained rate of back-to-back
-all-hit 16-probe samples within this condition as ``texels_per_cycle``.
+second lookup cycle. A new request is accepted at most every other cycle,
+so back-to-back samples of four probes or fewer return at most 8 texels per
+cycle, while samples of eight probes and more reach 16. The testbench reports
+the sustained rate of back-to-back all-hit 16-probe samples within this
+condition as ``texels_per_cycle``.
 
 L2 port
 -------
@@ -266,8 +269,8 @@ Two samples, or groups, in one line             One pin entry; both groups retur
 A lookup of a line whose fill is pending        Hits the pin entry and waits for the fill
 A miss whose set has all four ways pinned       The walk stalls until a way is unpinned
 A miss with no free pin entry                   The walk stalls until an entry is freed
-A prefetch with fewer free entries than         The walk stalls, unless the miss is one that
-``prefetch_reserve``                            the oldest queued record waits on
+A prefetch that would leave fewer free entries  The walk stalls, unless the miss is one that
+than ``prefetch_reserve``                       the oldest queued record waits on
 A fill and a probe read of the same data bank   The probe read goes first for at most two
                                                 cycles, then the fill
 Two misses ready for L2 in one cycle            The one the oldest queued record waits on

@@ -157,8 +157,8 @@ entry index is the L2 request id.
 - A tag hit on a slot that an entry holds for another line counts as a miss.
 - The L2 request arbiter sends first the miss that the oldest queued record
   waits on (demand), then the others in allocation order (prefetch).
-- Allocation for a group that is not the next to be read stops while fewer
-  entries are free than ``prefetch_reserve``.
+- Allocation for a group that is not the next to be read keeps at least
+  ``prefetch_reserve`` entries free after it, and stops otherwise.
 - When all four ways of a set are pinned, or no entry is free, the walk
   stalls. Records ahead of the stall hold every pin, so the stall always clears
   once their fills arrive.

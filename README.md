@@ -24,7 +24,8 @@ Open: the clock tree as the plan designs it (the balanced trunk and H-tree
 of run 6 reach 67 ps of skew but 453 ps of insertion, and need about 15,000
 hold buffers), routing, the GDS, the ECO stage and the hand-off views, and with
 them every target that needs a routed layout: hold, clock insertion and skew,
-hold-buffer area, IR drop, and the layout and deck checks. `scan_en` is not
+hold-buffer area, IR drop, and the layout and deck checks. Back-to-back samples of four probes or fewer run at 8 texels per cycle,
+because a request is accepted at most every other cycle. `scan_en` is not
 yet buffered, which stopped the antenna check after global routing. The cell
 count is about 79,000 against the estimate of 50,000, with the pin table at
 its smallest accepted size of 48 entries.

@@ -112,78 +112,19 @@ module texel_cache_tb;
   longint counting_since = 0;
 
   l2_model u_l2 (
-    .clk(clk),
-    .armed(armed),
     .ready_percent(l2_ready_percent),
-    .latency_min(latency_min),
-    .latency_max(latency_max),
-    .fill_percent(fill_percent),
-    .hold_fills(hold_fills),
-    .stream_fills(stream_fills),
-    .l2_req_valid(l2_req_valid),
-    .l2_req_ready(l2_req_ready),
-    .l2_req_line(l2_req_line),
-    .l2_req_id(l2_req_id),
-    .l2_fill_valid(l2_fill_valid),
-    .l2_fill_ready(l2_fill_ready),
-    .l2_fill_id(l2_fill_id),
-    .l2_fill_data(l2_fill_data),
     .outstanding(l2_outstanding),
     .requests_taken(l2_requests),
     .fills_accepted(l2_fills),
-    .most_outstanding(l2_most_outstanding)
+    .most_outstanding(l2_most_outstanding),
+    .*
   );
 
-  scoreboard u_scoreboard (
-    .clk(clk),
-    .armed(armed),
-    .rst_n(rst_n),
-    .req_valid(req_valid),
-    .req_ready(req_ready),
-    .req_data(req_data),
-    .tex_valid(tex_valid),
-    .tex_ready(tex_ready),
-    .tex_data(tex_data),
-    .tex_weight(tex_weight),
-    .tex_lanes(tex_lanes),
-    .tex_last(tex_last),
-    .measure_first(measure_first),
-    .measure_last(measure_last),
-    .samples_accepted(samples_accepted),
-    .samples_dropped(samples_dropped),
-    .beats_pending(beats_pending),
-    .beats_checked(beats_checked),
-    .last_transfer_cycle(last_transfer_cycle),
-    .measure_texels(measure_texels),
-    .measure_start_cycle(measure_start_cycle),
-    .measure_end_cycle(measure_end_cycle)
-  );
+  scoreboard u_scoreboard (.*);
 
   port_checker u_checker (
-    .clk(clk),
     .reg_clk(register_clk),
-    .armed(armed),
-    .reg_armed(reg_armed),
-    .rst_n(rst_n),
-    .reg_rst_n(reg_rst_n),
-    .req_valid(req_valid),
-    .req_ready(req_ready),
-    .tex_valid(tex_valid),
-    .tex_ready(tex_ready),
-    .tex_data(tex_data),
-    .tex_weight(tex_weight),
-    .tex_lanes(tex_lanes),
-    .tex_last(tex_last),
-    .l2_req_valid(l2_req_valid),
-    .l2_req_ready(l2_req_ready),
-    .l2_req_line(l2_req_line),
-    .l2_req_id(l2_req_id),
-    .l2_fill_valid(l2_fill_valid),
-    .l2_fill_ready(l2_fill_ready),
-    .reg_req(reg_req),
-    .reg_ack(reg_ack),
-    .reg_write(reg_write),
-    .reg_rdata(reg_rdata)
+    .*
   );
 
   // clocks
@@ -385,6 +326,11 @@ module texel_cache_tb;
       request_queue.push_back(random_request());
   endtask
 
+  task automatic push_misses(int total, int base_block);
+    repeat (total)
+      request_queue.push_back(miss_request(base_block));
+  endtask
+
   // register port, served by one process so that the handshake is not copied into every caller
   typedef struct {
     bit write;
@@ -397,10 +343,17 @@ module texel_cache_tb;
   int register_issued = 0;
   int register_served = 0;
 
+  task automatic wait_register_ack(logic level);
+    for (int waited = 0; waited < 4000; waited++) begin
+      @(posedge register_clk);
+      if (reg_ack === level)
+        break;
+    end
+  endtask
+
   initial begin
     forever begin
       register_access_t access;
-      int waited;
       wait (register_requests.size() != 0);
       access = register_requests.pop_front();
       @(negedge register_clk);
@@ -408,21 +361,13 @@ module texel_cache_tb;
       reg_addr = access.address;
       reg_wdata = access.data;
       reg_req = 1'b1;
-      waited = 0;
-      do begin
-        @(posedge register_clk);
-        waited++;
-      end while (reg_ack !== 1'b1 && waited < 4000);
+      wait_register_ack(1'b1);
       register_results.push_back(reg_rdata);
       if (reg_ack !== 1'b1)
         fail($sformatf("no reg_ack for the access to %h", access.address));
       @(negedge register_clk);
       reg_req = 1'b0;
-      waited = 0;
-      do begin
-        @(posedge register_clk);
-        waited++;
-      end while (reg_ack !== 1'b0 && waited < 4000);
+      wait_register_ack(1'b0);
       if (reg_ack !== 1'b0)
         fail($sformatf("reg_ack stayed high after the access to %h", access.address));
       register_served++;
@@ -453,6 +398,24 @@ module texel_cache_tb;
     register_read(address, data);
     if (data !== expected)
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // a register read that runs beside the caller
+  logic [31:0] background_data;
+  longint background_ack_cycle;
+  int background_most_outstanding;
+  bit background_done = 1'b0;
+
+  task automatic background_read(logic [15:0] address);
+    background_done = 1'b0;
+    fork
+      begin
+        register_read(address, background_data);
+        background_ack_cycle = cycle;
+        background_most_outstanding = most_outstanding;
+        background_done = 1'b1;
+      end
+    join_none
   endtask
 
   // waits
@@ -494,6 +457,13 @@ module texel_cache_tb;
     end
   endtask
 
+  task automatic expect_counters_zero(string what);
+    expect_register(ADDRESS_SAMPLES, 32'h0, {"SAMPLES ", what});
+    expect_register(ADDRESS_LOOKUPS, 32'h0, {"LOOKUPS ", what});
+    expect_register(ADDRESS_MISSES, 32'h0, {"MISSES ", what});
+    expect_register(ADDRESS_STALLS, 32'h0, {"STALLS ", what});
+  endtask
+
   task automatic expect_idle(string what);
     expect_register(ADDRESS_STATUS, 32'h0, {what, ", status when idle"});
   endtask
@@ -514,17 +484,21 @@ module texel_cache_tb;
     wait_request_ready(400);
   endtask
 
-  task automatic core_reset_fall();
+  task automatic core_reset_fall(bit with_register_port = 1'b0);
     core_reset_seen = 1'b1;
     @(posedge clk);
     #(0.4 * period_ns);
     rst_n = 1'b0;
+    if (with_register_port)
+      reg_rst_n = 1'b0;
   endtask
 
-  task automatic core_reset_rise();
+  task automatic core_reset_rise(bit with_register_port = 1'b0);
     @(posedge clk);
     #(0.6 * period_ns);
     rst_n = 1'b1;
+    if (with_register_port)
+      reg_rst_n = 1'b1;
     counting_since = cycle;
   endtask
 
@@ -540,20 +514,11 @@ module texel_cache_tb;
     reg_rst_n = 1'b1;
   endtask
 
-  task automatic both_resets_fall();
-    core_reset_seen = 1'b1;
-    @(posedge clk);
-    #(0.4 * period_ns);
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-  endtask
-
-  task automatic both_resets_rise();
-    @(posedge clk);
-    #(0.6 * period_ns);
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    counting_since = cycle;
+  task automatic register_port_reset(int edges);
+    reg_reset_fall();
+    repeat (edges)
+      @(posedge register_clk);
+    reg_reset_rise();
   endtask
 
   // a short core reset that leaves the cache empty for the next case
@@ -565,7 +530,25 @@ module texel_cache_tb;
     wait_request_ready(400);
   endtask
 
+  // traffic after a core reset, counted by SAMPLES from zero
+  task automatic misses_after_reset(int total, int base_block, int samples_before, string what);
+    push_misses(total, base_block);
+    wait_drained(60000);
+    expect_idle(what);
+    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), "samples since the core reset");
+  endtask
+
   // the first edge at which each port may transfer after a core reset
+  function automatic void check_first_ready(inout bit seen, input logic ready, input logic valid,
+                                            input string what, input int waited);
+    if (seen || ready !== 1'b1)
+      return;
+    seen = 1'b1;
+    if (!valid)
+      fail($sformatf("no %s waiting at the first edge after the core reset", what));
+    $display("INFO first %s after the core reset taken %0d cycles after rst_n rose", what, waited);
+  endfunction
+
   task automatic check_first_access();
     bit request_seen;
     bit fill_seen;
@@ -576,18 +559,8 @@ module texel_cache_tb;
     while (!(request_seen && fill_seen) && waited < 400) begin
       @(posedge clk);
       waited++;
-      if (!request_seen && req_ready === 1'b1) begin
-        request_seen = 1'b1;
-        if (!req_valid)
-          fail("no sample waiting at the first edge after the core reset");
-        $display("INFO first sample after the core reset taken %0d cycles after rst_n rose", waited);
-      end
-      if (!fill_seen && l2_fill_ready === 1'b1) begin
-        fill_seen = 1'b1;
-        if (!l2_fill_valid)
-          fail("no fill waiting at the first edge after the core reset");
-        $display("INFO first fill after the core reset taken %0d cycles after rst_n rose", waited);
-      end
+      check_first_ready(request_seen, req_ready, req_valid, "sample", waited);
+      check_first_ready(fill_seen, l2_fill_ready, l2_fill_valid, "fill", waited);
     end
     if (!(request_seen && fill_seen))
       fail("req_ready or l2_fill_ready did not rise after the core reset");
@@ -621,51 +594,57 @@ module texel_cache_tb;
       fail($sformatf("%s: %0d L2 requests, expected %0d", what, l2_requests - requests_before, expected));
   endtask
 
+  task automatic set_traffic(int latency_low, int latency_high, int l2_ready, int fill, int tex_ready, int gap);
+    latency_min = latency_low;
+    latency_max = latency_high;
+    l2_ready_percent = l2_ready;
+    fill_percent = fill;
+    tex_ready_percent = tex_ready;
+    request_gap_percent = gap;
+  endtask
+
   task automatic l2_defaults();
-    latency_min = 20;
-    latency_max = 20;
-    l2_ready_percent = 100;
-    fill_percent = 100;
-    tex_ready_percent = 100;
-    request_gap_percent = 0;
+    set_traffic(20, 20, 100, 100, 100, 0);
+  endtask
+
+  // a sample whose fill L2 holds back until released
+  task automatic push_withheld(logic [127:0] request);
+    u_l2.withheld[sample_line(request)] = 1'b1;
+    request_queue.push_back(request);
   endtask
 
   // back-to-back misses into one set, then conflict misses that evict every way
-  task automatic case_set_forwarding();
-    l2_defaults();
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int order = 0; order < 4; order++) begin
-        fresh_core();
-        request_spacing = order % 3;
+  task automatic case_set_forwarding(int bank, int order);
+    request_spacing = order % 3;
 
-        // S(0) to S(3), then S(4) to S(7) evicting them, then S(0) to S(3) again, each followed by a pass of hits
-        for (int pass = 0; pass < 6; pass++) begin
-          int first;
-          int expected;
-          int requests_before;
-          first = pass / 2 == 1 ? 4 : 0;
-          expected = pass % 2 == 0 ? 4 : 0;
-          requests_before = l2_requests;
-          for (int k = first; k < first + 4; k++) begin
-            if (order == 3 && expected != 0)
-              u_l2.withheld[sample_line(set_sample(bank, k))] = 1'b1;
-            request_queue.push_back(set_sample(bank, k));
-          end
+    // S(0) to S(3), then S(4) to S(7) evicting them, then S(0) to S(3) again, each followed by a pass of hits
+    for (int pass = 0; pass < 6; pass++) begin
+      int first;
+      int expected;
+      int requests_before;
+      bit reverse;
+      first = pass / 2 == 1 ? 4 : 0;
+      expected = pass % 2 == 0 ? 4 : 0;
+      reverse = order == 3 && expected != 0;
+      requests_before = l2_requests;
+      for (int k = first; k < first + 4; k++)
+        if (reverse)
+          push_withheld(set_sample(bank, k));
+        else
+          request_queue.push_back(set_sample(bank, k));
 
-          // fills in reverse order
-          if (order == 3 && expected != 0) begin
-            wait_requests(requests_before + 4);
-            for (int k = first + 3; k >= first; k--)
-              u_l2.first_lines.push_back(sample_line(set_sample(bank, k)));
-            u_l2.withheld.delete();
-          end
-          wait_drained(4000);
-          expect_requests(requests_before, expected, $sformatf("set of tag bank %0d, order %0d, pass %0d", bank, order,
-                                                               pass));
-        end
-        request_spacing = 0;
+      // fills in reverse order
+      if (reverse) begin
+        wait_requests(requests_before + 4);
+        for (int k = first + 3; k >= first; k--)
+          u_l2.first_lines.push_back(sample_line(set_sample(bank, k)));
+        u_l2.withheld.delete();
       end
+      wait_drained(4000);
+      expect_requests(requests_before, expected, $sformatf("set of tag bank %0d, order %0d, pass %0d", bank, order,
+                                                           pass));
     end
+    request_spacing = 0;
   endtask
 
   // a group split into two passes that reach the tag decision back to back: lanes 0 and 2 read one tile of
@@ -729,122 +708,150 @@ module texel_cache_tb;
   endtask
 
   // a line looked up two groups behind the miss that evicts it, while its tag is still in the row read
-  task automatic case_evicted_hit();
-    l2_defaults();
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int old = 0; old < 4; old++) begin
-        fresh_core();
-        for (int k = 0; k < 4; k++)
-          request_queue.push_back(set_sample(bank, k));
-        wait_drained(4000);
-        request_queue.push_back(set_sample(bank, 4));
-        request_queue.push_back(set_sample(bank, old));
-        wait_drained(4000);
-      end
-    end
+  task automatic case_evicted_hit(int bank, int old);
+    for (int k = 0; k < 4; k++)
+      request_queue.push_back(set_sample(bank, k));
+    wait_drained(4000);
+    request_queue.push_back(set_sample(bank, 4));
+    request_queue.push_back(set_sample(bank, old));
+    wait_drained(4000);
+  endtask
+
+  task automatic expect_lines_left(int bank, string what);
+    int requests_before;
+    requests_before = l2_requests;
+    for (int k = 1; k < 5; k++)
+      request_queue.push_back(set_sample(bank, k));
+    wait_drained(4000);
+    expect_requests(requests_before, 0, {what, ", lines left in the set"});
   endtask
 
   // a miss that waits on four pinned ways while the row is written around it
-  task automatic case_full_set_wait();
-    l2_defaults();
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int rotation = 0; rotation < 4; rotation++) begin
-        int requests_before;
-        int fills_before;
-        string what;
-        what = $sformatf("full set in tag bank %0d, rotation %0d", bank, rotation);
-        fresh_core();
+  task automatic case_full_set_wait(int bank, int rotation);
+    int requests_before;
+    int fills_before;
+    string what;
+    what = $sformatf("full set in tag bank %0d, rotation %0d", bank, rotation);
 
-        // warm the set, then touch it in a rotated order to vary the pseudo-LRU state
-        for (int k = 5; k < 9; k++)
-          request_queue.push_back(set_sample(bank, k));
-        wait_drained(4000);
-        for (int k = 0; k < 4; k++)
-          request_queue.push_back(set_sample(bank, 5 + (k + rotation) % 4));
-        wait_drained(4000);
+    // warm the set, then touch it in a rotated order to vary the pseudo-LRU state
+    for (int k = 5; k < 9; k++)
+      request_queue.push_back(set_sample(bank, k));
+    wait_drained(4000);
+    for (int k = 0; k < 4; k++)
+      request_queue.push_back(set_sample(bank, 5 + (k + rotation) % 4));
+    wait_drained(4000);
 
-        requests_before = l2_requests;
-        for (int k = 0; k < 4; k++)
-          u_l2.withheld[sample_line(set_sample(bank, k))] = 1'b1;
-        for (int k = 0; k < 3; k++)
-          request_queue.push_back(set_sample(bank, k));
-        wait_requests(requests_before + 3);
-        request_queue.push_back(set_sample(bank, 3));
-        request_queue.push_back(set_sample(bank, 4));
-        wait_requests(requests_before + 4);
-        wait_cycles(30);
-        expect_requests(requests_before, 4, {what, ", with every way pinned"});
+    requests_before = l2_requests;
+    for (int k = 0; k < 4; k++)
+      u_l2.withheld[sample_line(set_sample(bank, k))] = 1'b1;
+    for (int k = 0; k < 3; k++)
+      request_queue.push_back(set_sample(bank, k));
+    wait_requests(requests_before + 3);
+    request_queue.push_back(set_sample(bank, 3));
+    request_queue.push_back(set_sample(bank, 4));
+    wait_requests(requests_before + 4);
+    wait_cycles(30);
+    expect_requests(requests_before, 4, {what, ", with every way pinned"});
 
-        // S(0) first, the other fills 40 cycles later
-        fills_before = l2_fills;
-        u_l2.withheld.delete(sample_line(set_sample(bank, 0)));
-        for (int waited = 0; waited < 400 && l2_fills == fills_before; waited++)
-          @(posedge clk);
-        wait_cycles(40);
-        u_l2.withheld.delete();
-        wait_drained(4000);
-        expect_requests(requests_before, 5, what);
-
-        // S(1) to S(4) are left in the set
-        requests_before = l2_requests;
-        for (int k = 1; k < 5; k++)
-          request_queue.push_back(set_sample(bank, k));
-        wait_drained(4000);
-        expect_requests(requests_before, 0, {what, ", lines left in the set"});
-      end
-    end
+    // S(0) first, the other fills 40 cycles later
+    fills_before = l2_fills;
+    u_l2.withheld.delete(sample_line(set_sample(bank, 0)));
+    for (int waited = 0; waited < 400 && l2_fills == fills_before; waited++)
+      @(posedge clk);
+    wait_cycles(40);
+    u_l2.withheld.delete();
+    wait_drained(4000);
+    expect_requests(requests_before, 5, what);
+    expect_lines_left(bank, what);
   endtask
 
   // one line in consecutive groups
-  task automatic case_same_line_twice();
+  task automatic case_same_line_twice(int bank, int spacing);
+    int requests_before;
+    requests_before = l2_requests;
+    request_spacing = spacing;
+    request_queue.push_back(set_sample(bank, 0));
+    request_queue.push_back(set_sample(bank, 0));
+    wait_drained(4000);
+    request_spacing = 0;
+    expect_requests(requests_before, 1, $sformatf("one line twice in tag bank %0d", bank));
+  endtask
+
+  // a pin held until the data of its last record is read
+  task automatic case_pin_until_read(int bank);
+    int requests_before;
+    longint start;
+    string what;
+    what = $sformatf("pin held for a stalled read in tag bank %0d", bank);
+    start = cycle;
+    tex_stall = 1'b1;
+    requests_before = l2_requests;
+    request_queue.push_back(set_sample(bank, 0));
+    request_queue.push_back(set_sample(bank, 0));
+    wait_requests(requests_before + 1);
+    latency_min = 2;
+    latency_max = 2;
+    for (int k = 1; k < 5; k++)
+      request_queue.push_back(set_sample(bank, k));
+    while (cycle - start < 80)
+      @(posedge clk);
+    tex_stall = 1'b0;
+    wait_drained(4000);
+    latency_min = 20;
+    latency_max = 20;
+    expect_requests(requests_before, 5, what);
+    expect_lines_left(bank, what);
+  endtask
+
+  // every variant of a case in set 0 of each tag bank, each from an empty cache
+  typedef enum {SET_FORWARDING, EVICTED_HIT, FULL_SET_WAIT, SAME_LINE_TWICE, PIN_UNTIL_READ} set_case_t;
+
+  task automatic set_cases(set_case_t kind, int variants);
     l2_defaults();
     for (int bank = 0; bank < 4; bank++) begin
-      for (int spacing = 0; spacing < 2; spacing++) begin
-        int requests_before;
+      for (int variant = 0; variant < variants; variant++) begin
         fresh_core();
-        requests_before = l2_requests;
-        request_spacing = spacing;
-        request_queue.push_back(set_sample(bank, 0));
-        request_queue.push_back(set_sample(bank, 0));
-        wait_drained(4000);
-        request_spacing = 0;
-        expect_requests(requests_before, 1, $sformatf("one line twice in tag bank %0d", bank));
+        case (kind)
+          SET_FORWARDING: case_set_forwarding(bank, variant);
+          EVICTED_HIT: case_evicted_hit(bank, variant);
+          FULL_SET_WAIT: case_full_set_wait(bank, variant);
+          SAME_LINE_TWICE: case_same_line_twice(bank, variant);
+          PIN_UNTIL_READ: case_pin_until_read(bank);
+        endcase
       end
     end
   endtask
 
-  // a pin held until the data of its last record is read
-  task automatic case_pin_until_read();
-    l2_defaults();
-    for (int bank = 0; bank < 4; bank++) begin
-      int requests_before;
-      longint start;
-      string what;
-      what = $sformatf("pin held for a stalled read in tag bank %0d", bank);
-      fresh_core();
-      start = cycle;
-      tex_stall = 1'b1;
-      requests_before = l2_requests;
-      request_queue.push_back(set_sample(bank, 0));
-      request_queue.push_back(set_sample(bank, 0));
-      wait_requests(requests_before + 1);
-      latency_min = 2;
-      latency_max = 2;
-      for (int k = 1; k < 5; k++)
-        request_queue.push_back(set_sample(bank, k));
-      while (cycle - start < 80)
-        @(posedge clk);
-      tex_stall = 1'b0;
-      wait_drained(4000);
-      latency_min = 20;
-      latency_max = 20;
-      expect_requests(requests_before, 5, what);
-      requests_before = l2_requests;
-      for (int k = 1; k < 5; k++)
-        request_queue.push_back(set_sample(bank, k));
-      wait_drained(4000);
-      expect_requests(requests_before, 0, {what, ", lines left in the set"});
-    end
+  // U(first) to U(last - 1)
+  task automatic push_spread(int first, int last);
+    for (int j = first; j < last; j++)
+      request_queue.push_back(spread_sample(32'h20000, j));
+  endtask
+
+  // U(0) to U(total - 1) into an empty cache, with their fills held back
+  task automatic withheld_spread(int total, int settle);
+    int requests_before;
+    fresh_core();
+    requests_before = l2_requests;
+    for (int j = 0; j < total; j++)
+      push_withheld(spread_sample(32'h20000, j));
+    wait_requests(requests_before + total);
+    wait_cycles(settle);
+  endtask
+
+  // the held fills of U(0) to U(total - 1) before any other, in order
+  task automatic release_spread(int total);
+    for (int j = 0; j < total; j++)
+      u_l2.first_lines.push_back(sample_line(spread_sample(32'h20000, j)));
+    u_l2.withheld.delete();
+  endtask
+
+  // a four-cycle core reset, with U(first) to U(last - 1) queued while it is asserted
+  task automatic core_reset_with_spread(int first, int last, bit with_register_port = 1'b0);
+    core_reset_fall(with_register_port);
+    wait_cycles(3);
+    push_spread(first, last);
+    core_reset_rise(with_register_port);
   endtask
 
   // a core reset with fills outstanding, first eight of them, then every entry
@@ -852,24 +859,11 @@ module texel_cache_tb;
     int requests_before;
     int order[$];
     l2_defaults();
-    fresh_core();
-    requests_before = l2_requests;
-    for (int j = 0; j < 8; j++) begin
-      u_l2.withheld[sample_line(spread_sample(32'h20000, j))] = 1'b1;
-      request_queue.push_back(spread_sample(32'h20000, j));
-    end
-    wait_requests(requests_before + 8);
-    wait_cycles(10);
-    core_reset_fall();
-    wait_cycles(3);
-    for (int j = 8; j < 16; j++)
-      request_queue.push_back(spread_sample(32'h20000, j));
-    core_reset_rise();
+    withheld_spread(8, 10);
+    core_reset_with_spread(8, 16);
     check_first_access();
     wait_cycles(5);
-    for (int j = 0; j < 8; j++)
-      u_l2.first_lines.push_back(sample_line(spread_sample(32'h20000, j)));
-    u_l2.withheld.delete();
+    release_spread(8);
     wait_drained(20000);
     expect_idle("after a core reset with eight fills outstanding");
 
@@ -881,10 +875,8 @@ module texel_cache_tb;
       if (j % 8 >= 6)
         order.push_back(j);
     register_write(ADDRESS_CONFIG, 32'h0);
-    foreach (order[index]) begin
-      u_l2.withheld[sample_line(spread_sample(32'h20100, order[index]))] = 1'b1;
-      request_queue.push_back(spread_sample(32'h20100, order[index]));
-    end
+    foreach (order[index])
+      push_withheld(spread_sample(32'h20100, order[index]));
     wait_outstanding(PIN_ENTRIES, 3000);
     wait_cycles(20);
     if (l2_outstanding != PIN_ENTRIES)
@@ -907,22 +899,15 @@ module texel_cache_tb;
   task automatic case_fill_before_reset();
     l2_defaults();
     for (int delay = 0; delay < 4; delay++) begin
-      int requests_before;
       int fills_before;
-      fresh_core();
-      requests_before = l2_requests;
-      u_l2.withheld[sample_line(spread_sample(32'h20000, 0))] = 1'b1;
-      request_queue.push_back(spread_sample(32'h20000, 0));
-      wait_requests(requests_before + 1);
-      wait_cycles(30);
+      withheld_spread(1, 30);
       fills_before = l2_fills;
       core_reset_fall();
       repeat (delay)
         @(posedge clk);
       u_l2.withheld.delete();
       wait_cycles(10 - delay);
-      for (int j = 0; j < 64; j++)
-        request_queue.push_back(spread_sample(32'h20000, j));
+      push_spread(0, 64);
       $display("INFO fill raised %0d cycles after rst_n fell, %s", delay,
                l2_fills != fills_before ? "taken before the core reset" : "held through the core reset");
       core_reset_rise();
@@ -950,11 +935,7 @@ module texel_cache_tb;
     if (!l2_req_valid || held_line != sample_line(spread_sample(32'h20000, 0)))
       fail("the request of U(0) is not on the L2 port before the core reset");
     u_l2.withheld[held_line] = 1'b1;
-    core_reset_fall();
-    wait_cycles(3);
-    for (int j = 1; j < 64; j++)
-      request_queue.push_back(spread_sample(32'h20000, j));
-    core_reset_rise();
+    core_reset_with_spread(1, 64);
     wait_request_ready(400);
     wait_cycles(20);
     requests_before = l2_requests;
@@ -979,19 +960,12 @@ module texel_cache_tb;
 
   // an old fill waiting on the port when the sweep ends
   task automatic case_fill_at_sweep_end();
-    int requests_before;
     l2_defaults();
-    fresh_core();
-    requests_before = l2_requests;
-    u_l2.withheld[sample_line(spread_sample(32'h20000, 0))] = 1'b1;
-    request_queue.push_back(spread_sample(32'h20000, 0));
-    wait_requests(requests_before + 1);
-    wait_cycles(30);
+    withheld_spread(1, 30);
     core_reset_fall();
     wait_cycles(6);
     u_l2.withheld.delete();
-    for (int j = 0; j < 64; j++)
-      request_queue.push_back(spread_sample(32'h20000, j));
+    push_spread(0, 64);
     wait_cycles(4);
     if (!l2_fill_valid)
       fail("the old fill is not waiting on the port during the core reset");
@@ -1004,46 +978,23 @@ module texel_cache_tb;
   // a register-port reset, then a core reset within one L2 latency
   task automatic case_port_reset_then_core_reset();
     logic [31:0] status;
-    bit status_done;
-    int requests_before;
     int most_at_ack;
     l2_defaults();
-    fresh_core();
-    requests_before = l2_requests;
-    for (int j = 0; j < 8; j++) begin
-      u_l2.withheld[sample_line(spread_sample(32'h20000, j))] = 1'b1;
-      request_queue.push_back(spread_sample(32'h20000, j));
-    end
-    wait_requests(requests_before + 8);
-    wait_cycles(10);
-    reg_reset_fall();
-    repeat (2)
-      @(posedge register_clk);
-    reg_reset_rise();
+    withheld_spread(8, 10);
+    register_port_reset(2);
     most_outstanding = 0;
-    status_done = 1'b0;
-    fork
-      begin
-        register_read(ADDRESS_STATUS, status);
-        most_at_ack = most_outstanding;
-        status_done = 1'b1;
-      end
-    join_none
+    background_read(ADDRESS_STATUS);
     wait_cycles(10);
-    core_reset_fall();
-    wait_cycles(3);
-    for (int j = 8; j < 64; j++)
-      request_queue.push_back(spread_sample(32'h20000, j));
-    core_reset_rise();
+    core_reset_with_spread(8, 64);
     wait_request_ready(400);
-    for (int waited = 0; waited < 50 || (!status_done && waited < 400); waited++)
+    for (int waited = 0; waited < 50 || (!background_done && waited < 400); waited++)
       @(posedge clk);
-    if (!status_done)
+    if (!background_done)
       fail("no reg_ack for the STATUS read 400 cycles after the core reset");
-    for (int j = 0; j < 8; j++)
-      u_l2.first_lines.push_back(sample_line(spread_sample(32'h20000, j)));
-    u_l2.withheld.delete();
-    wait (status_done);
+    release_spread(8);
+    wait (background_done);
+    status = background_data;
+    most_at_ack = background_most_outstanding;
     $display("INFO STATUS %h after a register-port reset and a core reset, at most %0d requests outstanding", status,
              most_at_ack);
     if (int'(status[14:8]) < 8 || int'(status[14:8]) > most_at_ack || status[31:15] != 0 || status[7])
@@ -1058,21 +1009,15 @@ module texel_cache_tb;
     int start;
     l2_defaults();
     fresh_core();
-    for (int j = 0; j < 64; j++)
-      request_queue.push_back(spread_sample(32'h20000, j));
+    push_spread(0, 64);
     wait_drained(20000);
     start = samples_accepted;
-    for (int j = 0; j < 64; j++)
-      request_queue.push_back(spread_sample(32'h20000, j));
+    push_spread(0, 64);
     while (samples_accepted < start + 20)
       @(posedge clk);
     if (l2_outstanding != 0)
       fail("L2 holds a request of the block when both resets are asserted");
-    both_resets_fall();
-    wait_cycles(3);
-    for (int j = 0; j < 64; j++)
-      request_queue.push_back(spread_sample(32'h20000, j));
-    both_resets_rise();
+    core_reset_with_spread(0, 64, .with_register_port(1'b1));
     check_first_access();
     wait_drained(20000);
     expect_idle("after both resets together");
@@ -1180,13 +1125,13 @@ module texel_cache_tb;
     logic [31:0] misses;
     int requests_before;
     wait_drained(20000);
-    both_resets_fall();
+    core_reset_fall(.with_register_port(1'b1));
     repeat (4)
       @(posedge reg_clk);
     reg_clk_stopped = 1'b1;
     test_mode = 1'b1;
     wait_cycles(10);
-    both_resets_rise();
+    core_reset_rise(.with_register_port(1'b1));
     wait_request_ready(400);
     expect_register(ADDRESS_ID, ID_VALUE, "ID in test mode");
     expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG in test mode");
@@ -1205,21 +1150,18 @@ module texel_cache_tb;
       fail($sformatf("MISSES reads %0d in test mode after %0d L2 requests", misses, l2_requests - requests_before));
 
     // a register-port reset alone keeps the core registers
-    reg_reset_fall();
-    repeat (4)
-      @(posedge register_clk);
-    reg_reset_rise();
+    register_port_reset(4);
     expect_register(ADDRESS_CONFIG, 32'h35, "CONFIG through a register-port reset in test mode");
     expect_idle("in test mode");
 
     // back to functional mode
-    both_resets_fall();
+    core_reset_fall(.with_register_port(1'b1));
     wait_cycles(10);
     test_mode = 1'b0;
     reg_clk_stopped = 1'b0;
     repeat (4)
       @(posedge reg_clk);
-    both_resets_rise();
+    core_reset_rise(.with_register_port(1'b1));
     wait_request_ready(400);
     expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG back in functional mode");
   endtask
@@ -1313,12 +1255,7 @@ module texel_cache_tb;
       case_requests[index] = '0;
     foreach (case_beats[index])
       case_beats[index] = '0;
-    latency_min = 10;
-    latency_max = 120;
-    l2_ready_percent = 80;
-    fill_percent = 70;
-    tex_ready_percent = 85;
-    request_gap_percent = 10;
+    set_traffic(10, 120, 80, 70, 85, 10);
     $readmemh("tests/cases/requests.hex", case_requests);
     $readmemh("tests/cases/beats.hex", case_beats);
     beat_index = 0;
@@ -1342,12 +1279,7 @@ module texel_cache_tb;
   endtask
 
   task automatic run_misses();
-    latency_min = 20;
-    latency_max = 250;
-    l2_ready_percent = 70;
-    fill_percent = 80;
-    tex_ready_percent = 90;
-    request_gap_percent = 10;
+    set_traffic(20, 250, 70, 80, 90, 10);
     push_samples(300);
     wait_drained(100000);
     $display("INFO %0d L2 requests, at most %0d outstanding", l2_requests, most_outstanding);
@@ -1355,12 +1287,7 @@ module texel_cache_tb;
 
   task automatic run_backpressure();
     bit done;
-    latency_min = 1;
-    latency_max = 400;
-    l2_ready_percent = 30;
-    fill_percent = 40;
-    tex_ready_percent = 35;
-    request_gap_percent = 40;
+    set_traffic(1, 400, 30, 40, 35, 40);
     done = 1'b0;
     fork
       while (!done) begin
@@ -1383,10 +1310,7 @@ module texel_cache_tb;
 
   task automatic run_core_reset();
     logic [127:0] held;
-    logic [31:0] config_value;
-    bit config_done;
     longint reset_rise_cycle;
-    longint config_ack_cycle;
     int samples_before;
     int fills_before;
 
@@ -1399,8 +1323,7 @@ module texel_cache_tb;
     request_queue.push_back(held);
     latency_min = 300;
     latency_max = 500;
-    repeat (24)
-      request_queue.push_back(miss_request(32'h50000));
+    push_misses(24, 32'h50000);
     wait_outstanding(12, 3000);
     l2_ready_percent = 0;
     wait_cycles(4);
@@ -1422,47 +1345,33 @@ module texel_cache_tb;
     l2_ready_percent = 100;
 
     // a register read during the reset waits for the sweep
-    config_done = 1'b0;
-    fork
-      begin
-        register_read(ADDRESS_CONFIG, config_value);
-        config_ack_cycle = cycle;
-        config_done = 1'b1;
-      end
-    join_none
+    background_read(ADDRESS_CONFIG);
     wait_cycles(12);
-    repeat (6)
-      request_queue.push_back(miss_request(32'h50000));
+    push_misses(6, 32'h50000);
     core_reset_rise();
     reset_rise_cycle = cycle;
     samples_before = samples_accepted;
     check_first_access();
     hold_fills = 1'b0;
-    wait (config_done);
-    if (config_value !== CONFIG_RESET)
-      fail($sformatf("CONFIG reads %h after the core reset, expected %h", config_value, CONFIG_RESET));
-    if (config_ack_cycle - reset_rise_cycle < 32)
+    wait (background_done);
+    if (background_data !== CONFIG_RESET)
+      fail($sformatf("CONFIG reads %h after the core reset, expected %h", background_data, CONFIG_RESET));
+    if (background_ack_cycle - reset_rise_cycle < 32)
       fail("register access acknowledged before the tag sweep can end");
 
     // old fills return among the new traffic
     latency_min = 20;
     latency_max = 300;
     l2_ready_percent = 80;
-    repeat (30)
-      request_queue.push_back(miss_request(32'h50000));
-    wait_drained(60000);
-    expect_idle("after the first core reset");
-    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), "samples since the core reset");
+    misses_after_reset(30, 32'h50000, samples_before, "after the first core reset");
 
     // a fill taken in the cycle before the core reset
     latency_min = 200;
     latency_max = 300;
     l2_ready_percent = 100;
-    repeat (16)
-      request_queue.push_back(miss_request(32'h58000));
+    push_misses(16, 32'h58000);
     wait_outstanding(12, 3000);
-    repeat (4)
-      request_queue.push_back(miss_request(32'h58000));
+    push_misses(4, 32'h58000);
     stream_fills = 1'b1;
     fills_before = l2_fills;
     while (l2_fills == fills_before)
@@ -1485,11 +1394,7 @@ module texel_cache_tb;
     hold_fills = 1'b0;
     latency_min = 20;
     latency_max = 200;
-    repeat (20)
-      request_queue.push_back(miss_request(32'h58000));
-    wait_drained(60000);
-    expect_idle("after the second core reset");
-    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), "samples since the core reset");
+    misses_after_reset(20, 32'h58000, samples_before, "after the second core reset");
     $display("INFO %0d samples dropped by the core resets", samples_dropped);
     case_reset_with_fills_out();
     case_fill_before_reset();
@@ -1551,13 +1456,9 @@ module texel_cache_tb;
     latency_max = 350;
     l2_ready_percent = 100;
     tex_ready_percent = 100;
-    repeat (24)
-      request_queue.push_back(miss_request(32'h60000));
+    push_misses(24, 32'h60000);
     wait_outstanding(10, 3000);
-    reg_reset_fall();
-    repeat (4)
-      @(posedge register_clk);
-    reg_reset_rise();
+    register_port_reset(4);
     wait_cycles(40);
     if (l2_outstanding < 8)
       fail($sformatf("only %0d misses outstanding at the core reset", l2_outstanding));
@@ -1571,14 +1472,19 @@ module texel_cache_tb;
     hold_fills = 1'b0;
     latency_min = 20;
     latency_max = 300;
-    repeat (30)
-      request_queue.push_back(miss_request(32'h60000));
-    wait_drained(60000);
-    expect_idle("after the register-port and core resets");
-    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), "samples since the core reset");
+    misses_after_reset(30, 32'h60000, samples_before, "after the register-port and core resets");
     expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after the core reset");
     case_port_reset_then_core_reset();
     case_both_resets();
+  endtask
+
+  // misses under one prefetch reserve, for the most L2 requests outstanding at once
+  task automatic reserve_pass(logic [31:0] reserve, int base_block);
+    register_write(ADDRESS_CONFIG, reserve);
+    wait_cycles(20);
+    most_outstanding = 0;
+    push_misses(12, base_block);
+    wait_drained(40000);
   endtask
 
   task automatic run_registers();
@@ -1597,10 +1503,7 @@ module texel_cache_tb;
     expect_register(ADDRESS_ID, ID_VALUE, "ID");
     expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG reset value");
     expect_register(ADDRESS_STATUS, 32'h0, "STATUS reset value");
-    expect_register(ADDRESS_SAMPLES, 32'h0, "SAMPLES reset value");
-    expect_register(ADDRESS_LOOKUPS, 32'h0, "LOOKUPS reset value");
-    expect_register(ADDRESS_MISSES, 32'h0, "MISSES reset value");
-    expect_register(ADDRESS_STALLS, 32'h0, "STALLS reset value");
+    expect_counters_zero("reset value");
 
     // unused addresses and byte offsets
     unused = '{16'h001C, 16'h0020, 16'h0024, 16'h0040, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC};
@@ -1632,10 +1535,7 @@ module texel_cache_tb;
       register_write(unused[index], 32'hFFFF_FFFF);
     expect_register(ADDRESS_ID, ID_VALUE, "ID after a write");
     expect_register(ADDRESS_STATUS, 32'h0, "STATUS after a write");
-    expect_register(ADDRESS_SAMPLES, 32'h0, "SAMPLES after a write");
-    expect_register(ADDRESS_LOOKUPS, 32'h0, "LOOKUPS after a write");
-    expect_register(ADDRESS_MISSES, 32'h0, "MISSES after a write");
-    expect_register(ADDRESS_STALLS, 32'h0, "STALLS after a write");
+    expect_counters_zero("after a write");
     expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after writes elsewhere");
     foreach (unused[index])
       expect_register(unused[index], 32'h0, "unused address after a write");
@@ -1659,16 +1559,12 @@ module texel_cache_tb;
     lookups = 0;
     foreach (samples[index]) begin
       for (int group = 0; group < 4; group++) begin
-        lookups += distinct_lines(samples[index], group);
-        for (int lane = 0; lane < 4; lane++) begin
-          int x0;
-          int y0;
-          x0 = position_u(samples[index], 4 * group + lane) >>> 9;
-          y0 = position_v(samples[index], 4 * group + lane) >>> 9;
-          for (int texel = 0; texel < 4; texel++)
-            seen[line_address(samples[index], map_coordinate(x0 + texel % 2, surface.width - 1, 1'b0),
-                              map_coordinate(y0 + texel / 2, surface.height - 1, 1'b0))] = 1'b1;
-        end
+        logic [28:0] lines[16];
+        int line_total;
+        line_total = group_lines(samples[index], group, lines);
+        lookups += line_total;
+        for (int line = 0; line < line_total; line++)
+          seen[lines[line]] = 1'b1;
       end
     end
     latency_min = 20;
@@ -1703,39 +1599,23 @@ module texel_cache_tb;
     // prefetch reserve
     latency_min = 150;
     latency_max = 200;
-    register_write(ADDRESS_CONFIG, 32'h7F);
-    wait_cycles(20);
-    most_outstanding = 0;
-    repeat (12)
-      request_queue.push_back(miss_request(32'h68000));
-    wait_drained(40000);
+    reserve_pass(32'h7F, 32'h68000);
     $display("INFO at most %0d misses outstanding with a reserve of 127 entries", most_outstanding);
     if (most_outstanding > 8)
       fail($sformatf("%0d misses outstanding with a reserve of 127 entries", most_outstanding));
-    register_write(ADDRESS_CONFIG, 32'(PIN_ENTRIES / 2));
-    wait_cycles(20);
-    most_outstanding = 0;
-    repeat (12)
-      request_queue.push_back(miss_request(32'h6A000));
-    wait_drained(40000);
+    reserve_pass(32'(PIN_ENTRIES / 2), 32'h6A000);
     $display("INFO at most %0d misses outstanding with a reserve of %0d entries", most_outstanding, PIN_ENTRIES / 2);
     if (most_outstanding < PIN_ENTRIES * 5 / 16 || most_outstanding > PIN_ENTRIES * 5 / 8)
       fail($sformatf("%0d misses outstanding with a reserve of %0d of %0d entries", most_outstanding, PIN_ENTRIES / 2,
                      PIN_ENTRIES));
-    register_write(ADDRESS_CONFIG, 32'h0);
-    wait_cycles(20);
-    most_outstanding = 0;
-    repeat (12)
-      request_queue.push_back(miss_request(32'h6C000));
-    wait_drained(40000);
+    reserve_pass(32'h0, 32'h6C000);
     $display("INFO at most %0d misses outstanding with no reserve", most_outstanding);
     if (most_outstanding < PIN_ENTRIES * 2 / 3)
       fail($sformatf("only %0d misses outstanding with no reserve", most_outstanding));
 
     // STATUS while fills are held back
     hold_fills = 1'b1;
-    repeat (12)
-      request_queue.push_back(miss_request(32'h6E000));
+    push_misses(12, 32'h6E000);
     for (int quiet = 0; quiet < 200; quiet++) begin
       @(posedge clk);
       if (l2_req_valid)
@@ -1759,11 +1639,67 @@ module texel_cache_tb;
     wait_request_ready(400);
     expect_register(ADDRESS_ID, ID_VALUE, "ID after a core reset");
     expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after a core reset");
-    expect_register(ADDRESS_SAMPLES, 32'h0, "SAMPLES after a core reset");
-    expect_register(ADDRESS_LOOKUPS, 32'h0, "LOOKUPS after a core reset");
-    expect_register(ADDRESS_MISSES, 32'h0, "MISSES after a core reset");
-    expect_register(ADDRESS_STALLS, 32'h0, "STALLS after a core reset");
+    expect_counters_zero("after a core reset");
     test_clock_accesses();
+  endtask
+
+  // three textures 64 KB apart, vertical walks at one footprint
+  task automatic apart_texture_walks();
+    texture_t apart[3];
+    logic [127:0] walks[8];
+    logic [31:0] stalls_start, stalls_cold, stalls_warm;
+    int most_per_set;
+    int requests_before;
+    longint cycles_warm;
+    real rate;
+    foreach (apart[index])
+      apart[index] = '{32'h80000 + 32'h40 * index, 16, 256, 256, 1'b0};
+    do begin
+      bit lines[logic [28:0]];
+      int per_set[128];
+      most_per_set = 0;
+      foreach (walks[index])
+        walks[index] = texture_request(apart[0], random_between(100, 140) * 256 + 40,
+                                       random_between(100, 140) * 256 + 99, 0, 256, 16);
+      foreach (walks[index])
+        foreach (apart[surface])
+          for (int probe = 0; probe < 16; probe++)
+            for (int texel = 0; texel < 4; texel++)
+              lines[line_address({walks[index][127:25], 25'(apart[surface].base_block)},
+                                 (position_u(walks[index], probe) >>> 9) + texel % 2,
+                                 (position_v(walks[index], probe) >>> 9) + texel / 2)] = 1'b1;
+      foreach (per_set[set])
+        per_set[set] = 0;
+      foreach (lines[line]) begin
+        per_set[set_index(line)]++;
+        if (per_set[set_index(line)] > most_per_set)
+          most_per_set = per_set[set_index(line)];
+      end
+    end while (most_per_set > 2);
+    latency_min = 60;
+    latency_max = 60;
+    l2_ready_percent = 100;
+    tex_ready_percent = 100;
+    register_read(ADDRESS_STALLS, stalls_start);
+    foreach (walks[index])
+      foreach (apart[surface])
+        request_queue.push_back({walks[index][127:25], 25'(apart[surface].base_block)});
+    wait_drained(40000);
+    register_read(ADDRESS_STALLS, stalls_cold);
+    requests_before = l2_requests;
+    measure_first = samples_accepted;
+    measure_last = samples_accepted + 23;
+    foreach (walks[index])
+      foreach (apart[surface])
+        request_queue.push_back({walks[index][127:25], 25'(apart[surface].base_block)});
+    wait_drained(40000);
+    register_read(ADDRESS_STALLS, stalls_warm);
+    cycles_warm = measure_end_cycle - measure_start_cycle + 1;
+    rate = real'(measure_texels) / real'(cycles_warm);
+    $display("INFO three textures 64 KB apart, vertical 16:1 walks: %0d stall cycles with misses, %0d stall cycles all hit, %0.3f texels per cycle all hit, %0d L2 requests in the all-hit pass",
+             stalls_cold - stalls_start, stalls_warm - stalls_cold, rate, l2_requests - requests_before);
+    if (rate < 16.0)
+      fail($sformatf("vertical walks of three textures 64 KB apart run at %0.3f texels per cycle all hit", rate));
   endtask
 
   task automatic run_conflicts();
@@ -1771,15 +1707,7 @@ module texel_cache_tb;
     texture_t second;
     texture_t narrow;
     texture_t same_set[5];
-    texture_t apart[3];
     logic [127:0] walks[8];
-    logic [31:0] stalls_start;
-    logic [31:0] stalls_cold;
-    logic [31:0] stalls_warm;
-    int most_per_set;
-    int requests_before;
-    longint cycles_warm;
-    real rate;
 
     latency_min = 30;
     latency_max = 120;
@@ -1875,59 +1803,11 @@ module texel_cache_tb;
                                                 index % 3 - 1, 1024, 16));
     wait_drained(40000);
 
-    // three textures 64 KB apart, vertical walks at one footprint
-    foreach (apart[index])
-      apart[index] = '{32'h80000 + 32'h40 * index, 16, 256, 256, 1'b0};
-    do begin
-      bit lines[logic [28:0]];
-      int per_set[128];
-      most_per_set = 0;
-      foreach (walks[index])
-        walks[index] = texture_request(apart[0], random_between(100, 140) * 256 + 40,
-                                       random_between(100, 140) * 256 + 99, 0, 256, 16);
-      foreach (walks[index])
-        foreach (apart[surface])
-          for (int probe = 0; probe < 16; probe++)
-            for (int texel = 0; texel < 4; texel++)
-              lines[line_address({walks[index][127:25], 25'(apart[surface].base_block)},
-                                 (position_u(walks[index], probe) >>> 9) + texel % 2,
-                                 (position_v(walks[index], probe) >>> 9) + texel / 2)] = 1'b1;
-      foreach (per_set[set])
-        per_set[set] = 0;
-      foreach (lines[line]) begin
-        per_set[set_index(line)]++;
-        if (per_set[set_index(line)] > most_per_set)
-          most_per_set = per_set[set_index(line)];
-      end
-    end while (most_per_set > 2);
-    latency_min = 60;
-    latency_max = 60;
-    l2_ready_percent = 100;
-    tex_ready_percent = 100;
-    register_read(ADDRESS_STALLS, stalls_start);
-    foreach (walks[index])
-      foreach (apart[surface])
-        request_queue.push_back({walks[index][127:25], 25'(apart[surface].base_block)});
-    wait_drained(40000);
-    register_read(ADDRESS_STALLS, stalls_cold);
-    requests_before = l2_requests;
-    measure_first = samples_accepted;
-    measure_last = samples_accepted + 23;
-    foreach (walks[index])
-      foreach (apart[surface])
-        request_queue.push_back({walks[index][127:25], 25'(apart[surface].base_block)});
-    wait_drained(40000);
-    register_read(ADDRESS_STALLS, stalls_warm);
-    cycles_warm = measure_end_cycle - measure_start_cycle + 1;
-    rate = real'(measure_texels) / real'(cycles_warm);
-    $display("INFO three textures 64 KB apart, vertical 16:1 walks: %0d stall cycles with misses, %0d stall cycles all hit, %0.3f texels per cycle all hit, %0d L2 requests in the all-hit pass",
-             stalls_cold - stalls_start, stalls_warm - stalls_cold, rate, l2_requests - requests_before);
-    if (rate < 16.0)
-      fail($sformatf("vertical walks of three textures 64 KB apart run at %0.3f texels per cycle all hit", rate));
-    case_set_forwarding();
+    apart_texture_walks();
+    set_cases(SET_FORWARDING, 4);
     case_split_forwarding();
-    case_evicted_hit();
-    case_full_set_wait();
+    set_cases(EVICTED_HIT, 4);
+    set_cases(FULL_SET_WAIT, 4);
   endtask
 
   task automatic run_pinning();
@@ -2006,8 +1886,8 @@ module texel_cache_tb;
       wait_cycles(random_between(0, 100));
     end
     wait_drained(40000);
-    case_same_line_twice();
-    case_pin_until_read();
+    set_cases(SAME_LINE_TWICE, 2);
+    set_cases(PIN_UNTIL_READ, 1);
   endtask
 
   task automatic rate_pass(texture_t surface, int shortest, int longest, bit diagonal, string what);

@@ -73,20 +73,16 @@ package texel_tb_pkg;
     return int'(request[127:126]) + 1;
   endfunction
 
+  function automatic int walk_position(int center, int step, logic [3:0] count_m1, int index);
+    return 2 * center + (2 * index - int'(count_m1)) * step;
+  endfunction
+
   function automatic int position_u(logic [127:0] request, int index);
-    int center;
-    int step;
-    center = int'($signed(request[78:58]));
-    step = int'($signed(request[111:100]));
-    return 2 * center + (2 * index - int'(request[127:124])) * step;
+    return walk_position(int'($signed(request[78:58])), int'($signed(request[111:100])), request[127:124], index);
   endfunction
 
   function automatic int position_v(logic [127:0] request, int index);
-    int center;
-    int step;
-    center = int'($signed(request[99:79]));
-    step = int'($signed(request[123:112]));
-    return 2 * center + (2 * index - int'(request[127:124])) * step;
+    return walk_position(int'($signed(request[99:79])), int'($signed(request[123:112])), request[127:124], index);
   endfunction
 
   function automatic int map_coordinate(int value, int size_m1, bit wrap);
@@ -127,6 +123,38 @@ package texel_tb_pkg;
     return ((quad_x + 2 * (quad_y >> 1)) & 3) + 4 * (quad_y & 1);
   endfunction
 
+  // texel 0 to 3 of a probe's 2 x 2 footprint, after clamp or wrap
+  function automatic void probe_texel(logic [127:0] request, int index, int texel, output int x, output int y);
+    x = map_coordinate((position_u(request, index) >>> 9) + texel % 2, int'(request[44:33]), request[57]);
+    y = map_coordinate((position_v(request, index) >>> 9) + texel / 2, int'(request[56:45]), request[57]);
+  endfunction
+
+  // distinct lines of one group, in order of first use
+  function automatic int group_lines(logic [127:0] request, int group, output logic [28:0] lines[16]);
+    /*verilator no_inline_task*/
+    int line_total;
+    line_total = 0;
+    for (int index = 4 * group; index < 4 * group + 4 && index < probe_count(request); index++) begin
+      for (int texel = 0; texel < 4; texel++) begin
+        int x;
+        int y;
+        logic [28:0] line;
+        bit known;
+        probe_texel(request, index, texel, x, y);
+        line = line_address(request, x, y);
+        known = 1'b0;
+        for (int seen = 0; seen < line_total; seen++)
+          if (lines[seen] == line)
+            known = 1'b1;
+        if (!known) begin
+          lines[line_total] = line;
+          line_total++;
+        end
+      end
+    end
+    return line_total;
+  endfunction
+
   // backing memory of the L2 model
 
   function automatic logic [31:0] texel_value(logic [28:0] line, logic [3:0] index);
@@ -146,34 +174,23 @@ package texel_tb_pkg;
   function automatic beat_t expected_beat(logic [127:0] request, int beat_number);
     /*verilator no_inline_task*/
     beat_t beat;
-    int width_m1;
-    int height_m1;
-    bit wrap;
     beat = '0;
-    width_m1 = int'(request[44:33]);
-    height_m1 = int'(request[56:45]);
-    wrap = request[57];
     for (int lane = 0; lane < 4; lane++) begin
       int index;
       int u;
       int v;
-      int x0;
-      int y0;
       index = 4 * beat_number + lane;
       if (index >= probe_count(request))
         continue;
       u = position_u(request, index);
       v = position_v(request, index);
-      x0 = u >>> 9;
-      y0 = v >>> 9;
       beat.lanes[lane] = 1'b1;
       beat.weight[16*lane +: 8] = u[8:1];
       beat.weight[16*lane+8 +: 8] = v[8:1];
       for (int texel = 0; texel < 4; texel++) begin
         int x;
         int y;
-        x = map_coordinate(x0 + texel % 2, width_m1, wrap);
-        y = map_coordinate(y0 + texel / 2, height_m1, wrap);
+        probe_texel(request, index, texel, x, y);
         beat.data[128*lane+32*texel +: 32] = texel_value(line_address(request, x, y), texel_index(x, y));
       end
     end
@@ -185,56 +202,39 @@ package texel_tb_pkg;
 
   function automatic bit group_in_one_cycle(logic [127:0] request, int group);
     /*verilator no_inline_task*/
-    logic [28:0] lines[4];
+    logic [28:0] lines[16];
     int line_total;
     logic [28:0] bank_line[8];
     int bank_quad[8];
     bit bank_used[8];
-    bit ok;
-    line_total = 0;
-    ok = 1'b1;
+    line_total = group_lines(request, group, lines);
+    if (line_total > 4)
+      return 1'b0;
+    for (int first = 0; first < line_total; first++)
+      for (int second = first + 1; second < line_total; second++)
+        if (lines[first][1:0] == lines[second][1:0])
+          return 1'b0;
+
+    // data banks
     for (int bank = 0; bank < 8; bank++)
       bank_used[bank] = 1'b0;
-    for (int lane = 0; lane < 4; lane++) begin
-      int index;
-      int x0;
-      int y0;
-      index = 4 * group + lane;
-      if (index >= probe_count(request))
-        continue;
-      x0 = position_u(request, index) >>> 9;
-      y0 = position_v(request, index) >>> 9;
+    for (int index = 4 * group; index < 4 * group + 4 && index < probe_count(request); index++) begin
       for (int texel = 0; texel < 4; texel++) begin
         int x;
         int y;
         int bank;
         logic [28:0] line;
-        bit known;
-        x = map_coordinate(x0 + texel % 2, int'(request[44:33]), request[57]);
-        y = map_coordinate(y0 + texel / 2, int'(request[56:45]), request[57]);
+        probe_texel(request, index, texel, x, y);
         line = line_address(request, x, y);
-        known = 1'b0;
-        for (int seen = 0; seen < line_total; seen++) begin
-          if (lines[seen] == line)
-            known = 1'b1;
-          else if (lines[seen][1:0] == line[1:0])
-            ok = 1'b0;
-        end
-        if (!known && line_total == 4)
-          ok = 1'b0;
-        else if (!known) begin
-          lines[line_total] = line;
-          line_total++;
-        end
         bank = data_bank(x, y);
         if (bank_used[bank] && (bank_line[bank] != line || bank_quad[bank] != int'(texel_index(x, y) >> 2)))
-          ok = 1'b0;
+          return 1'b0;
         bank_used[bank] = 1'b1;
         bank_line[bank] = line;
         bank_quad[bank] = int'(texel_index(x, y) >> 2);
       end
     end
-    return ok;
+    return 1'b1;
   endfunction
 
   function automatic bit sample_in_one_cycle(logic [127:0] request);
@@ -246,35 +246,8 @@ package texel_tb_pkg;
   endfunction
 
   function automatic int distinct_lines(logic [127:0] request, int group);
-    /*verilator no_inline_task*/
     logic [28:0] lines[16];
-    int line_total;
-    line_total = 0;
-    for (int lane = 0; lane < 4; lane++) begin
-      int index;
-      int x0;
-      int y0;
-      index = 4 * group + lane;
-      if (index >= probe_count(request))
-        continue;
-      x0 = position_u(request, index) >>> 9;
-      y0 = position_v(request, index) >>> 9;
-      for (int texel = 0; texel < 4; texel++) begin
-        logic [28:0] line;
-        bit known;
-        line = line_address(request, map_coordinate(x0 + texel % 2, int'(request[44:33]), request[57]),
-                            map_coordinate(y0 + texel / 2, int'(request[56:45]), request[57]));
-        known = 1'b0;
-        for (int seen = 0; seen < line_total; seen++)
-          if (lines[seen] == line)
-            known = 1'b1;
-        if (!known) begin
-          lines[line_total] = line;
-          line_total++;
-        end
-      end
-    end
-    return line_total;
+    return group_lines(request, group, lines);
   endfunction
 
 endpackage

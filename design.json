@@ -55,7 +55,8 @@
       "+test=registers",
       "+test=conflicts",
       "+test=pinning",
-      "+test=rates"
+      "+test=rates",
+      "+test=miss_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -464,6 +464,13 @@ module texel_cache_tb;
     expect_register(ADDRESS_STALLS, 32'h0, {"STALLS ", what});
   endtask
 
+  // the bench counts from power-up, so these match only in a run without a core reset
+  task automatic expect_counters(string what);
+    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted), {"SAMPLES ", what});
+    expect_register(ADDRESS_LOOKUPS, 32'(lookups_expected), {"LOOKUPS ", what});
+    expect_register(ADDRESS_MISSES, 32'(l2_requests), {"MISSES ", what});
+  endtask
+
   task automatic expect_idle(string what);
     expect_register(ADDRESS_STATUS, 32'h0, {what, ", status when idle"});
   endtask
@@ -1925,6 +1932,34 @@ module texel_cache_tb;
     rate_pass(surface, 128, 256, 1'b0, "steps up to one texel within 14 degrees of an axis");
   endtask
 
+  // Every probe of these samples reads a line of its own, the four of a group in distinct tag banks, and no
+  // line is read twice. With L2 answering after one cycle the misses run close to the rate of the fill port,
+  // one line every other cycle, so MISSES and LOOKUPS pass 65,536 in about 141,000 cycles.
+  task automatic run_miss_count();
+    texture_t tall;
+    int rows;
+    int checkpoints[3] = '{320, 2048, 4100};
+    int sent;
+    longint start;
+    tall = '{32'hC0000, 20, 320, 4096, 1'b0};
+    rows = (tall.height - 32) / 4 + 1;
+    set_traffic(1, 1, 100, 100, 100, 0);
+    start = cycle;
+    sent = 0;
+    foreach (checkpoints[index]) begin
+      while (sent < checkpoints[index]) begin
+        request_queue.push_back(texture_request(tall, (64 * (sent / rows) + 30) * 256 + 64,
+                                                (4 * (sent % rows) + 15) * 256 + 64, 1024, 512, 16));
+        sent++;
+      end
+      wait_drained(100000);
+      expect_counters($sformatf("after %0d samples of new lines", sent));
+    end
+    $display("INFO %0d L2 requests in %0d cycles", l2_requests, cycle - start);
+    if (l2_requests <= 65536)
+      fail($sformatf("only %0d L2 requests, so MISSES never passed 65,536", l2_requests));
+  endtask
+
   task automatic end_run();
     $display("INFO %0d samples, %0d beats checked, %0d L2 requests, %0d errors", samples_accepted, beats_checked,
              l2_requests, error_count);
@@ -1960,6 +1995,7 @@ module texel_cache_tb;
       "conflicts": run_conflicts();
       "pinning": run_pinning();
       "rates": run_rates();
+      "miss_count": run_miss_count();
       default: fail({"unknown test ", test_name});
     endcase
     wait_drained(100000);
@@ -1973,11 +2009,8 @@ module texel_cache_tb;
         fail($sformatf("STALLS reads %0d, more than the %0d cycles since the core reset", stalls,
                        cycle - counting_since));
     end
-    if (!core_reset_seen) begin
-      expect_register(ADDRESS_SAMPLES, 32'(samples_accepted), "SAMPLES at the end of the test");
-      expect_register(ADDRESS_LOOKUPS, 32'(lookups_expected), "LOOKUPS at the end of the test");
-      expect_register(ADDRESS_MISSES, 32'(l2_requests), "MISSES at the end of the test");
-    end
+    if (!core_reset_seen)
+      expect_counters("at the end of the test");
     end_run();
   end
 

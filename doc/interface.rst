@@ -177,6 +177,8 @@ id is never sent again before its fill has been accepted. L2 may answer
 requests in any order and after any delay, with one fill of the whole line
 for each request, carrying the request's id. ``l2_fill_ready`` is low while
 the fill buffer is full and while the core is in reset or sweeping its tags.
+It is a register, so it is low for at least the cycle after each accepted
+fill, and fills are accepted at most every other cycle.
 A fill whose id has no pending entry (possible only after a core reset) is
 accepted and dropped.
 

@@ -62,6 +62,11 @@ Run                    What it checks
 ``rates``              Rates for steps between one and two texels and for 45
                        degree walks (information lines), and the
                        within-condition rate, which must be 16
+``miss_count``         Every probe a miss, with fills one cycle after their
+                       requests, until ``MISSES`` and ``LOOKUPS`` pass 65,536
+                       (about 141,000 cycles), and ``SAMPLES``, ``LOOKUPS``
+                       and ``MISSES`` read at three points against the
+                       testbench's counts
 =====================  ==========================================================
 
 The ten cases that the protocol models produced run inside ``conflicts``,
@@ -102,6 +107,58 @@ misses. It fails if any control output (``req_ready``, ``tex_valid``,
 ``tex_lanes``, ``tex_last``, ``l2_req_valid``, ``l2_fill_ready``, ``reg_ack``)
 is unknown at a rising edge after the reset. It passes on fa34977, and its
 self-test shows it failing on a top whose ``tex_valid`` is never reset.
+
+Scan shift simulation
+---------------------
+
+``make own-scan-shift`` simulates a netlist in Icarus with the kit's cell
+models and shifts a pattern through all 16 chains at once. The netlist is the
+routed one of the ECO stage unless ``SCAN_SHIFT_NETLIST`` names another.
+``scan_en`` and ``test_mode`` are held high, so every clock gate is open and
+the register-port flops are clocked by ``clk``. ``clk`` runs at the scan shift
+rate of 100 MHz and ``reg_clk`` at 200 MHz. ``rst_n`` and ``reg_rst_n`` are
+held high and every other input low. The resets cannot stop a shift, because a
+scan flop with ``SE`` high ignores its functional input and the only flops
+without scan are the synchronizer stages.
+
+Each chain gets its own random pattern, 256 bits longer than the scan flop
+count divided by 16. Every flop starts unknown, so a chain's output stays
+unknown until the first pattern bit arrives. The measured length of a chain is
+the delay in clocks after which its ``scan_out`` repeats its own pattern on
+every clock to the end of the run. The SDFH flop has only a ``QN`` output, and
+the stitch takes it at every stage, so a chain of odd length returns its
+pattern inverted and one of even length returns it unchanged. An inverter on
+the path would add one more inversion. The script also follows each chain in
+the netlist from ``scan_in`` through ``SI`` and ``QN`` pins, buffers and
+inverters to ``scan_out``. The length and polarity from the simulation must
+equal those from the netlist, and every scan flop must be on exactly one
+chain.
+
+The check fails on a mismatch, on an unknown ``scan_out`` after its chain has
+filled, on a chain count other than 16, on a missing netlist or model, on a
+compile error, and after 30 minutes. It also fails when a net has the name of
+an instance, which Verilog does not allow. The kit's models are prepared at
+run time under ``build/``. The RVT models are copied under the LVT, SLVT and
+SRAM cell names, the specify blocks are removed from the RAM models, and the
+two-port register file uses ``rtl/macros/fakeregfile_128x64.sv``. Every flop
+output is given 50 ps of delay, because the clock buffers have none and a
+flop several clock buffers behind its predecessor would otherwise take the
+predecessor's new value.
+
+The bad input (``tests/cases/own_checks/scan_shift_crossed.v``) holds 16
+chains of two flops behind a clock gate and the test clock multiplexer, in
+which the second flop of chain 9 takes its ``SI`` from chain 10. The
+self-test expects the failure ``scan_out[9] carries the pattern of chain 10``.
+
+On the placed netlist of the current RTL (14,410 scan flops), the run takes
+1,157 clocks and about seven minutes, and every chain passes:
+
+=================================  ======  =========  ======
+Chains                             Length  Polarity   Result
+=================================  ======  =========  ======
+0, 2, 4, 8, 10, 12                 900     unchanged  pass
+1, 3, 5, 6, 7, 9, 11, 13, 14, 15   901     inverted   pass
+=================================  ======  =========  ======
 
 Protocol models
 ---------------

@@ -20,15 +20,17 @@ XPROP_RAMS = fakeram_256x128 fakeram_32x46
 XPROP_MODELS = $(patsubst %,$(OWN_DIR)/xprop/%.v,$(XPROP_RAMS)) \
 	$(sort $(wildcard $(XPROP_KIT)/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
+SCAN_SHIFT_NETLIST ?= $(OWN_NETLIST)
+
 OWN_CASES = tests/cases/own_checks
 
 .PHONY: own-checks own-checks-selftest own-clock-tree-slow own-clock-tree-fast \
-	own-cell-mix own-feedthrough own-xprop
+	own-cell-mix own-feedthrough own-xprop own-scan-shift
 
 # every check runs even after one has failed
 own-checks:
 	@status=0; \
-	for target in own-clock-tree-slow own-clock-tree-fast own-cell-mix own-feedthrough own-xprop; do \
+	for target in own-clock-tree-slow own-clock-tree-fast own-cell-mix own-feedthrough own-xprop own-scan-shift; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -69,6 +71,11 @@ own-xprop:
 	cat $(OWN_DIR)/xprop/xprop.log; \
 	test $$status -eq 0 && grep -q '^PASS xprop' $(OWN_DIR)/xprop/xprop.log
 
+# scan shift through every chain
+own-scan-shift:
+	python3 scripts/scan_shift/scan_shift.py $(SCAN_SHIFT_NETLIST) --top $(OWN_TOP) \
+		--model rtl/macros/fakeregfile_128x64.sv --work $(OWN_DIR)/scan_shift
+
 # bad inputs
 # each case must fail with its own message, and a pass or a failure for
 # another reason fails the self-test
@@ -100,3 +107,5 @@ own-checks-selftest:
 		OWN_TOP=feedthrough_case,FAIL feedthrough: tex_ready reaches req_ready)
 	$(call expect_failure,xprop,own-xprop XPROP_RTL=$(OWN_CASES)/xprop_bad_top.sv \
 		OWN_DIR=$(OWN_DIR)/selftest,unknown control outputs)
+	$(call expect_failure,scan_shift,own-scan-shift SCAN_SHIFT_NETLIST=$(OWN_CASES)/scan_shift_crossed.v \
+		OWN_DIR=$(OWN_DIR)/selftest,carries the pattern of chain 10)

@@ -344,14 +344,38 @@ block's supply pins. The macros' M4 supply pins are joined by M5 straps.
 Clock tree
 ----------
 
-The clock enters at the middle of the south edge. A placed trunk runs north to
-the core centre and splits as an H-tree to 16 taps, and the tool builds the
-leaf trees below them. Each macro's clock pin is hung on the leaf net of its
-own read-data and input registers, so that macro and neighbouring flops see
-nearly the same arrival. The budget is about 100 ps for the trunk, 100 ps for
-the H-tree and 100 ps for the clock gate and leaf, against the limit of
-350 ps of insertion delay. Skew is limited to 80 ps over all flops and macro
-clock pins.
+The clock enters at the middle of the south edge. A buffer at the pin drives
+the trunk wire north to the core centre, where a large buffer drives an
+H-tree of two levels: four branch buffers and 16 tap buffers. Each tap drives
+a small H to four quadrant buffers, so that a quadrant buffer serves a region
+of about 34 x 21 um. The trunk and H-tree buffers are LVT (BUFx24 at the
+centre, BUFx16f elsewhere), placed by ``flow/cts.tcl`` at the points of the H,
+and their nets carry a non-default rule of double width and spacing on M4 to
+M7.
+
+A quadrant buffer drives the clock gates of its region and the leaf buffers
+of its ungated registers. Every clock gate of the RTL is copied so that each
+copy serves at most 30 registers of one region, and each copy, like each
+group of at most 30 ungated registers, drives its registers through one leaf
+buffer (BUFx12f) at their middle. A quadrant with more than 16 loads is split
+by place, and each part after the first gets a buffer of its own on the same
+tap. The clock gates are swapped to LVT. The tool builds the tree of the
+register port's domain below the test clock multiplexer.
+
+Each macro's clock pin is hung on the leaf net of its own read-data and input
+registers, so that macro and neighbouring flops see nearly the same arrival.
+Where those registers are gated, the macro gets a leaf buffer of its own
+beside its clock pins, on the quadrant net that drives their gate, because a
+gated net would stop the macro clock.
+
+Once the tree is built, every leaf that arrives ahead of the 95th percentile
+of all leaf arrivals is delayed to it by BUFx2 cells ahead of its leaf buffer
+(``flow/cts_balance.tcl``), and the multiplexer's functional input is
+delayed to match its test input. The budget is about 100 ps for the trunk,
+100 ps for the H-tree and 100 ps for the clock gate and leaf, against the
+limit of 350 ps of insertion delay. Skew is limited to 80 ps over all flops
+and macro clock pins. The run records give the figures of each version of the
+tree.
 
 Budgets
 -------

@@ -77,13 +77,15 @@ proc split_pins {iterms limit} {
 # clock gates by region
 # A gate's registers are split by quadrant of a tap and then into groups of at most
 # CLOCK_GATE_FANOUT, and each group gets a copy of the gate at its middle, so
-# that a gated tree is one buffer deep and never crosses the block. The copies
-# share the clock, the enable and the test enable.
+# that a gated leaf is one buffer and never crosses the block. The copies
+# share the clock, the enable and the test enable. Gates are LVT like the
+# rest of the tree.
 set clones 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
     }
+    $gate swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$gate getMaster] getName] _L]]
     set gated [[$gate findITerm GCLK] getNet]
     set regions [dict create]
     foreach iterm [$gated getITerms] {
@@ -179,8 +181,10 @@ proc clock_buffer {name master_name x y input output} {
     [$inst findITerm Y] connect $output
 }
 
+# A net is named after its driver with a suffix, since Verilog gives nets and
+# instances one name space.
 proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -190,16 +194,22 @@ set clock_net [$clock_port getNet]
 set sinks [$clock_net getITerms]
 
 # trunk from the clock pin at the middle of the south edge to the core centre
-# The port's driver takes the trunk wire to the centre buffer, since a
-# buffer at the pin cost more than the wire it drove.
+# A buffer at the pin takes the trunk wire, which left the port's driver with
+# 92 ps of slew at the centre buffer.
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {$::core_y + 2 * $scale}]
+set trunk_net [clock_net clock_pin]
+clock_buffer clock_pin BUFx16f_ASAP7_75t_L $pin_x $pin_y $clock_net $trunk_net
+
 set centre_x [expr {$::core_x + $::core_width / 2}]
 set centre_y [expr {$::core_y + $::core_height / 2}]
-set htree [clock_net clock_htree]
-clock_buffer clock_trunk BUFx24_ASAP7_75t_L $centre_x $centre_y $clock_net $htree
+set htree [clock_net clock_trunk]
+clock_buffer clock_trunk BUFx24_ASAP7_75t_L $centre_x $centre_y $trunk_net $htree
 
 # two levels of H, each buffer driving the four ends of its H
 set taps [dict create]
-set trunk_nets [list $clock_net $htree]
+set trunk_nets [list $clock_net $trunk_net $htree]
 set branch 0
 foreach quarter_x {-1 1} {
     foreach quarter_y {-1 1} {
@@ -255,14 +265,26 @@ foreach net $trunk_nets {
 }
 
 # free registers
-# The registers of a quadrant that no gate drives are put behind one buffer
-# of their own, so that they see one cell ahead of their leaf tree, as the
-# gated registers see their gate.
+# The registers of a quadrant that no gate drives are split into groups of at
+# most CLOCK_GATE_FANOUT, each behind one leaf buffer at its middle, as the
+# gated registers are. Behind one buffer for the quadrant, the tree builder
+# gave them two or three levels more, and they arrived last (run 7).
 proc is_register {inst} {
     return [regexp {^(SDFH|DFFH|DFFL|DFFASRHQN)} [[$inst getMaster] getName]]
 }
 
-set leaf_nets {}
+proc group_buffer {name master input loads} {
+    lassign [centre_of $loads] x y
+    set net [clock_net $name]
+    clock_buffer $name $master $x $y $input $net
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    return $net
+}
+
+set free_leaves 0
 dict for {quadrant net} $quadrants {
     set registers {}
     foreach iterm [$net getITerms] {
@@ -273,24 +295,70 @@ dict for {quadrant net} $quadrants {
     if {[llength $registers] == 0} {
         continue
     }
-    lassign [centre_of $registers] x y
-    set free_net [clock_net clock_free_$quadrant]
-    clock_buffer clock_free_$quadrant BUFx16f_ASAP7_75t_L $x $y $net $free_net
-    foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect $free_net
+    foreach group [split_pins $registers $::env(CLOCK_GATE_FANOUT)] {
+        group_buffer clock_free_[incr free_leaves] BUFx12f_ASAP7_75t_L $net $group
     }
-    lappend leaf_nets [$free_net getName]
 }
 
-# leaf trees below the free buffers, every clock gate and the test clock
-# multiplexer. The taps and quadrants are not given to the tree builder,
-# which would otherwise put two more levels ahead of the gates.
+# gated leaves
+# Each gate copy drives its registers through one leaf buffer of its own. A
+# tree from the tree builder put a root and a leaf level there, which cost
+# 25 ps of insertion and doubled the delay buffers that the balance needed.
+set leaves 0
 dict for {quadrant net} $quadrants {
     foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gated [[$gate findITerm GCLK] getNet]
+        set loads {}
+        foreach load [$gated getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        group_buffer clock_leaf_[incr leaves] BUFx12f_ASAP7_75t_L $gated $loads
+    }
+}
+
+# crowded quadrants
+# Where a quadrant holds many clock gates, as over the pin table, its buffer
+# drove up to 62 loads at 150 ps of slew. Its loads are split by place into
+# groups of at most QUADRANT_FANOUT, and each group after the first gets a
+# buffer of its own at its middle, driven from the same tap.
+set quadrant_nets [dict values $quadrants]
+dict for {quadrant net} $quadrants {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= $::env(QUADRANT_FANOUT)} {
+        continue
+    }
+    set tap_net [[[$block findInst clock_quadrant_$quadrant] findITerm A] getNet]
+    set copy 0
+    foreach group [lrange [split_pins $loads $::env(QUADRANT_FANOUT)] 1 end] {
+        set name clock_quadrant_${quadrant}_[incr copy]
+        lappend quadrant_nets [group_buffer $name BUFx16f_ASAP7_75t_L $tap_net $group]
+    }
+}
+utl::report "cts: [expr {[llength $quadrant_nets] - [dict size $quadrants]}] quadrant buffer copies"
+
+# tree of the test clock multiplexer
+# The register port's clock leaves the quadrant through the multiplexer, and
+# the tree builder takes the register port's registers below it. The taps and
+# quadrants are not given to it, since it would put two more levels ahead of
+# the gates.
+set leaf_nets {}
+foreach net $quadrant_nets {
+    foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {![$iterm isInputSignal] || [$master isBlock] || [string match BUF* [$master getName]]} {
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [string match ICG* $master] || [string match BUF* $master]
+            || [[$inst getMaster] isBlock]} {
             continue
         }
         foreach output [$inst getITerms] {
@@ -300,7 +368,10 @@ dict for {quadrant net} $quadrants {
         }
     }
 }
-utl::report "cts: [dict size $taps] taps, [dict size $quadrants] quadrants, [llength $leaf_nets] nets for the leaf trees"
+if {[llength $leaf_nets] == 0} {
+    utl::error FLW 924 "no clock net below the test clock multiplexer"
+}
+utl::report "cts: [dict size $taps] taps, [dict size $quadrants] quadrants, $leaves gated leaves, $free_leaves free leaves, [llength $leaf_nets] nets for the tree builder"
 
 # the tree builder takes the nets as one string of names
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \

@@ -1,9 +1,8 @@
 # clock arrival balance
-# A gated register sees its clock gate and one more buffer than a free leaf,
-# so the free leaves, the macro clock pins and the register port are delayed
-# by buffers in front of their leaf until they reach the late side of the
-# gated leaves. Arrivals are those of the slow corner with placement
-# parasitics.
+# Gated registers, free registers, macro clock pins and the register port sit
+# at different depths below the quadrants, so every leaf that arrives early is
+# delayed by buffers in front of it until it reaches the late side of the
+# leaves. Arrivals are those of the slow corner with placement parasitics.
 set block [ord::get_db_block]
 
 proc pin_arrival {pin} {
@@ -102,10 +101,9 @@ foreach iterm [$register_clock getITerms] {
 estimate_parasitics -placement
 
 # leaves
-# A leaf is the net on a register's clock pin, or a macro clock pin alone,
-# since a macro shares its net with clock gates. Each leaf gets the latest
-# arrival of its pins and the pin in front of which delay goes, which is left
-# empty where the net also drives clock buffers.
+# A leaf is the net on a register's or a macro's clock pin. Each leaf gets the
+# latest arrival of its pins and the pin in front of which delay goes, which
+# is left empty where the net also drives clock buffers.
 proc leaf_groups {} {
     set groups [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -113,22 +111,14 @@ proc leaf_groups {} {
         if {$time eq ""} {
             continue
         }
-        set cell [get_cells -of_objects $pin]
-        if {[string match fake* [get_property $cell ref_name]]} {
-            set key [get_full_name $pin]
-            set load [sta::sta_to_db_pin $pin]
-        } else {
-            set net [get_nets -of_objects $pin]
-            set key [get_full_name $net]
-            set load ""
-            if {![dict exists $groups $key]} {
-                set db_net [sta::sta_to_db_net $net]
-                if {[sinks_only $db_net]} {
-                    set load [driver_input $db_net]
-                }
-            }
-        }
+        set net [get_nets -of_objects $pin]
+        set key [get_full_name $net]
         if {![dict exists $groups $key]} {
+            set load ""
+            set db_net [sta::sta_to_db_net $net]
+            if {[sinks_only $db_net]} {
+                set load [driver_input $db_net]
+            }
             dict set groups $key [list $time $load]
         } elseif {[lindex [dict get $groups $key] 0] < $time} {
             dict set groups $key [lreplace [dict get $groups $key] 0 0 $time]

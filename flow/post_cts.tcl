@@ -141,6 +141,7 @@ proc net_driver {net} {
 # gate, whose driver stands nearest to its clock pin. Its read-data registers
 # sit behind clock gates, and a gated net would stop the macro clock.
 set ::free_leaves $free_leaves
+set macro_leaves [dict create]
 foreach {macro_name pin} $::macro_clock_pins {
     set macro [$block findInst $macro_name]
     set iterm [$macro findITerm $pin]
@@ -175,6 +176,19 @@ foreach {macro_name pin} $::macro_clock_pins {
     if {$best eq ""} {
         utl::error FLW 922 "no ungated clock net for $macro_name/$pin"
     }
+
+    # Where the macro's registers are gated, the chosen net is the quadrant's,
+    # which also drives clock gates, so the macro gets a leaf buffer of its own
+    # beside its clock pins, driven from that net.
+    if {[string match clock_quadrant_* [$chosen getName]]} {
+        if {![dict exists $macro_leaves $macro_name]} {
+            set name clock_macro_[dict size $macro_leaves]
+            set leaf_net [clock_net $name]
+            clock_buffer $name BUFx12f_ASAP7_75t_L $x $y $chosen $leaf_net
+            dict set macro_leaves $macro_name $leaf_net
+        }
+        set chosen [dict get $macro_leaves $macro_name]
+    }
     $iterm connect $chosen
     utl::report [format "cts: %s/%s on %s, %.1f um from its driver" $macro_name $pin [$chosen getName] \
         [expr {double($best) / [$block getDbUnitsPerMicron]}]]
@@ -184,23 +198,30 @@ foreach {macro_name pin} $::macro_clock_pins {
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 
-# Scan shift runs at a tenth of the core clock, but its hold checks are those
-# of the core clock, so scan_en is left free to let the repair see the chains.
-unset_case_analysis [get_ports scan_en]
-
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/cts_balance.tcl
 
 # timing repair
 # repair_design comes first, for the enables of the gate copies and the scan
-# enable, whose nets now cross the block. Setup repair is left out while
-# CTS_SETUP_REPAIR is 0. On a placement that misses by more than the tree can
-# give back, it ran for over 20 minutes without moving the worst path.
+# enable, whose nets now cross the block. It sees the scan enable only while
+# that is free of case analysis.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+
+# Setup is repaired with scan shift off, as in the functional mode, and left
+# out while CTS_SETUP_REPAIR is 0. On a placement that missed by more than
+# the tree can give back, it ran for over 20 minutes without moving the
+# worst path.
+set_case_analysis 0 [get_ports scan_en]
 if {$::env(CTS_SETUP_REPAIR)} {
     repair_timing_helper -setup
 }
+
+# Scan shift runs at a tenth of the core clock, but its hold checks are those
+# of the core clock, so scan_en is left free for the hold repair to see the
+# chains.
+unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

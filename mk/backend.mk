@@ -1,4 +1,7 @@
 # clock tree
+# The hold margin is small, since at 15 ps nearly every scan hop needed
+# buffers and repair stopped short (runs 8 and 9). The ECO stage repairs hold
+# again on the extracted layout.
 CTS_VARS := \
 	TIMING_SDC=$(CURDIR)/constraints/func.sdc \
 	PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
@@ -8,9 +11,10 @@ CTS_VARS := \
 	CTS_CLUSTER_SIZE=30 \
 	CTS_CLUSTER_DIAMETER=60 \
 	CLOCK_GATE_FANOUT=30 \
+	QUADRANT_FANOUT=16 \
 	CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_L \
 	CLOCK_DELAY_STEP=25 \
-	HOLD_SLACK_MARGIN=15 \
+	HOLD_SLACK_MARGIN=5 \
 	CTS_SETUP_REPAIR=1
 
 # global and detailed route
@@ -112,10 +116,14 @@ routed-image: $(ECO_RESULTS)/6_final.gds
 		$(OPENROAD) -exit flow/layout_image.tcl
 
 # full sign-off run, then the project's own checks on the same database
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_FLAGS ?=
 
 signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/texel_cache.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/texel_cache.toml -j $(NUM_CORES) -D work=$(patsubst $(CURDIR)/%,%,$(WORK_HOME)) \
+		--out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f mk/own_checks.mk own-checks OWN_RESULTS=$(ECO_RESULTS) || status=1; \
 	exit $$status

@@ -45,7 +45,13 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
+
+# Setup is repaired with scan shift off, as in the functional mode, since the
+# scan paths would otherwise cross into the register clock and hold the worst
+# place. Hold is repaired with scan_en free, because shift has the same tree.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # stubborn hold endpoints
@@ -96,6 +102,18 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# nets named like an instance
+# Verilog gives nets and instances one name space, and the clock tree of
+# run 7 named its nets after their buffers.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+utl::report "eco: $renamed nets renamed"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

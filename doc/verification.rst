@@ -63,10 +63,12 @@ Run                    What it checks
                        degree walks (information lines), and the
                        within-condition rate, which must be 16
 ``miss_count``         Every probe a miss, with fills one cycle after their
-                       requests, until ``MISSES`` and ``LOOKUPS`` pass 65,536
-                       (about 141,000 cycles), and ``SAMPLES``, ``LOOKUPS``
-                       and ``MISSES`` read at three points against the
-                       testbench's counts
+                       requests, until ``MISSES``, ``LOOKUPS`` and ``STALLS``
+                       pass 65,536 (about 141,000 cycles). At three points
+                       ``SAMPLES``, ``LOOKUPS`` and ``MISSES`` must equal the
+                       testbench's counts, and the rise of ``STALLS`` must
+                       lie between the cycles of the pass less its beats and
+                       1,000 below that
 =====================  ==========================================================
 
 The ten cases that the protocol models produced run inside ``conflicts``,
@@ -79,24 +81,28 @@ Results
 ===========================  ============================  ===============================
 Figure                       Value                         Run
 ===========================  ============================  ===============================
-Bench runs                   11 of 11 pass                 ``signoff --only lock,design,
-                                                           bench,coverage,mutants`` on
-                                                           commit 3d2a4e9
+Bench runs                   12 of 12 pass                 ``signoff --only bench,
+                                                           coverage,mutants`` on the
+                                                           working tree after 474ee58
+RTL simulation, all runs     12.1 s (40 s allowed)         same
 ``texels_per_cycle``         16                            same
 ``hit_latency_cycles``       15                            same
 Line coverage                100%                          same
 Branch coverage              99.7%                         same
-Mutants, general draw        29 of 30 (85% needed)         same
-Mutants, control draw        19 of 20 (70% needed)         same
-Mutants with ``--seed 2``    28 of 30 and 20 of 20         on 7d375c7, before the last
-                                                           two bench additions
+Mutants, general draw        30 of 30 (85% needed)         same
+Mutants, control draw        20 of 20 (70% needed)         same
+Mutants with ``--seed 2``    29 of 30 and 20 of 20         same, with ``--seed 2``
 ===========================  ============================  ===============================
 
 The branch left uncovered is the fill buffer still full after two cycles of
-waiting. The survivors of the default draw are carries between the bytes of the miss
-counter, which a short run never reaches. The two survivors with ``--seed 2``
-are a carry compare in the stall counter and the probe-queue write enable
-stuck at 1, which shows only once the queue is full.
+waiting. The survivor with ``--seed 2`` is the write enable of the lane 2
+probe-queue macro stuck at 1. It writes the held record into the row at the
+write pointer in every cycle without a write, and no port can show this,
+because that row is always free and is written again before it is read. The
+lookup stops issuing passes at 120 stored rows, and the passes already issued
+take the queue to at most 124 rows, plus one row read again for the head, out
+of 128. ``pinning`` fills the queue to that point, and a copy of the RTL with
+this mutant passes all 12 runs.
 
 Four-state simulation
 ---------------------

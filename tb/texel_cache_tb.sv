@@ -1932,9 +1932,24 @@ module texel_cache_tb;
     rate_pass(surface, 128, 256, 1'b0, "steps up to one texel within 14 degrees of an axis");
   endtask
 
+  // The walk holds a group in every cycle from just after the first acceptance until the last group has been
+  // looked up, and each group leaves it in one cycle. The cycles of a pass less one per beat are therefore an
+  // upper bound on its stall cycles, and the drain of the last misses keeps them within 1,000 cycles of it.
+  task automatic expect_stalls(logic [31:0] stalls_before, longint busy, string what);
+    logic [31:0] stalls_after;
+    longint stalls;
+    register_read(ADDRESS_STALLS, stalls_after);
+    stalls = longint'(stalls_after) - longint'(stalls_before);
+    $display("INFO STALLS %0d %s, up %0d against %0d busy cycles", stalls_after, what, stalls, busy);
+    if (stalls > busy || stalls < busy - 1000)
+      fail($sformatf("STALLS rose by %0d %s, with the walk busy for %0d cycles beyond its beats", stalls, what,
+                     busy));
+  endtask
+
   // Every probe of these samples reads a line of its own, the four of a group in distinct tag banks, and no
   // line is read twice. With L2 answering after one cycle the misses run close to the rate of the fill port,
-  // one line every other cycle, so MISSES and LOOKUPS pass 65,536 in about 141,000 cycles.
+  // one line every other cycle, so MISSES and LOOKUPS pass 65,536 in about 141,000 cycles. The walk waits for
+  // free entries most of that time, so STALLS passes 65,536 as well.
   task automatic run_miss_count();
     texture_t tall;
     int rows;
@@ -1947,13 +1962,22 @@ module texel_cache_tb;
     start = cycle;
     sent = 0;
     foreach (checkpoints[index]) begin
+      logic [31:0] stalls_before;
+      longint phase_start;
+      longint busy;
+      int beats_before;
+      register_read(ADDRESS_STALLS, stalls_before);
+      phase_start = cycle;
+      beats_before = beats_checked;
       while (sent < checkpoints[index]) begin
         request_queue.push_back(texture_request(tall, (64 * (sent / rows) + 30) * 256 + 64,
                                                 (4 * (sent % rows) + 15) * 256 + 64, 1024, 512, 16));
         sent++;
       end
       wait_drained(100000);
+      busy = cycle - phase_start - (beats_checked - beats_before);
       expect_counters($sformatf("after %0d samples of new lines", sent));
+      expect_stalls(stalls_before, busy, $sformatf("after %0d samples of new lines", sent));
     end
     $display("INFO %0d L2 requests in %0d cycles", l2_requests, cycle - start);
     if (l2_requests <= 65536)

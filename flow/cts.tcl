@@ -259,7 +259,10 @@ foreach iterm $sinks {
 }
 
 # double width and spacing on the trunk and the H-tree
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# M2 to M5 take rectangles only, and a wide wire's joints there stayed as 75
+# violations that detailed routing never cleared (run 7), so the rule holds on
+# M6 and M7 alone.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -18,6 +18,9 @@ CTS_VARS := \
 	CTS_SETUP_REPAIR=1
 
 # global and detailed route
+# Detailed routing runs alone on the machine and takes most of the flow's time,
+# so it gets 14 threads, pinned like the 8 of the other stages.
+ROUTE_CORES := 14
 ROUTE_VARS := \
 	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_route.tcl \
@@ -38,7 +41,7 @@ BACKEND := $(ORFS) $(BACKEND_VARS)
 # content stamps of the later stages
 define backend_stamp
 	@mkdir -p $(STAMPS)
-	@{ echo '$(ORFS_VARS) $(BACKEND_VARS)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(ORFS_VARS) $(BACKEND_VARS) $(ROUTE_CORES)'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
@@ -64,7 +67,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
-	$(BACKEND) do-route
+	$(BACKEND) NUM_CORES=$(ROUTE_CORES) do-route
 
 # metal fill, extraction, final report and GDS
 final: $(RESULTS)/6_final.gds

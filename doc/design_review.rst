@@ -57,8 +57,10 @@ First review
 Two risks were raised without a failing case and are budgeted. A clock tree
 through a trunk, four H-tree levels, a clock gate and a leaf came to 320 to
 380 ps of insertion at SS, so the trunk and H-tree use large LVT buffers on
-upper layers, at about 100 ps each (covered by the clock script on the routed
-design). The SRAMs have typical views only, so the RTL is designed for about
+upper layers, at about 100 ps each. The tree of run 7 reached 429 ps in the
+placement estimate, and the tree of run 10 363 ps, with the split quadrants,
+leaf buffers and LVT gates that the run records give. The own clock-tree
+script has not yet measured a routed design, so this risk stays open. The SRAMs have typical views only, so the RTL is designed for about
 320 ps of clock to output and figures that rest on macro timing are marked as
 estimates (covered by the sign-off timing run).
 

@@ -310,10 +310,15 @@ and macros over the core area. The macros take 12,905 um2 (eight of 16.72 x
 84 um, four of 8.36 x 33.6 um and eight of 6.08 x 11.2 um). The plan's
 estimate of 9,300 um2 of standard cells gave a core of about 261 x 163 um.
 The netlist of run 4 (see the run records) has 11,163 um2 of standard cells
-once its flops are scan flops, so 24,067 um2 with the macros, and
-``flow/floorplan.py`` sizes the core at 271.24 x 170.64 um (aspect 1.59) and
+once its flops are scan flops, so 24,067 um2 with the macros. At 52% that
+asks for 46,283 um2 of core, which at an aspect ratio of 1.6 is 272.1 x
+170.1 um. With the height rounded to the 2.16 um grid that the rows and the
+M4 tracks share, ``flow/floorplan.py`` sizes the core at 271.24 x 170.64 um
+(aspect 1.59) and
 the die at 275.56 x 174.96 um, which the floorplan check reads as 52.4%
-utilization with the tap cells. The outline is fixed at RTL freeze.
+utilization with the tap cells. The RTL is frozen at commit fa34977, whose
+netlist this is, so the outline stays as derived here. A later change of the
+RTL needs a reason from a report, a review or a failing test.
 
 ::
 

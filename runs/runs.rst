@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow at 1.0 GHz, with scan flops, clock gates, 5%
 OCV and the specification's uncertainty in. Slack is at the slow corner (SS,
 0.63 V, 100 C) with estimated parasitics unless the stage says otherwise, in
-ps. Hold is the worst hold slack at the fast corner. Area is standard cells
-and macros as the placer reports it. The record of each run that decided
+ps. Hold is the worst hold slack over both corners. Area is standard cells
+and macros (runs 7 to 10: with the tap cells). The record of each run that decided
 something follows the table.
 
 =====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
@@ -17,6 +17,10 @@ Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  
 4      fa34977     detailed placement      +3.5    0           -15    n/a       n/a  24,874     `Run 4`_
 5      9e75232     global route            -991    n/a         -102   0         n/a  n/a        `Run 5`_
 6      9e75232     clock tree              -52     -678        -55    n/a       n/a  n/a        `Run 6`_
+7      fa34977     detailed route, 75 DRC  -28.5   -393.1      -61.7  0         75   26,993     `Run 7`_
+8      fa34977     clock tree              -35.7   -130.7      -33.1  n/a       n/a  26,978     `Run 8 to 10`_
+9      fa34977     clock tree              -35.9   -134.3      +0.3   n/a       n/a  26,609     `Run 8 to 10`_
+10     fa34977     global route            -132.1  -10,305     n/a    0         n/a  26,289     `Run 8 to 10`_
 =====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
 
 Run 1 and 2
@@ -141,3 +145,123 @@ insertion delay of the whole tree and has to be shortened first. The hold-buffer
 a fifth of the cells, so the 10% area limit is very likely missed as well; it
 was not measured on this database. The run was made on the old netlist and
 was not taken to detailed routing.
+
+Run 7
+-----
+
+The first pass through detailed routing, on the placement of run 4 (RTL of
+fa34977), with the clock-tree and routing scripts as they stood at commit
+1e4868d. The tree and global routing ran on 6 threads and detailed routing
+on 8. The tree took 30.0 minutes: 678 clock-gate copies, 2,405 delay buffers
+to a balance target of 407.7 ps, 826 buffers from the design repair (54
+nets, ``scan_en`` among them), 150 from setup repair and 14,249 hold buffers
+(7.48% of the standard-cell area). With placement parasitics, setup read
+-28.5 ps (TNS -393.1 ps) and hold -61.7 ps. A trace of the tree at SS gave
+the stages of one of the latest leaves:
+
+::
+
+   clock_trunk/A                                           arr=46.2   slew=92.2
+   clock_branch_0/A                                        arr=131.6  slew=114.8
+   clock_tap_4/A                                           arr=191.4  slew=56.3
+   clock_quadrant_17/A                                     arr=233.6  slew=32.1
+   u_pin_table.g_entry[23].u_line_gate.u_icg_copy186/CLK   arr=289.5  slew=78.0  fanout=33
+   u_pin_table.g_entry[23].line_stored[11]$_DFF_P_/CLK     arr=425.1
+
+Flops arrived between 386 and 429 ps, and the latest pins were macro clock
+pins hung on the quadrant nets behind chains of delay cells, with 118 ps of
+slew. The parasitics of the global routes gave nearly the same arrivals, so
+the estimate is not what makes the tree slow. Runs 8 to 10 act on this trace.
+
+Global routing took 24.7 minutes with no overflow, 1,070,936 um of wire and
+963,011 vias. The kit has no antenna diode cell (GRT-0246), so the antenna
+repair can only move wires to higher layers. Detailed routing ran through
+eight iterations in three hours, at a peak of 37.2 GB:
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+0          44,212      51.2
+1          12,636      64.7
+2          11,630      36.2
+3          833         18.0
+4          222         4.1
+5          113         1.7
+6          91          1.2
+7          75          2.2
+8          75          2.2
+=========  ==========  =======
+
+After iteration 5, 93 of the 113 violations left were rect-only violations on
+the double-width wires of ``clk``, ``clock_htree`` and the four branch nets,
+45 on M4 and 48 on M5, with 19 spacing violations and one short beside them:
+
+::
+
+   violation type: Rect Only
+           srcs: net:clock_branch_2
+           bbox = (239.6160, 47.3760) - (239.6400, 47.4030) on Layer M5
+
+M2 to M5 take rectangles only, so the joints of a wire wider than the
+minimum break the rule wherever it bends or meets a via. The count then
+stalled at 75. The first stubborn-tile iteration then took about two minutes
+for each tenth of the die, with 56 iterations still to go, so the run was
+stopped there, without a routed database. Since
+commit f171a6b the trunk rule holds on M6 and M7 only, global routing
+derates M2 by half and M3 by 35% so that fewer wires start on the crowded
+layers, and detailed routing runs on 14 threads.
+
+Run 8 to 10
+-----------
+
+Three passes of the clock tree and its repair on the placement of run 4,
+each changing what the trace of run 7's tree showed, all with placement
+parasitics and M5 wire RC for the clock at SS, on 4 threads.
+
+Run 8 takes the ungated registers out of the tree builder's hands. In run 7
+they sat behind one buffer for each quadrant, below which the tool built two
+or three more levels, so that they arrived last. Now they are split into
+groups of at most 30, each behind one BUFx12f leaf buffer, as the gated
+registers are. A macro whose registers are gated gets a leaf buffer of its
+own beside its clock pins, so it no longer hangs behind a chain of delay cells
+with 118 ps of slew. Before the balance, the leaf arrivals ran from 294 to
+408 ps. The late end was the pin table, where one quadrant buffer drove 62
+clock gates:
+
+::
+
+   clock_quadrant_18/A                                     arr=233.8 slew=32.7 fanout=5
+   u_pin_table.g_entry[13].u_line_gate.u_icg_copy161/CLK   arr=322.9 slew=147.8 fanout=62
+   clock_leaf_231/A                                        arr=376.9 slew=44.0
+   u_pin_table.g_entry[13].line_stored[1]$_DFF_P_/CLK      arr=407.1
+
+The balance target (the 95th percentile of leaf arrivals) fell from 407.7 to
+401.9 ps. Hold repair at a margin of 15 ps found 13,972 failing endpoints,
+nearly all of them scan inputs fed straight from the previous flop's output,
+inserted 14,897 hold buffers (7.83% of the standard-cell area) and stopped at
+-33.1 ps.
+
+Run 9 is run 8 with a hold margin of 5 ps. 7,029 endpoints failed, 9,838
+buffers (5.31%) repaired all of them, and setup was unchanged. The margin of
+``HOLD_SLACK_MARGIN`` is 5 ps from here on, and the ECO stage repairs hold
+again on the extracted layout.
+
+Run 10, with the scripts of commit 792df71 before the tree's nets got names
+of their own, splits every quadrant with more than 16 loads by place, each part
+after the first behind a buffer of its own on the same tap (33 copies),
+swaps the clock gates to LVT, and puts a BUFx16f at the clock pin to drive
+the trunk wire, which had reached the centre buffer with 92 ps of slew. In a
+trace before the balance, the split alone took the 95th percentile from 389
+to 369 ps and the latest leaf from 408 to 379 ps; the LVT gates and the pin
+buffer took them to 350 and 359 ps. After the balance (810 delay buffers
+instead of 2,266) and the repair, the flops and macro clock pins arrive
+between 335.6 and 363.1 ps, so the skew is 27.5 ps and the insertion delay
+13 ps over the limit, both estimated. Setup is met (+0.20 ps) and hold
+(+3.35 ps) with 6,809 hold buffers, 3.76% of the standard-cell area. The
+tree took 22.5 minutes. Global routing of
+run 10 took 28.7 minutes on 4 threads, with no overflow and 1,056,834 um of
+wire. With the parasitics of the global routes, the flops and macro clock
+pins arrive between 326 and 386 ps at SS (the latest in the walk unit), and
+setup reads -132.1 ps (TNS -10,305 ps) and hold -17.4 ps at SS, far worse than
+the placement estimate after the tree. The extracted layout will show which
+estimate is right. For run 7's tree the two gave nearly the same arrivals.

@@ -253,7 +253,9 @@ swaps the clock gates to LVT, and puts a BUFx16f at the clock pin to drive
 the trunk wire, which had reached the centre buffer with 92 ps of slew. In a
 trace before the balance, the split alone took the 95th percentile from 389
 to 369 ps and the latest leaf from 408 to 379 ps; the LVT gates and the pin
-buffer took them to 350 and 359 ps. After the balance (810 delay buffers
+buffer took them to 350 and 359 ps. Two further variants in the same trace,
+BUFx24 at the branches and taps, and a limit of 12 loads a quadrant, moved
+the latest leaf to 366 and 365 ps, and were dropped. After the balance (810 delay buffers
 instead of 2,266) and the repair, the flops and macro clock pins arrive
 between 335.6 and 363.1 ps, so the skew is 27.5 ps and the insertion delay
 13 ps over the limit, both estimated. Setup is met (+0.20 ps) and hold

@@ -8,20 +8,21 @@ ps. Hold is the worst hold slack over both corners. Area is standard cells
 and macros (runs 7 to 10: with the tap cells). The record of each run that decided
 something follows the table.
 
-=====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
-Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  DRC  Area um2   Record
-=====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
-1      3fe307c     global placement        -834    -2,507,193  -17    n/a       n/a  25,863     `Run 1 and 2`_
-2      9e75232     detailed placement      -174    -91,009     -14    n/a       n/a  25,695     `Run 1 and 2`_
-3      see record  detailed placement      -1.6    -3.25       -14    n/a       n/a  25,024     `Run 3`_
-4      fa34977     detailed placement      +3.5    0           -15    n/a       n/a  24,874     `Run 4`_
-5      9e75232     global route            -991    n/a         -102   0         n/a  n/a        `Run 5`_
-6      9e75232     clock tree              -52     -678        -55    n/a       n/a  n/a        `Run 6`_
-7      fa34977     detailed route, 75 DRC  -28.5   -393.1      -61.7  0         75   26,993     `Run 7`_
-8      fa34977     clock tree              -35.7   -130.7      -33.1  n/a       n/a  26,978     `Run 8 to 10`_
-9      fa34977     clock tree              -35.9   -134.3      +0.3   n/a       n/a  26,609     `Run 8 to 10`_
-10     fa34977     global route            -132.1  -10,305     n/a    0         n/a  26,289     `Run 8 to 10`_
-=====  ==========  ======================  ======  ==========  =====  ========  ===  =========  ===========================
+=====  ==========  ======================  ======  ==========  =====  ========  =====  =========  ===========================
+Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  DRC    Area um2   Record
+=====  ==========  ======================  ======  ==========  =====  ========  =====  =========  ===========================
+1      3fe307c     global placement        -834    -2,507,193  -17    n/a       n/a    25,863     `Run 1 and 2`_
+2      9e75232     detailed placement      -174    -91,009     -14    n/a       n/a    25,695     `Run 1 and 2`_
+3      see record  detailed placement      -1.6    -3.25       -14    n/a       n/a    25,024     `Run 3`_
+4      fa34977     detailed placement      +3.5    0           -15    n/a       n/a    24,874     `Run 4`_
+5      9e75232     global route            -991    n/a         -102   0         n/a    n/a        `Run 5`_
+6      9e75232     clock tree              -52     -678        -55    n/a       n/a    n/a        `Run 6`_
+7      fa34977     detailed route, 75 DRC  -28.5   -393.1      -61.7  0         75     26,993     `Run 7`_
+8      fa34977     clock tree              -35.7   -130.7      -33.1  n/a       n/a    26,978     `Run 8 to 10`_
+9      fa34977     clock tree              -35.9   -134.3      +0.3   n/a       n/a    26,609     `Run 8 to 10`_
+10     fa34977     global route            -132.1  -10,305     n/a    0         n/a    26,289     `Run 8 to 10`_
+11     fa34977     detailed route          +0.2    0           +3.4   0         5,370  26,289     `Run 11`_
+=====  ==========  ======================  ======  ==========  =====  ========  =====  =========  ===========================
 
 Run 1 and 2
 -----------
@@ -267,3 +268,26 @@ pins arrive between 326 and 386 ps at SS (the latest in the walk unit), and
 setup reads -132.1 ps (TNS -10,305 ps) and hold -17.4 ps at SS, far worse than
 the placement estimate after the tree. The extracted layout will show which
 estimate is right. For run 7's tree the two gave nearly the same arrivals.
+
+Run 11
+------
+
+The tree and routing scripts of commit f171a6b on the placement of run 4:
+the tree of run 10 with the trunk rule on M6 and M7 only, global routing with
+M2 derated by half and M3 by 35%, and detailed routing on 14 threads. The
+tree came out as in run 10 (balance target 350.9 ps, 810 delay buffers,
+setup +0.20 ps and hold +3.35 ps with placement parasitics), and
+``signoff --early`` on its database passes lock, placement, sdc, constrained
+and exceptions. Global routing took 26.7 minutes with no overflow and
+1,055,955 um of wire. The derates moved demand from M2 (254,611 against
+348,168 in run 10) and M3 (377,333 against 427,528) to M4 to M7.
+
+Detailed routing started with 29,950 violations after the first iteration,
+against 44,212 in run 7, and took 21.8 minutes for it instead of 51.2, with
+no rect-only violation left. The next two iterations left 6,602 and
+5,370 violations in 27.0 and 15.7 minutes, against 12,636 and 11,630 in 64.7
+and 36.2 minutes in run 7. The run was still in its fourth iteration when
+the session ended, so it has no routed database either, but the three
+iterations took 64.5 minutes where run 7 took 152. The slack and DRC figures in the
+table are those after the tree, since the routed layout was not extracted in
+this run.

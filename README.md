@@ -14,9 +14,11 @@ The design is not signed off. No full sign-off run has been made yet. The first
 pass through detailed routing (run 7) came down from 44,212 violations to 75
 in eight iterations and three hours, and then stalled on the double-width
 clock wires of M4 and M5, layers that take rectangles only. It was stopped
-without a routed database. The flow has been changed for that since, and
-the clock tree has been rebuilt (runs 8 to 10), so the next full run starts
-from `make signoff` on a clean checkout.
+without a routed database. The clock tree has since been rebuilt (runs 8
+to 10), the trunk rule moved to M6 and M7, and global routing leaves more of
+M2 and M3 free, which took the first three iterations of detailed routing
+from 152 to 65 minutes (run 11, not finished). The next full run starts from
+`make signoff` on a clean checkout.
 
 The RTL is frozen at commit fa34977, since no report of runs 4 to 10 called
 for a change to it. Its netlist, with scan flops, gives a core
@@ -37,7 +39,7 @@ report, a review or a failing test.
 | Hold buffers | < 10% of cell area | 3.76% after the tree | run 10, 792df71 |
 | SLVT cells | <= 25% | 9.93% after the tree | run 10, 792df71 |
 | Static IR drop | <= 3% per rail | open: needs a routed layout | |
-| Routing, DRC, LVS, antennas | clean | open: run 7 stopped at 75 routing violations | run 7, 1e4868d |
+| Routing, DRC, LVS, antennas | clean | open: run 7 stalled at 75 routing violations; run 11 left 5,370 after three iterations in 65 minutes and was not finished | runs 7 and 11, 1e4868d and f171a6b |
 | Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | bench, 68f76be |
 | All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | bench, 68f76be |
 | Coverage | 90% of lines and branches | 100% and 99.7% | bench, 68f76be |

@@ -286,8 +286,8 @@ Detailed routing started with 29,950 violations after the first iteration,
 against 44,212 in run 7, and took 21.8 minutes for it instead of 51.2, with
 no rect-only violation left. The next two iterations left 6,602 and
 5,370 violations in 27.0 and 15.7 minutes, against 12,636 and 11,630 in 64.7
-and 36.2 minutes in run 7. The run was still in its fourth iteration when
-the session ended, so it has no routed database either, but the three
+and 36.2 minutes in run 7. The run was stopped in its fourth iteration,
+so it has no routed database either, but the three
 iterations took 64.5 minutes where run 7 took 152. The slack and DRC figures in the
 table are those after the tree, since the routed layout was not extracted in
 this run.

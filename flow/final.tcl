@@ -4,8 +4,10 @@
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+# report_worst_slack and report_tns take no corner, so the figures are printed
+# from the corner-aware functions.
 foreach corner {slow fast} {
-    report_worst_slack -max -corner $corner
-    report_worst_slack -min -corner $corner
-    report_tns -corner $corner
+    utl::report [format "final %s: setup %.1f ps, hold %.1f ps, setup tns %.1f ps, hold tns %.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+        [sta::total_negative_slack -max -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }

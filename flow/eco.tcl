@@ -11,8 +11,8 @@ foreach corner $::env(CORNERS) {
 proc report_slack {stage} {
     foreach corner $::env(CORNERS) {
         utl::report [format "eco %s %s: setup %.1f ps, hold %.1f ps, setup tns %.1f ps" $stage $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] \
-            [total_negative_slack -max -corner $corner]]
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+            [sta::total_negative_slack -max -corner $corner]]
     }
 }
 
@@ -28,12 +28,6 @@ proc net_pins {net} {
 
 report_slack before
 
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend held $inst
-    }
-}
 set before [dict create]
 foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
@@ -42,17 +36,39 @@ foreach net [$block getNets] {
 # repair
 # repair_design comes first, for slew, capacitance and fanout limits that
 # the earlier stages left, such as the scan enable's fanout
+# A repair that stops with an error is reported, and the round goes on with
+# what it has, since the routed database is still whole.
+proc eco_step {name script} {
+    if {[catch {uplevel 1 $script} message]} {
+        utl::warn FLW 1 "eco: $name stopped: $message"
+    }
+}
 remove_fillers
+# The cells held in place are listed after the fill cells are gone: a list
+# taken before held deleted fill cells, and locking them corrupted the
+# database in a trial on a small routed block.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend held $inst
+    }
+}
 global_route -start_incremental
-repair_design -verbose
+eco_step repair_design {repair_design -verbose}
 
 # Setup is repaired with scan shift off, as in the functional mode, since the
 # scan paths would otherwise cross into the register clock and hold the worst
 # place. Hold is repaired with scan_en free, because shift has the same tree.
+# The global routes kept in a routed database no longer match every net, and
+# buffering and pin swaps stopped with RSZ-0074 in trials on a small routed
+# block, so setup is repaired by sizing and threshold-voltage swaps only.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
+eco_step "setup repair" {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+        -skip_last_gasp -sequence "sizeup,vt_swap" -verbose
+}
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_step "hold repair" {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}
 
 # stubborn hold endpoints
 # repair_timing can leave a few endpoints in a round (RSZ-0064), so each that
@@ -68,6 +84,8 @@ foreach corner $::env(CORNERS) {
         }
     }
 }
+
+report_slack repaired
 
 # only new and resized cells move
 foreach inst $held {
@@ -95,8 +113,10 @@ foreach net [$block getNets] {
 utl::report "eco: $changed nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# Detailed routing is bounded, so that a few stubborn violations cannot hold
+# the round for hours; what is left shows in the report and at sign-off.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
 
 # fill cells and supplies
 filler_placement $::env(FILL_CELLS)

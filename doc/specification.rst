@@ -353,10 +353,12 @@ The clock enters at the middle of the south edge. A buffer at the pin drives
 the trunk wire north to the core centre, where a large buffer drives an
 H-tree of two levels: four branch buffers and 16 tap buffers. Each tap drives
 a small H to four quadrant buffers, so that a quadrant buffer serves a region
-of about 34 x 21 um. The trunk and H-tree buffers are LVT (BUFx24 at the
-centre, BUFx16f elsewhere), placed by ``flow/cts.tcl`` at the points of the H,
-and their nets carry a non-default rule of double width and spacing on M4 to
-M7.
+of about 34 x 21 um. The trunk and H-tree buffers (BUFx24 at the centre,
+BUFx16f elsewhere) are placed by ``flow/cts.tcl`` at the points of the H.
+Their nets carry a non-default rule of double width and spacing on M6 and M7,
+and the global router's resistance-aware layer assignment keeps them on those
+layers. M4 and M5 take rectangles only, so a wide wire there breaks the rule
+at every bend.
 
 A quadrant buffer drives the clock gates of its region and the leaf buffers
 of its ungated registers. Every clock gate of the RTL is copied so that each
@@ -364,8 +366,13 @@ copy serves at most 30 registers of one region, and each copy, like each
 group of at most 30 ungated registers, drives its registers through one leaf
 buffer (BUFx12f) at their middle. A quadrant with more than 16 loads is split
 by place, and each part after the first gets a buffer of its own on the same
-tap. The clock gates are swapped to LVT. The tool builds the tree of the
-register port's domain below the test clock multiplexer.
+tap. The tool builds the tree of the register port's domain below the test
+clock multiplexer.
+
+Every cell of the tree is SLVT, the clock gates included. With LVT cells the
+extracted tree of run 12 reached 381 ps of insertion delay, and SLVT took 54 ps
+off the estimate after the tree (run 13) for some 2,500 SLVT cells, well inside
+the SLVT budget.
 
 Each macro's clock pin is hung on the leaf net of its own read-data and input
 registers, so that macro and neighbouring flops see nearly the same arrival.

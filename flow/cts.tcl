@@ -78,14 +78,14 @@ proc split_pins {iterms limit} {
 # A gate's registers are split by quadrant of a tap and then into groups of at most
 # CLOCK_GATE_FANOUT, and each group gets a copy of the gate at its middle, so
 # that a gated leaf is one buffer and never crosses the block. The copies
-# share the clock, the enable and the test enable. Gates are LVT like the
-# rest of the tree.
+# share the clock, the enable and the test enable. Gates take the threshold
+# voltage of the rest of the tree.
 set clones 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
     }
-    $gate swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$gate getMaster] getName] _L]]
+    $gate swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$gate getMaster] getName] _$::env(CLOCK_VT)]]
     set gated [[$gate findITerm GCLK] getNet]
     set regions [dict create]
     foreach iterm [$gated getITerms] {
@@ -200,12 +200,12 @@ set pin_box [$clock_port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {$::core_y + 2 * $scale}]
 set trunk_net [clock_net clock_pin]
-clock_buffer clock_pin BUFx16f_ASAP7_75t_L $pin_x $pin_y $clock_net $trunk_net
+clock_buffer clock_pin BUFx16f_ASAP7_75t_$::env(CLOCK_VT) $pin_x $pin_y $clock_net $trunk_net
 
 set centre_x [expr {$::core_x + $::core_width / 2}]
 set centre_y [expr {$::core_y + $::core_height / 2}]
 set htree [clock_net clock_trunk]
-clock_buffer clock_trunk BUFx24_ASAP7_75t_L $centre_x $centre_y $trunk_net $htree
+clock_buffer clock_trunk BUFx24_ASAP7_75t_$::env(CLOCK_VT) $centre_x $centre_y $trunk_net $htree
 
 # two levels of H, each buffer driving the four ends of its H
 set taps [dict create]
@@ -217,14 +217,14 @@ foreach quarter_x {-1 1} {
         set node_y [expr {$centre_y + $quarter_y * $::core_height / 4}]
         set branch_net [clock_net clock_branch_$branch]
         lappend trunk_nets $branch_net
-        clock_buffer clock_branch_$branch BUFx16f_ASAP7_75t_L $node_x $node_y $htree $branch_net
+        clock_buffer clock_branch_$branch BUFx16f_ASAP7_75t_$::env(CLOCK_VT) $node_x $node_y $htree $branch_net
         foreach eighth_x {-1 1} {
             foreach eighth_y {-1 1} {
                 set tap_x [expr {$node_x + $eighth_x * $::core_width / 8}]
                 set tap_y [expr {$node_y + $eighth_y * $::core_height / 8}]
                 set tap [region_of $tap_x $tap_y]
                 set tap_net [clock_net clock_tap_$tap]
-                clock_buffer clock_tap_$tap BUFx16f_ASAP7_75t_L $tap_x $tap_y $branch_net $tap_net
+                clock_buffer clock_tap_$tap BUFx16f_ASAP7_75t_$::env(CLOCK_VT) $tap_x $tap_y $branch_net $tap_net
                 dict set taps $tap $tap_net
             }
         }
@@ -245,7 +245,7 @@ dict for {tap tap_net} $taps {
             set quadrant_y [expr {$tap_y + $sixteenth_y * $::core_height / 16}]
             set quadrant [region_of $quadrant_x $quadrant_y 8]
             set quadrant_net [clock_net clock_quadrant_$quadrant]
-            clock_buffer clock_quadrant_$quadrant BUFx16f_ASAP7_75t_L $quadrant_x $quadrant_y $tap_net $quadrant_net
+            clock_buffer clock_quadrant_$quadrant BUFx16f_ASAP7_75t_$::env(CLOCK_VT) $quadrant_x $quadrant_y $tap_net $quadrant_net
             dict set quadrants $quadrant $quadrant_net
         }
     }
@@ -299,7 +299,7 @@ dict for {quadrant net} $quadrants {
         continue
     }
     foreach group [split_pins $registers $::env(CLOCK_GATE_FANOUT)] {
-        group_buffer clock_free_[incr free_leaves] BUFx12f_ASAP7_75t_L $net $group
+        group_buffer clock_free_[incr free_leaves] BUFx12f_ASAP7_75t_$::env(CLOCK_VT) $net $group
     }
 }
 
@@ -321,7 +321,7 @@ dict for {quadrant net} $quadrants {
                 lappend loads $load
             }
         }
-        group_buffer clock_leaf_[incr leaves] BUFx12f_ASAP7_75t_L $gated $loads
+        group_buffer clock_leaf_[incr leaves] BUFx12f_ASAP7_75t_$::env(CLOCK_VT) $gated $loads
     }
 }
 
@@ -345,7 +345,7 @@ dict for {quadrant net} $quadrants {
     set copy 0
     foreach group [lrange [split_pins $loads $::env(QUADRANT_FANOUT)] 1 end] {
         set name clock_quadrant_${quadrant}_[incr copy]
-        lappend quadrant_nets [group_buffer $name BUFx16f_ASAP7_75t_L $tap_net $group]
+        lappend quadrant_nets [group_buffer $name BUFx16f_ASAP7_75t_$::env(CLOCK_VT) $tap_net $group]
     }
 }
 utl::report "cts: [expr {[llength $quadrant_nets] - [dict size $quadrants]}] quadrant buffer copies"

@@ -184,7 +184,7 @@ foreach {macro_name pin} $::macro_clock_pins {
         if {![dict exists $macro_leaves $macro_name]} {
             set name clock_macro_[dict size $macro_leaves]
             set leaf_net [clock_net $name]
-            clock_buffer $name BUFx12f_ASAP7_75t_L $x $y $chosen $leaf_net
+            clock_buffer $name BUFx12f_ASAP7_75t_$::env(CLOCK_VT) $x $y $chosen $leaf_net
             dict set macro_leaves $macro_name $leaf_net
         }
         set chosen [dict get $macro_leaves $macro_name]

@@ -1,4 +1,7 @@
 # clock tree
+# Every cell of the tree is SLVT. With LVT, the extracted layout of run 12
+# had 381 ps of insertion delay, and SLVT took 54 ps off the estimate after
+# the tree for 3% more SLVT cells (run 13).
 # The hold margin is small, since at 15 ps nearly every scan hop needed
 # buffers and repair stopped short (runs 8 and 9). The ECO stage repairs hold
 # again on the extracted layout.
@@ -7,12 +10,13 @@ CTS_VARS := \
 	PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
 	POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
 	SKIP_CTS_REPAIR_TIMING=1 \
-	CTS_BUF_LIST="BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+	CTS_BUF_LIST="BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
 	CTS_CLUSTER_SIZE=30 \
 	CTS_CLUSTER_DIAMETER=60 \
 	CLOCK_GATE_FANOUT=30 \
 	QUADRANT_FANOUT=16 \
-	CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_L \
+	CLOCK_VT=SL \
+	CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_SL \
 	CLOCK_DELAY_STEP=25 \
 	HOLD_SLACK_MARGIN=5 \
 	CTS_SETUP_REPAIR=1
@@ -21,7 +25,11 @@ CTS_VARS := \
 # Detailed routing runs alone on the machine and takes most of the flow's time,
 # so it gets 14 threads, pinned like the 8 of the other stages.
 ROUTE_CORES := 14
+# The trunk and H-tree nets ran mostly on M4 and M5 in run 12, at a single
+# width and half again the resistance of M6 and M7. Resistance-aware layer
+# assignment puts them on M6 and M7, where their rule doubles the width.
 ROUTE_VARS := \
+	ENABLE_RESISTANCE_AWARE=1 \
 	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_route.tcl \
 	SKIP_ANTENNA_REPAIR=1 \

@@ -47,10 +47,10 @@ remove_fillers
 # The cells held in place are listed after the fill cells are gone: a list
 # taken before held deleted fill cells, and locking them corrupted the
 # database in a trial on a small routed block.
-set held {}
+set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend held $inst
+        lappend placed [$inst getName] [[$inst getMaster] getName]
     }
 }
 global_route -start_incremental
@@ -72,24 +72,54 @@ eco_step "hold repair" {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGI
 
 # stubborn hold endpoints
 # repair_timing can leave a few endpoints in a round (RSZ-0064), so each that
-# still misses gets delay buffers in front of its pin. insert_buffer appends a
-# number to the name, which then reads as the repair's own hold buffers.
-foreach corner $::env(CORNERS) {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
-        set slack [get_property $path slack]
-        set count [expr {min(4, int(ceil(-$slack / 15.0)))}]
-        for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin -buffer_name hold
+# still misses gets delay buffers in front of its pin, in up to three rounds.
+# A buffer gives about 10 ps at FF, so three buffers left run 12 at -13 ps.
+# Endpoints with less than 30 ps of setup slack are left alone.
+# insert_buffer appends a number to the name, which then reads as the
+# repair's own hold buffers.
+for {set round 0} {$round < 3} {incr round} {
+    # the paths are read before any insertion, which invalidates them
+    set misses [dict create]
+    foreach corner $::env(CORNERS) {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::env(HOLD_SLACK_MARGIN) \
+                          -group_path_count 500 -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+                dict set misses $pin $slack
+            }
         }
+    }
+    set inserted 0
+    dict for {pin slack} $misses {
+        if {[get_property [get_pins $pin] slack_max] < 30} {
+            continue
+        }
+        set count [expr {min(6, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 10.0)))}]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] -buffer_name hold
+        }
+        incr inserted $count
+    }
+    utl::report "eco: hold round $round, $inserted delay buffers"
+    if {$inserted == 0} {
+        break
     }
 }
 
 report_slack repaired
 
 # only new and resized cells move
-foreach inst $held {
-    $inst setPlacementStatus LOCKED
+# A resized cell keeps its place and can overlap its neighbour (run 12), so
+# only cells whose master is unchanged are held. Cells are found again by
+# name, since a repair can remove one.
+set held {}
+foreach {name master} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
 }
 detailed_placement
 foreach inst $held {

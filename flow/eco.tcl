@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_routed.odb 6_routed.sdc
+# The stage scripts of the flow bar these cells themselves, and without this
+# repair_design took HB1xp67 as a wire buffer, which then drove 24 fF at
+# 565 ps of slew (run 13).
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -54,21 +58,10 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-eco_step repair_design {repair_design -verbose}
 
-# Setup is repaired with scan shift off, as in the functional mode, since the
-# scan paths would otherwise cross into the register clock and hold the worst
-# place. Hold is repaired with scan_en free, because shift has the same tree.
-# The global routes kept in a routed database no longer match every net, and
-# buffering and pin swaps stopped with RSZ-0074 in trials on a small routed
-# block, so setup is repaired by sizing and threshold-voltage swaps only.
-set_case_analysis 0 [get_ports scan_en]
-eco_step "setup repair" {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-        -skip_last_gasp -sequence "sizeup,vt_swap" -verbose
-}
-unset_case_analysis [get_ports scan_en]
-eco_step "hold repair" {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}
+# Slew and capacitance are repaired with a margin, since the nets that the
+# round adds have no extracted parasitics until the next extraction.
+eco_step repair_design {repair_design -slew_margin 20 -cap_margin 20 -verbose}
 
 # stubborn hold endpoints
 # repair_timing can leave a few endpoints in a round (RSZ-0064), so each that
@@ -77,37 +70,69 @@ eco_step "hold repair" {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGI
 # Endpoints with less than 30 ps of setup slack are left alone.
 # insert_buffer appends a number to the name, which then reads as the
 # repair's own hold buffers.
-for {set round 0} {$round < 3} {incr round} {
-    # the paths are read before any insertion, which invalidates them
-    set misses [dict create]
-    foreach corner $::env(CORNERS) {
-        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::env(HOLD_SLACK_MARGIN) \
-                          -group_path_count 500 -endpoint_path_count 1] {
-            set pin [get_full_name [get_property $path endpoint]]
-            set slack [get_property $path slack]
-            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
-                dict set misses $pin $slack
+proc repair_stubborn_hold {} {
+    for {set round 0} {$round < 3} {incr round} {
+        # the paths are read before any insertion, which invalidates them
+        set misses [dict create]
+        foreach corner $::env(CORNERS) {
+            foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::env(HOLD_SLACK_MARGIN) \
+                              -group_path_count 500 -endpoint_path_count 1] {
+                set pin [get_full_name [get_property $path endpoint]]
+                set slack [get_property $path slack]
+                if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+                    dict set misses $pin $slack
+                }
             }
         }
-    }
-    set inserted 0
-    dict for {pin slack} $misses {
-        if {[get_property [get_pins $pin] slack_max] < 30} {
-            continue
+        set inserted 0
+        dict for {pin slack} $misses {
+            if {[get_property [get_pins $pin] slack_max] < 30} {
+                continue
+            }
+            set count [expr {min(6, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 10.0)))}]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] -buffer_name hold
+            }
+            incr inserted $count
         }
-        set count [expr {min(6, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 10.0)))}]
-        for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] -buffer_name hold
+        utl::report "eco: hold round $round, $inserted delay buffers"
+        if {$inserted == 0} {
+            break
         }
-        incr inserted $count
-    }
-    utl::report "eco: hold round $round, $inserted delay buffers"
-    if {$inserted == 0} {
-        break
     }
 }
 
+# functional mode
+# Setup is repaired with scan shift off, as in the functional mode, since the
+# scan paths would otherwise cross into the register clock and hold the worst
+# place. Hold is repaired with scan_en free, because shift has the same tree.
+# The global routes kept in a routed database no longer match every net, and
+# buffering and pin swaps stopped with RSZ-0074 in trials on a small routed
+# block, so setup is repaired by sizing and threshold-voltage swaps only. Its
+# margin of 20 ps covers the rerouted nets: at no margin, run 13 read +8.3 ps
+# after the repair and -75.9 ps once extracted.
+set_case_analysis 0 [get_ports scan_en]
+eco_step "setup repair" {
+    repair_timing -setup -setup_margin 20 -repair_tns $::env(TNS_END_PERCENT) \
+        -skip_last_gasp -sequence "sizeup,vt_swap" -verbose
+}
+unset_case_analysis [get_ports scan_en]
+eco_step "hold repair" {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}
+repair_stubborn_hold
 report_slack repaired
+
+# scan shift
+# In shift the register port's flops take clk through the test clock
+# multiplexer, later than the core flops, and the functional constraints time
+# none of those hops. Run 13 missed hold by 100 ps there at sign-off, so hold
+# is repaired once more under the shift constraints. Core paths have the same
+# clocks in both modes and pass already.
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints shift.sdc]
+set_propagated_clock [all_clocks]
+eco_step "shift hold repair" {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}
+repair_stubborn_hold
+report_slack shift
 
 # only new and resized cells move
 # A resized cell keeps its place and can overlap its neighbour (run 12), so
@@ -166,5 +191,7 @@ foreach net [$block getNets] {
 utl::report "eco: $renamed nets renamed"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+# the round leaves the functional constraints as they were, and the session
+# now holds the shift constraints on top of them
+file copy -force $::env(RESULTS_DIR)/6_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_routed.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -125,11 +125,12 @@ report_slack repaired
 # In shift the register port's flops take clk through the test clock
 # multiplexer, later than the core flops, and the functional constraints time
 # none of those hops. Run 13 missed hold by 100 ps there at sign-off, so hold
-# is repaired once more under the shift constraints. Core paths have the same
-# clocks in both modes and pass already.
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints shift.sdc]
-set_propagated_clock [all_clocks]
+# is repaired once more with test_mode and scan_en held at 1, as in shift.
+# Reading constraints/shift.sdc on top of the functional constraints stopped
+# the session (ORD-2018 on a reference pin of an input delay), so the
+# functional constraints stay, and their scan port delays are those of shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
 eco_step "shift hold repair" {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}
 repair_stubborn_hold
 report_slack shift
@@ -191,7 +192,6 @@ foreach net [$block getNets] {
 utl::report "eco: $renamed nets renamed"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-# the round leaves the functional constraints as they were, and the session
-# now holds the shift constraints on top of them
+# the round leaves the constraints as they were
 file copy -force $::env(RESULTS_DIR)/6_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_routed.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -56,11 +56,14 @@ First review
 
 Two risks were raised without a failing case and are budgeted. A clock tree
 through a trunk, four H-tree levels, a clock gate and a leaf came to 320 to
-380 ps of insertion at SS, so the trunk and H-tree use large LVT buffers on
+380 ps of insertion at SS, so the trunk and H-tree use large buffers on
 upper layers, at about 100 ps each. The tree of run 7 reached 429 ps in the
-placement estimate, and the tree of run 10 363 ps, with the split quadrants,
-leaf buffers and LVT gates that the run records give. The own clock-tree
-script has not yet measured a routed design, so this risk stays open. The SRAMs have typical views only, so the RTL is designed for about
+placement estimate, and the LVT tree of run 12 381 ps on its extracted
+layout, where the H-tree nets ran mostly on M4 and M5. In SLVT, with the
+H-tree on M6 and M7, the tree of run 13 arrives between 237 and 280 ps on the
+extracted layout before the ECO round (a trace at SS). The own clock-tree
+script on the sign-off database gives the figure of record in the README.
+The SRAMs have typical views only, so the RTL is designed for about
 320 ps of clock to output and figures that rest on macro timing are marked as
 estimates (covered by the sign-off timing run).
 

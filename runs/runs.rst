@@ -22,6 +22,7 @@ Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  
 9      fa34977     clock tree              -35.9   -134.3      +0.3   n/a       n/a    26,609     `Run 8 to 10`_
 10     fa34977     global route            -132.1  -10,305     n/a    0         n/a    26,289     `Run 8 to 10`_
 11     fa34977     detailed route          +0.2    0           +3.4   0         5,370  26,289     `Run 11`_
+12     fa34977     GDS, extracted          -83.3   -762.1      -38.4  0         0      26,125     `Run 12`_
 =====  ==========  ======================  ======  ==========  =====  ========  =====  =========  ===========================
 
 Run 1 and 2
@@ -291,3 +292,175 @@ so it has no routed database either, but the three
 iterations took 64.5 minutes where run 7 took 152. The slack and DRC figures in the
 table are those after the tree, since the routed layout was not extracted in
 this run.
+
+Run 12
+------
+
+The first full pass to a GDS, on a new build machine, from a clean checkout
+of commit 8402213 (RTL fa34977) with the final-report hook of 7191d6d and the
+ECO script of 063969c taken in before those stages ran. A trial on a small
+routed block had shown that both stopped: ``report_worst_slack`` takes no
+corner here (STA-0562), and the ECO round failed four ways, which 063969c
+records. The stages took 3 minutes for synthesis, 6 for placement, 5 for the
+tree, 6 for global routing and 34 for detailed routing (14 threads, 38.1 GB
+peak), 53 minutes in all to a GDS.
+
+The tree came out as in run 11 (balance target 352.5 ps, 833 delay buffers,
+6,715 hold buffers, setup -1.8 ps and hold +2.4 ps with placement
+parasitics). Global routing left no overflow with 1,032,285 um of wire.
+Detailed routing converged in eight iterations, with no antenna violation:
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+0          29,792      9.1
+1          6,966       10.5
+2          6,143       6.5
+3          252         3.1
+4          25          0.7
+5          3           0.2
+6          3           0.2
+7          0           0.8
+=========  ==========  =======
+
+The flow's extraction gave these slacks in its final report:
+
+::
+
+   final slow: setup -83.3 ps, hold -38.4 ps, setup tns -762.1 ps, hold tns -80.8 ps
+   final fast: setup 192.6 ps, hold -33.8 ps, setup tns 0.0 ps, hold tns -5042.0 ps
+
+Setup is far closer than the -132 ps that global-route parasitics gave in
+run 10. The worst path runs from ``u_texel_crossbar.gather_lanes[2]``, whose
+QN drives 12 loads at 218 ps of slew, into ``texel_data``, and its launch
+clock arrives 66 ps after its capture clock. A trace of the tree on the
+extracted layout (SS, late derates) gave 308.5 to 380.9 ps of arrival over
+all flops and macro clock pins, so 31 ps over the insertion limit and 72 ps
+of skew:
+
+::
+
+   clock_trunk/A                                           arr=45.5   slew=47.7
+   clock_branch_0/A                                        arr=110.6  slew=86.2
+   clock_tap_4/A                                           arr=184.0  slew=103.6
+   clock_quadrant_17/A                                     arr=253.1  slew=77.5
+   u_pin_table.g_entry[19].u_line_gate.u_icg/CLK           arr=310.2  slew=61.8
+   clock_leaf_113/A                                        arr=342.5  slew=35.1
+   u_pin_table.g_entry[19].line_stored[24]$_DFF_P_/CLK     arr=380.9
+
+The branch and tap stages are slower than the placement estimate. The global
+routes of the trunk and H-tree nets lay mostly on M4 and M5, where the
+rule gives no extra width, and only partly on M6 and M7:
+
+::
+
+   guides clock_trunk_net: M4 19, M5 189, M6 127
+   guides clock_branch_0_net: M4 74, M5 115
+   guides clock_tap_4_net: M4 95, M5 86, M6 7
+
+Which nets reached M6 and M7 differed from branch to branch, and so did their
+delay, which the placement-based balance could not see. Run 13 takes the
+tree to SLVT and routes these nets with resistance-aware layer assignment.
+
+The ECO round repaired setup to +3.2 ps by sizing and threshold-voltage swaps
+(133 cells) and inserted 1,485 hold buffers, of which the repair left -38.4 ps
+(RSZ-0064) and the three delay buffers for each stubborn endpoint left -13.0
+ps at FF. It rerouted 4,110 nets to no violation in 24 minutes, and then
+stopped at the placement check:
+
+::
+
+   [WARNING DPL-0005] Overlap check failed (2).
+    u_texel_crossbar.g_bank\[5\].bank_data\[44\]$_DFF_P_ (SDFHx1_ASAP7_75t_L) overlaps u_texel_crossbar.g_bank\[3\].bank_data\[57\]$_DFF_P_ (SDFHx2_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Sized-up cells had been held in place with the unchanged ones. Commit
+e03de15 lets them move and repairs stubborn hold endpoints in rounds. The
+run has no ECO database, and its sign-off run was not made, since run 13
+started beside it and the machine holds one detailed route at a time. The
+slack, DRC and area figures in the table are those of the flow's final
+report on the base database.
+
+Run 13
+------
+
+A clean checkout of commit f26df35 (RTL fa34977): the tree of run 12 with
+every cell in SLVT, and global routing with resistance-aware layer
+assignment. The ECO script and the sign-off configuration were taken to
+e03de15, ff53a83 and f7fba27 before each ECO round, as the record below gives;
+the stages before the ECO round have the same inputs at all four commits.
+
+The tree was first built on the placement of run 12, where it gave the same
+figures as here: a balance target of 300.6 ps instead of 352.5, a latest
+leaf of 309.4 ps instead of 363.0 with placement parasitics, 723 delay
+buffers, 5,506 hold buffers instead of 6,715, setup +1.2 ps and hold +2.7 ps.
+SLVT cells rose from 9.65% to 12.70%. Global routing (7.2 minutes, no
+overflow, 1,030,065 um) put the trunk and H-tree nets on M6 and M7:
+
+::
+
+   guides clock_trunk_net: M4 3, M5 3, M6 142, M7 173
+   guides clock_branch_0_net: M4 3, M5 3, M6 72, M7 88
+   guides clock_tap_4_net: M4 8, M5 10, M6 95, M7 71
+
+Detailed routing took 33 minutes to no violation (30,141, 7,479, 6,322, 326,
+48, 4, 4 and 0 after its eight iterations). The flow's extraction gave:
+
+::
+
+   final slow: setup -32.4 ps, hold -3.7 ps, setup tns -144.7 ps, hold tns -3.7 ps
+   final fast: setup 185.7 ps, hold -11.4 ps, setup tns 0.0 ps, hold tns -208.7 ps
+
+and a trace of the tree on it 237.1 to 280.0 ps of arrival, so 70 ps under
+the insertion limit and 42.9 ps of skew, against 308.5 to 380.9 ps in run 12.
+The latest leaf:
+
+::
+
+   clock_trunk/A                                           arr=36.1   slew=29.1
+   clock_branch_0/A                                        arr=86.3   slew=69.6
+   clock_tap_4/A                                           arr=127.6  slew=40.9
+   clock_quadrant_25/A                                     arr=172.7  slew=56.9
+   u_pin_table.g_entry[35].u_line_gate.u_icg/CLK           arr=216.3  slew=51.0
+   clock_leaf_144/A                                        arr=243.0  slew=34.3
+   u_pin_table.g_entry[35].line_stored[6]$_DFF_P_/CLK      arr=275.6
+
+The first ECO round (e03de15) repaired setup to +8.3 ps and hold to +5.0 ps
+before rerouting, but the extracted layout then read -75.9 ps. The worst path
+ended in a wire buffer that the round's ``repair_design`` had taken from
+cells that the flow bars:
+
+::
+
+   1   24.3  565.0  256.0 1167.7 ^ wire22409/Y (HB1xp67_ASAP7_75t_R)
+              570.3   32.5 1200.2 ^ u_texel_crossbar.g_lane[3].g_texel[3].texel_data[19]$_DFF_P_/D
+
+The sign-off run on that database was stopped after 20 of its checks, once
+the fixes below were known. It had failed structure (27 unread inputs of the
+register port, not listed), crossings (the synchronizer entry named a net
+that the netlist calls ``u_register_port.u_request_sync.sync_out``),
+electrical (78 pins over the slew limit at SS, the worst 0.624 ns at
+``place14914/A``, most of them on the round's new buffers), slack and ir:
+
+::
+
+   fail setup/func/SS: -0.075921 ns (at least 0), u_texel_crossbar.gather_lanes[3]$_DFF_P_/QN to u_texel_crossbar.g_lane[3].g_texel[3].texel_data[19]$_DFF_P_/D; 21 of 31425 endpoints miss, by 0.7548 ns in all
+   fail hold/func/FF: -0.003054 ns (at least 0), u_data_array.buffer_data[228]$_DFF_P_/QN to u_data_array.g_bank[3].u_ram.u_macro/wd_in[100]; 1 of 31381 endpoints miss, by 0.003054 ns in all
+   fail hold/shift/SS: -0.099949 ns (at least 0), scan_in[4] to u_register_port.reg_rdata[9]$_SDFFE_PN0P_/SI; 75 of 31422 endpoints miss, by 2.221 ns in all
+   fail drop/VDD: 5.4913 % (at most 3), 38.4 mV at u_tag_lookup.g_bank[1].g_pair[1].u_ram.u_macro (53.476, 46.464)
+   error drop/VSS: power.sources: ['M7', 274.86, 23.76] lies on no wire of VSS
+
+Lock, placement, size, design, equiv, grid, bench, coverage, lvs, parasitics,
+corners, power, gatesim and macros passed. Commit ff53a83 bars the flow's
+dont-use cells in the ECO round, repairs slew and capacitance with a 20%
+margin and setup to 20 ps, lists the unread inputs with their reasons, names
+the synchronizer's net as the netlist does and generates the feed points
+again from the current floorplan, whose last VSS strap lies at x = 264.06 um.
+Its shift hold round read ``constraints/shift.sdc`` on top of the functional
+constraints, which aborted the session (ORD-2018), so f7fba27 holds
+``test_mode`` and ``scan_en`` at 1 instead.
+
+The drop on VDD is local: the average drop over all cells was 3.95 mV
+(0.56%), and the worst places are the eight tag macros and the cells between
+them, at 3.9 to 5.5%. It needs a denser grid around the tag macros, which
+changes the floorplan stage, so it is left to the next run.

@@ -109,11 +109,15 @@ foreach line [split $annotation "\n"] {
         continue
     }
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet $pin_name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        set loaded [expr {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1}]
+    } else {
+        # a port, whose net carries its name, since get_nets takes no port
+        set net [get_nets -quiet $pin_name]
+        set loaded [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0}]
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    if {$loaded} {
         incr unannotated
     }
 }

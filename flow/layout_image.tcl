@@ -2,7 +2,7 @@ read_db $::env(IMAGE_ODB)
 
 # single cells are below a pixel at this size, so the placement density map
 # stands in for them
-save_image -width 900 \
+save_image -width 600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Placement Density} true} \

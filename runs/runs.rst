@@ -23,6 +23,7 @@ Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  
 10     fa34977     global route            -132.1  -10,305     n/a    0         n/a    26,289     `Run 8 to 10`_
 11     fa34977     detailed route          +0.2    0           +3.4   0         5,370  26,289     `Run 11`_
 12     fa34977     GDS, extracted          -83.3   -762.1      -38.4  0         0      26,125     `Run 12`_
+13     fa34977     GDS, sign-off run       -32.4   -144.7      -98.8  0         0      26,026     `Run 13`_
 =====  ==========  ======================  ======  ==========  =====  ========  =====  =========  ===========================
 
 Run 1 and 2
@@ -464,3 +465,45 @@ The drop on VDD is local: the average drop over all cells was 3.95 mV
 (0.56%), and the worst places are the eight tag macros and the cells between
 them, at 3.9 to 5.5%. It needs a denser grid around the tag macros, which
 changes the floorplan stage, so it is left to the next run.
+
+With the ECO round stopped, the routed database before it was judged in full
+from the same checkout (``signoff run signoff/texel_cache.toml -j 8 -D
+variant=base --record``, configuration of f7fba27, about 20 minutes), and the
+project's own checks ran on it (``mk/own_checks.mk`` with ``OWN_RESULTS`` on
+the base results, clock-tree script of 123c6f6). The verdict:
+
+::
+
+   SIGNOFF FAIL texel_cache (not signed off): 23 passed; failed: rtl, ir, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.032443 ns (at least 0), u_texel_crossbar.gather_lanes[2]$_DFF_P_/QN to u_texel_crossbar.g_lane[2].g_texel[3].texel_data[17]$_DFF_P_/D; 15 of 31425 endpoints miss, by 0.1447 ns in all
+   fail hold/func/FF: -0.011367 ns (at least 0), u_data_array.buffer_data[141]$_DFF_P_/QN to u_data_array.g_bank[1].u_ram.u_macro/wd_in[13]; 81 of 31381 endpoints miss, by 0.2131 ns in all
+   fail hold/shift/SS: -0.098768 ns (at least 0), scan_in[4] to u_register_port.reg_rdata[9]$_SDFFE_PN0P_/SI; 76 of 31422 endpoints miss, by 2.175 ns in all
+   fail slew/func/SS: 655 pins over; worst _085214_/A1 0.6167 ns (at most 0.32), _086864_/A1 0.6165 ns (at most 0.32)
+   fail port_buffers: 9 ports meet logic with no buffer or pad between: scan_in[0], scan_in[10], scan_in[11], scan_in[4], scan_in[5] and 4 more
+   fail drop/VSS: 4.786 % (at most 3), 33.5 mV at u_tag_lookup.g_bank[2].g_pair[1].u_ram.u_macro (61.576, 46.464)
+   fail drop/VDD: 5.4911 % (at most 3), 38.4 mV at u_tag_lookup.g_bank[1].g_pair[1].u_ram.u_macro (53.476, 46.464)
+   fail rule/M6.W.3: 11 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (238.49, 65.62) in texel_cache, (239.02, 65.62) in texel_cache, (171.10, 66.13) in texel_cache and 8 more; stock blocks have none
+   fail registers: 1408 of 14730 registers' next states differ from the RTL: u_data_array.pass_address_first[1][0], ...
+   fail macros: 27 of 2128 macro inputs differ from the RTL: u_tag_lookup.g_bank[3].g_pair[1].u_ram.u_macro/ce_in, ...
+
+Structure and crossings now pass, and so do lock, placement, size, design,
+bench, equiv, grid, parasitics, corners, coverage, lvs, macros, power,
+exceptions, clocks, constrained, sdc, gatesim, routing, mutants and goals.
+The DRC deck ran on 101 of the die's 504 windows, as the command draws them.
+The own checks gave 280.0 ps of insertion and 42.9 ps of skew at SS (190.4
+and 29.2 ps at FF), 3.10% hold-buffer area, 12.70% SLVT cells, no
+feedthrough, no unknown control output and a clean shift through all 16
+chains. ``runs/signoff.csv`` holds the run's figures, and
+``runs/macro_clock_arrivals.rst`` the table of macro clock arrivals from the
+same database. ``runs/routed.png`` is drawn from it by
+``flow/layout_image.tcl``.
+
+The sign-off's power run gives each macro the fakeram Liberty's own power and
+adds the stated macro powers to it: 2.83 mW for a 32x46 macro and 5.51 mW
+for a 128x64 macro before the addition, against the 0.5 and 1.5 mW that the
+requirements give for IR analysis. The worst drop sits on the tag macros,
+whose share is thus overstated, and the grid around them is thin as well.
+Both are open.
+
+The ECO round of 9086281 ran again after this sign-off run; its result is
+recorded below when it has one.

@@ -8,19 +8,18 @@ missing lines from L2, and returns 16 texels per cycle to the filter unit in
 request order. It is built flat in ASAP7 at 1.0 GHz at the slow corner (SS,
 0.63 V, 100 C), with 20 SRAM macros.
 
-![placement density, run 4](runs/placed.png)
+![routed layout with the placement density, run 13](runs/routed.png)
 
-The design is not signed off. No full sign-off run has been made yet. The first
-pass through detailed routing (run 7) came down from 44,212 violations to 75
-in eight iterations and three hours, and then stalled on the double-width
-clock wires of M4 and M5, layers that take rectangles only. It was stopped
-without a routed database. The clock tree has since been rebuilt (runs 8
-to 10), the trunk rule moved to M6 and M7, and global routing leaves more of
-M2 and M3 free, which took the first three iterations of detailed routing
-from 152 to 65 minutes (run 11, not finished). The next full run starts from
-`make signoff` on a clean checkout.
+The design is not signed off. Run 13 took a clean checkout through
+synthesis, scan, the clock tree, global and detailed routing to a GDS with no
+routing violation, and the full sign-off run on that routed database gives
+SIGNOFF FAIL: 23 checks pass, and rtl, ir, drc, slack and electrical fail,
+each listed in `signoff/pending`. The ECO round that follows routing stopped
+in detailed routing (DRT-1231), so the figures below are those of the
+database before it. The clock tree now meets its targets on the extracted
+layout: 280 ps of insertion and 43 ps of skew at SS.
 
-The RTL is frozen at commit fa34977, since no report of runs 4 to 10 called
+The RTL is frozen at commit fa34977, since no report of runs 4 to 13 called
 for a change to it. Its netlist, with scan flops, gives a core
 of 271.24 x 170.64 um and a die of 275.56 x 174.96 um at 52% starting
 utilization and an aspect ratio of 1.6, as the Floorplan section of the
@@ -29,27 +28,37 @@ report, a review or a failing test.
 
 ## Targets
 
+Figures of run 13 come from its sign-off run on the routed database before
+the ECO round (configuration of commit f7fba27, flow of f26df35) and from
+the project's own scripts on the same database.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +0.2 ps after the tree (placement parasitics); -132 ps with global-route parasitics | run 10, 792df71 |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +3.4 ps after the tree (placement parasitics); open until extraction | run 10, 792df71 |
-| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | constrained; `signoff --early` passes sdc, constrained and exceptions | run 4, fa34977 |
-| Clock insertion delay | <= 350 ps | open: 363 ps estimated after the tree, 386 ps with global-route parasitics | run 10, 792df71 |
-| Clock skew, flops and 24 macro clock pins | <= 80 ps | 27.5 ps estimated after the tree, 60 ps with global-route parasitics | run 10, 792df71 |
-| Hold buffers | < 10% of cell area | 3.76% after the tree | run 10, 792df71 |
-| SLVT cells | <= 25% | 9.93% after the tree | run 10, 792df71 |
-| Static IR drop | <= 3% per rail | open: needs a routed layout | |
-| Routing, DRC, LVS, antennas | clean | open: run 7 stalled at 75 routing violations; run 11 left 5,370 after three iterations in 65 minutes and was not finished | runs 7 and 11, 1e4868d and f171a6b |
-| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | bench, 68f76be |
-| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | bench, 68f76be |
-| Coverage | 90% of lines and branches | 100% and 99.7% | bench, 68f76be |
-| Mutants | 85% and 70% | 30 of 30 and 20 of 20 (29 of 30 with `--seed 2`) | bench, 68f76be |
-| Starting utilization, aspect ratio | 52%, 1.6 | 52.4%, 1.590 (core 271.2 x 170.6 um) | run 4, fa34977 |
-| Size | about 50,000 cells | 78,848 cells, 14,422 flops after synthesis | run 4, fa34977 |
-| Scan | 16 chains within 10 flops | 16 chains of 900 or 901 flops; the shift simulation passes on the placed netlist | run 4, 21538d2 |
-| Combinational input-to-output paths | none | none in the synthesized netlist | run 4, fa34977 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -32.4 ps on 15 endpoints (TNS -144.7 ps) | run 13, f7fba27 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | functional -11.4 ps at FF (81 endpoints); scan shift -98.8 ps at SS (76 endpoints at the register port) | run 13, f7fba27 |
+| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | sdc, clocks, constrained and exceptions pass | run 13, f7fba27 |
+| Clock insertion delay | <= 350 ps | 280.0 ps at SS, 190.4 ps at FF (own script) | run 13, 123c6f6 |
+| Clock skew, flops and 24 macro clock pins | <= 80 ps | 42.9 ps at SS, 29.2 ps at FF (own script) | run 13, 123c6f6 |
+| Hold buffers | < 10% of cell area | 3.10% | run 13, 123c6f6 |
+| SLVT cells | <= 25% | 12.70% | run 13, 123c6f6 |
+| Static IR drop | <= 3% per rail | 5.49% on VDD, 4.79% on VSS, at the tag macros | run 13, f7fba27 |
+| Routing, antennas, LVS | clean | routing passes with no violation; LVS passes (metal traced to the cell pins, no device extraction in the kit); the kit has no antenna rules | run 13, f7fba27 |
+| DRC | no class beyond a stock block's | 11 markers of M6.W.3 | run 13, f7fba27 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 655 pins over the slew limit at SS; 9 `scan_in` ports without a buffer | run 13, f7fba27 |
+| Equivalence and RTL match | proved | equiv passes; rtl fails on 1,408 registers without a proved match | run 13, f7fba27 |
+| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | run 13, f7fba27 |
+| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | run 13, f7fba27 |
+| Coverage | 90% of lines and branches | 100% and 99.7% | run 13, f7fba27 |
+| Mutants | 85% and 70% | 100% and 100% | run 13, f7fba27 |
+| Starting utilization, aspect ratio | 52%, 1.6 | 52.4%, 1.590 (core 271.2 x 170.6 um); 56.2% after routing | runs 4 and 13 |
+| Size | about 50,000 cells | 78,828 cells after synthesis, 14,422 flops | run 13, f7fba27 |
+| Scan | 16 chains within 10 flops | 16 chains of 900 or 901 flops; the shift simulation passes on the routed netlist | run 13, 123c6f6 |
+| Combinational input-to-output paths | none | none in the routed netlist | run 13, 123c6f6 |
+| Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 13, 123c6f6 |
 
-Runs are listed in `runs/runs.rst`, and the open sign-off items in
+Runs are listed in `runs/runs.rst`, the last sign-off figures in
+`runs/signoff.csv`, the table of macro clock arrivals in
+`runs/macro_clock_arrivals.rst`, and the open sign-off items in
 `signoff/pending`.
 
 ## Closed and open
@@ -57,22 +66,31 @@ Runs are listed in `runs/runs.rst`, and the open sign-off items in
 Closed: the specification and interface, the review table, the reference
 model, the protocol models, the full RTL (every unit and all 20 macros at
 their specified size), now frozen, the testbench with its coverage and
-mutant bars, the constraints of both modes, the flow through detailed
-placement, where setup is met at the slow corner with estimated parasitics
-(run 4), and the project's own checks (clock insertion and skew with the
-table of macro clock arrivals, hold-buffer area, SLVT share, utilization,
-feedthrough, four-state simulation, scan shift through every chain), each
-seen to fail on its bad input. CI holds the placed design to the floorplan
-and scan targets and runs `signoff --early` on it.
+mutant bars, the constraints of both modes, the flow from synthesis to a
+routed GDS with no routing violation (run 13), the clock tree within its
+insertion and skew limits on the extracted layout, and the project's own
+checks (clock insertion and skew with the table of macro clock arrivals,
+hold-buffer area, SLVT share, utilization, feedthrough, four-state
+simulation, scan shift through every chain), each seen to fail on its bad
+input. CI holds the placed design to the floorplan and scan targets and runs
+`signoff --early` on it.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- a routed layout, the GDS, the ECO stage and the hand-off views, and with
-  them every target that needs them: setup and hold after extraction, clock
-  insertion and skew, IR drop, and the layout and deck checks;
-- the clock insertion delay, 13 ps over its limit in the estimate of run 10;
-- setup with global-route parasitics (-132 ps in run 10), which the extracted
-  layout has to confirm or clear;
+- the ECO round on the routed database, which stopped with DRT-1231 in
+  run 13; the retry it now makes has not yet run on the design;
+- setup (-32.4 ps) and hold (-11.4 ps functional, -98.8 ps in shift) on the
+  database before the ECO round, which repairs both;
+- static IR drop of 5.49% at the tag macros. The sign-off run adds the
+  stated macro powers to the fakeram Liberty's own, 2.83 mW for a 32x46 macro
+  and 5.51 mW for a 128x64 macro against the 0.5 and 1.5 mW that the
+  requirements give for IR analysis, and the grid there is thin;
+- 11 DRC markers of M6.W.3, likely from the double-width clock rule on M6;
+- slew on 655 pins before the ECO round, and 9 `scan_in` ports without a
+  port buffer, since the chains are stitched after the flow buffers the ports;
+- the rtl check, whose proof leaves 1,408 registers unmatched although equiv
+  and the gate-level bench pass;
+- the hand-off views, which `make handoff` builds from the ECO database;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
   table at its smallest accepted size of 48 entries;
 - back-to-back samples of four probes or fewer, which run at 8 texels per
@@ -117,7 +135,10 @@ sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make model` | The protocol models (outside CI) |
 
 Every stage runs on `NUM_CORES=8` threads, and its results depend on that
-number. A stage runs again when the content of its inputs changes.
+number. A stage runs again when the content of its inputs changes. The
+database before the ECO round is judged with
+`signoff run signoff/texel_cache.toml -D variant=base` and
+`make -f mk/own_checks.mk own-checks`, whose default is that database.
 
 ## Test
 

@@ -505,5 +505,17 @@ requirements give for IR analysis. The worst drop sits on the tag macros,
 whose share is thus overstated, and the grid around them is thin as well.
 Both are open.
 
-The ECO round of 9086281 ran again after this sign-off run; its result is
-recorded below when it has one.
+The ECO round of 9086281 then ran again on the same database. Its repairs
+gave +24.2 ps of setup and +5.0 ps of hold before rerouting (estimated for the
+changed nets), and the shift round inserted 177 hold buffers. Detailed
+routing of the 2,862 changed nets stopped again on the same pin:
+
+::
+
+   [ERROR DRT-1231] Pin u_texel_output.g_lane\[2\].output_data\[29\]$_DFF_P_/SI does not have access point
+   eco: detailed routing stopped with DRT-1231, 75 nets cleared, attempt 2
+
+The second attempt routed from the start, with 14,434 violations after its
+first iteration (about 20 minutes), and was stopped in its second iteration at
+7,994 violations, since the session had no time left for it and a sign-off
+run. The ECO stage has no database yet.

@@ -78,7 +78,8 @@ input. CI holds the placed design to the floorplan and scan targets and runs
 Open, each with its figure in `signoff/pending`:
 
 - the ECO round on the routed database, which stopped with DRT-1231 in
-  run 13; the retry it now makes has not yet run on the design;
+  run 13; its retry restarted routing and was stopped for time in the second
+  iteration, so no ECO database exists yet;
 - setup (-32.4 ps) and hold (-11.4 ps functional, -98.8 ps in shift) on the
   database before the ECO round, which repairs both;
 - static IR drop of 5.49% at the tag macros. The sign-off run adds the

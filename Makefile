@@ -19,9 +19,11 @@ ORFS_VARS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS)
 OPENROAD := openroad -no_splash -threads $(NUM_CORES)
+MACRO_SHAPES := fakeram_256x128 fakeram_32x46 fakeregfile_128x64
+MACRO_VIEWS := $(foreach shape,$(MACRO_SHAPES),build/macros/$(shape).lib)
 
 .PHONY: all synth floorplan global-place place report image cts route final ci-flow test \
-	check-floorplan check-floorplan-bad early signoff-front FORCE
+	check-floorplan check-floorplan-bad early signoff-front macro-views FORCE
 
 all: place
 
@@ -108,10 +110,20 @@ check-floorplan-bad:
 		grep "FAIL $$item:" $(WORK_HOME)/check_floorplan_bad.log || \
 		{ echo "check_floorplan.py missed $$item in tests/cases/floorplan_bad.def" >&2; exit 1; }; done
 
-early: $(RESULTS)/3_3_place_gp.odb
+# macro views for sign-off
+# The requirements give each macro shape an estimated power for IR analysis,
+# and sign-off adds it to the Liberty's own, so the views carry no power of
+# their own. Their timing is the kit's.
+macro-views: $(MACRO_VIEWS)
+
+build/macros/%.lib: flow/macro_views.py
+	@mkdir -p build/macros
+	python3 flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+early: $(RESULTS)/3_3_place_gp.odb $(MACRO_VIEWS)
 	signoff run signoff/texel_cache.toml --early $(RESULTS)/3_3_place_gp.odb
 
-signoff-front:
+signoff-front: $(MACRO_VIEWS)
 	signoff run signoff/texel_cache.toml --only lock,design,bench,coverage,mutants --out build/signoff/front
 
 model-test:

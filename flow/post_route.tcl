@@ -1,3 +1,28 @@
+# repair on the global routes
+# Run 13 went to detailed routing with the placement estimate's repair alone,
+# and read 655 slew pins over the limit and -32.4 ps of setup once extracted.
+# The setup and slew margins cover the step from global routes to extraction.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware
+
+# Setup is repaired with scan shift off, and hold with scan_en free, as after
+# the clock tree.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # antennas
 repair_antennas -ratio_margin 30 -iterations 5
 check_placement -verbose

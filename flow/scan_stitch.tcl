@@ -58,6 +58,8 @@ foreach region $regions {
 }
 
 # stitching
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
 set chain 0
 foreach order $chains {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -67,6 +69,19 @@ foreach order $chains {
         set net [odb::dbNet_create $block "scan_in_$chain"]
         $scan_in connect $net
     }
+
+    # port buffer
+    # The flow buffers the ports before placement, while the scan inputs are
+    # still open, so each gets its buffer here, beside its pin.
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm Y] connect $net
+    set pin [$scan_in getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     foreach inst $order {
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]

@@ -27,7 +27,9 @@ CTS_VARS := \
 ROUTE_CORES := 14
 # The trunk and H-tree nets ran mostly on M4 and M5 in run 12, at a single
 # width and half again the resistance of M6 and M7. Resistance-aware layer
-# assignment puts them on M6 and M7, where their rule doubles the width.
+# assignment puts them on M6 and M7, where their rule widens them.
+# The stock repair after global routing sees the scan paths into the register
+# clock, so flow/post_route.tcl repairs in its place.
 ROUTE_VARS := \
 	ENABLE_RESISTANCE_AWARE=1 \
 	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route.tcl \
@@ -132,7 +134,7 @@ routed-image: $(ECO_RESULTS)/6_final.gds
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 
-signoff: $(ECO_RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds $(MACRO_VIEWS)
 	status=0; \
 	signoff run signoff/texel_cache.toml -j $(NUM_CORES) -D work=$(patsubst $(CURDIR)/%,%,$(WORK_HOME)) \
 		--out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \

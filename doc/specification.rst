@@ -346,6 +346,16 @@ Signal routing uses M2 to M7. M8 and M9 belong to the chip grid. The block
 grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
 block's supply pins. The macros' M4 supply pins are joined by M5 straps.
 
+For IR analysis each 256x128 macro counts 3.0 mW, each 128x64 macro 1.5 mW
+and each 32x46 macro 0.5 mW, and the supply is fed where the chip's M8
+straps cross the M7 straps. The kit's Liberty views of the fake macros carry
+placeholder internal and leakage power of their own (2.83 mW for a 32x46
+macro in the workload), and sign-off adds the stated figure to whatever the
+view holds. Sign-off therefore reads macro views without that power,
+written from the kit's views by ``flow/macro_views.py`` with the timing
+unchanged, so that the stated figures stand alone. On the layout of run 13
+the peak drop was 5.49% with the kit's power added and 1.63% without it.
+
 Clock tree
 ----------
 
@@ -355,10 +365,12 @@ H-tree of two levels: four branch buffers and 16 tap buffers. Each tap drives
 a small H to four quadrant buffers, so that a quadrant buffer serves a region
 of about 34 x 21 um. The trunk and H-tree buffers (BUFx24 at the centre,
 BUFx16f elsewhere) are placed by ``flow/cts.tcl`` at the points of the H.
-Their nets carry a non-default rule of double width and spacing on M6 and M7,
-and the global router's resistance-aware layer assignment keeps them on those
-layers. M4 and M5 take rectangles only, so a wide wire there breaks the rule
-at every bend.
+Their nets carry a non-default rule of three times the minimum width and
+twice the spacing on M6 and M7, and the global router's resistance-aware
+layer assignment keeps them on those layers. M4 and M5 take rectangles only,
+so a wide wire there breaks the rule at every bend. The kit's rules forbid
+short M6 and M7 pieces whose width is an even multiple of the minimum, so the
+width is an odd multiple.
 
 A quadrant buffer drives the clock gates of its region and the leaf buffers
 of its ungated registers. Every clock gate of the RTL is copied so that each

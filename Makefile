@@ -37,7 +37,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) flow/config.mk flow/synth.mk)
+	$(call stamp,$(RTL_FILES) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl)
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$< constraints/func.sdc flow/floorplan.mk flow/floorplan.py flow/scan_replace.tcl flow/nonscan.txt flow/pdn.tcl flow/route.mk)

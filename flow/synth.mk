@@ -4,3 +4,4 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl

@@ -32,28 +32,28 @@ module probe_walk (
   // sample setup
   logic        setup_valid;
   logic        setup_take;
-  logic [21:0] setup_twice_u;
-  logic [21:0] setup_twice_v;
+  logic [20:0] setup_center_u;
+  logic [20:0] setup_center_v;
   logic [15:0] setup_span_u;
   logic [15:0] setup_span_v;
-  logic [15:0] setup_offset_u [4];
-  logic [15:0] setup_offset_v [4];
-  logic [15:0] setup_stride_u;
-  logic [15:0] setup_stride_v;
+  logic [11:0] setup_step_u;
+  logic [11:0] setup_step_v;
+  logic [13:0] setup_triple_u;
+  logic [13:0] setup_triple_v;
   logic [3:0]  setup_count;
   logic [57:0] setup_texture;
   logic        setup_clk;
 
   // group generator
   logic        group_valid;
-  logic [22:0] group_u [4];
-  logic [22:0] group_v [4];
-  logic [15:0] group_stride_u;
-  logic [15:0] group_stride_v;
+  logic [22:1] group_u [4];
+  logic [22:1] group_v [4];
+  logic [11:0] group_step_u;
+  logic [11:0] group_step_v;
   logic [3:0]  group_remaining;
   logic [57:0] group_texture;
   logic        group_last;
-  logic [3:0]  group_lanes;
+  logic [3:1]  group_lanes;
   logic        group_load;
   logic        group_step;
   logic        group_reload;
@@ -61,7 +61,7 @@ module probe_walk (
 
   // coordinates
   logic        coord_valid;
-  logic [3:0]  coord_lanes;
+  logic [3:1]  coord_lanes;
   logic        coord_last;
   logic [11:0] coord_xa [4];
   logic [11:0] coord_xb [4];
@@ -74,14 +74,14 @@ module probe_walk (
 
   // tiles
   logic        tile_valid;
-  logic [3:0]  tile_lanes;
+  logic [3:1]  tile_lanes;
   logic        tile_last;
   logic [11:0] tile_x [8];
   logic [11:0] tile_y [8];
   logic [7:0]  tile_fx [4];
   logic [7:0]  tile_fy [4];
-  logic [7:0]  tile_x_equal [8];
-  logic [7:0]  tile_y_equal [8];
+  logic [27:0] tile_x_equal;
+  logic [27:0] tile_y_equal;
   logic [11:0] tile_product_low [8];
   logic [11:0] tile_product_high [8];
   logic [15:0] tile_product [8];
@@ -111,7 +111,12 @@ module probe_walk (
   logic [7:0]  out_column [4];
   logic [3:0]  out_morton [4];
   logic [24:0] out_base;
-  logic [63:0] out_record [4];
+  logic        out_final;
+  logic        out_last;
+  logic [2:0]  out_uses [4];
+  logic [3:0]  out_quads [4];
+  logic [32:1] out_probe [4];
+  logic [3:1]  out_lanes;
   logic        out_clk;
 
   // request register
@@ -168,26 +173,19 @@ module probe_walk (
   );
 
   always_ff @(posedge setup_clk) begin
-    setup_twice_u <= {request[78:58], 1'b0};
-    setup_twice_v <= {request[99:79], 1'b0};
+    setup_center_u <= request[78:58];
+    setup_center_v <= request[99:79];
     setup_span_u <= count * step_u;
     setup_span_v <= count * step_v;
-    setup_offset_u[0] <= 16'd0;
-    setup_offset_v[0] <= 16'd0;
-    setup_offset_u[1] <= step_u <<< 1;
-    setup_offset_v[1] <= step_v <<< 1;
-    setup_offset_u[2] <= step_u <<< 2;
-    setup_offset_v[2] <= step_v <<< 2;
-    setup_offset_u[3] <= (step_u <<< 1) + (step_u <<< 2);
-    setup_offset_v[3] <= (step_v <<< 1) + (step_v <<< 2);
-    setup_stride_u <= step_u <<< 3;
-    setup_stride_v <= step_v <<< 3;
+    setup_step_u <= request[111:100];
+    setup_step_v <= request[123:112];
+    setup_triple_u <= 14'(step_u + (step_u <<< 1));
+    setup_triple_v <= 14'(step_v + (step_v <<< 1));
     setup_count <= request[127:124];
     setup_texture <= request[57:0];
   end
 
   // group generator
-  assign group_lanes[0] = 1'b1;
   assign group_lanes[1] = group_remaining >= 4'd1;
   assign group_lanes[2] = group_remaining >= 4'd2;
   assign group_lanes[3] = group_remaining >= 4'd3;
@@ -217,20 +215,43 @@ module probe_walk (
     .gated_clk (group_clk)
   );
 
+  // lane offsets of 0, 2, 4 and 6 steps
+  logic signed [22:0] offset_u [4];
+  logic signed [22:0] offset_v [4];
+  logic signed [22:0] start_u [4];
+  logic signed [22:0] start_v [4];
+
+  always_comb begin
+    offset_u[0] = 23'sd0;
+    offset_v[0] = 23'sd0;
+    offset_u[1] = 23'($signed(setup_step_u)) <<< 1;
+    offset_v[1] = 23'($signed(setup_step_v)) <<< 1;
+    offset_u[2] = 23'($signed(setup_step_u)) <<< 2;
+    offset_v[2] = 23'($signed(setup_step_v)) <<< 2;
+    offset_u[3] = 23'($signed(setup_triple_u)) <<< 1;
+    offset_v[3] = 23'($signed(setup_triple_v)) <<< 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      start_u[lane] = 23'($signed({setup_center_u, 1'b0})) - 23'($signed(setup_span_u)) + offset_u[lane];
+      start_v[lane] = 23'($signed({setup_center_v, 1'b0})) - 23'($signed(setup_span_v)) + offset_v[lane];
+    end
+  end
+
+  // bit 0 of a coordinate is never read, and the lane offsets and the stride
+  // are even, so it carries nothing into the bits above and is not stored
   always_ff @(posedge group_clk) begin
     if (group_reload) begin
       for (int lane = 0; lane < 4; lane++) begin
-        group_u[lane] <= 23'($signed(setup_twice_u)) - 23'($signed(setup_span_u)) + 23'($signed(setup_offset_u[lane]));
-        group_v[lane] <= 23'($signed(setup_twice_v)) - 23'($signed(setup_span_v)) + 23'($signed(setup_offset_v[lane]));
+        group_u[lane] <= start_u[lane][22:1];
+        group_v[lane] <= start_v[lane][22:1];
       end
-      group_stride_u <= setup_stride_u;
-      group_stride_v <= setup_stride_v;
+      group_step_u <= setup_step_u;
+      group_step_v <= setup_step_v;
       group_remaining <= setup_count;
       group_texture <= setup_texture;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        group_u[lane] <= group_u[lane] + 23'($signed(group_stride_u));
-        group_v[lane] <= group_v[lane] + 23'($signed(group_stride_v));
+        group_u[lane] <= group_u[lane] + (22'($signed(group_step_u)) <<< 2);
+        group_v[lane] <= group_v[lane] + (22'($signed(group_step_v)) <<< 2);
       end
       group_remaining <= group_remaining - 4'd4;
     end
@@ -301,6 +322,11 @@ module probe_walk (
   logic [11:0] coord_x [8];
   logic [11:0] coord_y [8];
 
+  // a tile compare is stored once for each pair of coordinates
+  function automatic int pair_index(input int first, input int second);
+    pair_index = first * 7 - first * (first - 1) / 2 + second - first - 1;
+  endfunction
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       coord_x[2 * lane] = coord_xa[lane];
@@ -312,9 +338,9 @@ module probe_walk (
 
   always_ff @(posedge tile_clk) begin
     for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        tile_x_equal[i][j] <= coord_x[i][11:2] == coord_x[j][11:2];
-        tile_y_equal[i][j] <= coord_y[i][11:2] == coord_y[j][11:2];
+      for (int j = i + 1; j < 8; j++) begin
+        tile_x_equal[pair_index(i, j)] <= coord_x[i][11:2] == coord_x[j][11:2];
+        tile_y_equal[pair_index(i, j)] <= coord_y[i][11:2] == coord_y[j][11:2];
       end
       tile_product_low[i] <= coord_y[i][7:4] * coord_texture[32:25];
       tile_product_high[i] <= coord_y[i][11:8] * coord_texture[32:25];
@@ -346,6 +372,26 @@ module probe_walk (
   assign pass_final = pending_next == 16'd0;
   assign front_move = ~tile_valid | (pass_load & pass_final);
 
+  logic [7:0] same_x [8];
+  logic [7:0] same_y [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (i == j) begin
+          same_x[i][j] = 1'b1;
+          same_y[i][j] = 1'b1;
+        end else if (i < j) begin
+          same_x[i][j] = tile_x_equal[pair_index(i, j)];
+          same_y[i][j] = tile_y_equal[pair_index(i, j)];
+        end else begin
+          same_x[i][j] = tile_x_equal[pair_index(j, i)];
+          same_y[i][j] = tile_y_equal[pair_index(j, i)];
+        end
+      end
+    end
+  end
+
   always_comb begin
     logic [15:0] same_line [16];
     logic [1:0]  texel_bank [16];
@@ -353,7 +399,7 @@ module probe_walk (
     for (int s = 0; s < 16; s++) begin
       texel_bank[s] = {tile_y[2 * (s / 4) + (s % 4) / 2][2], tile_x[2 * (s / 4) + s % 2][2]};
       for (int r = 0; r < 16; r++) begin
-        same_line[s][r] = tile_x_equal[2 * (s / 4) + s % 2][2 * (r / 4) + r % 2] & tile_y_equal[2 * (s / 4) + (s % 4) / 2][2 * (r / 4) + (r % 4) / 2];
+        same_line[s][r] = same_x[2 * (s / 4) + s % 2][2 * (r / 4) + r % 2] & same_y[2 * (s / 4) + (s % 4) / 2][2 * (r / 4) + (r % 4) / 2];
       end
     end
 
@@ -417,7 +463,7 @@ module probe_walk (
     if (core_reset) begin
       tile_pending <= 16'd0;
     end else if (front_move) begin
-      tile_pending <= {{4{coord_lanes[3]}}, {4{coord_lanes[2]}}, {4{coord_lanes[1]}}, {4{coord_lanes[0]}}} & {16{coord_valid}};
+      tile_pending <= {{4{coord_lanes[3]}}, {4{coord_lanes[2]}}, {4{coord_lanes[1]}}, 4'b1111} & {16{coord_valid}};
     end else if (pass_load) begin
       tile_pending <= pending_next;
     end
@@ -447,27 +493,29 @@ module probe_walk (
       out_column[b] <= bank_column[b];
       out_morton[b] <= bank_morton[b];
     end
+    out_final <= pass_final;
+    out_last <= tile_last & pass_final;
+    out_lanes <= tile_lanes;
     for (int lane = 0; lane < 4; lane++) begin
-      out_record[lane] <= {
-        6'd0,
-        tile_last & pass_final,
-        pass_final,
-        bank_uses[lane],
-        bank_quads[lane],
-        8'd0,
-        7'd0,
-        bank_active[lane],
+      out_uses[lane] <= bank_uses[lane];
+      out_quads[lane] <= bank_quads[lane];
+      out_probe[lane] <= {
         pass_texels[4 * lane +: 4],
         tile_y[2 * lane + 1][2:0],
         tile_y[2 * lane][2:0],
         tile_x[2 * lane + 1][2:0],
         tile_x[2 * lane][2:0],
         tile_fy[lane],
-        tile_fx[lane],
-        tile_lanes[lane]
+        tile_fx[lane]
       };
     end
   end
+
+  // probe records, with the fields that are the same in every lane stored once
+  // and lane 0 always valid
+  logic [3:0] record_lanes;
+
+  assign record_lanes = {out_lanes, 1'b1};
 
   // line address
   assign walk_valid = out_valid;
@@ -478,7 +526,7 @@ module probe_walk (
 
     assign block = out_base + 25'(out_product[b]) + 25'(out_column[b]);
     assign walk_line[b] = {block, out_morton[b]};
-    assign walk_record[b] = out_record[b];
+    assign walk_record[b] = {6'd0, out_last, out_final, out_uses[b], out_quads[b], 15'd0, out_active[b], out_probe[b], record_lanes[b]};
   end
 
   // status

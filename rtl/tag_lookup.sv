@@ -36,11 +36,16 @@ module tag_lookup (
   output logic [2:0]            event_lookups
 );
 
-  // a ring slot holds the active bits, four lines and four record templates
+  // a ring slot holds the active bits, four lines and the record fields that
+  // the walk fills: per lane the uses, quads and probe, then the valid bits of
+  // lanes 1 to 3 and the pass flags once
   localparam int LINE_LOW = 4;
   localparam int RECORD_LOW = 4 + 4 * 29;
-  localparam int SLOT_BITS = 4 + 4 * 29 + 4 * 64;
-  localparam int USES_LOW = 53;
+  localparam int FIELD_BITS = 39;
+  localparam int LANES_LOW = RECORD_LOW + 4 * FIELD_BITS;
+  localparam int FLAGS_LOW = LANES_LOW + 3;
+  localparam int SLOT_BITS = FLAGS_LOW + 2;
+  localparam int USES_LOW = 36;
 
   // pass ring
   logic [SLOT_BITS-1:0] ring [4];
@@ -62,7 +67,7 @@ module tag_lookup (
   logic [1:0]      stage7_index;
   logic [3:0][2:0] stage7_uses;
   logic [1:0]      stage8_index;
-  logic [255:0]    decide_records;
+  logic [SLOT_BITS-1:0] decide_slot;
   logic            stage7_clk;
   logic            stage8_clk;
 
@@ -82,7 +87,20 @@ module tag_lookup (
   assign ring_used = tail - commit;
   assign walk_take = ring_used != 3'd4;
   assign ring_write = walk_take & walk_valid;
-  assign walk_slot = {walk_record, walk_line, walk_active};
+
+  // lane bit 33 repeats the active bit, lane 0 is always valid, and the rest
+  // of the record is zero or the same in every lane, so none of it is stored
+  always_comb begin
+    walk_slot[LINE_LOW-1:0] = walk_active;
+    walk_slot[RECORD_LOW-1:LINE_LOW] = walk_line;
+    for (int lane = 0; lane < 4; lane++) begin
+      walk_slot[RECORD_LOW + FIELD_BITS * lane +: FIELD_BITS] = {walk_record[lane][55:49], walk_record[lane][32:1]};
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      walk_slot[LANES_LOW + lane - 1] = walk_record[lane][0];
+    end
+    walk_slot[FLAGS_LOW +: 2] = walk_record[0][57:56];
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -153,7 +171,7 @@ module tag_lookup (
     stage7_active <= issue_active;
     for (int bank = 0; bank < 4; bank++) begin
       stage7_line[bank] <= issue_slot[LINE_LOW + 29 * bank +: 29];
-      stage7_uses[bank] <= issue_slot[RECORD_LOW + 64 * bank + USES_LOW +: 3];
+      stage7_uses[bank] <= issue_slot[RECORD_LOW + FIELD_BITS * bank + USES_LOW +: 3];
     end
   end
 
@@ -171,10 +189,22 @@ module tag_lookup (
     decide_uses <= stage7_uses;
   end
 
-  assign decide_records = ring[stage8_index][SLOT_BITS-1:RECORD_LOW];
+  // records rebuilt from the slot
+  assign decide_slot = ring[stage8_index];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_record
-    assign decide_record[bank] = decide_records[64 * bank +: 64];
+    logic [FIELD_BITS-1:0] fields;
+    logic                  lane_valid;
+
+    assign fields = decide_slot[RECORD_LOW + FIELD_BITS * bank +: FIELD_BITS];
+
+    if (bank == 0) begin : g_first
+      assign lane_valid = 1'b1;
+    end else begin : g_other
+      assign lane_valid = decide_slot[LANES_LOW + bank - 1];
+    end
+
+    assign decide_record[bank] = {6'd0, decide_slot[FLAGS_LOW +: 2], fields[38:32], 15'd0, decide_slot[bank], fields[31:0], lane_valid};
   end
 
   // one tag bank per lookup

@@ -32,6 +32,7 @@ module probe_queue #(
   localparam int LINE_VALID = 33;
   localparam int ENTRY_LOW = 34;
   localparam int WORD_LOW = 41;
+  localparam int INDEX_WIDTH = $clog2(PIN_ENTRIES) - 2;
 
   logic [255:0] commit_record;
   logic         head_move;
@@ -143,8 +144,36 @@ module probe_queue #(
     .gated_clk (write_clk)
   );
 
+  // the lane number, the lane 0 valid bit and the zero bits are driven into
+  // the macros as constants, and the pass flags are stored once
+  logic [3:0][47:0]            write_fields;
+  logic [3:0][INDEX_WIDTH-1:0] write_index;
+  logic [3:1]                  write_lane_valid;
+  logic [1:0]                  write_flags;
+
   always_ff @(posedge write_clk) begin
-    write_record <= commit_record;
+    for (int lane = 0; lane < 4; lane++) begin
+      write_fields[lane] <= {commit_record[64 * lane + WORD_LOW +: 15], commit_record[64 * lane + 1 +: 33]};
+      write_index[lane] <= commit_record[64 * lane + ENTRY_LOW + 2 +: INDEX_WIDTH];
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      write_lane_valid[lane] <= commit_record[64 * lane];
+    end
+    write_flags <= commit_record[56 +: 2];
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_write
+    logic       lane_valid;
+    logic [6:0] entry;
+
+    if (lane == 0) begin : g_first
+      assign lane_valid = 1'b1;
+    end else begin : g_other
+      assign lane_valid = write_lane_valid[lane];
+    end
+
+    assign entry = 7'({write_index[lane], 2'(lane)});
+    assign write_record[64 * lane +: 64] = {6'd0, write_flags, write_fields[lane][47:33], entry, write_fields[lane][32:0], lane_valid};
   end
 
   // queue read: a row that could not move into the head is read again, because

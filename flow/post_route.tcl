@@ -14,7 +14,9 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -verbose
+# The hold repair of run 14 stalled for hundreds of iterations on one scan
+# input 0.02 ps short of its margin, so the iterations are bounded.
+repair_timing -hold -hold_margin 5 -max_iterations 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware

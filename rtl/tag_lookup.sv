@@ -90,17 +90,15 @@ module tag_lookup (
 
   // lane bit 33 repeats the active bit, lane 0 is always valid, and the rest
   // of the record is zero or the same in every lane, so none of it is stored
-  always_comb begin
-    walk_slot[LINE_LOW-1:0] = walk_active;
-    walk_slot[RECORD_LOW-1:LINE_LOW] = walk_line;
-    for (int lane = 0; lane < 4; lane++) begin
-      walk_slot[RECORD_LOW + FIELD_BITS * lane +: FIELD_BITS] = {walk_record[lane][55:49], walk_record[lane][32:1]};
-    end
-    for (int lane = 1; lane < 4; lane++) begin
-      walk_slot[LANES_LOW + lane - 1] = walk_record[lane][0];
-    end
-    walk_slot[FLAGS_LOW +: 2] = walk_record[0][57:56];
+  logic [3:0][FIELD_BITS-1:0] walk_fields;
+  logic [3:1]                 walk_lane_valid;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_walk
+    assign walk_fields[lane] = {walk_record[lane][55:49], walk_record[lane][32:1]};
   end
+
+  assign walk_lane_valid = {walk_record[3][0], walk_record[2][0], walk_record[1][0]};
+  assign walk_slot = {walk_record[0][57:56], walk_lane_valid, walk_fields, walk_line, walk_active};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

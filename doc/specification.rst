@@ -316,9 +316,13 @@ asks for 46,283 um2 of core, which at an aspect ratio of 1.6 is 272.1 x
 M4 tracks share, ``flow/floorplan.py`` sizes the core at 271.24 x 170.64 um
 (aspect 1.59) and
 the die at 275.56 x 174.96 um, which the floorplan check reads as 52.4%
-utilization with the tap cells. The RTL is frozen at commit fa34977, whose
-netlist this is, so the outline stays as derived here. A later change of the
-RTL needs a reason from a report, a review or a failing test.
+utilization with the tap cells. The RTL was frozen at commit fa34977, whose
+netlist this is. The rtl check of run 13 then found registers that hold only
+constants or copies of other registers, which synthesis removes, and commits
+fe5bfeb, e88295d, 24037d0 and 0040256 store none of them. The new netlist has
+the same 14,421 flops and 31 um2 more cell area before scan, so the outline
+stays as derived here, and the RTL is frozen at 0040256. A later change of
+the RTL needs a reason from a report, a review or a failing test.
 
 ::
 

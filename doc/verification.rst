@@ -111,7 +111,7 @@ Four-state simulation
 both resets applied and released, during idle cycles and one sample with two
 misses. It fails if any control output (``req_ready``, ``tex_valid``,
 ``tex_lanes``, ``tex_last``, ``l2_req_valid``, ``l2_fill_ready``, ``reg_ack``)
-is unknown at a rising edge after the reset. It passes on fa34977, and its
+is unknown at a rising edge after the reset. It passes on 0040256, and its
 self-test shows it failing on a top whose ``tex_valid`` is never reset.
 
 Scan shift simulation

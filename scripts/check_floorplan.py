@@ -322,6 +322,13 @@ def check_scan(block, exclusions):
         while True:
             if end.getNet() is not None and end.getNet().getName() == net.getName():
                 break
+            sinks = [it for it in net.getITerms() if it.isInputSignal()]
+            if len(sinks) == 1 and sinks[0].getInst().getMaster().getName().startswith("BUF"):
+                net = sinks[0].getInst().findITerm("Y").getNet()
+                if net is None:
+                    problems.append(f"chain {chain} ends at {sinks[0].getInst().getName()} without an output")
+                    break
+                continue
             following = [it for it in net.getITerms() if it.getMTerm().getName() == "SI"]
             if len(following) != 1:
                 problems.append(f"chain {chain} breaks after {length} flops")

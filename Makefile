@@ -29,11 +29,13 @@ all: place
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so each
-# stage reruns on a change of content and never on a change of date.
+# stage reruns on a change of content and never on a change of date. Each
+# make writes its hash to a file of its own: three makes started together
+# once shared one, and a torn hash sent the flow back to synthesis.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ echo '$(ORFS_VARS)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	@new=$@.$$$$; { echo '$(ORFS_VARS)'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@) changed"; fi
 endef
 
 $(STAMPS)/synth.sha: FORCE

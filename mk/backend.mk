@@ -51,8 +51,8 @@ BACKEND := $(ORFS) $(BACKEND_VARS)
 # content stamps of the later stages
 define backend_stamp
 	@mkdir -p $(STAMPS)
-	@{ echo '$(ORFS_VARS) $(BACKEND_VARS) $(ROUTE_CORES)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	@new=$@.$$$$; { echo '$(ORFS_VARS) $(BACKEND_VARS) $(ROUTE_CORES)'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@) changed"; fi
 endef
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE

@@ -57,9 +57,21 @@ foreach region $regions {
     lappend chains $order
 }
 
+# a buffer beside a port's pin, inside the core
+proc port_buffer {name port} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set pin [$port getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # stitching
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set core [$block getCoreArea]
 set chain 0
 foreach order $chains {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -73,15 +85,10 @@ foreach order $chains {
     # port buffer
     # The flow buffers the ports before placement, while the scan inputs are
     # still open, so each gets its buffer here, beside its pin.
-    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    set buffer [port_buffer "scan_in_buffer_$chain" $scan_in]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
     [$buffer findITerm Y] connect $net
-    set pin [$scan_in getBBox]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     foreach inst $order {
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]
@@ -104,6 +111,12 @@ foreach order $chains {
             }
         }
     }
+    # The output buffer of the flow stays on the tie net, so the port gets
+    # a buffer of its own as well.
+    set buffer [port_buffer "scan_out_buffer_$chain" $scan_out]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+    [$buffer findITerm Y] connect $net
     $scan_out connect $net
     utl::report "scan: chain $chain has [llength $order] flops"
     incr chain

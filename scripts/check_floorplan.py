@@ -319,8 +319,13 @@ def check_scan(block, exclusions):
             continue
         net = start.getNet()
         length = 0
+        last = {end.getNet().getName()} if end.getNet() is not None else set()
+        for it in end.getNet().getITerms() if end.getNet() is not None else []:
+            if it.isOutputSignal() and it.getInst().getMaster().getName().startswith("BUF"):
+                if it.getInst().findITerm("A").getNet() is not None:
+                    last.add(it.getInst().findITerm("A").getNet().getName())
         while True:
-            if end.getNet() is not None and end.getNet().getName() == net.getName():
+            if net.getName() in last:
                 break
             sinks = [it for it in net.getITerms() if it.isInputSignal()]
             if len(sinks) == 1 and sinks[0].getInst().getMaster().getName().startswith("BUF"):

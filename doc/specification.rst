@@ -370,11 +370,12 @@ a small H to four quadrant buffers, so that a quadrant buffer serves a region
 of about 34 x 21 um. The trunk and H-tree buffers (BUFx24 at the centre,
 BUFx16f elsewhere) are placed by ``flow/cts.tcl`` at the points of the H.
 Their nets carry a non-default rule of three times the minimum width and
-twice the spacing on M6 and M7, and the global router's resistance-aware
-layer assignment keeps them on those layers. M4 and M5 take rectangles only,
-so a wide wire there breaks the rule at every bend. The kit's rules forbid
-short M6 and M7 pieces whose width is an even multiple of the minimum, so the
-width is an odd multiple.
+spacing on M6 and M7, and the global router's resistance-aware layer
+assignment keeps them on those layers. M4 and M5 take rectangles only, so a
+wide wire there breaks the rule at every bend. The kit's rules forbid short
+M6 and M7 pieces whose width is an even multiple of the minimum, so the width
+is an odd multiple, and they ask 72 nm of spacing beside a wire wider than
+33 nm, which twice the minimum spacing does not give.
 
 A quadrant buffer drives the clock gates of its region and the leaf buffers
 of its ungated registers. Every clock gate of the RTL is copied so that each

@@ -258,13 +258,15 @@ foreach iterm $sinks {
     $iterm connect [dict get $quadrants [region_of $x $y 8]]
 }
 
-# triple width and double spacing on the trunk and the H-tree
+# triple width and spacing on the trunk and the H-tree
 # M2 to M5 take rectangles only, and a wide wire's joints there stayed as 75
 # violations that detailed routing never cleared (run 7), so the rule holds on
 # M6 and M7 alone. The kit forbids short M6 and M7 pieces whose width is an
 # even multiple of the minimum (M6.W.3, 11 markers at double width in run 13),
-# so the width is three times the minimum.
-create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
+# so the width is three times the minimum. Beside a wire wider than 33 nm the
+# kit asks 72 nm of spacing, so the rule's spacing is three times the minimum
+# as well (21 spacing markers at twice the minimum in run 14).
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *3}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

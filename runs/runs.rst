@@ -24,6 +24,7 @@ Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  
 11     fa34977     detailed route          +0.2    0           +3.4   0         5,370  26,289     `Run 11`_
 12     fa34977     GDS, extracted          -83.3   -762.1      -38.4  0         0      26,125     `Run 12`_
 13     fa34977     GDS, sign-off run       -32.4   -144.7      -98.8  0         0      26,026     `Run 13`_
+14     0040256     ECO, sign-off run       -3.0    -5.5        -53.1  0         21     26,035     `Run 14`_
 =====  ==========  ======================  ======  ==========  =====  ========  =====  =========  ===========================
 
 Run 1 and 2
@@ -519,3 +520,142 @@ The second attempt routed from the start, with 14,434 violations after its
 first iteration (about 20 minutes), and was stopped in its second iteration at
 7,994 violations, since the session had no time left for it and a sign-off
 run. The ECO stage has no database yet.
+
+Run 14
+------
+
+A clean checkout of commit 0040256 (documents and the floorplan check of
+50a43f3 for the sign-off run), with every fix that the sign-off run of run 13
+called for.
+
+The rtl check of run 13 had left 1,408 registers without a proved match.
+Yosys turned register arrays into memories, merged their word ports into wide
+rows and named the flops by row (``tile_x[1][47]`` for the RTL's
+``tile_x[7][11]``), and it removed registers that held only constants or
+copies of others (``setup_offset_u[0]``, the lane 0 valid bits, the lane
+number in the probe-queue write data, the same flags in every lane of a
+record). Every register behind one of them then failed to match as well.
+Commit 4e62c90 maps register arrays to flops word by word before
+synthesis, so that every flop keeps the array index of the RTL, and fe5bfeb,
+e88295d, 24037d0 and 0040256 store none of the constant or copied bits. The
+check was repeated on the synthesized netlist alone after each change (the
+flow's ``do-1_synth`` database taken as the final one, ``signoff run
+signoff/texel_cache.toml --only rtl,equiv -D variant=synth``):
+
+=====================================  =======  =======  =======
+Figure                                 run 13   fe5bfeb  24037d0
+=====================================  =======  =======  =======
+Registers that differ                  1,408    1        0
+Macro inputs that differ               27       5        0
+RTL registers without a partner        544      9        0
+Netlist registers without a partner    354      0        0
+Flops in the netlist                   14,421   14,421   14,421
+=====================================  =======  =======  =======
+
+The flow took these fixes:
+
+- The trunk and H-tree rule is three times the minimum width on M6 and M7,
+  since the kit flags short pieces at even multiples (M6.W.3).
+- Each scan input gets a port buffer when the chains are stitched.
+- Hold is repaired a second time after the tree with ``test_mode`` and
+  ``scan_en`` at 1, which added 201 hold buffers to the 5,697 of the
+  functional repair.
+- Slew, setup (15 ps margin) and hold (5 ps) are repaired on the global
+  routes before detailed routing, by ``flow/post_route.tcl`` in place of the
+  stock step, which would time the scan paths into the register clock. It
+  inserted 134 buffers for 79 slew violations, repaired 89 setup endpoints
+  and inserted 441 hold buffers, and read +14.5 ps of setup and +4.5 ps of
+  hold afterwards. A first try of this run stalled for over 290 iterations of
+  that hold repair on one scan input 0.02 ps short of its margin, so c8ec29e
+  bounds the iterations.
+- Sign-off reads macro views without the kit's placeholder power
+  (``flow/macro_views.py``), so the IR analysis carries the stated macro
+  powers alone. On the layout of run 13 that took the drop from 5.49% to
+  1.63% (``--only ir``, ``-D variant=base``).
+
+The back end ran unattended from synthesis to the ECO round (about 2 hours
+at 8 threads, detailed routing at 14). Detailed routing converged to no
+violation in six iterations (36 minutes, 38 GB), and the flow's extraction of the routed database
+read -2.4 ps of setup at SS and -10.2 ps of hold at FF (run 13: -32.4 and
+-11.4 ps at sign-off). The ECO round repaired 222 slew violations with 231
+buffers, resized 71 cells for setup (+20.6 ps on its estimate) and inserted
+600 hold buffers, and its shift round found no hold violation. It routed
+1,835 nets again, from 8,575 violations after the first iteration to none
+after the seventh, and the whole round took about 40 minutes. The extracted ECO database read
+-3.0 ps of setup at SS and -11.0 ps of hold at FF: the round's new nets are
+repaired on the placement's wire model, since the extracted parasitics cover
+only the nets that existed (EST-0027 in its log), so its margins were not
+enough.
+
+Three makes started together after the round (picture, hand-off and
+sign-off) tore a shared stamp file, and the flow set off again from
+synthesis, which rewrote the base results up to ``3_2_place_iop.odb`` before
+it was stopped. The later base results, the ECO results and the synthesized
+netlist were left as the run had written them. The picture, the hand-off
+views, the sign-off run and the own checks were then made with the commands
+of their Makefile rules, one after the other, and 3f24c3c gives each make a
+stamp file of its own.
+
+The first sign-off run (configuration of 50a43f3, the pending list of
+run 13) read SIGNOFF FAIL, with the rtl, ir and drc checks failing only on
+their pending rows of run 13, which matched nothing any more, and with a new
+failure of routing:
+
+::
+
+   fail rules/Metal_Spacing/M6: 16 in build/signoff/full/routing/violations.txt: _018330_ and clock_trunk_net at 122.960 87.648 um, ...
+   fail rules/Metal_Spacing/M7: 5 in build/signoff/full/routing/violations.txt: clock_branch_2_net and net24001 at 238.912 55.568 um, ...
+
+The markers lie between the trunk and branch nets and nets of the ECO round.
+The kit asks 72 nm of spacing beside a wire wider than 33 nm, and the rule
+gave 64 nm, which the ECO round's router took as enough. Commit ffe614a
+spaces the rule at three times the minimum for the next run, and lists every
+item that still fails. The sign-off run was then repeated on the same
+database with that list (configuration of ffe614a, about 25 minutes):
+
+::
+
+   SIGNOFF OPEN texel_cache (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.003043 ns (at least 0), u_texel_crossbar.gather_lanes[2]$_DFF_P_/QN to u_texel_crossbar.g_lane[2].g_texel[3].texel_data[24]$_DFF_P_/D; 2 of 31453 endpoints miss, by 0.005452 ns in all
+   fail hold/func/FF: -0.010967 ns (at least 0), u_texel_crossbar.g_bank[1].bank_data[69]$_DFF_P_/QN to u_probe_walk.tile_x[6][3]$_DFF_P_/SI; 4 of 31391 endpoints miss, by 0.01753 ns in all
+   fail hold/shift/SS: -0.053071 ns (at least 0), u_pin_table.miss_queue[59][2]$_DFFE_PP_/QN to u_register_port.reg_rdata[1]$_SDFFE_PN0P_/SI; 29 of 31450 endpoints miss, by 0.8561 ns in all
+   fail slew/func/SS: 20 pins over; worst place14849/A 0.4569 ns (at most 0.32), _092821_/B2 0.456 ns (at most 0.32)
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[12], scan_out[13], scan_out[14]
+   pass drop/VDD: 1.5149 % (at most 3), 10.6 mV at clock_macro_11 (195.318, 33.75)
+   pass registers: 14637 of 14715 registers' next states proved equal to the RTL
+
+==============================  ===========================  ===========================
+Figure                          Run 13 (before the ECO)      Run 14 (after the ECO)
+==============================  ===========================  ===========================
+Setup, SS                       -32.4 ps, 15 endpoints       -3.0 ps, 2 endpoints
+Hold, functional                -11.4 ps at FF, 81           -11.0 ps at FF, 4
+Hold, scan shift                -98.8 ps at SS, 76           -53.1 ps at SS, 29
+Slew over 320 ps, SS            655 pins                     20 pins
+Scan ports without a buffer     9 inputs                     3 outputs
+IR drop, VDD and VSS            5.49%, 4.79%                 1.51%, 1.50%
+DRC, judged rules               11 markers of M6.W.3         none
+Routing, judged rules           none                         21 spacing markers
+rtl check                       1,408 registers, 27 inputs   passes
+Power of the workload           132.6 mW                     65.4 mW
+Clock insertion, skew (SS)      280.0 ps, 42.9 ps            295.3 ps, 51.1 ps
+Hold buffers, SLVT cells        3.10%, 12.70%                3.85%, 11.28%
+==============================  ===========================  ===========================
+
+The power and IR figures of run 14 carry the stated macro powers alone, those
+of run 13 the kit's placeholder power as well. The DRC deck ran on 101 of the
+die's 504 windows, as the command draws them. The own checks on the ECO
+database pass: 295.3 ps of insertion and 51.1 ps of skew at SS (193.9 and
+28.2 ps at FF), 3.85% hold-buffer area, 11.28% SLVT cells, 56.7%
+utilization after routing, no feedthrough, no unknown control output, and a
+clean shift through all 16 chains. ``make handoff`` built the GDS, LEF,
+Liberty and SPEF for each corner, the netlist and the SDC of both modes.
+
+The shift-mode hold misses are scan hops from core flops into the register
+port's flops (``u_pin_table.miss_queue[59][2]`` to
+``u_register_port.reg_rdata[1]`` SI). The repair rounds after the tree and
+in the ECO held ``test_mode`` and ``scan_en`` at 1 under the functional
+constraints and found none of them, so that case analysis does not give the
+clocking of the shift constraints, and the next step is a hold repair under
+``constraints/shift.sdc`` itself. The remaining setup, functional hold and
+slew misses are on nets of the ECO round, whose repair ran without their
+parasitics.

@@ -3,16 +3,16 @@ texel_cache,bench_hit_latency_cycles,15
 texel_cache,bench_texels_per_cycle,16
 texel_cache,bench_workload_end_ns,1281
 texel_cache,bench_workload_start_ns,744
-texel_cache,cell_area_um2,12927.4
+texel_cache,cell_area_um2,13130.6
 texel_cache,core_area_um2,46284.7
 texel_cache,die_area_um2,48212.3
-texel_cache,excepted_endpoints,202
+texel_cache,excepted_endpoints,238
 texel_cache,exceptions,12
-texel_cache,hold_slack_ns,-0.098768
+texel_cache,hold_slack_ns,-0.053071
 texel_cache,max_delays_ns,1
 texel_cache,period_ns,1
-texel_cache,power_mw,132.646
-texel_cache,setup_slack_ns,-0.032443
-texel_cache,synth_cells,78828
-texel_cache,timed_endpoints,64188
-texel_cache,wire_length_um,849681
+texel_cache,power_mw,65.4422
+texel_cache,setup_slack_ns,-0.003043
+texel_cache,synth_cells,79078
+texel_cache,timed_endpoints,64244
+texel_cache,wire_length_um,852044

@@ -654,8 +654,14 @@ The shift-mode hold misses are scan hops from core flops into the register
 port's flops (``u_pin_table.miss_queue[59][2]`` to
 ``u_register_port.reg_rdata[1]`` SI). The repair rounds after the tree and
 in the ECO held ``test_mode`` and ``scan_en`` at 1 under the functional
-constraints and found none of them, so that case analysis does not give the
-clocking of the shift constraints, and the next step is a hold repair under
-``constraints/shift.sdc`` itself. The remaining setup, functional hold and
+constraints and found none of them. A probe of the ECO database in OpenSTA
+(SS, its SPEF) read a worst hold of -53.3 ps at ``reg_rdata[18]`` SI under
+``constraints/shift.sdc`` alone, and +23.9 ps elsewhere with no path into the
+register port's scan inputs under the functional constraints with that case
+analysis, so those hops stay under the hold exceptions between ``clk`` and
+``reg_clk``. Deleting ``reg_clk`` in that session stopped OpenSTA with a
+segmentation fault in ``enqueueRefPinInputDelays``, as reading the shift
+constraints on top did in run 13 (ORD-2018). The next step is a hold repair
+in a session of its own that loads ``constraints/shift.sdc`` alone. The remaining setup, functional hold and
 slew misses are on nets of the ECO round, whose repair ran without their
 parasitics.

@@ -87,7 +87,9 @@ Open, each with its figure in `signoff/pending`:
   whose repairs of new nets ran without their parasitics;
 - scan-shift hold (-53.1 ps) on scan hops into the register port's flops,
   which the hold repairs under case analysis of the functional constraints
-  do not see, so they want a repair under the shift constraints;
+  do not see, because those keep the hops under the hold exceptions between
+  `clk` and `reg_clk`; they want a repair in a session with the shift
+  constraints alone;
 - slew on 20 pins after the ECO round;
 - 3 `scan_out` ports without a port buffer; commit c940bf9 buffers every
   scan output, and no full run has used it yet;

@@ -99,3 +99,72 @@ Second review
      - An asynchronous clear of the ready outputs changes them while running neighbours sample them.
      - Reset assertion is synchronized too, port outputs are cleared synchronously, and the ready outputs fall one cycle before the logic behind them is reset.
      - ``test=core_reset``; ``test=register_reset``
+
+Request buffer
+--------------
+
+The change that lets a request in every cycle was reviewed before its RTL,
+from the requirements and the specification alone, by working the cases of
+back-to-back short and long samples, ``tex_ready`` stalls, a core reset with
+the buffer empty, half full and full, and a request in the first cycle after
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - Back-to-back all-hit samples of four probes are accepted every other cycle and return 8 texels per cycle, against the 16 that the requirements ask for whenever a cycle's probes touch at most four lines in distinct tag banks.
+     - ``probe_walk`` buffers two requests, and ``req_ready`` is high after each edge that leaves at most one, so a request can be accepted every cycle. The interface states the rate for each sample size.
+     - ``test=short_rates``
+   * - T2
+     - note
+     - One-probe samples, accepted every cycle, still return 4 texels per cycle, because a beat carries the probes of one sample.
+     - The interface gives the rate of ``n``-probe samples as ``4n`` texels in ``ceil(n / 4)`` cycles.
+     - ``test=short_rates``
+   * - T3
+     - note
+     - Long samples fill the buffer behind a walking sample, and a walk stall holds the setup stage.
+     - None needed. ``req_ready`` falls at the edge that fills the second entry and rises at the next take, and order is kept.
+     - ``test=backpressure``; ``test=rates``
+   * - T4
+     - note
+     - With a full buffer and a take just before a core reset, ``req_ready`` is high for one cycle and admits a request that the reset then drops.
+     - The interface states that a request accepted at the edge where ``req_ready`` falls is dropped with the samples before it.
+     - ``test=core_reset``
+   * - T5
+     - note
+     - A request in the first cycle after the sweep goes into an empty buffer.
+     - None needed. It reaches the setup stage at the next edge, so the all-hit latency stays at 15 cycles.
+     - ``test=core_reset``; ``test=latency``
+   * - T6
+     - risk
+     - The buffer entries have no reset, so the head multiplexer is unknown until both entries are written.
+     - The setup registers load only when a request is taken, and nothing else decodes the head.
+     - Four-state simulation (``make own-xprop``)
+   * - T7
+     - risk
+     - The head multiplexer adds about 100 ps to the setup stage (estimate).
+     - Synthesis buffers the read pointer. The stage is judged by the slack check of the next full run.
+     - ``signoff`` slack check
+   * - T8
+     - note
+     - The write pointer of the buffer always equals the read pointer XOR the low bit of the count.
+     - The write entry is derived from the read pointer and the count and is not stored.
+     - ``test=short_rates``; rtl check
+   * - T9
+     - note
+     - ``req_valid`` drives the clock-gate enables of the buffer entries, so the sentence that every input but the ready inputs is registered before any logic was inexact (it already drove one gate).
+     - The interface names the valid inputs as clock-gate enables. Their budget is the input budget of the port.
+     - ``signoff`` constrained and slack checks
+   * - T10
+     - note
+     - The buffer adds 129 flops and about 61 um2 (estimate), 0.5% of the cell area.
+     - The outline stays as frozen. The specification states the new counts and starting utilization.
+     - ``scripts/check_floorplan.py``

@@ -10,9 +10,11 @@ a testbench and a reference model from, and the reference model in
 ``model/texel_model.py`` follows it.
 
 Every output is driven by a register. The two ready inputs (``tex_ready`` and
-``l2_req_ready``) drive the load enables of their output registers directly,
-and every other input is registered before any logic, so no combinational path
-runs from an input to an output.
+``l2_req_ready``) drive the load enables of their output registers directly.
+The valid inputs (``req_valid``, ``l2_fill_valid``) drive the clock-gate
+enables of the registers that capture their data, and every other input is
+registered before any logic, so no combinational path runs from an input to an
+output.
 
 Parameters
 ----------
@@ -162,11 +164,14 @@ while every group of four probes touches at most four lines, in four
 different tag banks, and its quads fit a window of 4 x 2 or 2 x 4 aligned
 quads. Every group of a walk within 14 degrees of an axis with steps of at most
 one texel meets this condition. Other groups take a second read cycle or a
-second lookup cycle. A new request is accepted at most every other cycle,
-so back-to-back samples of four probes or fewer return at most 8 texels per
-cycle, while samples of eight probes and more reach 16. The testbench reports
-the sustained rate of back-to-back all-hit 16-probe samples within this
-condition as ``texels_per_cycle``.
+second lookup cycle. A new request can be accepted every cycle, because two
+requests are buffered behind ``req_ready``. A beat carries the probes of one
+sample only, so back-to-back samples of ``n`` probes return ``4n`` texels in
+``ceil(n / 4)`` cycles, which is 16 texels per cycle for 4, 8, 12 and 16 probes
+and 4 texels per cycle (one sample per cycle) for one probe. The testbench
+reports the sustained rate of back-to-back all-hit 16-probe samples within this
+condition as ``texels_per_cycle`` and that of four-probe samples as
+``short_texels_per_cycle``.
 
 L2 port
 -------
@@ -235,7 +240,7 @@ synchronizer misses the first. From the next edge the core domain is held in
 reset. ``tex_valid`` falls then, and the sample whose beats were being
 sent is cut without its ``tex_last``, so the filter unit must discard a partial
 sample when it sees the core reset. Samples accepted before the reset are
-dropped. A request already on ``l2_req_*`` stays there until L2 takes it, and a
+dropped, including one accepted at the edge where ``req_ready`` falls. A request already on ``l2_req_*`` stays there until L2 takes it, and a
 fill already accepted still clears its request's outstanding state. The pin
 table keeps the outstanding state of every request through a core reset, and
 an entry whose request is outstanding is not reused until its fill has been

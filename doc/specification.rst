@@ -25,7 +25,7 @@ Units
 ==================  ==========================================================  ==========================
 Unit                Function                                                    Storage
 ==================  ==========================================================  ==========================
-``probe_walk``      Request register, probe positions, clamp or wrap, tile and  registers
+``probe_walk``      Request buffer, probe positions, clamp or wrap, tile and    registers
                     quad coordinates, line addresses, merge of a group's lines
 ``tag_lookup``      4-way tags, 128 sets in four set-interleaved banks, up to   8 x ``fakeram_32x46``
                     four lookups a cycle, forwarding of tag writes, victim
@@ -103,7 +103,7 @@ Pipeline
 =====  ===================================================================
 Edge   Registers loaded at edge E + n, with the request accepted at edge E
 =====  ===================================================================
-0      Request register
+0      Request buffer (two entries)
 1      Count times step and the lane offsets
 2      Probe positions
 3      Clamped or wrapped coordinates and fractions
@@ -123,7 +123,11 @@ Edge   Registers loaded at edge E + n, with the request accepted at edge E
 15     Output register: the first beat is on ``tex_*``
 =====  ===================================================================
 
-The all-hit latency is therefore 15 cycles against the bound of 16. A group
+The all-hit latency is therefore 15 cycles against the bound of 16. The
+request buffer holds two requests, and ``req_ready`` is high after an edge
+that leaves at most one of them, so a request can be accepted every cycle while
+the setup stage takes one a cycle. A request accepted into an empty buffer
+reaches the setup stage at the next edge, as a single request register would. A group
 that needs more than four lines, or two lines in one tag bank, is split, and
 the walk stalls a cycle. The read pipeline from the queue read to the output
 stalls in place. A data macro is read only when its read-data register will
@@ -226,7 +230,8 @@ Data array, crossbar and output
 
 Fills wait in a one-entry buffer for a cycle in which the read group does not
 need their four banks. After two cycles of waiting the fill takes priority and
-the read group stalls one cycle. ``l2_fill_ready`` is low while the buffer is
+the read group stalls one cycle, so a fill is written by its third cycle in
+the buffer and the wait count never passes two. ``l2_fill_ready`` is low while the buffer is
 full or the core is in reset. The eight read-data registers are placed beside
 their macros. The crossbar selects, for each of the 16 output texels, one of
 the 32 texels of the eight read words, in two registered stages near the east

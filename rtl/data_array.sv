@@ -435,7 +435,7 @@ module data_array #(
       if (buffer_free) begin
         buffer_valid <= capture_take & fill_match_pending;
         buffer_wait <= 2'd0;
-      end else if (buffer_wait != 2'd2) begin
+      end else begin
         buffer_wait <= buffer_wait + 2'd1;
       end
     end

@@ -22,12 +22,16 @@ module probe_walk (
   output logic                  event_stall
 );
 
-  // request register
-  logic         request_valid;
-  logic [127:0] request;
+  // request buffer
+  logic         request_accept;
   logic         request_take;
-  logic         request_valid_next;
-  logic         request_clk;
+  logic         request_valid;
+  logic [1:0]   request_count;
+  logic [1:0]   request_count_next;
+  logic         request_head;
+  logic         request_tail;
+  logic [127:0] request_entry [2];
+  logic [127:0] request;
 
   // sample setup
   logic        setup_valid;
@@ -119,32 +123,44 @@ module probe_walk (
   logic [3:1]  out_lanes;
   logic        out_clk;
 
-  // request register
+  // request buffer
+  // two entries let a request in every cycle while req_ready stays a register
+  assign request_accept = req_valid & req_ready;
+  assign request_valid = request_count != 2'd0;
   assign request_take = request_valid & (~setup_valid | setup_take);
-  assign request_valid_next = (request_valid & ~request_take) | (req_valid & req_ready);
+  assign request_count_next = request_count + 2'(request_accept) - 2'(request_take);
+  assign request_tail = request_head ^ request_count[0];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      request_valid <= 1'b0;
+      request_count <= 2'd0;
+      request_head <= 1'b0;
       req_ready <= 1'b0;
       event_sample <= 1'b0;
     end else begin
-      request_valid <= request_valid_next;
-      req_ready <= ~core_quiesce & ~request_valid_next;
-      event_sample <= req_valid & req_ready;
+      request_count <= request_count_next;
+      request_head <= request_head ^ request_take;
+      req_ready <= ~core_quiesce & (request_count_next != 2'd2);
+      event_sample <= request_accept;
     end
   end
 
-  clock_gate u_request_gate (
-    .clk       (clk),
-    .enable    (req_ready & req_valid),
-    .scan_en   (scan_en),
-    .gated_clk (request_clk)
-  );
+  for (genvar entry = 0; entry < 2; entry++) begin : g_request
+    logic entry_clk;
 
-  always_ff @(posedge request_clk) begin
-    request <= req_data;
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (request_accept & (request_tail == 1'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      request_entry[entry] <= req_data;
+    end
   end
+
+  assign request = request_entry[request_head];
 
   // sample setup
   logic signed [15:0] step_u;

@@ -66,3 +66,11 @@ min = 16.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 16.0
+
+[[goal]]
+figure = "bench_short_texels_per_cycle"
+min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 48250.0

@@ -30,7 +30,10 @@ module probe_walk (
   logic [1:0]   request_count_next;
   logic         request_head;
   logic         request_tail;
-  logic [127:0] request_entry [2];
+  logic [127:0] request_first;
+  logic [127:0] request_second;
+  logic         first_clk;
+  logic         second_clk;
   logic [127:0] request;
 
   // sample setup
@@ -145,22 +148,29 @@ module probe_walk (
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_request
-    logic entry_clk;
+  clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (request_accept & ~request_tail),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
 
-    clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (request_accept & (request_tail == 1'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+  clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (request_accept & request_tail),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      request_entry[entry] <= req_data;
-    end
+  always_ff @(posedge first_clk) begin
+    request_first <= req_data;
   end
 
-  assign request = request_entry[request_head];
+  always_ff @(posedge second_clk) begin
+    request_second <= req_data;
+  end
+
+  assign request = request_head ? request_second : request_first;
 
   // sample setup
   logic signed [15:0] step_u;

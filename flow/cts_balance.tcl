@@ -74,32 +74,6 @@ proc delay_pin {iterm count} {
 }
 set ::clock_delay_index 0
 
-# test clock multiplexer
-# Its functional input takes the register clock straight from the port, and
-# its test input takes the core clock from a tap. The functional side is
-# delayed to match, so that the register port keeps one arrival in both modes.
-set register_clock [[$block findBTerm reg_clk] getNet]
-foreach iterm [$register_clock getITerms] {
-    set mux [$iterm getInst]
-    set functional [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
-    set test ""
-    foreach input [$mux getITerms] {
-        if {[$input isInputSignal] && $input ne $iterm} {
-            set pin [get_pins "[$mux getName]/[[$input getMTerm] getName]"]
-            if {[pin_arrival $pin] ne ""} {
-                set test $pin
-            }
-        }
-    }
-    if {$test eq ""} {
-        continue
-    }
-    set count [expr {int(floor(([pin_arrival $test] - [pin_arrival $functional]) / $::env(CLOCK_DELAY_STEP)))}]
-    delay_pin $iterm $count
-    utl::report "cts: $count delay buffers ahead of [get_full_name $functional]"
-}
-estimate_parasitics -placement
-
 # leaves
 # A leaf is the net on a register's or a macro's clock pin. Each leaf gets the
 # latest arrival of its pins and the pin in front of which delay goes, which
@@ -127,13 +101,67 @@ proc leaf_groups {} {
     return $groups
 }
 
+# leaf target
+proc leaf_target {groups} {
+    set times [lsort -real [lmap {key group} $groups {lindex $group 0}]]
+    return [lindex $times [expr {int(0.95 * ([llength $times] - 1))}]]
+}
+
+# test clock multiplexer
+# In shift the register port's flops take the core clock through the test
+# input. Fed from a quadrant like the other sinks, they were clocked 100 ps
+# after the core's flops in shift, which set the scan-shift hold misses of
+# run 14. The test input therefore takes the trunk at the clock pin and is
+# delayed until the register port's flops reach the leaves' target. The
+# functional input is then delayed to the same arrival, so that the register
+# port keeps one arrival in both modes.
+set step $::env(CLOCK_DELAY_STEP)
+set target [leaf_target [leaf_groups]]
+set trunk_start [$block findNet clock_pin_net]
+set register_arrival ""
+foreach pin [all_registers -clock_pins -clock [get_clocks reg_clk]] {
+    set time [pin_arrival $pin]
+    if {$time ne "" && ($register_arrival eq "" || $time > $register_arrival)} {
+        set register_arrival $time
+    }
+}
+set register_clock [[$block findBTerm reg_clk] getNet]
+foreach iterm [$register_clock getITerms] {
+    set mux [$iterm getInst]
+    set functional [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
+    set test_iterm ""
+    foreach input [$mux getITerms] {
+        if {[$input isInputSignal] && $input ne $iterm} {
+            set pin [get_pins "[$mux getName]/[[$input getMTerm] getName]"]
+            if {[pin_arrival $pin] ne ""} {
+                set test_iterm $input
+                set test $pin
+            }
+        }
+    }
+    if {$test_iterm eq "" || $register_arrival eq ""} {
+        utl::error FLW 925 "no test input or no register port flop found on the test clock multiplexer"
+    }
+    set depth [expr {$register_arrival - [pin_arrival $functional]}]
+    $test_iterm disconnect
+    $test_iterm connect $trunk_start
+    estimate_parasitics -placement
+    set count [expr {int(floor(($target - $depth - [pin_arrival $test]) / $step))}]
+    delay_pin $test_iterm $count
+    utl::report [format "cts: test input of the multiplexer on the trunk, %d delay buffers, register port %.1f ps below it, target %.1f ps" \
+        $count $depth $target]
+    estimate_parasitics -placement
+    set count [expr {int(floor(([pin_arrival $test] - [pin_arrival $functional]) / $step))}]
+    delay_pin $iterm $count
+    utl::report "cts: $count delay buffers ahead of [get_full_name $functional]"
+}
+estimate_parasitics -placement
+
 # The first round fills most of each gap, and the later ones add a buffer
 # where a gap of more than half a step is left, since the last buffer of a
 # chain also drives the wire to its pin.
 set groups [leaf_groups]
-set times [lsort -real [lmap {key group} $groups {lindex $group 0}]]
-set target [lindex $times [expr {int(0.95 * ([llength $times] - 1))}]]
-set step $::env(CLOCK_DELAY_STEP)
+set target [leaf_target $groups]
 set inserted 0
 for {set round 0} {$round < 4} {incr round} {
     dict for {key group} $groups {

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_routed.odb 6_routed.sdc
+load_design $::env(ECO_INPUT) 6_routed.sdc
 # The stage scripts of the flow bar these cells themselves, and without this
 # repair_design took HB1xp67 as a wire buffer, which then drove 24 fF at
 # 565 ps of slew (run 13).
@@ -37,6 +37,22 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
 }
 
+# The hold repair of scan shift ran in a session of its own and left its
+# cells unlegalized and their nets unrouted, so they count as changed here.
+set shift_cells [dict create]
+set added [open $::env(RESULTS_DIR)/$::env(ECO_INPUT).added]
+foreach line [split [read $added] \n] {
+    if {[llength $line] == 2} {
+        lassign $line name nets
+        dict set shift_cells $name 1
+        foreach net $nets {
+            dict unset before $net
+        }
+    }
+}
+close $added
+utl::report "eco: [dict size $shift_cells] cells from the shift hold repair"
+
 # repair
 # repair_design comes first, for slew, capacitance and fanout limits that
 # the earlier stages left, such as the scan enable's fanout
@@ -53,7 +69,7 @@ remove_fillers
 # database in a trial on a small routed block.
 set placed {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $shift_cells [$inst getName]]} {
         lappend placed [$inst getName] [[$inst getMaster] getName]
     }
 }
@@ -120,20 +136,6 @@ unset_case_analysis [get_ports scan_en]
 eco_step "hold repair" {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}
 repair_stubborn_hold
 report_slack repaired
-
-# scan shift
-# In shift the register port's flops take clk through the test clock
-# multiplexer, later than the core flops, and the functional constraints time
-# none of those hops. Run 13 missed hold by 100 ps there at sign-off, so hold
-# is repaired once more with test_mode and scan_en held at 1, as in shift.
-# Reading constraints/shift.sdc on top of the functional constraints stopped
-# the session (ORD-2018 on a reference pin of an input delay), so the
-# functional constraints stay, and their scan port delays are those of shift.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-eco_step "shift hold repair" {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}
-repair_stubborn_hold
-report_slack shift
 
 # only new and resized cells move
 # A resized cell keeps its place and can overlap its neighbour (run 12), so

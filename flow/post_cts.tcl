@@ -224,17 +224,8 @@ if {$::env(CTS_SETUP_REPAIR)} {
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 
-# scan shift
-# In shift the register port's flops take clk through the test clock
-# multiplexer, later than the core flops, and the functional constraints time
-# none of those hops. Run 13 missed hold there by 99 ps at sign-off, so hold
-# is repaired once more with test_mode and scan_en held at 1, as in shift.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-repair_timing_helper -hold
-set_case_analysis 0 [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-
+# Hold in scan shift is repaired after this stage, in flow/shift_hold.tcl
+# with the shift constraints alone.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

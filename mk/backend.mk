@@ -56,7 +56,8 @@ define backend_stamp
 endef
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call backend_stamp,$< constraints/func.sdc flow/cts.tcl flow/post_cts.tcl flow/cts_balance.tcl)
+	$(call backend_stamp,$< constraints/func.sdc constraints/shift.sdc flow/cts.tcl flow/post_cts.tcl \
+		flow/cts_balance.tcl flow/shift_hold.tcl)
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call backend_stamp,$< flow/global_route.tcl flow/post_route.tcl)
@@ -65,13 +66,17 @@ $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call backend_stamp,$< flow/final.tcl)
 
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
-	$(call backend_stamp,$< flow/eco.tcl)
+	$(call backend_stamp,$< flow/eco.tcl flow/shift_hold.tcl constraints/shift.sdc)
 
-# clock tree, with the timing repair that follows it
+# clock tree, with the timing repair that follows it, then hold in scan
+# shift in a session with the shift constraints alone
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 	$(BACKEND) do-cts
+	cp constraints/shift.sdc $(RESULTS)/shift.sdc
+	$(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+		SHIFT_INPUT=4_1_cts.odb SHIFT_OUTPUT=4_cts.odb
 
 # global route, antennas, detailed route and fill cells
 route: $(RESULTS)/5_route.odb
@@ -85,21 +90,38 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
 	$(BACKEND) do-finish do-gds
 
-# ECO round on the routed database
-# It writes 6_1_fill.odb of its own flow variant, from which the stock final
-# report and GDS steps make 6_final.* again. Setup repair follows the worst
-# endpoint alone (TNS_END_PERCENT), which bounds its run time on a database
-# that misses by a wide margin.
+# ECO rounds on the routed database
+# Each round repairs hold in scan shift in a session of its own, then slew,
+# setup and hold in the functional mode, routes the changed nets and fills
+# (flow/eco.tcl), and the stock final report extracts the result. The first
+# round works on the extraction of the routed database. Its new nets have no
+# parasitics until they are extracted, so the second round repairs again on
+# the extraction of the first, and its result is the signed-off database.
+# Setup repair follows the worst endpoint alone (TNS_END_PERCENT), which
+# bounds its run time on a database that misses by a wide margin.
+ECO1_RESULTS := $(WORK_HOME)/results/asap7/texel_cache/eco1
 ECO_RESULTS := $(WORK_HOME)/results/asap7/texel_cache/eco
+ECO1 := $(BACKEND) FLOW_VARIANT=eco1 TNS_END_PERCENT=0
 ECO := $(BACKEND) FLOW_VARIANT=eco TNS_END_PERCENT=0
+
+define eco_round
+	mkdir -p $(2)
+	for kind in odb sdc spef; do cp $(1).$$kind $(2)/6_routed.$$kind; done
+	cp constraints/shift.sdc $(2)/shift.sdc
+	$(3) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=6_0_shift_hold \
+		SHIFT_INPUT=6_routed.odb SHIFT_OUTPUT=6_shift.odb SHIFT_SPEF=6_routed.spef
+	$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=6_shift.odb
+	$(3) do-6_report
+endef
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha $(RESULTS)/6_final.gds
-	mkdir -p $(ECO_RESULTS)
-	for kind in odb sdc spef; do cp $(RESULTS)/6_final.$$kind $(ECO_RESULTS)/6_routed.$$kind; done
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ECO) do-6_report do-gds
+$(ECO1_RESULTS)/6_final.odb: $(STAMPS)/eco.sha $(RESULTS)/6_final.gds
+	$(call eco_round,$(RESULTS)/6_final,$(ECO1_RESULTS),$(ECO1))
+
+$(ECO_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
+	$(call eco_round,$(ECO1_RESULTS)/6_final,$(ECO_RESULTS),$(ECO))
+	$(ECO) do-gds
 
 # hand-off views
 # write_timing_model counts the port's driving cell into every arc, so the

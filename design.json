@@ -56,6 +56,7 @@
       "+test=conflicts",
       "+test=pinning",
       "+test=rates",
+      "+test=short_rates",
       "+test=miss_count"
     ]
   },

@@ -250,12 +250,12 @@ module texel_cache_tb;
                            step_u, step_v, count);
   endfunction
 
-  function automatic logic [127:0] near_axis_request(texture_t texture, int shortest, int longest);
+  function automatic logic [127:0] near_axis_request(texture_t texture, int shortest, int longest, int count = 16);
     /*verilator no_inline_task*/
     logic [127:0] request;
     do
-      request = walk_request(texture, shortest, longest, 16, 1'b0);
-    while (!sample_in_one_cycle(request));
+      request = walk_request(texture, shortest, longest, count, 1'b0);
+    while (!sample_in_one_cycle(request) || !sample_in_quad_window(request));
     return request;
   endfunction
 
@@ -1932,6 +1932,72 @@ module texel_cache_tb;
     rate_pass(surface, 128, 256, 1'b0, "steps up to one texel within 14 degrees of an axis");
   endtask
 
+  // back-to-back all-hit samples after a warm-up, with the requests of the steady stream counted over a window
+  localparam int STREAM_WINDOW = 128;
+
+  task automatic steady_stream(input logic [127:0] samples[$], output real texels_per_cycle,
+                               output real samples_per_cycle, output int accepts);
+    int offered;
+    longint cycles;
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    wait_drained(20000);
+
+    // four passes, measured away from both ends
+    measure_first = samples_accepted + 16;
+    measure_last = samples_accepted + 4 * samples.size() - 17;
+    repeat (4)
+      foreach (samples[index])
+        request_queue.push_back(samples[index]);
+    while (samples_accepted < measure_first)
+      @(posedge clk);
+    accepts = 0;
+    offered = 0;
+    repeat (STREAM_WINDOW) begin
+      @(posedge clk);
+      offered += req_valid;
+      accepts += req_valid && req_ready;
+    end
+    if (offered != STREAM_WINDOW)
+      fail($sformatf("req_valid high in only %0d of %0d cycles of the stream", offered, STREAM_WINDOW));
+    wait_drained(20000);
+    cycles = measure_end_cycle - measure_start_cycle + 1;
+    texels_per_cycle = real'(measure_texels) / real'(cycles);
+    samples_per_cycle = real'(measure_last - measure_first + 1) / real'(cycles);
+  endtask
+
+  task automatic run_short_rates();
+    texture_t surface;
+    logic [127:0] samples[$];
+    real texel_rate;
+    real sample_rate;
+    int accepts;
+    surface = '{32'h12000, 4, 64, 32, 1'b0};
+
+    // four probes
+    repeat (64)
+      samples.push_back(near_axis_request(surface, 128, 256, 4));
+    steady_stream(samples, texel_rate, sample_rate, accepts);
+    $display("FIGURE short_texels_per_cycle %0.3f", texel_rate);
+    $display("INFO four-probe samples: %0d requests accepted in %0d cycles", accepts, STREAM_WINDOW);
+    if (texel_rate < 16.0)
+      fail($sformatf("four-probe samples run at %0.3f texels per cycle within the one-cycle condition", texel_rate));
+
+    // one probe
+    samples.delete();
+    repeat (64)
+      samples.push_back(near_axis_request(surface, 128, 256, 1));
+    steady_stream(samples, texel_rate, sample_rate, accepts);
+    $display("FIGURE single_samples_per_cycle %0.3f", sample_rate);
+    $display("INFO one-probe samples: %0d requests accepted in %0d cycles, %0.3f texels per cycle", accepts,
+             STREAM_WINDOW, texel_rate);
+    if (accepts != STREAM_WINDOW)
+      fail($sformatf("one-probe samples accepted in %0d of %0d cycles with req_valid held high", accepts,
+                     STREAM_WINDOW));
+    if (sample_rate < 1.0)
+      fail($sformatf("one-probe samples leave at %0.3f samples per cycle", sample_rate));
+  endtask
+
   // The walk holds a group in every cycle from just after the first acceptance until the last group has been
   // looked up, and each group leaves it in one cycle. The cycles of a pass less one per beat are therefore an
   // upper bound on its stall cycles, and the drain of the last misses keeps them within 1,000 cycles of it.
@@ -2019,6 +2085,7 @@ module texel_cache_tb;
       "conflicts": run_conflicts();
       "pinning": run_pinning();
       "rates": run_rates();
+      "short_rates": run_short_rates();
       "miss_count": run_miss_count();
       default: fail({"unknown test ", test_name});
     endcase

@@ -245,6 +245,43 @@ package texel_tb_pkg;
     return 1'b1;
   endfunction
 
+  // quads of a group within a window of 4 x 2 or 2 x 4 aligned quads
+  function automatic bit group_in_quad_window(logic [127:0] request, int group);
+    /*verilator no_inline_task*/
+    int low_x;
+    int high_x;
+    int low_y;
+    int high_y;
+    low_x = 1 << 30;
+    high_x = -(1 << 30);
+    low_y = 1 << 30;
+    high_y = -(1 << 30);
+    for (int index = 4 * group; index < 4 * group + 4 && index < probe_count(request); index++) begin
+      for (int texel = 0; texel < 4; texel++) begin
+        int x;
+        int y;
+        probe_texel(request, index, texel, x, y);
+        if (x >> 1 < low_x)
+          low_x = x >> 1;
+        if (x >> 1 > high_x)
+          high_x = x >> 1;
+        if (y >> 1 < low_y)
+          low_y = y >> 1;
+        if (y >> 1 > high_y)
+          high_y = y >> 1;
+      end
+    end
+    return (high_x - low_x < 4 && high_y - low_y < 2) || (high_x - low_x < 2 && high_y - low_y < 4);
+  endfunction
+
+  function automatic bit sample_in_quad_window(logic [127:0] request);
+    /*verilator no_inline_task*/
+    for (int group = 0; group < beat_count(request); group++)
+      if (!group_in_quad_window(request, group))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic int distinct_lines(logic [127:0] request, int group);
     logic [28:0] lines[16];
     return group_lines(request, group, lines);

@@ -982,6 +982,96 @@ module texel_cache_tb;
     expect_idle("after an old fill at the end of the sweep");
   endtask
 
+  // A core reset while req_valid stays high, after an all-hit warm-up. Sixteen-probe samples keep the request
+  // buffer full, and the reset falls at each phase of their four-cycle walk, so that one phase meets a request
+  // taken at the edge where req_ready falls. The samples differ from one another, so a sample lost, repeated
+  // or moved after the reset shows as a wrong beat.
+  task automatic reset_in_stream(input logic [127:0] samples[$], input int phase, input bit stalled,
+                                 inout int edge_takes);
+    int start;
+    int samples_before;
+    int dropped_before;
+    string what;
+    what = $sformatf("after a core reset in a stream of %0d-probe samples, phase %0d", probe_count(samples[0]), phase);
+    if (stalled)
+      what = {what, ", tex_ready stalled"};
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    wait_drained(20000);
+    start = samples_accepted;
+    dropped_before = samples_dropped;
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    while (samples_accepted < start + 6)
+      @(posedge clk);
+
+    // a full buffer behind a stalled filter unit
+    if (stalled) begin
+      int waited;
+      int held;
+      tex_stall = 1'b1;
+      held = 0;
+      for (waited = 0; waited < 3000 && held < 50; waited++) begin
+        @(posedge clk);
+        held = req_valid && !req_ready ? held + 1 : 0;
+      end
+      if (held < 50)
+        fail("req_ready never stayed low behind a tex_ready stall");
+    end else begin
+      do
+        @(posedge clk);
+      while (!(req_valid && req_ready));
+      repeat (phase)
+        @(posedge clk);
+    end
+
+    // E1 to E3
+    core_reset_fall();
+    repeat (3) begin
+      @(posedge clk);
+      if (!req_valid)
+        fail("the stream stopped before the core reset");
+    end
+    if (req_ready)
+      edge_takes++;
+    @(posedge clk);
+    tex_stall = 1'b0;
+    wait_cycles(4);
+    core_reset_rise();
+    samples_before = samples_accepted;
+    check_first_access();
+    wait_drained(40000);
+    expect_idle(what);
+    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), {"SAMPLES ", what});
+    if (samples_accepted - start != samples.size())
+      fail($sformatf("%0d of the %0d samples of the stream accepted %s", samples_accepted - start, samples.size(),
+                     what));
+    $display("INFO %0d samples before the reset, %0d dropped by it, %0d after it, %s", samples_before - start,
+             samples_dropped - dropped_before, samples_accepted - samples_before, what);
+  endtask
+
+  task automatic case_reset_in_stream();
+    texture_t surface;
+    logic [127:0] long_samples[$];
+    logic [127:0] short_samples[$];
+    int edge_takes;
+    l2_defaults();
+    fresh_core();
+    surface = '{32'h14000, 4, 64, 32, 1'b0};
+    repeat (40)
+      long_samples.push_back(near_axis_request(surface, 128, 256));
+    repeat (40)
+      short_samples.push_back(near_axis_request(surface, 128, 256, 4));
+    edge_takes = 0;
+    for (int phase = 0; phase < 4; phase++)
+      reset_in_stream(long_samples, phase, 1'b0, edge_takes);
+    reset_in_stream(long_samples, 0, 1'b1, edge_takes);
+    reset_in_stream(short_samples, 0, 1'b0, edge_takes);
+    $display("INFO %0d of 6 core resets met a request taken at the edge where req_ready fell", edge_takes);
+    if (edge_takes == 0)
+      fail("no core reset met a request taken at the edge where req_ready falls");
+  endtask
+
   // a register-port reset, then a core reset within one L2 latency
   task automatic case_port_reset_then_core_reset();
     logic [31:0] status;
@@ -1407,6 +1497,7 @@ module texel_cache_tb;
     case_fill_before_reset();
     case_request_through_reset();
     case_fill_at_sweep_end();
+    case_reset_in_stream();
   endtask
 
   task automatic run_register_reset();

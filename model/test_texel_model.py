@@ -253,6 +253,22 @@ def test_beat_layout():
     assert sample_beats[0].weight & 0xFFFF == 64 << 8 | 128
 
 
+# back-to-back streams
+
+def test_stream_rate():
+    four = [texture(center_u=(40 + 3 * k) * 256 + 64, center_v=60 * 256 + 64, step_u=128, step_v=16, count_m1=3)
+            for k in range(8)]
+    one = [texture(center_u=(40 + k) * 256, center_v=60 * 256) for k in range(8)]
+    stream_beats, rate = tm.stream(four)
+    assert stream_beats == [beat for request in four for beat in tm.beats(request)]
+    assert rate == 16
+    assert tm.stream(four, request_interval=2)[1] == 8
+    assert tm.stream(one) == ([beat for request in one for beat in tm.beats(request)], 4)
+    assert tm.stream(one[:1] + [texture(step_u=256, count_m1=15)])[1] == 68 / 5
+    with pytest.raises(ValueError):
+        tm.stream([texture(center_u=40 * 256, step_u=4 * 256, count_m1=3)])
+
+
 def test_generated_cases_are_current(tmp_path):
     make_cases.write_cases(tmp_path)
     folder = Path(__file__).resolve().parent.parent / "tests" / "cases"

@@ -261,3 +261,16 @@ def fits_quad_window(quads):
     span_x = max(qx for qx, _ in quads) - min(qx for qx, _ in quads) + 1
     span_y = max(qy for _, qy in quads) - min(qy for _, qy in quads) + 1
     return (span_x <= 4 and span_y <= 2) or (span_x <= 2 and span_y <= 4)
+
+
+# back-to-back samples, each taking a request cycle and one cycle per group
+
+def stream(requests, request_interval=1, value=texel_value):
+    for request in requests:
+        for group in range(request.beat_count):
+            if not group_in_one_cycle(request, group):
+                raise ValueError(f"group {group} of {request} needs more than one cycle")
+    stream_beats = [beat for request in requests for beat in beats(request, value)]
+    cycles = sum(max(request_interval, request.beat_count) for request in requests)
+    texels = PROBES_PER_GROUP * sum(request.count for request in requests)
+    return stream_beats, texels / cycles

@@ -15,12 +15,16 @@ Reference model
 or wrap, and gives each texel's line address and position, the set index with
 its folded bits, the tag bank and the data bank. ``model/make_cases.py``
 writes the request and beat vectors in ``tests/cases`` from it. The model's
-own tests (``make model-test``, 17 tests) check the data bank function on
+own tests (``make model-test``, 18 tests) check the data bank function on
 every 4 x 2 and 2 x 4 window of aligned quads, and check on a grid of 1/16
 texel in slope, step and start position that every group of a walk within 14
 degrees of an axis with steps of at most one texel fits such a window and
 touches at most four lines in distinct tag banks. Two of the tests show that
-the checks fail on the earlier bank function and on steeper walks.
+the checks fail on the earlier bank function and on steeper walks. The model
+also gives the beats of a back-to-back stream of samples and its rate when
+one request is accepted per cycle and each group takes one cycle, which is 16
+texels per cycle for four-probe samples and one sample per cycle for
+one-probe samples.
 
 Testbench
 ---------
@@ -47,7 +51,13 @@ Run                    What it checks
                        fills after the sweep, a fill taken on the last edge
                        before the reset, a request held on ``l2_req`` through
                        the reset, the reset timing of the ready outputs, and an
-                       access in the first cycle after the reset
+                       access in the first cycle after the reset. Also core
+                       resets in back-to-back streams with ``req_valid`` held
+                       high, at each phase of 16-probe walks that keep the
+                       request buffer full and behind a ``tex_ready`` stall.
+                       One of them must meet a request taken at the edge
+                       where ``req_ready`` falls. Every sample accepted after
+                       the reset must return once and in order
 ``register_reset``     Register-port reset alone in mid-traffic and in
                        mid-access, then a core reset within one L2 latency
 ``registers``          Every register, reset values, unused addresses, the
@@ -62,6 +72,12 @@ Run                    What it checks
 ``rates``              Rates for steps between one and two texels and for 45
                        degree walks (information lines), and the
                        within-condition rate, which must be 16
+``short_rates``        Back-to-back all-hit four-probe samples within the
+                       throughput condition, after a warm-up; prints
+                       ``short_texels_per_cycle``, which must be 16. Then
+                       one-probe samples, which must be accepted in each of
+                       128 cycles and leave at one per cycle; prints
+                       ``single_samples_per_cycle``
 ``miss_count``         Every probe a miss, with fills one cycle after their
                        requests, until ``MISSES``, ``LOOKUPS`` and ``STALLS``
                        pass 65,536 (about 141,000 cycles). At three points

@@ -1032,8 +1032,10 @@ module texel_cache_tb;
       if (!req_valid)
         fail("the stream stopped before the core reset");
     end
-    if (req_ready)
+    if (req_ready) begin
       edge_takes++;
+      $display("INFO a request taken at the edge where req_ready fell, %s", what);
+    end
     @(posedge clk);
     tex_stall = 1'b0;
     wait_cycles(4);

@@ -97,21 +97,32 @@ Results
 ===========================  ============================  ===============================
 Figure                       Value                         Run
 ===========================  ============================  ===============================
-Bench runs                   12 of 12 pass                 ``signoff --only bench,
-                                                           coverage,mutants`` on the
-                                                           working tree after 474ee58
-RTL simulation, all runs     12.1 s (40 s allowed)         same
+Bench runs                   13 of 13 pass                 ``signoff --only bench,
+                                                           coverage,mutants`` at bd17bf8
+RTL simulation, all runs     4.5 s (40 s allowed)          same
 ``texels_per_cycle``         16                            same
+``short_texels_per_cycle``   16                            same
+``single_samples_per_cycle`` 1                             same
 ``hit_latency_cycles``       15                            same
 Line coverage                100%                          same
-Branch coverage              99.7%                         same
-Mutants, general draw        30 of 30 (85% needed)         same
+Branch coverage              100%                          same
+Mutants, general draw        29 of 30 (85% needed)         same
 Mutants, control draw        20 of 20 (70% needed)         same
-Mutants with ``--seed 2``    29 of 30 and 20 of 20         same, with ``--seed 2``
+Mutants with ``--seed 2``    29 of 30 and 20 of 20         ``signoff --only bench,
+                                                           coverage,mutants`` on the
+                                                           working tree after 474ee58
 ===========================  ============================  ===============================
 
-The branch left uncovered is the fill buffer still full after two cycles of
-waiting. The survivor with ``--seed 2`` is the write enable of the lane 2
+On the RTL that accepted a request at most every other cycle, ``short_rates``
+failed at 8.018 texels per cycle, with 64 one-probe requests accepted in 128
+cycles. The survivor of the general draw is bit 1 of the pin table's
+``last_taken`` stuck at 1 at an adder of the ``headroom`` compares, which makes
+the prefetch reserve look two entries larger. Copies of the RTL with this
+fault fail ``registers`` when it is in all nine compares or in
+``headroom[1]``, and pass it when it is in any other single compare, so the
+survivor is taken to be one of those. No run covers it yet.
+
+The survivor with ``--seed 2`` is the write enable of the lane 2
 probe-queue macro stuck at 1. It writes the held record into the row at the
 write pointer in every cycle without a write, and no port can show this,
 because that row is always free and is written again before it is read. The

@@ -94,24 +94,24 @@ The ten cases that the protocol models produced run inside ``conflicts``,
 Results
 -------
 
-===========================  ============================  ===============================
-Figure                       Value                         Run
-===========================  ============================  ===============================
-Bench runs                   13 of 13 pass                 ``signoff --only bench,
-                                                           coverage,mutants`` at bd17bf8
-RTL simulation, all runs     4.5 s (40 s allowed)          same
-``texels_per_cycle``         16                            same
-``short_texels_per_cycle``   16                            same
-``single_samples_per_cycle`` 1                             same
-``hit_latency_cycles``       15                            same
-Line coverage                100%                          same
-Branch coverage              100%                          same
-Mutants, general draw        29 of 30 (85% needed)         same
-Mutants, control draw        20 of 20 (70% needed)         same
-Mutants with ``--seed 2``    29 of 30 and 20 of 20         ``signoff --only bench,
-                                                           coverage,mutants`` on the
-                                                           working tree after 474ee58
-===========================  ============================  ===============================
+============================  ============================  ===============================
+Figure                        Value                         Run
+============================  ============================  ===============================
+Bench runs                    13 of 13 pass                 ``signoff --only bench,
+                                                            coverage,mutants`` at bd17bf8
+RTL simulation, all runs      4.5 s (40 s allowed)          same
+``texels_per_cycle``          16                            same
+``short_texels_per_cycle``    16                            same
+``single_samples_per_cycle``  1                             same
+``hit_latency_cycles``        15                            same
+Line coverage                 100%                          same
+Branch coverage               100%                          same
+Mutants, general draw         29 of 30 (85% needed)         same
+Mutants, control draw         20 of 20 (70% needed)         same
+Mutants with ``--seed 2``     29 of 30 and 20 of 20         ``signoff --only bench,
+                                                            coverage,mutants`` on the
+                                                            working tree after 474ee58
+============================  ============================  ===============================
 
 On the RTL that accepted a request at most every other cycle, ``short_rates``
 failed at 8.018 texels per cycle, with 64 one-probe requests accepted in 128

@@ -250,12 +250,12 @@ module texel_cache_tb;
                            step_u, step_v, count);
   endfunction
 
-  function automatic logic [127:0] near_axis_request(texture_t texture, int shortest, int longest);
+  function automatic logic [127:0] near_axis_request(texture_t texture, int shortest, int longest, int count = 16);
     /*verilator no_inline_task*/
     logic [127:0] request;
     do
-      request = walk_request(texture, shortest, longest, 16, 1'b0);
-    while (!sample_in_one_cycle(request));
+      request = walk_request(texture, shortest, longest, count, 1'b0);
+    while (!sample_in_one_cycle(request) || !sample_in_quad_window(request));
     return request;
   endfunction
 
@@ -982,6 +982,98 @@ module texel_cache_tb;
     expect_idle("after an old fill at the end of the sweep");
   endtask
 
+  // A core reset while req_valid stays high, after an all-hit warm-up. Sixteen-probe samples keep the request
+  // buffer full, and the reset falls at each phase of their four-cycle walk, so that one phase meets a request
+  // taken at the edge where req_ready falls. The samples differ from one another, so a sample lost, repeated
+  // or moved after the reset shows as a wrong beat.
+  task automatic reset_in_stream(input logic [127:0] samples[$], input int phase, input bit stalled,
+                                 inout int edge_takes);
+    int start;
+    int samples_before;
+    int dropped_before;
+    string what;
+    what = $sformatf("after a core reset in a stream of %0d-probe samples, phase %0d", probe_count(samples[0]), phase);
+    if (stalled)
+      what = {what, ", tex_ready stalled"};
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    wait_drained(20000);
+    start = samples_accepted;
+    dropped_before = samples_dropped;
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    while (samples_accepted < start + 6)
+      @(posedge clk);
+
+    // a full buffer behind a stalled filter unit
+    if (stalled) begin
+      int waited;
+      int held;
+      tex_stall = 1'b1;
+      held = 0;
+      for (waited = 0; waited < 3000 && held < 50; waited++) begin
+        @(posedge clk);
+        held = req_valid && !req_ready ? held + 1 : 0;
+      end
+      if (held < 50)
+        fail("req_ready never stayed low behind a tex_ready stall");
+    end else begin
+      do
+        @(posedge clk);
+      while (!(req_valid && req_ready));
+      repeat (phase)
+        @(posedge clk);
+    end
+
+    // E1 to E3
+    core_reset_fall();
+    repeat (3) begin
+      @(posedge clk);
+      if (!req_valid)
+        fail("the stream stopped before the core reset");
+    end
+    if (req_ready) begin
+      edge_takes++;
+      $display("INFO a request taken at the edge where req_ready fell, %s", what);
+    end
+    @(posedge clk);
+    tex_stall = 1'b0;
+    wait_cycles(4);
+    core_reset_rise();
+    samples_before = samples_accepted;
+    check_first_access();
+    wait_drained(40000);
+    expect_idle(what);
+    expect_register(ADDRESS_SAMPLES, 32'(samples_accepted - samples_before), {"SAMPLES ", what});
+    if (samples_accepted - start != samples.size())
+      fail($sformatf("%0d of the %0d samples of the stream accepted %s", samples_accepted - start, samples.size(),
+                     what));
+    $display("INFO %0d samples before the reset, %0d dropped by it, %0d after it, %s", samples_before - start,
+             samples_dropped - dropped_before, samples_accepted - samples_before, what);
+  endtask
+
+  task automatic case_reset_in_stream();
+    texture_t surface;
+    logic [127:0] long_samples[$];
+    logic [127:0] short_samples[$];
+    int edge_takes;
+    l2_defaults();
+    fresh_core();
+    surface = '{32'h14000, 4, 64, 32, 1'b0};
+    repeat (40)
+      long_samples.push_back(near_axis_request(surface, 128, 256));
+    repeat (40)
+      short_samples.push_back(near_axis_request(surface, 128, 256, 4));
+    edge_takes = 0;
+    for (int phase = 0; phase < 4; phase++)
+      reset_in_stream(long_samples, phase, 1'b0, edge_takes);
+    reset_in_stream(long_samples, 0, 1'b1, edge_takes);
+    reset_in_stream(short_samples, 0, 1'b0, edge_takes);
+    $display("INFO %0d of 6 core resets met a request taken at the edge where req_ready fell", edge_takes);
+    if (edge_takes == 0)
+      fail("no core reset met a request taken at the edge where req_ready falls");
+  endtask
+
   // a register-port reset, then a core reset within one L2 latency
   task automatic case_port_reset_then_core_reset();
     logic [31:0] status;
@@ -1407,6 +1499,7 @@ module texel_cache_tb;
     case_fill_before_reset();
     case_request_through_reset();
     case_fill_at_sweep_end();
+    case_reset_in_stream();
   endtask
 
   task automatic run_register_reset();
@@ -1932,6 +2025,72 @@ module texel_cache_tb;
     rate_pass(surface, 128, 256, 1'b0, "steps up to one texel within 14 degrees of an axis");
   endtask
 
+  // back-to-back all-hit samples after a warm-up, with the requests of the steady stream counted over a window
+  localparam int STREAM_WINDOW = 128;
+
+  task automatic steady_stream(input logic [127:0] samples[$], output real texels_per_cycle,
+                               output real samples_per_cycle, output int accepts);
+    int offered;
+    longint cycles;
+    foreach (samples[index])
+      request_queue.push_back(samples[index]);
+    wait_drained(20000);
+
+    // four passes, measured away from both ends
+    measure_first = samples_accepted + 16;
+    measure_last = samples_accepted + 4 * samples.size() - 17;
+    repeat (4)
+      foreach (samples[index])
+        request_queue.push_back(samples[index]);
+    while (samples_accepted < measure_first)
+      @(posedge clk);
+    accepts = 0;
+    offered = 0;
+    repeat (STREAM_WINDOW) begin
+      @(posedge clk);
+      offered += req_valid;
+      accepts += req_valid && req_ready;
+    end
+    if (offered != STREAM_WINDOW)
+      fail($sformatf("req_valid high in only %0d of %0d cycles of the stream", offered, STREAM_WINDOW));
+    wait_drained(20000);
+    cycles = measure_end_cycle - measure_start_cycle + 1;
+    texels_per_cycle = real'(measure_texels) / real'(cycles);
+    samples_per_cycle = real'(measure_last - measure_first + 1) / real'(cycles);
+  endtask
+
+  task automatic run_short_rates();
+    texture_t surface;
+    logic [127:0] samples[$];
+    real texel_rate;
+    real sample_rate;
+    int accepts;
+    surface = '{32'h12000, 4, 64, 32, 1'b0};
+
+    // four probes
+    repeat (64)
+      samples.push_back(near_axis_request(surface, 128, 256, 4));
+    steady_stream(samples, texel_rate, sample_rate, accepts);
+    $display("FIGURE short_texels_per_cycle %0.3f", texel_rate);
+    $display("INFO four-probe samples: %0d requests accepted in %0d cycles", accepts, STREAM_WINDOW);
+    if (texel_rate < 16.0)
+      fail($sformatf("four-probe samples run at %0.3f texels per cycle within the one-cycle condition", texel_rate));
+
+    // one probe
+    samples.delete();
+    repeat (64)
+      samples.push_back(near_axis_request(surface, 128, 256, 1));
+    steady_stream(samples, texel_rate, sample_rate, accepts);
+    $display("FIGURE single_samples_per_cycle %0.3f", sample_rate);
+    $display("INFO one-probe samples: %0d requests accepted in %0d cycles, %0.3f texels per cycle", accepts,
+             STREAM_WINDOW, texel_rate);
+    if (accepts != STREAM_WINDOW)
+      fail($sformatf("one-probe samples accepted in %0d of %0d cycles with req_valid held high", accepts,
+                     STREAM_WINDOW));
+    if (sample_rate < 1.0)
+      fail($sformatf("one-probe samples leave at %0.3f samples per cycle", sample_rate));
+  endtask
+
   // The walk holds a group in every cycle from just after the first acceptance until the last group has been
   // looked up, and each group leaves it in one cycle. The cycles of a pass less one per beat are therefore an
   // upper bound on its stall cycles, and the drain of the last misses keeps them within 1,000 cycles of it.
@@ -2019,6 +2178,7 @@ module texel_cache_tb;
       "conflicts": run_conflicts();
       "pinning": run_pinning();
       "rates": run_rates();
+      "short_rates": run_short_rates();
       "miss_count": run_miss_count();
       default: fail({"unknown test ", test_name});
     endcase

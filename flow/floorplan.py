@@ -1,4 +1,4 @@
-"""Outline, pins and macros of texel_cache, derived from the synthesized netlist.
+"""Outline, pins and macros of texel_cache, with the outline fixed at RTL freeze.
 
     openroad -python -exit flow/floorplan.py 1_synth.odb OUTPUT_DIR
 """
@@ -11,8 +11,6 @@ import sys
 
 import odb
 
-UTILIZATION = 0.52
-ASPECT_RATIO = 1.6
 HALO = 1.0
 DIE_MARGIN = 2.16
 
@@ -20,6 +18,11 @@ DIE_MARGIN = 2.16
 # grid of the rows (0.27 um) and the M4 tracks (0.048 um) that the macro pins use
 X_GRID = 0.054
 Y_GRID = 2.16
+
+# The outline was sized for 52% starting utilization at an aspect ratio of 1.6
+# and fixed at RTL freeze, so a later netlist keeps it.
+CORE_WIDTH = 5023 * X_GRID
+CORE_HEIGHT = 79 * Y_GRID
 
 NORTH_STRIP = 6.48
 WALK_SHARE = 0.12
@@ -44,10 +47,6 @@ QUEUE_RAM = "fakeregfile_128x64"
 
 def snap_down(value, grid):
     return math.floor(value / grid + 1e-9) * grid
-
-
-def snap_nearest(value, grid):
-    return round(value / grid) * grid
 
 
 def snap_up(value, grid):
@@ -158,9 +157,8 @@ def main():
 
     # outline
     standard, macro = cell_areas(block, exclusions)
-    core_area = (standard + macro) / UTILIZATION
-    height = snap_nearest(math.sqrt(core_area / ASPECT_RATIO), Y_GRID)
-    width = snap_nearest(core_area / height, X_GRID)
+    width = CORE_WIDTH
+    height = CORE_HEIGHT
     core_x = DIE_MARGIN
     core_y = DIE_MARGIN
     die_width = width + 2 * DIE_MARGIN
@@ -285,7 +283,8 @@ def main():
                           f"-pin_size {{{size[0]:.3f} {size[1]:.3f}}}\n")
 
     print(f"floorplan.py: core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
-          f"standard cells {standard:.1f} um2, macros {macro:.1f} um2, data channels {data_channel:.2f} um")
+          f"standard cells {standard:.1f} um2, macros {macro:.1f} um2, "
+          f"utilization {100 * (standard + macro) / (width * height):.1f}%, data channels {data_channel:.2f} um")
 
 
 main()

@@ -9,10 +9,12 @@ detailed_placement
 global_route -end_incremental -resistance_aware
 
 # Setup is repaired with scan shift off, and hold with scan_en free, as after
-# the clock tree.
+# the clock tree. The worst setup slack read 17 ps worse once extracted than
+# on these global routes in run 14, and 39 ps worse in the first run of the
+# request buffer's flow, so the margin is 40 ps.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 # The hold repair of run 14 stalled for hundreds of iterations on one scan
 # input 0.02 ps short of its margin, so the iterations are bounded.

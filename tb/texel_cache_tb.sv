@@ -1195,25 +1195,29 @@ module texel_cache_tb;
       wait_drained(20000);
     end
 
-    // groups of four lines, one in each tag bank, allocate all four or wait
-    foreach (reserves[index]) begin
-      int requests_before;
-      int expected;
-      texture_t corners;
-      corners = '{32'h28000 + 32'h200 * index, 16, 128, 64, 1'b0};
-      expected = 4 * (1 + (reserves[index] > PIN_ENTRIES - 4 ? 0 : (PIN_ENTRIES - 4 - reserves[index]) / 4));
-      register_write(ADDRESS_CONFIG, 32'(reserves[index]));
-      hold_fills = 1'b1;
-      requests_before = l2_requests;
-      for (int n = 0; n < PIN_ENTRIES / 4; n++)
-        request_queue.push_back(texture_request(corners, (3 + 8 * (n % 6)) * 256 + 64, (3 + 8 * (n / 6)) * 256 + 64, 0,
-                                                0, 1));
-      wait_requests_settled(2000);
-      if (l2_requests - requests_before != expected)
-        fail($sformatf("%0d lines requested in groups of four with fills held and a reserve of %0d, expected %0d",
-                       l2_requests - requests_before, reserves[index], expected));
-      hold_fills = 1'b0;
-      wait_drained(20000);
+    // groups of four lines, one in each tag bank, allocate all four or wait, back to back or spaced
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      foreach (reserves[index]) begin
+        int requests_before;
+        int expected;
+        texture_t corners;
+        corners = '{32'h28000 + 32'h1000 * spacing + 32'h200 * index, 16, 128, 64, 1'b0};
+        expected = 4 * (1 + (reserves[index] > PIN_ENTRIES - 4 ? 0 : (PIN_ENTRIES - 4 - reserves[index]) / 4));
+        register_write(ADDRESS_CONFIG, 32'(reserves[index]));
+        hold_fills = 1'b1;
+        request_spacing = spacing;
+        requests_before = l2_requests;
+        for (int n = 0; n < PIN_ENTRIES / 4; n++)
+          request_queue.push_back(texture_request(corners, (3 + 8 * (n % 6)) * 256 + 64, (3 + 8 * (n / 6)) * 256 + 64,
+                                                  0, 0, 1));
+        wait_requests_settled(2000);
+        if (l2_requests - requests_before != expected)
+          fail($sformatf("%0d lines requested in groups of four %0d cycles apart with a reserve of %0d, expected %0d",
+                         l2_requests - requests_before, spacing + 1, reserves[index], expected));
+        hold_fills = 1'b0;
+        request_spacing = 0;
+        wait_drained(20000);
+      end
     end
   endtask
 

@@ -63,7 +63,10 @@ Run                    What it checks
 ``registers``          Every register, reset values, unused addresses, the
                        counters over a cold and an all-hit pass, the prefetch
                        reserve, and the register port clocked by ``clk`` with
-                       ``test_mode`` high
+                       ``test_mode`` high. With fills held, single lines and
+                       groups of four lines must stop exactly at the reserve,
+                       and the groups are sent back to back and with one and
+                       two idle cycles between them
 ``conflicts``          Two textures 8 KB apart at one footprint, a vertical walk
                        with step 4 in a texture 128 texels wide, three textures
                        64 KB apart, back-to-back misses in one set
@@ -98,38 +101,45 @@ Results
 Figure                        Value                         Run
 ============================  ============================  ===============================
 Bench runs                    13 of 13 pass                 ``signoff --only bench,
-                                                            coverage,mutants`` at bd17bf8
-RTL simulation, all runs      4.5 s (40 s allowed)          same
+                                                            coverage,mutants`` at 78f67f7
+RTL simulation, all runs      5.7 s (40 s allowed)          same
 ``texels_per_cycle``          16                            same
 ``short_texels_per_cycle``    16                            same
 ``single_samples_per_cycle``  1                             same
 ``hit_latency_cycles``        15                            same
 Line coverage                 100%                          same
 Branch coverage               100%                          same
-Mutants, general draw         29 of 30 (85% needed)         same
+Mutants, general draw         30 of 30 (85% needed)         same
 Mutants, control draw         20 of 20 (70% needed)         same
-Mutants with ``--seed 2``     29 of 30 and 20 of 20         ``signoff --only bench,
-                                                            coverage,mutants`` on the
-                                                            working tree after 474ee58
+Mutants with ``--seed 2``     29 of 30 and 19 of 20         ``signoff --only mutants``
+                                                            at 78f67f7
 ============================  ============================  ===============================
 
 On the RTL that accepted a request at most every other cycle, ``short_rates``
 failed at 8.018 texels per cycle, with 64 one-probe requests accepted in 128
-cycles. The survivor of the general draw is bit 1 of the pin table's
-``last_taken`` stuck at 1 at an adder of the ``headroom`` compares, which makes
-the prefetch reserve look two entries larger. Copies of the RTL with this
-fault fail ``registers`` when it is in all nine compares or in
-``headroom[1]``, and pass it when it is in any other single compare, so the
-survivor is taken to be one of those. No run covers it yet.
+cycles.
 
-The survivor with ``--seed 2`` is the write enable of the lane 2
-probe-queue macro stuck at 1. It writes the held record into the row at the
-write pointer in every cycle without a write, and no port can show this,
+The spaced groups of four in ``registers`` catch bit 1 of the pin table's
+``last_taken`` stuck at 1 in the ``headroom[4]`` compare, which groups sent
+back to back do not reach. A copy of the RTL with this fault requests 40
+lines instead of 44 with a reserve of 4 when the groups are one or two idle
+cycles apart. The same fault in ``headroom[2]`` or ``headroom[3]`` would
+need groups of two or three lines at the reserve, which no run sends, and in
+``headroom[5]`` to ``headroom[8]`` it only delays a pass until it is issued
+again.
+
+The survivor of the general draw with ``--seed 2`` is the write enable of the
+lane 2 probe-queue macro stuck at 1. It writes the held record into the row at
+the write pointer in every cycle without a write, and no port can show this,
 because that row is always free and is written again before it is read. The
 lookup stops issuing passes at 120 stored rows, and the passes already issued
 take the queue to at most 124 rows, plus one row read again for the head, out
 of 128. ``pinning`` fills the queue to that point, and a copy of the RTL with
-this mutant passes all 12 runs.
+this mutant passes all 13 runs.
+
+The survivor of the control draw with ``--seed 2`` is ``pinned8`` stuck at 0
+in the pin table's ``hit_usable``, so that a tag hit on a way that an entry
+holds for another line would count as a hit. It has not been analysed yet.
 
 Four-state simulation
 ---------------------

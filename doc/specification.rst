@@ -326,8 +326,17 @@ netlist this is. The rtl check of run 13 then found registers that hold only
 constants or copies of other registers, which synthesis removes, and commits
 fe5bfeb, e88295d, 24037d0 and 0040256 store none of them. The new netlist has
 the same 14,421 flops and 31 um2 more cell area before scan, so the outline
-stays as derived here, and the RTL is frozen at 0040256. A later change of
-the RTL needs a reason from a report, a review or a failing test.
+stays as derived here, and the RTL was frozen at 0040256.
+
+Short samples then needed a request every cycle to reach 16 texels per cycle
+(review item T1), and the request buffer of commits 586a69f and f8c601d moved
+the freeze to f8c601d. Its netlist has 79,183 cells and 14,551 flops after
+synthesis (130 more flops) and 11,228 um2 of standard cells once its flops
+are scan flops. The outline is not derived again, and ``flow/floorplan.py``
+keeps the core of 271.24 x 170.64 um, which the new netlist fills to 52.1%
+at the start (52.6% with the tap cells, read by the floorplan check). A
+later change of the RTL needs a reason from a report, a review or a failing
+test.
 
 ::
 

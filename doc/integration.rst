@@ -1,59 +1,365 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for the shader cluster. Chip
-integration receives the GDS, the LEF abstract, Liberty views at the slow and
-fast corners, the routed netlist, SPEF, the constraints of both modes and the
-clock arrival report of the macro clock pins. ``make handoff`` writes them
-under ``build/handoff``.
+The texel prefetch cache (``texel_cache``) is delivered to the chip as a flat
+hard macro in ASAP7, placed once in each of the 96 shader clusters. The die
+of the block is 275.56 x 174.96 um, and its core of 271.24 x 170.64 um lies
+2.16 um inside the die edge on every side. The texture address unit abuts the
+west edge, the filter unit takes texels on the east edge, the cluster crossbar
+to L2 meets the north edge, and the cluster spine brings the clocks, resets,
+register port and scan ports to the south edge.
 
-Placement and pins
-------------------
+The figures in these notes are those of run 14 (see Runs, Run 14), the last
+run that built the hand-off views, and they will be replaced by those of the
+released run. Run 14 was made on the RTL before the
+request buffer of the current freeze (see the Floorplan section of the
+specification). The outline, pins and power grid given here are unchanged by
+it.
 
-==========  ===================================================================
-Edge        Pins
-==========  ===================================================================
-West        ``req_*`` from the texture address unit, which abuts the block
-East        ``tex_*`` to the filter unit
-North       ``l2_*`` to and from the cluster crossbar, requests toward the west
-            half and fills above the data row
-South       ``clk`` at the middle of the edge, ``reg_clk``, ``rst_n``,
-            ``reg_rst_n``, ``reg_*``, ``test_mode``, ``scan_en``, ``scan_in``,
-            ``scan_out``
-==========  ===================================================================
+Deliverables
+------------
 
-The block routes signals on M1 to M7 and leaves M8 and M9 free for the chip
-grid. Its supply pins are the M7 straps of ``VDD`` and ``VSS``. The chip's M8
-straps of each net must cross them every 43.2 um, the first 21.6 um above the
-bottom edge of the core, with a via stack at every crossing. The block's
-IR-drop figures are computed with the supply fed at exactly these crossings
-(``flow/supply_sources.py`` writes them into the sign-off configuration), so
-the drop of the chip grid above them comes on top of the block's own.
+``make handoff`` writes the views of the final database, after the ECO round,
+under ``build/handoff``:
 
-Timing budgets
---------------
+==============================  ==================================================
+File                            Content
+==============================  ==================================================
+``texel_cache.gds``             Layout, with the SRAM macros as the kit provides
+                                them
+``texel_cache.lef``             Abstract with the outline, signal pins, supply
+                                pins and obstructions
+``texel_cache_slow.lib``        Timing model at SS (0.63 V, 100 C)
+``texel_cache_fast.lib``        Timing model at FF (0.77 V, 0 C)
+``texel_cache.v``               Routed netlist without physical-only cells
+``texel_cache_slow.spef``       Parasitics of the routed layout, SS session
+``texel_cache_fast.spef``       Parasitics of the routed layout, FF session
+``texel_cache_func.sdc``        Constraints of the functional mode
+``texel_cache_shift.sdc``       Constraints of the scan shift mode
+``views.sdc``                   Functional constraints without the port driving
+                                cells, from which the timing models are made
+``macro_clock_arrivals.rst``    Clock arrival at each macro clock pin beside the
+                                arrivals at its registers, at SS
+==============================  ==================================================
 
-Every port is timed from the mean clock arrival at the block's registers. The
-budgets leave this share of the core period outside the block:
+The kit provides the three SRAM shapes (``fakeram_256x128``,
+``fakeram_32x46`` and ``fakeregfile_128x64``) as abstracts and typical Liberty
+views without layout, so the GDS holds an empty cell for each shape. The
+abstract is written by ``flow/handoff.tcl`` with every layer that the block
+uses obstructed over the whole outline, which covers the macros' metal as
+their abstracts give it.
 
-=============  =================  ==========================================
-Port group     Outside the block  Reason
-=============  =================  ==========================================
-``req_*``      400 ps             abutting neighbour
-``tex_*``      450 ps             filter unit
-``l2_*``       550 ps             through the cluster crossbar
-``reg_*``      45% of 5.0 ns      register port on ``reg_clk``
-=============  =================  ==========================================
+Each timing model is written by ``flow/handoff.tcl`` in a session that loads
+one corner only, with that corner's extracted parasitics and the functional
+constraints without their driving cells, so that the chip's own drivers are
+timed against the model. The clock's source latency is set to 0 and the
+clock is propagated, so every arc is measured from the ``clk`` or ``reg_clk``
+pin and includes the block's own clock tree. The models describe the
+functional mode (``test_mode`` and ``scan_en`` at 0). The flow defines only
+the slow and fast corners, so no TT model is written.
 
-There is no combinational path from an input to an output, so the budgets do
-not chain through the block.
+The kit's extraction rules hold one RC model, so the two SPEF files carry the
+same parasitics. The netlist leaves out the tap and fill cells and has no
+supply connections. No netlist with the physical cells is written.
 
-Resets and L2
+The constraints are the block's own. They source a procedure of the installed
+``signoff`` command (``at_mean_arrival``), which places the port budgets at
+the mean clock arrival, so they read only where that command is installed.
+
+The SRAM macros have typical timing views only, and their power for IR
+analysis is a stated figure. The timing models, the abstract, the clock
+arrivals and every slack, drop and power figure below rest on the macros'
+abstracts, typical views or stated powers, and are estimates.
+
+Outline and pins
+----------------
+
+Every signal pin is 24 nm wide and 192 nm deep at the die edge, on M4 on the
+west and east edges and on M5 on the north and south edges. Pins sit on the
+routing tracks (48 nm pitch, 12 nm offset) with at least one free track
+between neighbours. ``flow/floorplan.py`` spreads each group evenly over its
+span, in the order of the table and by rising bit index, from south to north
+on the west and east edges and from west to east on the north and south
+edges. The spans follow the floorplan. The ``req_*`` pins take the whole core
+height. The ``tex_*`` pins lie below the data row, near the crossbar. The L2
+request pins lie above the walk unit in the west 12% of the core, and the
+fill pins above the data row.
+
+Positions are pin centres in um from the lower left corner of the die, as y
+on the west and east edges and as x on the north and south edges. They
+follow from the rules of ``flow/floorplan.py`` and the outline, and are those
+of run 14. The abstract gives the exact shapes.
+
+========================  ======  =====  =================
+Pins                      Edge    Layer  Position (um)
+========================  ======  =====  =================
+``req_valid``             west    M4     2.796
+``req_ready``             west    M4     4.140
+``req_data[127:0]``       west    M4     5.436 to 172.140
+``tex_ready``             east    M4     2.220
+``tex_valid``             east    M4     2.364
+``tex_last``              east    M4     2.508
+``tex_lanes[3:0]``        east    M4     2.604 to 3.036
+``tex_weight[63:0]``      east    M4     3.180 to 11.676
+``tex_data[511:0]``       east    M4     11.820 to 80.988
+``l2_req_valid``          north   M5     2.604
+``l2_req_ready``          north   M5     3.468
+``l2_req_id[5:0]``        north   M5     4.332 to 8.748
+``l2_req_line[28:0]``     north   M5     9.612 to 34.236
+``l2_fill_valid``         north   M5     35.820
+``l2_fill_ready``         north   M5     36.300
+``l2_fill_id[5:0]``       north   M5     36.732 to 39.036
+``l2_fill_data[511:0]``   north   M5     39.468 to 273.180
+``reg_req``               south   M5     16.284
+``reg_ack``               south   M5     17.436
+``reg_write``             south   M5     18.588
+``reg_addr[15:0]``        south   M5     19.740 to 36.876
+``reg_wdata[31:0]``       south   M5     38.028 to 73.500
+``reg_rdata[31:0]``       south   M5     74.652 to 110.124
+``reg_clk``               south   M5     120.156
+``reg_rst_n``             south   M5     128.316
+``clk``                   south   M5     137.772
+``rst_n``                 south   M5     145.932
+``test_mode``             south   M5     151.356
+``scan_en``               south   M5     156.780
+``scan_in[15:0]``         south   M5     171.756 to 213.708
+``scan_out[15:0]``        south   M5     216.492 to 258.444
+========================  ======  =====  =================
+
+The widths of ``l2_req_id`` and ``l2_fill_id`` are those of the default of 48
+pin-table entries.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge from the cluster spine. A
+buffer at the pin drives the trunk north to the core centre, where an H-tree
+spreads it over the block (see the Clock tree section of the specification).
+The chip balances the block's ``clk`` pin against its neighbours with the
+insertion delay below. It is measured by the project's clock-tree script on
+the extracted layout with the late derate, over every flop and the 24 macro
+clock pins.
+
+======  =============  ======================  =========  ======
+Corner  Earliest (ps)  Insertion delay (ps)    Skew (ps)  Run
+======  =============  ======================  =========  ======
+SS      244.2          295.3                   51.1       run 14
+FF      165.7          193.9                   28.2       run 14
+======  =============  ======================  =========  ======
+
+The insertion delay is the latest arrival, and the earliest is the insertion
+delay less the skew. The macro clock pins arrive between 249.6 and 270.1 ps
+at SS, beside registers that arrive between 244.3 and 274.8 ps (run 14,
+``macro_clock_arrivals.rst`` of the hand-off). The port budgets are counted
+from the mean arrival at the block's registers, which lies between the
+earliest and the latest arrival. No arrival was measured at TT.
+
+``reg_clk`` runs at 200 MHz, asynchronous to ``clk``. Its tree is built below
+the test clock multiplexer, and its insertion delay was not reported in
+run 14.
+
+Port timing
+-----------
+
+Every port is timed from the mean clock arrival at the block's registers.
+Each budget is the part of the clock period that lies outside the block, for
+the chip's wire and the neighbour's logic. The minimum delay outside the block
+is 0 ps on every port, for hold.
+
+========================================  ============  ====================
+Ports                                     Clock         Outside the block
+========================================  ============  ====================
+``req_valid``, ``req_data``,              ``clk``       400 ps
+``req_ready``
+``tex_ready``, ``tex_*`` outputs          ``clk``       450 ps
+``l2_*``                                  ``clk``       550 ps
+``reg_req``, ``reg_write``,               ``reg_clk``   2,250 ps (45% of
+``reg_addr``, ``reg_wdata``,                            5.0 ns)
+``reg_ack``, ``reg_rdata``
+``scan_in``, ``scan_out`` in the          ``clk``       500 ps
+functional mode
+Every port in scan shift                  ``clk``       4,000 ps (40% of
+                                          (10 ns)       10 ns)
+========================================  ============  ====================
+
+The block's constraints drive each input from a ``BUFx4_ASAP7_75t_R`` and load
+each output with 5 fF. ``rst_n`` and ``reg_rst_n`` have no clock, and the
+block bounds their paths to its synchronizers to one core period without a
+hold check.
+
+The ports meet registers as follows:
+
+==================================================  =================================================
+Ports                                               Inside the block
+==================================================  =================================================
+Every output                                        Driven by a register (``scan_out`` by the last
+                                                    flop of its chain, through a buffer)
+``tex_ready``, ``l2_req_ready``                     Drive the load enables of their output registers
+                                                    directly
+``req_valid``, ``l2_fill_valid``                    Drive the clock-gate enables of the registers that
+                                                    capture their data
+``req_data``, ``l2_fill_id``, ``l2_fill_data``,     Registered before any logic
+``reg_req``, ``reg_write``, ``reg_addr``,
+``reg_wdata``, ``scan_in``
+``rst_n``, ``reg_rst_n``                            Two-flop reset synchronizer of their own domain
+``test_mode``, ``scan_en``                          Test clock multiplexer, scan enables and the test
+                                                    enables of the clock gates
+==================================================  =================================================
+
+There is no combinational path from an input to an output (none in the routed
+netlist of run 14, by the project's feedthrough check), so the budgets do not
+chain through the block.
+
+Power grid
+----------
+
+The block has one supply, ``VDD`` and ``VSS``. Inside it, M1 and M2 rails
+follow the rows, M5 and M6 straps run at a 5.4 um pitch, and the macros' M4
+supply pins are joined by the M5 straps. The block's supply pins are its M7
+straps, which run north to south over the core, 0.544 um wide, 25 of each net
+at a pitch of 10.8 um. The ``VSS`` straps are centred at x = 4.86 + 10.8k um
+and the ``VDD`` straps at x = 10.26 + 10.8k um (k = 0 to 24).
+
+The chip's M8 straps of each net must cross them every 43.2 um, the first
+21.6 um above the bottom edge of the core, so at y = 23.76, 66.96, 110.16 and
+153.36 um, with a via stack from M8 to M7 at every crossing of straps of one
+net. These 100 crossings of each net are the feed points of the block's IR
+analysis (``flow/supply_sources.py`` writes them into the sign-off
+configuration). A chip grid at another pitch or offset is not covered by the
+figures below.
+
+The static IR-drop limit of 3% per rail holds for the sum of the block's drop
+and the chip grid's drop, since the two add. The block's drop is computed from
+the feed points, with the chip grid taken as ideal, for the testbench's
+sustained workload (65.4 mW per copy, run 14). The chip grid may drop the rest
+between its supply and the feed points above each copy:
+
+====  =====  ========================  ======================
+Rail  Limit  Block's own drop, run 14  Left for the chip grid
+====  =====  ========================  ======================
+VDD   3%     1.51%                     1.49%
+VSS   3%     1.50%                     1.50%
+====  =====  ========================  ======================
+
+The macros count these powers in the IR analysis. They are the
+specification's stated estimates, and sign-off reads macro views without the
+kit's placeholder power, so that these figures stand alone.
+
+======================  ======  ===============  =====
+Macro                   Copies  Power each (mW)  Total
+======================  ======  ===============  =====
+``fakeram_256x128``     8       3.0              24.0
+``fakeregfile_128x64``  4       1.5              6.0
+``fakeram_32x46``       8       0.5              4.0
+======================  ======  ===============  =====
+
+Keep-outs and layers
+--------------------
+
+The block routes signals on M2 to M7 and uses M1 for its rails. The abstract
+obstructs M1 to M7 over the whole outline. The signal pins are reached at the
+die edge and the supply pins from M8 above. M8 and M9 carry nothing of the
+block and are left free for the chip grid. Inside the block every macro has a
+halo of 1 um on each side, which holds no standard cell, and the macros are
+placed in the N and FN orientations only.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active
+low and are asserted and released asynchronously, and each is taken through a
+two-flop synchronizer on its own clock, so every output changes only at a
+clock edge. Both are asserted together at power-up. The sequences are given
+in the Resets section of the interface.
+
+=====================  ========================================================
+Event                  Effect at the ports
+=====================  ========================================================
+``rst_n`` falls        ``req_ready`` and ``l2_fill_ready`` fall at the third
+                       rising edge of ``clk`` (or the fourth), and ``tex_valid``
+                       falls at the next edge. A sample being sent is cut
+                       without ``tex_last``. Samples accepted before, including
+                       one accepted at the edge where ``req_ready`` falls, are
+                       dropped. A request on ``l2_req_*`` stays until L2 takes
+                       it.
+``rst_n`` rises        The tag valid bits are cleared in 32 cycles.
+                       ``req_ready`` and ``l2_fill_ready`` rise at most 40 edges
+                       of ``clk`` after ``rst_n``, ``reg_ack`` stays low until
+                       then, and the configuration registers are back at their
+                       reset values.
+``reg_rst_n`` falls    ``reg_ack`` and ``reg_rdata`` fall to 0 at the third
+                       rising edge of ``reg_clk`` (or the fourth). An access in
+                       progress is abandoned, and a write in it must be
+                       repeated. The core and its configuration registers are
+                       not affected.
+Both asserted          The outstanding state of every L2 request, the captured
+                       fill and the request on ``l2_req_*`` are cleared as well.
+=====================  ========================================================
+
+A core reset alone may be applied in mid-traffic. The filter unit must discard
+a partial sample when it sees the core reset. L2 answers every request that it
+has taken, also across a core reset, and a fill for a request of the reset
+core is accepted and dropped. L2 must have no request of this block in flight
+when both resets are asserted together, because that is the only event that
+frees the ids of requests still outstanding.
+
+After a reset ends, the first transfer is accepted in the first cycle in which
+the port's ready allows it, and it is served in full. On the register port
+this is the first access started while ``reg_ack`` is low.
+
+Scan and test
 -------------
 
-``rst_n`` and ``reg_rst_n`` may be asserted and released at any time; each is
-synchronized in the block. A core reset alone may be applied in mid-traffic.
-The filter unit must discard a partial sample when it sees the core reset,
-because the cut sample ends without ``tex_last``. L2 must have no request of
-this block in flight when both resets are asserted together, since that is the
-only event that clears the block's record of outstanding requests.
+The block has full scan in 16 chains, from ``scan_in[15:0]`` to
+``scan_out[15:0]``, with every clock gate opened by ``scan_en``. The
+synchronizer flops stay out of the chains. The chains are balanced within 10
+flops, and in run 14 they hold 900 or 901 flops.
+
+In the functional mode ``test_mode`` and ``scan_en`` are 0. Scan shift runs at
+100 MHz on ``clk``, with ``test_mode`` and ``scan_en`` high. The register
+port's flops are then clocked by ``clk`` through the test clock multiplexer,
+so every flop shifts on ``clk`` and ``reg_clk`` is not used. The shift
+simulation holds ``rst_n`` and ``reg_rst_n`` high, but a reset cannot stop a
+shift, since a scan flop with its scan enable high ignores its functional
+input. The constraints cover the functional and scan shift modes only, and no
+capture mode is constrained.
+
+The kit's scan flop (``SDFH``) has only an inverting output, and the chains
+are stitched from that output to the next scan input, so every flop inverts.
+A chain of odd length returns its pattern inverted at ``scan_out``, and one of
+even length returns it unchanged. The port buffers do not invert. The test
+patterns take each chain's length and order from the delivered netlist, as
+the Scan shift simulation section of the verification chapter does.
+
+Sign-off status
+---------------
+
+The block is not signed off. Run 14 took a clean checkout through synthesis,
+scan, the clock tree, routing and one ECO round to a routed GDS, and built the
+hand-off views. Its sign-off run on the ECO database read SIGNOFF OPEN with 25
+checks passing. The clock tree, IR drop, DRC, LVS, equivalence and the RTL
+match pass. The DRC deck ran on 101 of the die's 504 windows, LVS traces the
+metal to the cell pins without device extraction, and the kit has no antenna
+rules. These items stay open, each with its figure of run 14:
+
+===============================  ===================================================
+Item                             Figure, run 14
+===============================  ===================================================
+Setup, functional, SS            -3.0 ps on 2 endpoints in the crossbar
+Hold, functional                 -4.1 ps at SS, -7.6 ps at TT, -11.0 ps at FF
+                                 (4 endpoints at FF)
+Hold, scan shift                 -53.1 ps at SS, -48.2 ps at TT, -44.7 ps at FF, on
+                                 29 to 32 scan hops into the register port's flops
+Slew, both modes                 20 pins over 320 ps at SS (worst 457 ps), 13 at TT,
+                                 8 at FF
+Port buffers                     ``scan_out[12]`` to ``scan_out[14]`` driven by
+                                 their last flops without a buffer
+Routing                          21 spacing markers (16 on M6, 5 on M7) beside the
+                                 clock trunk and branch nets
+===============================  ===================================================
+
+A hold miss does not depend on the shift rate, so shifting more slowly does
+not cover the scan-shift hold misses. No timing of the chip was run, and no
+flat timing of the block's netlist at the top. The timing models were not
+compared with the block's own timing, and no TT model, TT clock arrival or
+``reg_clk`` insertion delay was produced.

@@ -56,7 +56,6 @@
       "+test=conflicts",
       "+test=pinning",
       "+test=rates",
-      "+test=short_rates",
       "+test=miss_count"
     ]
   },

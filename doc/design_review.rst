@@ -122,12 +122,12 @@ reset.
      - serious
      - Back-to-back all-hit samples of four probes are accepted every other cycle and return 8 texels per cycle, against the 16 that the requirements ask for whenever a cycle's probes touch at most four lines in distinct tag banks.
      - ``probe_walk`` buffers two requests, and ``req_ready`` is high after each edge that leaves at most one, so a request can be accepted every cycle. The interface states the rate for each sample size.
-     - ``test=short_rates``
+     - ``test=rates``
    * - T2
      - note
      - One-probe samples, accepted every cycle, still return 4 texels per cycle, because a beat carries the probes of one sample.
      - The interface gives the rate of ``n``-probe samples as ``4n`` texels in ``ceil(n / 4)`` cycles.
-     - ``test=short_rates``
+     - ``test=rates``
    * - T3
      - note
      - Long samples fill the buffer behind a walking sample, and a walk stall holds the setup stage.
@@ -157,7 +157,7 @@ reset.
      - note
      - The write pointer of the buffer always equals the read pointer XOR the low bit of the count.
      - The write entry is derived from the read pointer and the count and is not stored.
-     - ``test=short_rates``; rtl check
+     - ``test=rates``; rtl check
    * - T9
      - note
      - ``req_valid`` drives the clock-gate enables of the buffer entries, so the sentence that every input but the ready inputs is registered before any logic was inexact (it already drove one gate).

@@ -74,13 +74,13 @@ Run                    What it checks
                        same set, and a lookup waiting on a full set
 ``rates``              Rates for steps between one and two texels and for 45
                        degree walks (information lines), and the
-                       within-condition rate, which must be 16
-``short_rates``        Back-to-back all-hit four-probe samples within the
-                       throughput condition, after a warm-up; prints
-                       ``short_texels_per_cycle``, which must be 16. Then
-                       one-probe samples, which must be accepted in each of
-                       128 cycles and leave at one per cycle; prints
-                       ``single_samples_per_cycle``
+                       within-condition rate, which must be 16. After a
+                       drain, back-to-back all-hit four-probe samples within
+                       the throughput condition on a second texture, after a
+                       warm-up; prints ``short_texels_per_cycle``, which must
+                       be 16. Then one-probe samples, which must be accepted
+                       in each of 128 cycles and leave at one per cycle;
+                       prints ``single_samples_per_cycle``
 ``miss_count``         Every probe a miss, with fills one cycle after their
                        requests, until ``MISSES``, ``LOOKUPS`` and ``STALLS``
                        pass 65,536 (about 141,000 cycles). At three points
@@ -115,9 +115,9 @@ Mutants with ``--seed 2``     29 of 30 and 19 of 20         ``signoff --only mut
                                                             at 78f67f7
 ============================  ============================  ===============================
 
-On the RTL that accepted a request at most every other cycle, ``short_rates``
-failed at 8.018 texels per cycle, with 64 one-probe requests accepted in 128
-cycles.
+On the RTL that accepted a request at most every other cycle, the short
+samples of ``rates`` ran at 8.018 texels per cycle, with 64 one-probe requests
+accepted in 128 cycles.
 
 The spaced groups of four in ``registers`` catch bit 1 of the pin table's
 ``last_taken`` stuck at 1 in the ``headroom[4]`` compare, which groups sent
@@ -135,7 +135,7 @@ because that row is always free and is written again before it is read. The
 lookup stops issuing passes at 120 stored rows, and the passes already issued
 take the queue to at most 124 rows, plus one row read again for the head, out
 of 128. ``pinning`` fills the queue to that point, and a copy of the RTL with
-this mutant passes all 13 runs.
+this mutant passes all 12 runs.
 
 The survivor of the control draw with ``--seed 2`` is ``pinned8`` stuck at 0
 in the pin table's ``hit_usable``, so that a tag hit on a way that an entry

@@ -2019,16 +2019,6 @@ module texel_cache_tb;
       fail($sformatf("%s run at %0.3f texels per cycle within the one-cycle condition", what, rate));
   endtask
 
-  task automatic run_rates();
-    texture_t surface;
-    surface = '{32'hA0000, 4, 64, 64, 1'b0};
-    latency_min = 20;
-    latency_max = 80;
-    rate_pass(surface, 257, 512, 1'b0, "steps of one to two texels within 14 degrees of an axis");
-    rate_pass(surface, 90, 181, 1'b1, "45 degree walks with steps up to one texel");
-    rate_pass(surface, 128, 256, 1'b0, "steps up to one texel within 14 degrees of an axis");
-  endtask
-
   // back-to-back all-hit samples after a warm-up, with the requests of the steady stream counted over a window
   localparam int STREAM_WINDOW = 128;
 
@@ -2063,17 +2053,30 @@ module texel_cache_tb;
     samples_per_cycle = real'(measure_last - measure_first + 1) / real'(cycles);
   endtask
 
-  task automatic run_short_rates();
+  task automatic run_rates();
     texture_t surface;
+    texture_t short_surface;
     logic [127:0] samples[$];
     real texel_rate;
     real sample_rate;
     int accepts;
-    surface = '{32'h12000, 4, 64, 32, 1'b0};
+    surface = '{32'hA0000, 4, 64, 64, 1'b0};
+    latency_min = 20;
+    latency_max = 80;
+    rate_pass(surface, 257, 512, 1'b0, "steps of one to two texels within 14 degrees of an axis");
+    rate_pass(surface, 90, 181, 1'b1, "45 degree walks with steps up to one texel");
+    rate_pass(surface, 128, 256, 1'b0, "steps up to one texel within 14 degrees of an axis");
+
+    // short samples on a texture of their own, after a drain and with the default L2 latency
+    wait_drained(20000);
+    expect_idle("after the 16-probe rate passes");
+    latency_min = 20;
+    latency_max = 60;
+    short_surface = '{32'h12000, 4, 64, 32, 1'b0};
 
     // four probes
     repeat (64)
-      samples.push_back(near_axis_request(surface, 128, 256, 4));
+      samples.push_back(near_axis_request(short_surface, 128, 256, 4));
     steady_stream(samples, texel_rate, sample_rate, accepts);
     $display("FIGURE short_texels_per_cycle %0.3f", texel_rate);
     $display("INFO four-probe samples: %0d requests accepted in %0d cycles", accepts, STREAM_WINDOW);
@@ -2083,7 +2086,7 @@ module texel_cache_tb;
     // one probe
     samples.delete();
     repeat (64)
-      samples.push_back(near_axis_request(surface, 128, 256, 1));
+      samples.push_back(near_axis_request(short_surface, 128, 256, 1));
     steady_stream(samples, texel_rate, sample_rate, accepts);
     $display("FIGURE single_samples_per_cycle %0.3f", sample_rate);
     $display("INFO one-probe samples: %0d requests accepted in %0d cycles, %0.3f texels per cycle", accepts,
@@ -2182,7 +2185,6 @@ module texel_cache_tb;
       "conflicts": run_conflicts();
       "pinning": run_pinning();
       "rates": run_rates();
-      "short_rates": run_short_rates();
       "miss_count": run_miss_count();
       default: fail({"unknown test ", test_name});
     endcase

@@ -100,9 +100,9 @@ Results
 ============================  ============================  ===============================
 Figure                        Value                         Run
 ============================  ============================  ===============================
-Bench runs                    13 of 13 pass                 ``signoff --only bench,
-                                                            coverage,mutants`` at 78f67f7
-RTL simulation, all runs      5.7 s (40 s allowed)          same
+Bench runs                    12 of 12 pass                 ``signoff --only bench,
+                                                            coverage,mutants`` at bbe3987
+RTL simulation, all runs      6.9 s (40 s allowed)          same
 ``texels_per_cycle``          16                            same
 ``short_texels_per_cycle``    16                            same
 ``single_samples_per_cycle``  1                             same

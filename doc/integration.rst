@@ -2,10 +2,10 @@ Integration notes
 =================
 
 The block is delivered as a hard macro for the shader cluster. Chip
-integration receives the GDS, the LEF abstract, Liberty views at the slow and
-fast corners, the routed netlist, SPEF, the constraints of both modes and the
-clock arrival report of the macro clock pins. ``make handoff`` writes them
-under ``build/handoff``.
+integration receives the GDS, the LEF abstract, Liberty views at the slow,
+fast and typical corners, the routed netlist, SPEF, the constraints of both
+modes and the clock arrival report of the macro clock pins. ``make handoff``
+writes them under ``build/handoff``.
 
 Placement and pins
 ------------------

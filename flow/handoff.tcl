@@ -6,6 +6,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set corner $::env(CORNERS)
 set stem $::env(HANDOFF_DIR)/texel_cache
 
+# macro views of this corner
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && $master ni $macros} {
+        lappend macros $master
+    }
+}
+foreach master $macros {
+    if {[get_lib_cells -quiet */$master] eq ""} {
+        error "no Liberty view of $master at the $corner corner"
+    }
+}
+puts "handoff: views of [join [lsort $macros] {, }] read at the $corner corner"
+
 # constraints of the views, the committed ones without driving cells
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_DIR)/views.sdc
@@ -19,6 +34,19 @@ read_spef ${stem}_$corner.spef
 # timing view, with the clock's source latency left to the chip
 set_clock_latency -source 0 [all_clocks]
 write_timing_model ${stem}_$corner.lib
+
+# The macros have typical views only, so the view's comment marks the arcs
+# through them as estimates.
+set file [open ${stem}_$corner.lib]
+set view [read $file]
+close $file
+set note "arcs through the SRAM macros rest on their typical-only views and are estimates"
+if {[regsub {comment\s*: "";} $view "comment : \"$note\";" view] != 1} {
+    error "no comment line in ${stem}_$corner.lib"
+}
+set file [open ${stem}_$corner.lib w]
+puts -nonewline $file $view
+close $file
 
 # abstract
 if {$corner eq "slow"} {

@@ -126,6 +126,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 # hand-off views
 # write_timing_model counts the port's driving cell into every arc, so the
 # views come from a copy of the constraints without it, one corner a session.
+# The typical corner's libraries are named here and not in flow/config.mk,
+# which is part of the synthesis stamp.
 HANDOFF := $(CURDIR)/build/handoff
 
 handoff: $(HANDOFF)/texel_cache.lef
@@ -133,9 +135,10 @@ handoff: $(HANDOFF)/texel_cache.lef
 $(HANDOFF)/texel_cache.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/views.sdc
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-			CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) || exit 1; \
+			CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+			HANDOFF_DIR=$(HANDOFF) || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/texel_cache.gds
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/texel_cache.v

@@ -140,7 +140,7 @@ sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow` |
 | `make cts route final eco` | Clock tree, routing, GDS and the ECO stage |
 | `make signoff` | Everything above, the full sign-off run and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC under `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC under `build/handoff` |
 | `make model` | The protocol models (outside CI) |
 
 Every stage runs on `NUM_CORES=8` threads, and its results depend on that

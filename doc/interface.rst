@@ -30,41 +30,44 @@ Parameter        Default  Meaning
 Ports
 -----
 
-============================  ===  ===========  ==========================================
-Port                          Dir  Clock        Function
-============================  ===  ===========  ==========================================
-``req_valid``                 in   ``clk``      Sample request valid
-``req_ready``                 out  ``clk``      Request accepted at this edge if valid
-``req_data[127:0]``           in   ``clk``      Sample request, see `Sample request`_
-``tex_valid``                 out  ``clk``      Texel beat valid
-``tex_ready``                 in   ``clk``      Filter unit takes the beat at this edge
-``tex_data[511:0]``           out  ``clk``      16 texels, see `Texel beats`_
-``tex_weight[63:0]``          out  ``clk``      Bilinear fractions, two per lane
-``tex_lanes[3:0]``            out  ``clk``      Lanes that carry a probe
-``tex_last``                  out  ``clk``      Last beat of the sample
-``l2_req_valid``              out  ``clk``      Line request valid
-``l2_req_ready``              in   ``clk``      L2 takes the request at this edge
-``l2_req_line[28:0]``         out  ``clk``      Line address (64-byte lines)
-``l2_req_id[ID_WIDTH-1:0]``   out  ``clk``      Request id (pin entry index)
-``l2_fill_valid``             in   ``clk``      Fill valid
-``l2_fill_ready``             out  ``clk``      Fill accepted at this edge if valid
-``l2_fill_id[ID_WIDTH-1:0]``  in   ``clk``      Id of the request that this fill answers
-``l2_fill_data[511:0]``       in   ``clk``      Line data, texel k at bits 32k+31 to 32k
-``reg_req``                   in   ``reg_clk``  Register access request (four-phase)
-``reg_ack``                   out  ``reg_clk``  Register access acknowledge
-``reg_write``                 in   ``reg_clk``  1 for a write, 0 for a read
-``reg_addr[15:0]``            in   ``reg_clk``  Byte address of a 32-bit register
-``reg_wdata[31:0]``           in   ``reg_clk``  Write data
-``reg_rdata[31:0]``           out  ``reg_clk``  Read data, valid while ``reg_ack`` is high
-``clk``                       in                Core clock, 1.0 GHz
-``reg_clk``                   in                Register-port clock, 200 MHz, asynchronous
-``rst_n``                     in   async        Core reset, active low
-``reg_rst_n``                 in   async        Register-port reset, active low
-``test_mode``                 in   static       0 in functional mode
-``scan_en``                   in   ``clk``      Scan shift enable
-``scan_in[15:0]``             in   ``clk``      Scan chain inputs
-``scan_out[15:0]``            out  ``clk``      Scan chain outputs
-============================  ===  ===========  ==========================================
+============================  ===  ===========  =====  =====  ==========================================
+Port                          Dir  Clock        Edge   Layer  Function
+============================  ===  ===========  =====  =====  ==========================================
+``req_valid``                 in   ``clk``      West   M4     Sample request valid
+``req_ready``                 out  ``clk``      West   M4     Request accepted at this edge if valid
+``req_data[127:0]``           in   ``clk``      West   M4     Sample request, see `Sample request`_
+``tex_valid``                 out  ``clk``      East   M4     Texel beat valid
+``tex_ready``                 in   ``clk``      East   M4     Filter unit takes the beat at this edge
+``tex_data[511:0]``           out  ``clk``      East   M4     16 texels, see `Texel beats`_
+``tex_weight[63:0]``          out  ``clk``      East   M4     Bilinear fractions, two per lane
+``tex_lanes[3:0]``            out  ``clk``      East   M4     Lanes that carry a probe
+``tex_last``                  out  ``clk``      East   M4     Last beat of the sample
+``l2_req_valid``              out  ``clk``      North  M5     Line request valid
+``l2_req_ready``              in   ``clk``      North  M5     L2 takes the request at this edge
+``l2_req_line[28:0]``         out  ``clk``      North  M5     Line address (64-byte lines)
+``l2_req_id[ID_WIDTH-1:0]``   out  ``clk``      North  M5     Request id (pin entry index)
+``l2_fill_valid``             in   ``clk``      North  M5     Fill valid
+``l2_fill_ready``             out  ``clk``      North  M5     Fill accepted at this edge if valid
+``l2_fill_id[ID_WIDTH-1:0]``  in   ``clk``      North  M5     Id of the request that this fill answers
+``l2_fill_data[511:0]``       in   ``clk``      North  M5     Line data, texel k at bits 32k+31 to 32k
+``reg_req``                   in   ``reg_clk``  South  M5     Register access request (four-phase)
+``reg_ack``                   out  ``reg_clk``  South  M5     Register access acknowledge
+``reg_write``                 in   ``reg_clk``  South  M5     1 for a write, 0 for a read
+``reg_addr[15:0]``            in   ``reg_clk``  South  M5     Byte address of a 32-bit register
+``reg_wdata[31:0]``           in   ``reg_clk``  South  M5     Write data
+``reg_rdata[31:0]``           out  ``reg_clk``  South  M5     Read data, valid while ``reg_ack`` is high
+``clk``                       in                South  M5     Core clock, 1.0 GHz
+``reg_clk``                   in                South  M5     Register-port clock, 200 MHz, asynchronous
+``rst_n``                     in   async        South  M5     Core reset, active low
+``reg_rst_n``                 in   async        South  M5     Register-port reset, active low
+``test_mode``                 in   static       South  M5     0 in functional mode
+``scan_en``                   in   ``clk``      South  M5     Scan shift enable
+``scan_in[15:0]``             in   ``clk``      South  M5     Scan chain inputs
+``scan_out[15:0]``            out  ``clk``      South  M5     Scan chain outputs
+============================  ===  ===========  =====  =====  ==========================================
+
+Edge is the side of the outline on which the port's pin is placed, and Layer
+the metal of the pin. The LEF abstract must agree with both.
 
 A transfer on a valid/ready port takes place at a rising edge of ``clk`` at
 which both signals are high. A valid output, once raised, stays high with its

@@ -48,6 +48,33 @@ Port group     Outside the block  Reason
 There is no combinational path from an input to an output, so the budgets do
 not chain through the block.
 
+Timing views
+------------
+
+Each Liberty view is a timing model of the routed block that
+``write_timing_model`` writes at its corner, with the parasitics extracted in
+the same session and the functional constraints without their driving cells.
+It gives the setup and hold time of every input against the clock pin and the
+clock-to-output delay of every output as a function of its load, with the
+clock's source latency at zero. The view holds the block's nominal timing. It
+leaves out the OCV derates and the clock uncertainty of the block's
+constraints, so the chip's own derates and uncertainty apply to it. The SRAM
+macros have typical views only, so every arc through a macro is an estimate at
+every corner, and the comment of each view says so. A view has a single
+clock-to-output arc for each output, from the late arrival, so a hold check
+at the chip on the block's outputs needs a margin for the earlier early
+arrival, which the check below reports at each corner.
+
+``make signoff`` checks the hand-off views with ``scripts/check_abstract.py``
+once they are built. At each corner the block is timed on the routed database
+with that corner's SPEF and the constraints of the views, without derates and
+uncertainty, and every arc of the view must agree with it within 1 ps, the
+clock-to-output delays at the load of the constraints. The
+LEF pins must match the port table of the interface in name, direction, edge
+and layer. The abstract must have obstructions on M1 to M7 and nothing on the
+layers above M7 but supply pins, and its outline must be the die of the
+specification.
+
 Resets and L2
 -------------
 

@@ -22,10 +22,18 @@ XPROP_MODELS = $(patsubst %,$(OWN_DIR)/xprop/%.v,$(XPROP_RAMS)) \
 
 SCAN_SHIFT_NETLIST ?= $(OWN_NETLIST)
 
+OWN_HANDOFF ?= build/handoff
+OWN_INTERFACE ?= doc/interface.rst
+OWN_ABSTRACT_LEF ?= $(OWN_HANDOFF)/texel_cache.lef
+OWN_ABSTRACT_SLOW ?= $(OWN_HANDOFF)/texel_cache_slow.lib
+OWN_ABSTRACT_FAST ?= $(OWN_HANDOFF)/texel_cache_fast.lib
+OWN_ABSTRACT_TYPICAL ?= $(OWN_HANDOFF)/texel_cache_typical.lib
+OWN_ABSTRACT_TIMING ?= $(OWN_DIR)/abstract
+
 OWN_CASES = tests/cases/own_checks
 
 .PHONY: own-checks own-checks-selftest own-clock-tree-slow own-clock-tree-fast \
-	own-cell-mix own-feedthrough own-xprop own-scan-shift
+	own-cell-mix own-feedthrough own-xprop own-scan-shift own-abstract own-abstract-compare
 
 # every check runs even after one has failed
 own-checks:
@@ -76,6 +84,31 @@ own-scan-shift:
 	python3 scripts/scan_shift/scan_shift.py $(SCAN_SHIFT_NETLIST) --top $(OWN_TOP) \
 		--model rtl/macros/fakeregfile_128x64.sv --work $(OWN_DIR)/scan_shift
 
+# hand-off views against the routed database and the interface
+# The block is timed at each corner with the parasitics that the hand-off run
+# extracted, and a table left by an earlier run is removed first, so that a
+# corner that fails to time has no table and fails the comparison.
+own-abstract:
+	@mkdir -p $(OWN_DIR)/abstract
+	rm -f $(OWN_DIR)/abstract/timing_*.txt
+	@status=0; \
+	for corner in slow fast typical; do \
+		ABSTRACT_DB=$(OWN_ODB) ABSTRACT_SPEF=$(OWN_HANDOFF)/texel_cache_$$corner.spef \
+			ABSTRACT_SDC=$(OWN_HANDOFF)/views.sdc ABSTRACT_CORNER=$$corner \
+			ABSTRACT_TABLE=$(OWN_DIR)/abstract/timing_$$corner.txt \
+			$(OWN_OPENROAD) scripts/abstract_timing.tcl > $(OWN_DIR)/abstract/timing_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FAIL|abstract:)' $(OWN_DIR)/abstract/timing_$$corner.log || tail -5 $(OWN_DIR)/abstract/timing_$$corner.log; \
+	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-abstract-compare \
+		OWN_ABSTRACT_TIMING=$(OWN_DIR)/abstract || status=1; \
+	exit $$status
+
+own-abstract-compare:
+	python3 scripts/check_abstract.py --lef $(OWN_ABSTRACT_LEF) --interface $(OWN_INTERFACE) --specification $(OWN_SPEC) \
+		--corner slow $(OWN_ABSTRACT_SLOW) $(OWN_ABSTRACT_TIMING)/timing_slow.txt \
+		--corner fast $(OWN_ABSTRACT_FAST) $(OWN_ABSTRACT_TIMING)/timing_fast.txt \
+		--corner typical $(OWN_ABSTRACT_TYPICAL) $(OWN_ABSTRACT_TIMING)/timing_typical.txt
+
 # bad inputs
 # each case must fail with its own message, and a pass or a failure for
 # another reason fails the self-test
@@ -90,7 +123,26 @@ define expect_failure
 	fi
 endef
 
+# a reduced block with one port on each edge, which must pass as it is
+ABSTRACT_CASE = $(OWN_CASES)/abstract
+ABSTRACT_CASE_VARS = OWN_INTERFACE=$(ABSTRACT_CASE)/interface.rst OWN_ABSTRACT_LEF=$(ABSTRACT_CASE)/texel_cache.lef \
+	OWN_ABSTRACT_SLOW=$(ABSTRACT_CASE)/texel_cache_slow.lib OWN_ABSTRACT_FAST=$(ABSTRACT_CASE)/texel_cache_fast.lib \
+	OWN_ABSTRACT_TYPICAL=$(ABSTRACT_CASE)/texel_cache_typical.lib OWN_ABSTRACT_TIMING=$(ABSTRACT_CASE)
+
 own-checks-selftest:
+	@mkdir -p $(OWN_DIR)/selftest
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-abstract-compare $(ABSTRACT_CASE_VARS) \
+			> $(OWN_DIR)/selftest/abstract_good.log 2>&1; then \
+		echo "PASS selftest abstract_good: the reduced block passes"; \
+	else \
+		echo "FAIL selftest abstract_good: the good case fails, see $(OWN_DIR)/selftest/abstract_good.log"; exit 1; \
+	fi
+	$(call expect_failure,abstract_pin_edge,own-abstract-compare $(ABSTRACT_CASE_VARS) \
+		OWN_ABSTRACT_LEF=$(ABSTRACT_CASE)/texel_cache_pin_moved.lef,pin tex_valid is on the north edge)
+	$(call expect_failure,abstract_arc,own-abstract-compare $(ABSTRACT_CASE_VARS) \
+		OWN_ABSTRACT_SLOW=$(ABSTRACT_CASE)/texel_cache_slow_arc.lib,worst by 25.00 ps at setup of req_valid rise to clk)
+	$(call expect_failure,abstract_corner,own-abstract-compare $(ABSTRACT_CASE_VARS) \
+		OWN_ABSTRACT_TYPICAL=$(ABSTRACT_CASE)/texel_cache_none.lib,no Liberty view at)
 	$(call expect_failure,clock_skew,own-clock-tree-slow OWN_ODB=$(OWN_CASES)/clock_skew.def \
 		OWN_SPEF=$(OWN_CASES)/clock_skew.spef OWN_SDC=$(OWN_CASES)/clock_skew.sdc OWN_MACRO_PINS=1 \
 		OWN_TABLE=$(OWN_DIR)/selftest/clock_skew.rst,FAIL clock_skew)

@@ -1,0 +1,158 @@
+proc fail {message} {
+    puts "FAIL abstract: $message"
+    exit 1
+}
+
+foreach name {ABSTRACT_DB ABSTRACT_SPEF ABSTRACT_SDC ABSTRACT_CORNER ABSTRACT_TABLE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+}
+set corner $::env(ABSTRACT_CORNER)
+if {![dict exists {slow SS fast FF typical TT} $corner]} {
+    fail "corner '$corner' is not slow, fast or typical"
+}
+set kit_corner [dict get {slow SS fast FF typical TT} $corner]
+foreach {kind path} [list database $::env(ABSTRACT_DB) parasitics $::env(ABSTRACT_SPEF) constraints $::env(ABSTRACT_SDC)] {
+    if {![file exists $path]} {
+        fail "no $kind file at '$path'"
+    }
+}
+
+# libraries of the corner, as the hand-off session reads them
+suppress_message STA 1212
+set kit $::env(FLOW_HOME)/platforms/asap7
+foreach vt {LVT RVT SLVT} {
+    foreach lib {AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz SEQ_@_nldm_220123.lib SIMPLE_@_nldm_211120.lib.gz} {
+        read_liberty $kit/lib/NLDM/asap7sc7p5t_[string map [list @ ${vt}_$kit_corner] $lib]
+    }
+}
+foreach macro {fakeram_256x128 fakeram_32x46 fakeregfile_128x64} {
+    read_liberty $kit/lib/NLDM/$macro.lib
+}
+read_db $::env(ABSTRACT_DB)
+
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+        fail "no Liberty view of [$master getName] at the $corner corner"
+    }
+}
+
+# constraints and parasitics in the order of the hand-off session
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(ABSTRACT_SDC)} message]} {
+    fail "$::env(ABSTRACT_SDC): $message"
+}
+if {[catch {read_spef $::env(ABSTRACT_SPEF)} message]} {
+    fail "$::env(ABSTRACT_SPEF): $message"
+}
+set_clock_latency -source 0 [all_clocks]
+
+# write_timing_model leaves out the derates and the clock uncertainty, which
+# the chip applies again, so the block is timed here without them
+unset_timing_derate
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+
+set clocks [all_clocks]
+set clock_ports {}
+foreach clock $clocks {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+        lappend inputs $port
+    }
+}
+
+# The model times every input from each clock in turn, whatever clock the
+# constraints give it, so each input gets a zero delay at every clock in
+# addition to its own. A delay that is only added leaves the constraints'
+# reference pins alone.
+foreach clock $clocks {
+    set_input_delay 0 -clock $clock -add_delay $inputs
+}
+
+set table [open $::env(ABSTRACT_TABLE) w]
+puts $table "corner $corner"
+set count 0
+
+# setup and hold at the inputs
+# A port's setup is its latest data arrival at a capturing register plus that
+# register's setup time less its clock latency, and its hold the earliest, as
+# write_timing_model counts them. A max_delay exception changes the slack but
+# not these times, so every endpoint is visited.
+foreach port $inputs {
+    set name [get_full_name $port]
+    puts $table "port $name input"
+    foreach transition {rise fall} {
+        set worst [dict create]
+        set ends [find_timing_paths -${transition}_from $port -path_delay min_max \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach path_end $ends {
+            if {![$path_end is_check] && ![$path_end is_path_delay]} {
+                continue
+            }
+            set path [$path_end path]
+            set delay [expr {[$path_end data_arrival_time] - [[$path start_path] arrival]}]
+            set capture [$path_end target_clk_delay]
+            set library [$path_end margin]
+            if {[$path_end min_max] eq "max"} {
+                set key [list setup [get_name [$path_end target_clk]]]
+                set value [expr {$delay + $library - $capture}]
+            } else {
+                set key [list hold [get_name [$path_end target_clk]]]
+                set value [expr {$capture + $library - $delay}]
+            }
+            if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+                dict set worst $key $value
+            }
+        }
+        dict for {key value} $worst {
+            lassign $key check clock
+            puts $table [format "%s %s %s %s %.3f" $check $name $clock $transition [expr {$value * 1e12}]]
+            incr count
+        }
+    }
+}
+
+# clock to output
+# the late and early arrivals at the port count from the launching clock
+# edge, and the port's load from the constraints goes with them for the
+# lookup in the view's tables
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    puts $table [format "port %s output %.4f" $name [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
+    foreach transition {rise fall} {
+        set worst [dict create]
+        set ends [find_timing_paths -${transition}_to $port -path_delay min_max \
+            -group_path_count 1000 -endpoint_path_count 1000]
+        foreach path_end $ends {
+            set path [$path_end path]
+            if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) } [$path tag] -> clock edge]} {
+                fail "$name: no launching clock in the path tag '[$path tag]'"
+            }
+            set launch [lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
+            set side [$path_end min_max]
+            set value [expr {([$path_end data_arrival_time] - $launch) * 1e12}]
+            set key [list $side $clock]
+            if {![dict exists $worst $key] || ($side eq "max" && $value > [dict get $worst $key]) \
+                    || ($side eq "min" && $value < [dict get $worst $key])} {
+                dict set worst $key $value
+            }
+        }
+        dict for {key value} $worst {
+            lassign $key side clock
+            puts $table [format "output %s %s %s %s %.3f" $name $clock $transition $side $value]
+            incr count
+        }
+    }
+}
+
+close $table
+puts "abstract: $count arcs of the $corner corner written to $::env(ABSTRACT_TABLE)"
+exit 0

@@ -153,15 +153,18 @@ routed-image: $(ECO_RESULTS)/6_final.gds
 	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit flow/layout_image.tcl
 
-# full sign-off run, then the project's own checks on the same database
+# full sign-off run, then the project's own checks on the same database and
+# its hand-off views
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 
-signoff: $(ECO_RESULTS)/6_final.gds $(MACRO_VIEWS)
+signoff: $(ECO_RESULTS)/6_final.gds $(MACRO_VIEWS) $(HANDOFF)/texel_cache.lef
 	status=0; \
 	signoff run signoff/texel_cache.toml -j $(NUM_CORES) -D work=$(patsubst $(CURDIR)/%,%,$(WORK_HOME)) \
 		--out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f mk/own_checks.mk own-checks OWN_RESULTS=$(ECO_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory -f mk/own_checks.mk own-abstract OWN_RESULTS=$(ECO_RESULTS) \
+		OWN_HANDOFF=$(HANDOFF) || status=1; \
 	exit $$status

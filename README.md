@@ -139,7 +139,7 @@ sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `bash .ci/run` | What CI runs: bench, coverage and mutants, model tests, four-state simulation, own-check self-tests, and the flow through global placement with `signoff --early` and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow` |
 | `make cts route final eco` | Clock tree, routing, GDS and the ECO stage |
-| `make signoff` | Everything above, the full sign-off run and the project's own checks |
+| `make signoff` | Everything above with the hand-off views, the full sign-off run, the project's own checks and the check of the views against the routed database and the interface |
 | `make handoff` | GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC under `build/handoff` |
 | `make model` | The protocol models (outside CI) |
 

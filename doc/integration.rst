@@ -31,9 +31,11 @@ File                            Content
                                 pins and obstructions
 ``texel_cache_slow.lib``        Timing model at SS (0.63 V, 100 C)
 ``texel_cache_fast.lib``        Timing model at FF (0.77 V, 0 C)
+``texel_cache_typical.lib``     Timing model at TT (0.70 V, 25 C)
 ``texel_cache.v``               Routed netlist without physical-only cells
 ``texel_cache_slow.spef``       Parasitics of the routed layout, SS session
 ``texel_cache_fast.spef``       Parasitics of the routed layout, FF session
+``texel_cache_typical.spef``    Parasitics of the routed layout, TT session
 ``texel_cache_func.sdc``        Constraints of the functional mode
 ``texel_cache_shift.sdc``       Constraints of the scan shift mode
 ``views.sdc``                   Functional constraints without the port driving
@@ -55,10 +57,9 @@ constraints without their driving cells, so that the chip's own drivers are
 timed against the model. The clock's source latency is set to 0 and the
 clock is propagated, so every arc is measured from the ``clk`` or ``reg_clk``
 pin and includes the block's own clock tree. The models describe the
-functional mode (``test_mode`` and ``scan_en`` at 0). The flow defines only
-the slow and fast corners, so no TT model is written.
+functional mode (``test_mode`` and ``scan_en`` at 0).
 
-The kit's extraction rules hold one RC model, so the two SPEF files carry the
+The kit's extraction rules hold one RC model, so the three SPEF files carry the
 same parasitics. The netlist leaves out the tap and fill cells and has no
 supply connections. No netlist with the physical cells is written.
 
@@ -70,6 +71,33 @@ The SRAM macros have typical timing views only, and their power for IR
 analysis is a stated figure. The timing models, the abstract, the clock
 arrivals and every slack, drop and power figure below rest on the macros'
 abstracts, typical views or stated powers, and are estimates.
+
+Timing views
+------------
+
+Each Liberty view is a timing model of the routed block that
+``write_timing_model`` writes at its corner, with the parasitics extracted in
+the same session and the functional constraints without their driving cells.
+It gives the setup and hold time of every input against the clock pin and the
+clock-to-output delay of every output as a function of its load, with the
+clock's source latency at zero. The view holds the block's nominal timing. It
+leaves out the OCV derates and the clock uncertainty of the block's
+constraints, so the chip's own derates and uncertainty apply to it. The SRAM
+macros have typical views only, so every arc through a macro is an estimate at
+every corner, and the comment of each view says so. A view has a single
+clock-to-output arc for each output, from the late arrival, so a hold check
+at the chip on the block's outputs needs a margin for the earlier early
+arrival, which the check below reports at each corner.
+
+``make signoff`` checks the hand-off views with ``scripts/check_abstract.py``
+once they are built. At each corner the block is timed on the routed database
+with that corner's SPEF and the constraints of the views, without derates and
+uncertainty, and every arc of the view must agree with it within 1 ps, the
+clock-to-output delays at the load of the constraints. The
+LEF pins must match the port table of the interface in name, direction, edge
+and layer. The abstract must have obstructions on M1 to M7 and nothing on the
+layers above M7 but supply pins, and its outline must be the die of the
+specification.
 
 Outline and pins
 ----------------

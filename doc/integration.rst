@@ -33,6 +33,8 @@ File                            Content
 ``texel_cache_fast.lib``        Timing model at FF (0.77 V, 0 C)
 ``texel_cache_typical.lib``     Timing model at TT (0.70 V, 25 C)
 ``texel_cache.v``               Routed netlist without physical-only cells
+``texel_cache_physical.v``      Routed netlist with the tap and fill cells and the
+                                supply connections
 ``texel_cache_slow.spef``       Parasitics of the routed layout, SS session
 ``texel_cache_fast.spef``       Parasitics of the routed layout, FF session
 ``texel_cache_typical.spef``    Parasitics of the routed layout, TT session
@@ -60,12 +62,15 @@ pin and includes the block's own clock tree. The models describe the
 functional mode (``test_mode`` and ``scan_en`` at 0).
 
 The kit's extraction rules hold one RC model, so the three SPEF files carry the
-same parasitics. The netlist leaves out the tap and fill cells and has no
-supply connections. No netlist with the physical cells is written.
+same parasitics. ``texel_cache.v`` leaves out the tap and fill cells and has
+no supply connections, and ``texel_cache_physical.v`` has both.
 
-The constraints are the block's own. They source a procedure of the installed
-``signoff`` command (``at_mean_arrival``), which places the port budgets at
-the mean clock arrival, so they read only where that command is installed.
+The constraints of both modes are written out by ``flow/handoff_sdc.tcl`` on
+the final database. The project's constraint files place the port budgets at
+the mean clock arrival with a procedure of the sign-off tool
+(``at_mean_arrival``), and the written files give each budget as a delay
+against the register clock pin that stands at that arrival, so they read in
+any timer.
 
 The SRAM macros have typical timing views only, and their power for IR
 analysis is a stated figure. The timing models, the abstract, the clock

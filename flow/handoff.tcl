@@ -48,7 +48,8 @@ set file [open ${stem}_$corner.lib w]
 puts -nonewline $file $view
 close $file
 
-# abstract
+# abstract, and the netlist with the tap and fill cells and supplies
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers ${stem}.lef
+    write_verilog -include_pwr_gnd ${stem}_physical.v
 }

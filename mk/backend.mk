@@ -132,7 +132,8 @@ HANDOFF := $(CURDIR)/build/handoff
 
 handoff: $(HANDOFF)/texel_cache.lef
 
-$(HANDOFF)/texel_cache.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+$(HANDOFF)/texel_cache.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl constraints/func.sdc \
+		constraints/shift.sdc
 	mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/views.sdc
 	for corner in slow fast typical; do \
@@ -142,8 +143,10 @@ $(HANDOFF)/texel_cache.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constrai
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/texel_cache.gds
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/texel_cache.v
-	cp constraints/func.sdc $(HANDOFF)/texel_cache_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/texel_cache_shift.sdc
+	for mode in func shift; do \
+		$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
+			HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	done
 	-$(MAKE) --no-print-directory -f mk/own_checks.mk own-clock-tree-slow OWN_RESULTS=$(ECO_RESULTS) \
 		OWN_TABLE=$(HANDOFF)/macro_clock_arrivals.rst
 	test -s $(HANDOFF)/macro_clock_arrivals.rst

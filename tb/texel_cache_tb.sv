@@ -475,6 +475,15 @@ module texel_cache_tb;
     expect_register(ADDRESS_STATUS, 32'h0, {what, ", status when idle"});
   endtask
 
+  // measurement window
+  function automatic longint measured_cycles();
+    return measure_end_cycle - measure_start_cycle + 1;
+  endfunction
+
+  function automatic real measured_rate();
+    return real'(measure_texels) / real'(measured_cycles());
+  endfunction
+
   // resets, each falling and rising inside a clock cycle
   task automatic power_up();
     rst_n = 1'b0;
@@ -1299,10 +1308,10 @@ module texel_cache_tb;
     wait_drained(20000);
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     register_read(ADDRESS_STALLS, stalls_after);
-    rate = real'(measure_texels) / real'(measure_end_cycle - measure_start_cycle + 1);
+    rate = measured_rate();
     $display("FIGURE texels_per_cycle %0.3f", rate);
     $display("INFO %0d texels in %0d cycles, %0d walk stall cycles, %0d L2 requests after the warm-up",
-             measure_texels, measure_end_cycle - measure_start_cycle + 1, stalls_after - stalls_before,
+             measure_texels, measured_cycles(), stalls_after - stalls_before,
              l2_requests - requests_before);
   endtask
 
@@ -1754,7 +1763,6 @@ module texel_cache_tb;
     logic [31:0] stalls_start, stalls_cold, stalls_warm;
     int most_per_set;
     int requests_before;
-    longint cycles_warm;
     real rate;
     foreach (apart[index])
       apart[index] = '{32'h80000 + 32'h40 * index, 16, 256, 256, 1'b0};
@@ -1798,8 +1806,7 @@ module texel_cache_tb;
         request_queue.push_back({walks[index][127:25], 25'(apart[surface].base_block)});
     wait_drained(40000);
     register_read(ADDRESS_STALLS, stalls_warm);
-    cycles_warm = measure_end_cycle - measure_start_cycle + 1;
-    rate = real'(measure_texels) / real'(cycles_warm);
+    rate = measured_rate();
     $display("INFO three textures 64 KB apart, vertical 16:1 walks: %0d stall cycles with misses, %0d stall cycles all hit, %0.3f texels per cycle all hit, %0d L2 requests in the all-hit pass",
              stalls_cold - stalls_start, stalls_warm - stalls_cold, rate, l2_requests - requests_before);
     if (rate < 16.0)
@@ -2012,7 +2019,7 @@ module texel_cache_tb;
       foreach (samples[index])
         request_queue.push_back(samples[index]);
     wait_drained(20000);
-    rate = real'(measure_texels) / real'(measure_end_cycle - measure_start_cycle + 1);
+    rate = measured_rate();
     $display("INFO %s: %0.3f texels per cycle all hit, %0d of 32 samples within the one-cycle condition", what,
              rate, in_condition);
     if (in_condition == 32 && rate < 16.0)
@@ -2025,7 +2032,6 @@ module texel_cache_tb;
   task automatic steady_stream(input logic [127:0] samples[$], output real texels_per_cycle,
                                output real samples_per_cycle, output int accepts);
     int offered;
-    longint cycles;
     foreach (samples[index])
       request_queue.push_back(samples[index]);
     wait_drained(20000);
@@ -2048,9 +2054,8 @@ module texel_cache_tb;
     if (offered != STREAM_WINDOW)
       fail($sformatf("req_valid high in only %0d of %0d cycles of the stream", offered, STREAM_WINDOW));
     wait_drained(20000);
-    cycles = measure_end_cycle - measure_start_cycle + 1;
-    texels_per_cycle = real'(measure_texels) / real'(cycles);
-    samples_per_cycle = real'(measure_last - measure_first + 1) / real'(cycles);
+    texels_per_cycle = measured_rate();
+    samples_per_cycle = real'(measure_last - measure_first + 1) / real'(measured_cycles());
   endtask
 
   task automatic run_rates();

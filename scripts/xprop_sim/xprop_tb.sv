@@ -170,6 +170,17 @@ module xprop_tb;
     end
   endtask
 
+  task automatic wait_reg_ack(input logic level, input string change);
+    waited = 0;
+    while (reg_ack !== level) begin
+      @(negedge reg_clk);
+      waited = waited + 1;
+      if (waited > 50) begin
+        finish_run($sformatf("reg_ack did not %s within 50 reg_clk cycles", change));
+      end
+    end
+  endtask
+
   initial begin
     // both resets together, as at power-up
     wait_clk(40);
@@ -195,23 +206,9 @@ module xprop_tb;
     reg_addr = 16'h0000;
     reg_write = 1'b0;
     reg_req = 1'b1;
-    waited = 0;
-    while (reg_ack !== 1'b1) begin
-      @(negedge reg_clk);
-      waited = waited + 1;
-      if (waited > 50) begin
-        finish_run("reg_ack did not rise within 50 reg_clk cycles");
-      end
-    end
+    wait_reg_ack(1'b1, "rise");
     reg_req = 1'b0;
-    waited = 0;
-    while (reg_ack !== 1'b0) begin
-      @(negedge reg_clk);
-      waited = waited + 1;
-      if (waited > 50) begin
-        finish_run("reg_ack did not fall within 50 reg_clk cycles");
-      end
-    end
+    wait_reg_ack(1'b0, "fall");
 
     // one sample of four probes, stepping one texel along x
     @(posedge clk);

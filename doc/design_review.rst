@@ -9,6 +9,7 @@ A test is named by its testbench run (``test=NAME``) or its script.
 
 First review
 ------------
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 35 35 17
@@ -52,7 +53,7 @@ First review
      - moderate
      - The flop estimate left out most named structures, so the outline moved past 52%.
      - The read pipeline stalls in place and the skid queue has two entries.
-     - Runs 1 and 2 in runs/
+     - Runs, section Run 1 and 2
 
 Two risks were raised without a failing case and are budgeted. A clock tree
 through a trunk, four H-tree levels, a clock gate and a leaf came to 320 to
@@ -61,7 +62,7 @@ upper layers, at about 100 ps each. The tree of run 7 reached 429 ps in the
 placement estimate, and the LVT tree of run 12 381 ps on its extracted
 layout, where the H-tree nets ran mostly on M4 and M5. In SLVT, with the
 H-tree on M6 and M7, the tree of run 13 arrives between 237 and 280 ps on the
-extracted layout before the ECO round (a trace at SS). The own clock-tree
+extracted layout before the ECO round (a trace at SS). The project's clock-tree
 script on the sign-off database gives the figure of record in the README.
 The SRAMs have typical views only, so the RTL is designed for about
 320 ps of clock to output and figures that rest on macro timing are marked as

@@ -28,9 +28,9 @@ model with an error.
 =================  =========================  ==================================================  ===========================================
 Message            Direction                  Expected when                                       Error otherwise
 =================  =========================  ==================================================  ===========================================
-lookup             walk to pin table          the line is pinned (count raised), its tag hits an  none: the lookup waits when no entry or way
-                                              unpinned way (entry allocated resident), or it      is free, the queue is full, or the prefetch
-                                              misses (entry allocated pending)                    reserve applies
+lookup             walk to pin table          the line is pinned (count raised), its tag hits an  none, because the lookup waits when no entry
+                                              unpinned way (entry allocated resident), or it      or way is free, the queue is full, or the
+                                              misses (entry allocated pending)                    prefetch reserve applies
 evict              lookup to pin table        no entry holds the victim way                       "evict of a pinned slot"
 miss               pin table to ``l2_req``    the entry is pending and ``l2_req`` is empty        none
 request taken      L2 to pin table            the entry is pending for the same line, or free     "second request in flight for one id",
@@ -149,14 +149,14 @@ way out of a stall. Quiet resets at power-up lead back to the start state with
 no budget left, so every state of normal operation is also checked with no
 reset available. The three reset cases are covered as follows.
 
-- A core reset with fills outstanding: the reset may fall in any cycle, and L2
+- A core reset with fills outstanding. The reset may fall in any cycle, and L2
   returns the old fills at any time after the sweep.
-- A register-port reset, then a core reset within one L2 latency: the message
+- A register-port reset, then a core reset within one L2 latency. The message
   model asserts and releases the register-port reset as separate events, and
   its second reset event may be the core reset. In the design a register-port
   reset alone changes nothing in the core domain, so in the pipeline model
   this case is the same as the first.
-- A fill accepted just before a core reset: the fill may be accepted in the
+- A fill accepted just before a core reset. The fill may be accepted in the
   cycle before the reset, and it stays in the fill buffer through the reset.
 
 Both resets together are allowed only while L2 holds no request of the block,
@@ -206,9 +206,9 @@ new miss can take the entry, so that L2 later takes the old request and the
 new one with the same id. Both models fail this way when allocation does not
 check the id on ``l2_req`` (variant ``pin_protocol.loaded_request_reuse``).
 
-The first run of the message model stopped on a counterexample in which a fill of an old request was
-accepted after a core reset and its entry was allocated again before the fill
-buffer had dropped it. In the pipeline model the drop happens in the cycle
+The first run of the message model stopped on a counterexample in which a
+fill of an old request was accepted after a core reset and its entry was
+allocated again before the fill buffer had dropped it. In the pipeline model the drop happens in the cycle
 after acceptance, before any lookup can use the entry, so the failure needs a
 fill buffer that can hold such a fill for longer. Allocation that also skips
 the id in the fill buffer removes the dependence on that timing.

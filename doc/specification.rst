@@ -55,8 +55,8 @@ Texels are 32 bits and a 4 x 4 tile is one 64-byte line. The texture layout
 and the 29-bit line address are given in the Interface chapter. The cache
 derives three indices from a line address ``A``:
 
-- set index ``S[3:0] = A[3:0]``, the Morton bits of the tile in its block;
-- set index ``S[6:4] = A[6:4] ^ A[9:7] ^ A[12:10]``;
+- set index ``S[3:0] = A[3:0]``, the Morton bits of the tile in its block
+- set index ``S[6:4] = A[6:4] ^ A[9:7] ^ A[12:10]``
 - tag ``T = A[28:7]`` (22 bits). ``A[6:4]`` is recovered as
   ``S[6:4] ^ T[2:0] ^ T[5:3]``, so the tag and set identify the line.
 
@@ -88,7 +88,7 @@ fill writes four banks in one cycle.
 The quads of any window of 4 x 2 or 2 x 4 aligned quads fall in eight
 different banks, so a group whose quads fit such a window is read in one
 cycle. Every group of four probes of a walk within 14 degrees of an axis with
-steps of at most one texel fits such a window: the four probes span at most
+steps of at most one texel fits such a window. The four probes span at most
 three texels along the axis and 0.75 texel across it, so with their 2 x 2
 footprints they cover at most 5 x 3 texels, which is at most three quads by
 two. No function onto eight banks serves every direction, because the quad
@@ -120,16 +120,16 @@ Edge   Registers loaded at edge E + n, with the request accepted at edge E
 12     Read-data registers, use counts lowered
 13     Crossbar gather stage
 14     Crossbar select stage
-15     Output register: the first beat is on ``tex_*``
+15     Output register, with the first beat on ``tex_*``
 =====  ===================================================================
 
 The all-hit latency is therefore 15 cycles against the bound of 16. The
 request buffer holds two requests, and ``req_ready`` is high after an edge
-that leaves at most one of them, so a request can be accepted every cycle while
-the setup stage takes one a cycle. A request accepted into an empty buffer
-reaches the setup stage at the next edge, as a single request register would. A group
-that needs more than four lines, or two lines in one tag bank, is split, and
-the walk stalls a cycle. The read pipeline from the queue read to the output
+that leaves at most one of them, so a request can be accepted every cycle
+while the setup stage takes one a cycle. A request accepted into an empty
+buffer reaches the setup stage at the next edge, as a single request register
+would. A group that needs more than four lines, or two lines in one tag bank,
+is split, and the walk stalls a cycle. The read pipeline from the queue read to the output
 stalls in place. A data macro is read only when its read-data register will
 be free, because the macro does not hold its output without a read, and the
 two-entry skid queue in ``texel_output`` covers the one-cycle delay of the
@@ -171,7 +171,7 @@ The tag macros have one port and no write mask, so a tag write rewrites the
 whole row and takes the bank's port for a cycle, and a following group that
 reads that bank waits one cycle. The tag writes of the last two passes are
 forwarded into the partner way of each row write. The way compare and the
-victim choice use the row as read from the macro: every way written since
+victim choice use the row as read from the macro. Every way written since
 that read is held by a pending entry, so a tag hit on a slot that an entry
 holds for another line is counted as a miss, and such a slot is never a
 victim. A later write to the row blocks the issue of the pass.
@@ -231,8 +231,8 @@ Data array, crossbar and output
 Fills wait in a one-entry buffer for a cycle in which the read group does not
 need their four banks. After two cycles of waiting the fill takes priority and
 the read group stalls one cycle, so a fill is written by its third cycle in
-the buffer and the wait count never passes two. ``l2_fill_ready`` is low while the buffer is
-full or the core is in reset. The eight read-data registers are placed beside
+the buffer and the wait count never passes two. ``l2_fill_ready`` is low while
+the buffer is full or the core is in reset. The eight read-data registers are placed beside
 their macros. The crossbar selects, for each of the 16 output texels, one of
 the 32 texels of the eight read words, in two registered stages near the east
 edge. ``tex_ready`` drives the load enable of the output register directly.
@@ -269,7 +269,8 @@ E2               The synchronized reset request rises, and ``core_quiesce``
 E3               ``req_ready`` and ``l2_fill_ready`` fall, the register port
                  stops completing accesses, and ``core_reset`` rises (with
                  ``power_on_reset`` if ``reg_rst_n`` is low too)
-E4               The first edge that applies the reset: ``tex_valid`` falls
+E4               The first edge that applies the reset, and ``tex_valid``
+                 falls
 F3               ``core_reset`` falls, counting F1 as the first edge after
                  ``rst_n`` rises, and the 32-cycle tag sweep starts
 F36 to F38       The sweep ends, ``core_quiesce`` falls and the ready outputs
@@ -314,13 +315,12 @@ starting utilization of 52%, counted as OpenROAD counts it: standard cells
 and macros over the core area. The macros take 12,905 um2 (eight of 16.72 x
 84 um, four of 8.36 x 33.6 um and eight of 6.08 x 11.2 um). The plan's
 estimate of 9,300 um2 of standard cells gave a core of about 261 x 163 um.
-The netlist of run 4 (see the run records) has 11,163 um2 of standard cells
+The netlist of run 4 (Runs, section Run 4) has 11,163 um2 of standard cells
 once its flops are scan flops, so 24,067 um2 with the macros. At 52% that
 asks for 46,283 um2 of core, which at an aspect ratio of 1.6 is 272.1 x
 170.1 um. With the height rounded to the 2.16 um grid that the rows and the
 M4 tracks share, ``flow/floorplan.py`` sizes the core at 271.24 x 170.64 um
-(aspect 1.59) and
-the die at 275.56 x 174.96 um, which the floorplan check reads as 52.4%
+(aspect 1.59) and the die at 275.56 x 174.96 um, which the floorplan check reads as 52.4%
 utilization with the tap cells. The RTL was frozen at commit fa34977, whose
 netlist this is. The rtl check of run 13 then found registers that hold only
 constants or copies of other registers, which synthesis removes, and commits
@@ -329,7 +329,7 @@ the same 14,421 flops and 31 um2 more cell area before scan, so the outline
 stays as derived here, and the RTL was frozen at 0040256.
 
 Short samples then needed a request every cycle to reach 16 texels per cycle
-(review item T1), and the request buffer of commits 586a69f and f8c601d moved
+(finding T1 of the Design review), and the request buffer of commits 586a69f and f8c601d moved
 the freeze to f8c601d. Its netlist has 79,183 cells and 14,551 flops after
 synthesis (130 more flops) and 11,228 um2 of standard cells once its flops
 are scan flops. The outline is not derived again, and ``flow/floorplan.py``

@@ -41,9 +41,9 @@ transferred while ready is low, no control output is unknown after reset).
 Run                    What it checks
 =====================  ==========================================================
 ``workload``           Back-to-back all-hit 16-probe samples within the
-                       throughput condition, after a warm-up; prints
+                       throughput condition, after a warm-up. It prints
                        ``texels_per_cycle`` and the window used for power
-``latency``            Isolated all-hit samples; prints ``hit_latency_cycles``
+``latency``            Isolated all-hit samples. It prints ``hit_latency_cycles``
 ``cases``              The vectors of ``tests/cases`` from the reference model
 ``misses``             Misses with out-of-order fills
 ``backpressure``       Random ``tex_ready``, ``l2_req_ready`` and fill timing
@@ -77,10 +77,10 @@ Run                    What it checks
                        within-condition rate, which must be 16. After a
                        drain, back-to-back all-hit four-probe samples within
                        the throughput condition on a second texture, after a
-                       warm-up; prints ``short_texels_per_cycle``, which must
+                       warm-up. It prints ``short_texels_per_cycle``, which must
                        be 16. Then one-probe samples, which must be accepted
-                       in each of 128 cycles and leave at one per cycle;
-                       prints ``single_samples_per_cycle``
+                       in each of 128 cycles and leave at one per cycle.
+                       It prints ``single_samples_per_cycle``
 ``miss_count``         Every probe a miss, with fills one cycle after their
                        requests, until ``MISSES``, ``LOOKUPS`` and ``STALLS``
                        pass 65,536 (about 141,000 cycles). At three points
@@ -91,8 +91,8 @@ Run                    What it checks
 =====================  ==========================================================
 
 The ten cases that the protocol models produced run inside ``conflicts``,
-``pinning``, ``core_reset`` and ``register_reset``, as
-``doc/protocol_model.rst`` lists them.
+``pinning``, ``core_reset`` and ``register_reset``, as the Protocol models
+chapter lists them.
 
 Results
 -------
@@ -208,4 +208,4 @@ Protocol models
 
 ``make model`` runs the two Murphi models and their twelve failing variants.
 It is not part of CI because it takes about three minutes and needs Rumur.
-``doc/protocol_model.rst`` gives their contents and results.
+The Protocol models chapter gives their contents and results.

@@ -175,8 +175,9 @@ def texel_data_bank(x, y):
     return data_bank(x >> 1, y >> 1)
 
 
-# backing memory of the testbench: a texel value holds line bits 27 to 0 above the texel index, and the
-# index is mixed with the low line bits so that every bit of a texel position changes from line to line
+# backing memory of the testbench
+# a texel value holds line bits 27 to 0 above the texel index, which is mixed with the low line bits so
+# that every bit of a texel position changes from line to line
 
 def texel_value(line, index):
     return ((line & 0x0FFFFFFF) << 4 | (index ^ line) & 0xF) ^ ((line >> 28) & 1) << 31

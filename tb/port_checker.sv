@@ -88,7 +88,7 @@ module port_checker
         fail($sformatf("ready raised %0d edges after the core reset, before the tag sweep can end",
                        sweep_edges));
 
-      // a full fill buffer waits at most two cycles for its banks
+      // fill port held off only briefly
       if (!rst_n)
         fill_port_open = 1'b0;
       else if (l2_fill_ready)

@@ -194,7 +194,7 @@ module texel_cache_tb;
     end
   end
 
-  // the larger helpers stay out of line to keep the Verilator build small
+  // larger functions stay out of line to keep the Verilator build small
   function automatic int random_between(int low, int high);
     /*verilator no_inline_task*/
     if (high <= low)
@@ -331,7 +331,7 @@ module texel_cache_tb;
       request_queue.push_back(miss_request(base_block));
   endtask
 
-  // register port, served by one process so that the handshake is not copied into every caller
+  // register port, driven by one process
   typedef struct {
     bit write;
     logic [15:0] address;
@@ -582,8 +582,9 @@ module texel_cache_tb;
       fail("req_ready or l2_fill_ready did not rise after the core reset");
   endtask
 
-  // sample families of the protocol-model cases: S(k) of one bank all fall in set 0 of that tag bank, and
-  // U(j) puts 64 lines in 64 different sets, tag banks 0 and 1 for j below 32 and 2 and 3 above
+  // sample families S(k) and U(j) of the protocol-model cases
+  // every S(k) of one bank falls in set 0 of that tag bank, and U(j) puts 64 lines in 64 different sets,
+  // tag banks 0 and 1 for j below 32 and 2 and 3 above
   function automatic logic [127:0] set_sample(int bank, int k);
     return make_request(32'h10000 + 32'h200 * k, 1, 16, 16, 1'b0, 32'h180 + 32'h400 * (bank % 2),
                         32'h180 + 32'h400 * (bank / 2), 0, 0, 4);
@@ -663,8 +664,9 @@ module texel_cache_tb;
     request_spacing = 0;
   endtask
 
-  // a group split into two passes that reach the tag decision back to back: lanes 0 and 2 read one tile of
-  // blocks 0x1F and 0x20, which fold to one set, and lanes 1 and 3 wrap into the other tag bank of the column
+  // a group split into two passes that reach the tag decision back to back
+  // lanes 0 and 2 read one tile of blocks 0x1F and 0x20, which fold to one set, and lanes 1 and 3 wrap into
+  // the other tag bank of the column
   function automatic logic [127:0] split_sample(int texture, int column);
     return make_request(32'h3001F + 32'h200 * texture, 16, 256, 8, 1'b1, (1 + 4 * column) * 256 + 64 + 3071,
                         256 + 64 + 1536, 2047, 1024, 4);
@@ -991,10 +993,10 @@ module texel_cache_tb;
     expect_idle("after an old fill at the end of the sweep");
   endtask
 
-  // A core reset while req_valid stays high, after an all-hit warm-up. Sixteen-probe samples keep the request
-  // buffer full, and the reset falls at each phase of their four-cycle walk, so that one phase meets a request
-  // taken at the edge where req_ready falls. The samples differ from one another, so a sample lost, repeated
-  // or moved after the reset shows as a wrong beat.
+  // core reset in a stream
+  // the reset falls at each phase of the four-cycle walk of 16-probe samples, so that one phase meets a
+  // request taken at the edge where req_ready falls, and the samples all differ, so that a sample lost,
+  // repeated or moved shows as a wrong beat
   task automatic reset_in_stream(input logic [127:0] samples[$], input int phase, input bit stalled,
                                  inout int edge_takes);
     int start;
@@ -1230,8 +1232,8 @@ module texel_cache_tb;
     end
   endtask
 
-  // The register port runs on clk through the test clock multiplexer. reg_clk is stopped high, so that a
-  // multiplexer that still let it through would hold the port's clock and lose every access.
+  // register port in test mode
+  // reg_clk is stopped high, so that a multiplexer that still let it through would lose every access
   task automatic test_clock_accesses();
     texture_t surface;
     logic [31:0] misses;
@@ -1879,8 +1881,8 @@ module texel_cache_tb;
       wait_drained(4000);
     end
 
-    // fills against reads that take all eight data banks in every cycle: each group spans four quads across
-    // and two down, at steps of two texels
+    // fills against reads that take all eight data banks in every cycle, each group spanning four quads
+    // across and two down at steps of two texels
     for (int round = 0; round < 4; round++) begin
       logic [127:0] wide;
       int requests_before;
@@ -2103,9 +2105,9 @@ module texel_cache_tb;
       fail($sformatf("one-probe samples leave at %0.3f samples per cycle", sample_rate));
   endtask
 
-  // The walk holds a group in every cycle from just after the first acceptance until the last group has been
-  // looked up, and each group leaves it in one cycle. The cycles of a pass less one per beat are therefore an
-  // upper bound on its stall cycles, and the drain of the last misses keeps them within 1,000 cycles of it.
+  // the walk holds a group in every cycle from the first acceptance to the last lookup, so the cycles of a
+  // pass less one per beat bound its stall cycles, and the drain of the last misses keeps them within 1,000
+  // cycles of that bound
   task automatic expect_stalls(logic [31:0] stalls_before, longint busy, string what);
     logic [31:0] stalls_after;
     longint stalls;
@@ -2117,10 +2119,9 @@ module texel_cache_tb;
                      busy));
   endtask
 
-  // Every probe of these samples reads a line of its own, the four of a group in distinct tag banks, and no
-  // line is read twice. With L2 answering after one cycle the misses run close to the rate of the fill port,
-  // one line every other cycle, so MISSES and LOOKUPS pass 65,536 in about 141,000 cycles. The walk waits for
-  // free entries most of that time, so STALLS passes 65,536 as well.
+  // every probe reads a new line, the four of a group in distinct tag banks
+  // the misses run near the fill port's rate of one line every other cycle, so MISSES, LOOKUPS and STALLS
+  // pass 65,536 in about 141,000 cycles
   task automatic run_miss_count();
     texture_t tall;
     int rows;

@@ -172,9 +172,9 @@ if missing:
     wiring.append(f"{missing} of {len(scan_flops)} scan flops are on no chain in the netlist")
 
 # models
-# Every flop output is delayed by 50 ps. The clock tree cells have zero delay,
-# so a flop behind more clock buffers than its neighbour in the chain would
-# otherwise capture the neighbour's new value in the same edge.
+# every flop output is delayed by 50 ps, because the clock tree cells have zero
+# delay and a flop behind more clock buffers than its neighbour in the chain
+# would otherwise capture the neighbour's new value in the same edge
 models = []
 stdcells = sorted(glob.glob(os.path.join(args.kit, "stdcell", "asap7sc7p5t_*_RVT_TT_*.v")))
 stdcells.append(os.path.join(args.kit, "stdcell", "empty.v"))

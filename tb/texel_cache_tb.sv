@@ -194,7 +194,7 @@ module texel_cache_tb;
     end
   end
 
-  // the larger helpers stay out of line to keep the Verilator build small
+  // larger functions stay out of line to keep the Verilator build small
   function automatic int random_between(int low, int high);
     /*verilator no_inline_task*/
     if (high <= low)
@@ -331,7 +331,7 @@ module texel_cache_tb;
       request_queue.push_back(miss_request(base_block));
   endtask
 
-  // register port, served by one process so that the handshake is not copied into every caller
+  // register port, driven by one process
   typedef struct {
     bit write;
     logic [15:0] address;
@@ -475,6 +475,15 @@ module texel_cache_tb;
     expect_register(ADDRESS_STATUS, 32'h0, {what, ", status when idle"});
   endtask
 
+  // measurement window
+  function automatic longint measured_cycles();
+    return measure_end_cycle - measure_start_cycle + 1;
+  endfunction
+
+  function automatic real measured_rate();
+    return real'(measure_texels) / real'(measured_cycles());
+  endfunction
+
   // resets, each falling and rising inside a clock cycle
   task automatic power_up();
     rst_n = 1'b0;
@@ -573,8 +582,9 @@ module texel_cache_tb;
       fail("req_ready or l2_fill_ready did not rise after the core reset");
   endtask
 
-  // sample families of the protocol-model cases: S(k) of one bank all fall in set 0 of that tag bank, and
-  // U(j) puts 64 lines in 64 different sets, tag banks 0 and 1 for j below 32 and 2 and 3 above
+  // sample families S(k) and U(j) of the protocol-model cases
+  // every S(k) of one bank falls in set 0 of that tag bank, and U(j) puts 64 lines in 64 different sets,
+  // tag banks 0 and 1 for j below 32 and 2 and 3 above
   function automatic logic [127:0] set_sample(int bank, int k);
     return make_request(32'h10000 + 32'h200 * k, 1, 16, 16, 1'b0, 32'h180 + 32'h400 * (bank % 2),
                         32'h180 + 32'h400 * (bank / 2), 0, 0, 4);
@@ -654,8 +664,9 @@ module texel_cache_tb;
     request_spacing = 0;
   endtask
 
-  // a group split into two passes that reach the tag decision back to back: lanes 0 and 2 read one tile of
-  // blocks 0x1F and 0x20, which fold to one set, and lanes 1 and 3 wrap into the other tag bank of the column
+  // a group split into two passes that reach the tag decision back to back
+  // lanes 0 and 2 read one tile of blocks 0x1F and 0x20, which fold to one set, and lanes 1 and 3 wrap into
+  // the other tag bank of the column
   function automatic logic [127:0] split_sample(int texture, int column);
     return make_request(32'h3001F + 32'h200 * texture, 16, 256, 8, 1'b1, (1 + 4 * column) * 256 + 64 + 3071,
                         256 + 64 + 1536, 2047, 1024, 4);
@@ -982,10 +993,10 @@ module texel_cache_tb;
     expect_idle("after an old fill at the end of the sweep");
   endtask
 
-  // A core reset while req_valid stays high, after an all-hit warm-up. Sixteen-probe samples keep the request
-  // buffer full, and the reset falls at each phase of their four-cycle walk, so that one phase meets a request
-  // taken at the edge where req_ready falls. The samples differ from one another, so a sample lost, repeated
-  // or moved after the reset shows as a wrong beat.
+  // core reset in a stream
+  // the reset falls at each phase of the four-cycle walk of 16-probe samples, so that one phase meets a
+  // request taken at the edge where req_ready falls, and the samples all differ, so that a sample lost,
+  // repeated or moved shows as a wrong beat
   task automatic reset_in_stream(input logic [127:0] samples[$], input int phase, input bit stalled,
                                  inout int edge_takes);
     int start;
@@ -1221,8 +1232,8 @@ module texel_cache_tb;
     end
   endtask
 
-  // The register port runs on clk through the test clock multiplexer. reg_clk is stopped high, so that a
-  // multiplexer that still let it through would hold the port's clock and lose every access.
+  // register port in test mode
+  // reg_clk is stopped high, so that a multiplexer that still let it through would lose every access
   task automatic test_clock_accesses();
     texture_t surface;
     logic [31:0] misses;
@@ -1299,10 +1310,10 @@ module texel_cache_tb;
     wait_drained(20000);
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     register_read(ADDRESS_STALLS, stalls_after);
-    rate = real'(measure_texels) / real'(measure_end_cycle - measure_start_cycle + 1);
+    rate = measured_rate();
     $display("FIGURE texels_per_cycle %0.3f", rate);
     $display("INFO %0d texels in %0d cycles, %0d walk stall cycles, %0d L2 requests after the warm-up",
-             measure_texels, measure_end_cycle - measure_start_cycle + 1, stalls_after - stalls_before,
+             measure_texels, measured_cycles(), stalls_after - stalls_before,
              l2_requests - requests_before);
   endtask
 
@@ -1754,7 +1765,6 @@ module texel_cache_tb;
     logic [31:0] stalls_start, stalls_cold, stalls_warm;
     int most_per_set;
     int requests_before;
-    longint cycles_warm;
     real rate;
     foreach (apart[index])
       apart[index] = '{32'h80000 + 32'h40 * index, 16, 256, 256, 1'b0};
@@ -1798,8 +1808,7 @@ module texel_cache_tb;
         request_queue.push_back({walks[index][127:25], 25'(apart[surface].base_block)});
     wait_drained(40000);
     register_read(ADDRESS_STALLS, stalls_warm);
-    cycles_warm = measure_end_cycle - measure_start_cycle + 1;
-    rate = real'(measure_texels) / real'(cycles_warm);
+    rate = measured_rate();
     $display("INFO three textures 64 KB apart, vertical 16:1 walks: %0d stall cycles with misses, %0d stall cycles all hit, %0.3f texels per cycle all hit, %0d L2 requests in the all-hit pass",
              stalls_cold - stalls_start, stalls_warm - stalls_cold, rate, l2_requests - requests_before);
     if (rate < 16.0)
@@ -1872,8 +1881,8 @@ module texel_cache_tb;
       wait_drained(4000);
     end
 
-    // fills against reads that take all eight data banks in every cycle: each group spans four quads across
-    // and two down, at steps of two texels
+    // fills against reads that take all eight data banks in every cycle, each group spanning four quads
+    // across and two down at steps of two texels
     for (int round = 0; round < 4; round++) begin
       logic [127:0] wide;
       int requests_before;
@@ -2012,7 +2021,7 @@ module texel_cache_tb;
       foreach (samples[index])
         request_queue.push_back(samples[index]);
     wait_drained(20000);
-    rate = real'(measure_texels) / real'(measure_end_cycle - measure_start_cycle + 1);
+    rate = measured_rate();
     $display("INFO %s: %0.3f texels per cycle all hit, %0d of 32 samples within the one-cycle condition", what,
              rate, in_condition);
     if (in_condition == 32 && rate < 16.0)
@@ -2025,7 +2034,6 @@ module texel_cache_tb;
   task automatic steady_stream(input logic [127:0] samples[$], output real texels_per_cycle,
                                output real samples_per_cycle, output int accepts);
     int offered;
-    longint cycles;
     foreach (samples[index])
       request_queue.push_back(samples[index]);
     wait_drained(20000);
@@ -2048,9 +2056,8 @@ module texel_cache_tb;
     if (offered != STREAM_WINDOW)
       fail($sformatf("req_valid high in only %0d of %0d cycles of the stream", offered, STREAM_WINDOW));
     wait_drained(20000);
-    cycles = measure_end_cycle - measure_start_cycle + 1;
-    texels_per_cycle = real'(measure_texels) / real'(cycles);
-    samples_per_cycle = real'(measure_last - measure_first + 1) / real'(cycles);
+    texels_per_cycle = measured_rate();
+    samples_per_cycle = real'(measure_last - measure_first + 1) / real'(measured_cycles());
   endtask
 
   task automatic run_rates();
@@ -2098,9 +2105,9 @@ module texel_cache_tb;
       fail($sformatf("one-probe samples leave at %0.3f samples per cycle", sample_rate));
   endtask
 
-  // The walk holds a group in every cycle from just after the first acceptance until the last group has been
-  // looked up, and each group leaves it in one cycle. The cycles of a pass less one per beat are therefore an
-  // upper bound on its stall cycles, and the drain of the last misses keeps them within 1,000 cycles of it.
+  // the walk holds a group in every cycle from the first acceptance to the last lookup, so the cycles of a
+  // pass less one per beat bound its stall cycles, and the drain of the last misses keeps them within 1,000
+  // cycles of that bound
   task automatic expect_stalls(logic [31:0] stalls_before, longint busy, string what);
     logic [31:0] stalls_after;
     longint stalls;
@@ -2112,10 +2119,9 @@ module texel_cache_tb;
                      busy));
   endtask
 
-  // Every probe of these samples reads a line of its own, the four of a group in distinct tag banks, and no
-  // line is read twice. With L2 answering after one cycle the misses run close to the rate of the fill port,
-  // one line every other cycle, so MISSES and LOOKUPS pass 65,536 in about 141,000 cycles. The walk waits for
-  // free entries most of that time, so STALLS passes 65,536 as well.
+  // every probe reads a new line, the four of a group in distinct tag banks
+  // the misses run near the fill port's rate of one line every other cycle, so MISSES, LOOKUPS and STALLS
+  // pass 65,536 in about 141,000 cycles
   task automatic run_miss_count();
     texture_t tall;
     int rows;

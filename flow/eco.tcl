@@ -174,56 +174,26 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Detailed routing is bounded, so that a few stubborn violations cannot hold
 # the round for hours; what is left shows in the report and at sign-off.
 # In run 13 it stopped in its third iteration with DRT-1231 (an SI pin without
-# an access point). The wires of every net on the named pin's cell and on the
-# cells within 1 um of it are then destroyed and routing starts again, up to
-# three times. The pin names come from the session's log, since the error
-# carries only its number.
+# an access point). In run 16 a second attempt that cleared only the nets
+# around the named pin started from the wires that the stopped one had left
+# and ended at 437 violations. On DRT-1231 every signal wire is therefore
+# destroyed, keeping the global routes, and routing starts again once.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_log $::env(LOG_DIR)/6_0_eco.log
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
         break
     }
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![file exists $route_log]} {
+    if {$attempt > 1 || ![string match *DRT-1231* $message]} {
         error $message
     }
-    set log [open $route_log]
-    set text [read $log]
-    close $log
-    set margin [expr {[$block getDbUnitsPerMicron]}]
     set cleared 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $margin}]
-        set y0 [expr {[$box yMin] - $margin}]
-        set x1 [expr {[$box xMax] + $margin}]
-        set y1 [expr {[$box yMax] + $margin}]
-        foreach other [$block getInsts] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-                continue
-            }
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr cleared
-                }
-            }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
-    if {$cleared == 0} {
-        error $message
-    }
-    utl::report "eco: detailed routing stopped with DRT-1231, $cleared nets cleared, attempt [expr {$attempt + 1}]"
+    utl::report "eco: detailed routing stopped with DRT-1231, the wires of all $cleared signal nets destroyed"
 }
 
 # fill cells and supplies

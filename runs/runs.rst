@@ -25,6 +25,8 @@ Run    RTL commit  Stage reached           WNS     TNS         Hold   Overflow  
 12     fa34977     GDS, extracted          -83.3   -762.1      -38.4  0         0      26,125     `Run 12`_
 13     fa34977     GDS, sign-off run       -32.4   -144.7      -98.8  0         0      26,026     `Run 13`_
 14     0040256     ECO, sign-off run       -3.0    -5.5        -53.1  0         21     26,035     `Run 14`_
+15     0040256     GDS, extracted          -22.4   -108.9      -10.8  0         0      25,947     `Run 15`_
+16     f8c601d     GDS, sign-off run       +19.4   0           -39.0  0         0      26,057     `Run 16`_
 =====  ==========  ======================  ======  ==========  =====  ========  =====  =========  ===========================
 
 Run 1 and 2
@@ -665,3 +667,158 @@ constraints on top did in run 13 (ORD-2018). The next step is a hold repair
 in a session of its own that loads ``constraints/shift.sdc`` alone. The remaining setup, functional hold and
 slew misses are on nets of the ECO round, whose repair ran without their
 parasitics.
+
+Run 15
+------
+
+A clean checkout of commit 1ee40f9 (the RTL of 0040256) taken through
+detailed routing and the flow's extraction, to try the flow's fixes for the
+misses of run 14 on a routed database while the request buffer was written.
+
+A probe of its clock tree in OpenSTA (SS, placement parasitics, the shift
+constraints alone) read where the scan-shift hold misses come from. The test
+input of the clock multiplexer took the core clock from a quadrant buffer,
+after which the multiplexer (``AO22x2``, 58 ps) and the register port's own
+tree put its flops at up to 472 ps, against 372 ps at the 95th percentile of
+the core's leaves:
+
+::
+
+   u_clock_mux.u_mux/A1   330.0 ps   (quadrant net, test input)
+   u_clock_mux.u_mux/Y    388.0 ps
+   core leaves            p50 366.8 ps, p95 372.3 ps
+   register port flops    up to 472.5 ps
+   worst slack min        -69.21   reg_addr[6] to u_register_port.command_word[4]
+
+Commit f1bc7a1 feeds the test input from the trunk at the clock pin and
+delays it until the register port's flops reach the leaves' target, then
+delays the functional input to the same arrival (``flow/cts_balance.tcl``).
+It also repairs hold in scan shift in a session that loads
+``constraints/shift.sdc`` alone (``flow/shift_hold.tcl``), after the tree and
+before each ECO round, and runs the ECO round twice.
+
+The repair on the global routes read +16.3 ps of setup and +4.7 ps of hold.
+Detailed routing converged to no violation (33 minutes, 37 GB), and the
+flow's extraction read -22.4 ps of setup at SS (``u_tag_lookup.stage7_line``
+into the pin table's victim choice, whose launch flop drives 15.6 fF with
+198 ps of slew) and -10.8 ps of hold at FF. The step from the global routes
+to extraction was 39 ps of setup slack, against 17 ps in run 14, so
+886c378 sets the setup margin on the global routes at 40 ps.
+
+The first ECO round then ran on this database. Its shift session read
+-36.1 ps at SS and -40.5 ps at FF and inserted 105 hold buffers (+25.1 ps
+and +5.3 ps on the routed parasitics). The functional round repaired setup
+to +22.1 ps on its estimate and routed 2,213 nets again. Its detailed
+routing was stopped in its second iteration (7,921 violations after the
+first), so that run 16 could route alone in memory, and no extraction of
+this round was made.
+
+Run 16
+------
+
+A clean checkout of commit 886c378 (RTL of f8c601d, with the request buffer)
+taken from synthesis to a routed GDS, through the first ECO round, and
+signed off on the routed database before that round. Later commits change
+the hand-off and sign-off rules, the testbench and the documents, and no
+input of a flow stage.
+
+Synthesis gave 79,163 cells and 14,551 flops. The first placement of the new
+netlist found the floorplan script sizing the core from the netlist again
+(271.94 um wide, a die over the specification's 48,250 um2), so 8a56150 keeps
+the outline of the freeze, and the run started again from the floorplan at
+52.6% utilization with the tap cells.
+
+The balance of the test clock multiplexer worked as planned:
+
+::
+
+   cts: test input of the multiplexer on the trunk, 5 delay buffers, register port 106.8 ps below it, target 299.6 ps
+   cts: 3 delay buffers ahead of u_clock_mux.u_mux/B1
+   core leaves          p50 372.4 ps, p95 378.8 ps     (probe of 4_1_cts.odb, SS, shift constraints)
+   register port flops  337.9 to 379.4 ps
+
+The shift session after the tree then read -38.5 ps at SS and -83.1 ps at
+FF on 113 endpoints and inserted 317 hold buffers (+18.2 ps and +4.6 ps on
+the placement estimate). The repair on the global routes, at the new setup
+margin of 40 ps, repaired 101 slew nets and 254 setup endpoints and inserted
+259 hold buffers, and read +39.5 ps of setup and +4.3 ps of hold. Detailed
+routing converged to no violation in five iterations (34 minutes, 37 GB).
+The flow's extraction read +19.4 ps of setup at SS (a step of 20 ps from the
+global routes) and -6.1 ps of hold at FF.
+
+The first ECO round's shift session read -39.0 ps at SS on 53 endpoints and
+inserted 77 hold buffers (+5.5 ps at SS, +5.2 ps at FF on the routed
+parasitics). The functional round inserted 599 hold buffers and read
++21.5 ps of setup and +5.0 ps of hold at FF on its estimate, and routed
+1,738 nets again. Its detailed routing stopped in the third iteration:
+
+::
+
+   [ERROR DRT-1231] Pin u_tag_lookup.g_bank\[3\].previous_data\[36\]$_DFF_P_/SE does not have access point
+   eco: detailed routing stopped with DRT-1231, 76 nets cleared, attempt 2
+   [INFO DRT-0199]   Number of violations = 437.     (iterations 4 to 20 of the second attempt)
+
+The second attempt started from the wires that the stopped one had left, and
+its last 16 iterations changed nothing, with 182 shorts, 123 end-of-line
+keep-out and 65 metal spacing markers on M1 to M7. That database was not
+extracted or signed off. Commit 9e41eed destroys every signal wire after
+DRT-1231, keeping the global routes, before the round routes again, and no
+run has used it yet.
+
+The sign-off run on the routed database before the round (``-D
+variant=base``, about 25 minutes) first read SIGNOFF FAIL, on the stale rows
+of run 14 (setup, functional hold at SS and TT, the trunk spacing markers and
+the scan output buffers, all gone) as well as on hold and slew. With the
+pending list renewed, it read:
+
+::
+
+   SIGNOFF OPEN texel_cache (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail hold/func/FF: -0.006071 ns (at least 0), u_data_array.buffer_data[181]$_DFF_P_/QN to u_data_array.g_bank[3].u_ram.u_macro/wd_in[53]; 36 of 31662 endpoints miss, by 0.08907 ns in all
+   fail hold/shift/SS: -0.038967 ns (at least 0), u_register_port.read_data[7]$_SDFFE_PP0P_/QN to u_register_port.reg_rdata[6]$_SDFFE_PN0P_/SI; 43 of 31719 endpoints miss, by 0.9036 ns in all
+   fail slew/func/SS: 141 pins over; worst _095129_/A1 0.374 ns (at most 0.32), _081731_/B2 0.374 ns (at most 0.32)
+   pass drop/VDD: 1.7101 % (at most 3), 12 mV at clock_macro_19 (71.28, 52.11)
+   pass rules: 0 violations
+
+==============================  ===========================  ===========================
+Figure                          Run 14 (after the ECO)       Run 16 (before the ECO)
+==============================  ===========================  ===========================
+Setup, SS                       -3.0 ps, 2 endpoints         +19.4 ps
+Hold, functional                -11.0 ps at FF, 4            -6.1 ps at FF, 36
+Hold, scan shift                -53.1 ps at SS, 29           -39.0 ps at SS, 43
+Slew over 320 ps, SS            20 pins                      141 pins
+Scan ports without a buffer     3 outputs                    none
+Routing, judged rules           21 spacing markers           none
+IR drop, VDD and VSS            1.51%, 1.50%                 1.71%, 1.58%
+Power of the workload           65.4 mW                      65.9 mW
+Clock insertion, skew (SS)      295.3 ps, 51.1 ps            283.5 ps, 38.5 ps
+Clock insertion, skew (FF)      193.9 ps, 28.2 ps            197.1 ps, 45.4 ps
+Hold buffers, SLVT cells        3.85%, 11.28%                3.51%, 11.26%
+==============================  ===========================  ===========================
+
+The shift-mode misses have moved. The hops from core flops into the
+register port are gone, and the worst hops now run from the register port's
+core-clock flops (``read_data``) into its ``reg_clk`` flops (``reg_rdata``
+SI). The test clock meets the 95th percentile of the core's leaves, while
+the register port's core-clock flops sit near the early end of the tree
+(337.9 ps against 379.4 ps in the probe after the tree). The shift sessions
+repair these hops on their estimates, and the ECO round's session did so on
+the routed parasitics, so they stay open only because that round's routing
+did not finish. The remaining functional hold and slew misses are those that
+the ECO round exists to repair.
+
+The own checks on the same database pass: 283.5 ps of insertion and 38.5 ps
+of skew at SS (197.1 and 45.4 ps at FF), 3.51% hold-buffer area, 11.26% SLVT
+cells, 56.7% utilization after routing, no feedthrough, no unknown control
+output, and a clean shift through all 16 chains. The hand-off views were
+built from the same database with the commands of the ``handoff`` rule. Their
+check passes the LEF against the interface (1,391 signal pins, the outline of
+the specification) and every setup and hold arc within 0.01 ps, and fails on
+the clock-to-output arcs, which ``write_timing_model`` takes without the wire
+from each output driver to its pin:
+
+::
+
+   FAIL abstract: slow corner, 1155 of 1338 clock-to-output arcs of the view are earlier than the routed database by more than 1.0 ps, the worst by 33.87 ps at output of l2_req_line[0] rise to clk
+   FAIL abstract: fast corner, 792 of 1338 clock-to-output arcs of the view are earlier than the routed database by more than 1.0 ps, the worst by 21.28 ps at output of l2_req_line[0] rise to clk
+   FAIL abstract: typical corner, 923 of 1338 clock-to-output arcs of the view are earlier than the routed database by more than 1.0 ps, the worst by 25.38 ps at output of l2_req_line[0] rise to clk

@@ -1,65 +1,69 @@
 # texel_cache
 
-The anisotropic texel prefetch cache of a GPU texture processor. It takes one
-sample request at a time from the texture address unit, walks the footprint's
-major axis at four bilinear probes per cycle, looks the touched 64-byte lines
-up in a 32 KB cache, pins every line that a queued probe still needs, fetches
-missing lines from L2, and returns 16 texels per cycle to the filter unit in
-request order. It is built flat in ASAP7 at 1.0 GHz at the slow corner (SS,
-0.63 V, 100 C), with 20 SRAM macros.
+The anisotropic texel prefetch cache of a GPU texture processor. It takes a
+sample request every cycle from the texture address unit, walks the
+footprint's major axis at four bilinear probes per cycle, looks the touched
+64-byte lines up in a 32 KB cache, pins every line that a queued probe still
+needs, fetches missing lines from L2, and returns 16 texels per cycle to the
+filter unit in request order. It is built flat in ASAP7 at 1.0 GHz at the
+slow corner (SS, 0.63 V, 100 C), with 20 SRAM macros.
 
-![routed layout with the placement density, run 14](runs/routed.png)
+![routed layout with the placement density, run 16](runs/routed.png)
 
-The design is not signed off. Run 14 took a clean checkout through
-synthesis, scan, the clock tree, global and detailed routing and the ECO
-round to a GDS with no routing violation in the router's view, and built the
-hand-off views. The full sign-off run on the ECO database gives SIGNOFF
-OPEN: 25 checks pass, and the failing items of slack, electrical and routing
-stand in `signoff/pending` with their figures. Setup misses by 3.0 ps on two
-endpoints, functional hold by 11.0 ps at FF on four, and scan-shift hold by
-53.1 ps on 29 scan hops into the register port; 20 pins are over the slew
-limit, three scan outputs have no port buffer, and 21 spacing markers lie
-beside the clock trunk. The clock tree, IR drop, DRC, LVS, equivalence and
-the RTL match all pass.
+The design is not signed off. Run 16 took a clean checkout of commit
+886c378 (RTL of f8c601d) through synthesis, scan, the clock tree, global and
+detailed routing to a GDS with no routing violation. Its ECO round repaired
+the remaining hold and slew misses on its estimate, but the round's detailed
+routing restarted after an inaccessible pin and stopped at 437 violations,
+so the ECO database was not used. The full sign-off run on the routed
+database before the ECO round gives SIGNOFF OPEN with 26 checks passing:
+setup, routing, DRC, LVS, IR drop, equivalence and the RTL match pass, and
+the failing items of hold and slew stand in `signoff/pending` with their
+figures. Functional hold
+misses by 6.1 ps at FF on 36 endpoints, scan-shift hold by 39.0 ps on 43
+hops between the register port's two clock groups, and 141 pins are over the
+slew limit at SS.
 
-The RTL is frozen at commit 0040256. The rtl check of run 13 found registers
-that held only constants or copies of others, which synthesis removed, and
-the commits before it store none of them. Its netlist, with scan flops,
-gives a core of 271.24 x 170.64 um and a die of 275.56 x 174.96 um at 52%
-starting utilization and an aspect ratio of 1.6, as the Floorplan section of
-the specification derives (the netlist has the same 14,421 flops as that of
-the derivation and 31 um2 more cell area). A later change of the RTL needs a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit f8c601d. Back-to-back samples of four probes
+needed a request every cycle to reach 16 texels per cycle, so a request
+buffer of two entries was added after a review of the change, and the
+freeze moved from 0040256 (see the Floorplan section of the specification).
+The outline stays as fixed at the first freeze: a core of 271.24 x 170.64 um
+and a die of 275.56 x 174.96 um, which the new netlist fills to 52.6% with
+the tap cells.
 
 ## Targets
 
-Figures of run 14 come from its sign-off run on the ECO database
-(configuration of commit ffe614a, flow of 0040256) and from the project's
-own scripts on the same database.
+Figures of run 16 come from its sign-off run on the routed database before
+the ECO round (configuration of the commit that records it, flow of
+886c378) and from the project's own scripts on the same database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -3.0 ps on 2 endpoints (TNS -5.5 ps) | run 14, ffe614a |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | functional -11.0 ps at FF (4 endpoints); scan shift -53.1 ps at SS (29 scan hops into the register port) | run 14, ffe614a |
-| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | sdc, clocks, constrained and exceptions pass | run 14, ffe614a |
-| Clock insertion delay | <= 350 ps | 295.3 ps at SS, 193.9 ps at FF (own script) | run 14, 0040256 |
-| Clock skew, flops and 24 macro clock pins | <= 80 ps | 51.1 ps at SS, 28.2 ps at FF (own script) | run 14, 0040256 |
-| Hold buffers | < 10% of cell area | 3.85% | run 14, 0040256 |
-| SLVT cells | <= 25% | 11.28% | run 14, 0040256 |
-| Static IR drop | <= 3% per rail | 1.51% on VDD, 1.50% on VSS, with the stated macro powers | run 14, ffe614a |
-| Routing, antennas, LVS | clean | 21 spacing markers between the clock trunk and ECO nets; no open or short; LVS passes (metal traced to the cell pins, no device extraction in the kit); the kit has no antenna rules | run 14, ffe614a |
-| DRC | no class beyond a stock block's | none on 101 of 504 windows | run 14, ffe614a |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 20 pins over the slew limit at SS, worst 457 ps; 3 `scan_out` ports without a buffer | run 14, ffe614a |
-| Equivalence and RTL match | proved | both pass; 78 of 46,714 compare points rest on random runs | run 14, ffe614a |
-| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | run 14, ffe614a |
-| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | run 14, ffe614a |
-| Coverage | 90% of lines and branches | 100% and 99.7% | run 14, ffe614a |
-| Mutants | 85% and 70% | 100% and 100% | run 14, ffe614a |
-| Starting utilization, aspect ratio | 52%, 1.6 | 52.4%, 1.590 (core 271.2 x 170.6 um); 56.7% after routing | runs 4 and 14 |
-| Size | about 50,000 cells | 79,078 cells after synthesis, 14,421 flops | run 14, ffe614a |
-| Scan | 16 chains within 10 flops | 16 chains of 900 or 901 flops; the shift simulation passes on the routed netlist | run 14, 0040256 |
-| Combinational input-to-output paths | none | none in the routed netlist | run 14, 0040256 |
-| Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 14, 0040256 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +19.4 ps | run 16, 886c378 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | functional -6.1 ps at FF (36 endpoints), met at SS and TT; scan shift -39.0 ps at SS (43 hops inside the register port) | run 16, 886c378 |
+| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | sdc, clocks, constrained and exceptions pass | run 16, 886c378 |
+| Clock insertion delay | <= 350 ps | 283.5 ps at SS, 197.1 ps at FF (own script) | run 16, 886c378 |
+| Clock skew, flops and 24 macro clock pins | <= 80 ps | 38.5 ps at SS, 45.4 ps at FF (own script) | run 16, 886c378 |
+| Hold buffers | < 10% of cell area | 3.51% | run 16, 886c378 |
+| SLVT cells | <= 25% | 11.26% | run 16, 886c378 |
+| Static IR drop | <= 3% per rail | 1.71% on VDD, 1.58% on VSS, with the stated macro powers | run 16, 886c378 |
+| Routing, antennas, LVS | clean | no violation, open or short; LVS passes (metal traced to the cell pins, no device extraction in the kit); the kit has no antenna rules | run 16, 886c378 |
+| DRC | no class beyond a stock block's | passes | run 16, 886c378 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 141 pins over the slew limit at SS, worst 374 ps; every scan port buffered | run 16, 886c378 |
+| Equivalence and RTL match | proved | both pass; 78 of 14,845 registers rest on random runs | run 16, 886c378 |
+| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | run 16, 886c378 |
+| Throughput, back-to-back four-probe all-hit samples | >= 16 texels per cycle | 16 (`bench_short_texels_per_cycle`) | run 16, 886c378 |
+| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | run 16, 886c378 |
+| Coverage | 90% of lines and branches | 100% and 100% | run 16, 886c378 |
+| Mutants | 85% and 70% | 100% and 100% | run 16, 886c378 |
+| Die area | <= 48,250 um2 | 48,212 um2 (275.56 x 174.96 um) | run 16, 886c378 |
+| Starting utilization, aspect ratio | 52%, 1.6 | 52.6%, 1.590 (core 271.2 x 170.6 um); 56.7% after routing | run 16, 886c378 |
+| Size | about 50,000 cells | 79,163 cells after synthesis, 14,551 flops | run 16, 886c378 |
+| Scan | 16 chains within 10 flops | 16 chains of 908 or 909 flops; the shift simulation passes on the routed netlist | run 16, 886c378 |
+| Combinational input-to-output paths | none | none in the routed netlist | run 16, 886c378 |
+| Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 16, 886c378 |
+| Workload power | none stated | 65.9 mW at TT | run 16, 886c378 |
 
 Runs are listed in `runs/runs.rst`, the last sign-off figures in
 `runs/signoff.csv`, the table of macro clock arrivals in
@@ -68,40 +72,42 @@ Runs are listed in `runs/runs.rst`, the last sign-off figures in
 
 ## Closed and open
 
-Closed: the specification and interface, the review table, the reference
+Closed: the specification and interface, the review tables, the reference
 model, the protocol models, the full RTL (every unit and all 20 macros at
-their specified size), now frozen, the testbench with its coverage and
-mutant bars, the constraints of both modes, the flow from synthesis through
-the ECO round to a routed GDS and the hand-off views (run 14), the clock
-tree within its insertion and skew limits on the extracted layout, IR drop,
-DRC, LVS, equivalence and the RTL match, and the project's own checks (clock
-insertion and skew with the table of macro clock arrivals, hold-buffer area,
-SLVT share, utilization, feedthrough, four-state simulation, scan shift
-through every chain), each seen to fail on its bad input. CI holds the
-placed design to the floorplan and scan targets and runs `signoff --early`
-on it.
+their specified size) with the request buffer, now frozen, the testbench
+with its coverage and mutant bars, the constraints of both modes, the flow
+from synthesis through detailed routing to a GDS (run 16), setup, routing,
+DRC, LVS, IR drop, equivalence and the RTL match, the clock tree within its
+insertion and skew limits on the extracted layout, the hand-off views (GDS,
+LEF, Liberty at SS, TT and FF, netlists, SPEF, constraints written out for
+both modes), and the project's own checks (clock insertion and skew with the
+table of macro clock arrivals, hold-buffer area, SLVT share, utilization,
+feedthrough, four-state simulation, scan shift through every chain, the
+hand-off views against the routed database and the interface, which fails on
+the clock-to-output arcs as listed below), each seen to fail on its bad
+input. CI holds the placed design to the floorplan and scan
+targets and runs `signoff --early` on it.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or below:
 
-- setup (-3.0 ps) and functional hold (-11.0 ps at FF) after the ECO round,
-  whose repairs of new nets ran without their parasitics;
-- scan-shift hold (-53.1 ps) on scan hops into the register port's flops,
-  which the hold repairs under case analysis of the functional constraints
-  do not see, because those keep the hops under the hold exceptions between
-  `clk` and `reg_clk`; they want a repair in a session with the shift
-  constraints alone;
-- slew on 20 pins after the ECO round;
-- 3 `scan_out` ports without a port buffer; commit c940bf9 buffers every
-  scan output, and no full run has used it yet;
-- 21 spacing markers between the clock trunk and nets of the ECO round, since
-  the trunk rule's spacing of 64 nm is below the kit's 72 nm beside a wide
-  wire; commit ffe614a spaces the rule at 96 nm, and no full run has used it
-  yet;
+- functional hold at FF (-6.1 ps) and slew (141 pins at SS) on the routed
+  database; the ECO round repairs both on its estimate, but its detailed
+  routing in run 16 restarted after DRT-1231 on a scan-enable pin from the
+  wires that the stopped attempt had left, and ended at 437 violations;
+  `flow/eco.tcl` now destroys every signal wire before it routes again,
+  which no run has used yet;
+- scan-shift hold (-39.0 ps) on hops from the register port's core-clock
+  flops into its `reg_clk` flops; the test clock now takes the trunk and
+  meets the core's 95th percentile, but the register port's own core-clock
+  flops sit near the early end of the tree; the ECO round's shift session
+  repaired them on its estimate;
+- the hand-off check: write_timing_model leaves the wire between each output
+  driver and its pin out of the clock-to-output arcs, so 1,155 of the 1,338
+  arcs of the slow view are early by more than the check's 1 ps, the worst
+  by 33.9 ps at `l2_req_line[0]` (21.3 ps at FF, 25.4 ps at TT, run 16); the
+  setup and hold arcs and the LEF pass;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
-  table at its smallest accepted size of 48 entries;
-- back-to-back samples of four probes or fewer, which run at 8 texels per
-  cycle, because a request is accepted at most every other cycle;
-- the fill-buffer branch of `rtl/data_array.sv` that no run reaches.
+  table at its smallest accepted size of 48 entries.
 
 The macros' power for IR analysis is the requirements' estimate alone:
 sign-off reads macro Liberty views without the kit's placeholder power,
@@ -138,18 +144,22 @@ sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 |---|---|
 | `bash .ci/run` | What CI runs: bench, coverage and mutants, model tests, four-state simulation, own-check self-tests, and the flow through global placement with `signoff --early` and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow` |
-| `make cts route final eco` | Clock tree, routing, GDS and the ECO stage |
+| `make cts route final eco` | Clock tree, routing, GDS and the two ECO rounds |
 | `make signoff` | Everything above with the hand-off views, the full sign-off run, the project's own checks and the check of the views against the routed database and the interface |
 | `make handoff` | GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC under `build/handoff` |
 | `make model` | The protocol models (outside CI) |
 
 Every stage runs on `NUM_CORES=8` threads, and its results depend on that
-number. A stage runs again when the content of its inputs changes. Two
+number. The figures of run 16 come from the flow of 886c378, and
+`flow/eco.tcl` has changed since, so a clean `make signoff` builds ECO
+rounds that no run has made yet. A stage runs again when the content of its inputs changes. Two
 makes in one checkout can start the same stage twice, so the targets after
 the ECO round are made one after the other. The
 database before the ECO round is judged with
 `signoff run signoff/texel_cache.toml -D variant=base` and
-`make -f mk/own_checks.mk own-checks`, whose default is that database.
+`make -f mk/own_checks.mk own-checks`, whose default is that database. Its
+hand-off views were built with the commands of the `handoff` rule, since
+`make handoff` builds the ECO database first.
 
 ## Test
 

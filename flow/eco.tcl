@@ -156,7 +156,7 @@ foreach inst $held {
     }
 }
 
-# wires of the nets whose pins changed or moved are routed again
+# nets whose pins changed or moved, which the global router routes again
 set changed 0
 foreach net [$block getNets] {
     set name [$net getName]
@@ -168,33 +168,30 @@ foreach net [$block getNets] {
     }
     incr changed
 }
-utl::report "eco: $changed nets routed again"
+utl::report "eco: $changed nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed routing is bounded, so that a few stubborn violations cannot hold
-# the round for hours; what is left shows in the report and at sign-off.
-# In run 13 it stopped in its third iteration with DRT-1231 (an SI pin without
-# an access point). In run 16 a second attempt that cleared only the nets
-# around the named pin started from the wires that the stopped one had left
-# and ended at 437 violations. On DRT-1231 every signal wire is therefore
-# destroyed, keeping the global routes, and routing starts again once.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-        break
+# Detailed routing starts from no signal wire, keeping the global routes,
+# and is bounded, so that a few stubborn violations cannot hold the round for
+# hours; what is left shows in the report and at sign-off.
+# Routing from the kept wires stopped with DRT-1231 (a scan pin without an
+# access point) in its third iteration in run 13 and in run 16, and a restart
+# from the wires that the stopped attempt left ended at 437 violations
+# (run 16). That attempt rerouted most of the block anyway: its first
+# iteration took 12 minutes and left 8,212 violations, where routing from no
+# wire took 37 minutes to none in the routing stage of the same run. That
+# stage, which starts without signal wires, ended without this error in runs
+# 14, 15 and 16.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
-    if {$attempt > 1 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set cleared 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    utl::report "eco: detailed routing stopped with DRT-1231, the wires of all $cleared signal nets destroyed"
 }
+utl::report "eco: the wires of all $cleared signal nets destroyed"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
 
 # fill cells and supplies
 filler_placement $::env(FILL_CELLS)

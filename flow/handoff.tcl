@@ -32,14 +32,105 @@ write_spef ${stem}_$corner.spef
 read_spef ${stem}_$corner.spef
 
 # timing view, with the clock's source latency left to the chip
+# The view leaves out the derates, which the chip applies again, so they are
+# removed before any timing runs in this session.
 set_clock_latency -source 0 [all_clocks]
+unset_timing_derate
+
+# clock-to-output at the pins
+# write_timing_model gives each output pin the capacitance of its wire (the
+# extracted net's total) and builds the clock-to-output tables from the
+# driver cell's tables, and its tables depend on what ran before it. In
+# trials on run 16, read at the constraints' load plus the pin's capacitance,
+# as the timing engine reads them, they came out up to 9.0 ps earlier than
+# the block's own arrival at the pin when written first in the session (the
+# wire's delay is missing), and up to 18.9 ps later when the block had been
+# timed first; timing read after write_timing_model was 14.5 ps early at
+# l2_req_line[0] at FF. So the block's latest arrival and slew at each output
+# are read first, at the constraints' load, and each clock-to-output table is
+# then moved by the difference between them and the table at that load plus
+# the pin's capacitance. The view is then exact at that load; at other loads
+# it misses the change of the wire's delay with the load, about the wire's
+# resistance times the change of load.
+proc table_value {points table load} {
+    set i 1
+    while {$i < [llength $points] - 1 && [lindex $points $i] < $load} {
+        incr i
+    }
+    set x0 [lindex $points [expr {$i - 1}]]
+    set x1 [lindex $points $i]
+    set y0 [lindex $table [expr {$i - 1}]]
+    set y1 [lindex $table $i]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+set measured [dict create]
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    dict set measured $name load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+    foreach transition {rise fall} {
+        set latest ""
+        foreach path_end [find_timing_paths -${transition}_to $port -path_delay max \
+                              -group_path_count 1000 -endpoint_path_count 1000] {
+            set path [$path_end path]
+            if {![regexp {^\S+ \S+ [\^v]max (\S+) ([\^v]) } [$path tag] -> clock edge]} {
+                error "$name: no launching clock in the path tag '[$path tag]'"
+            }
+            set launch [lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
+            set arrival [expr {([$path_end data_arrival_time] - $launch) * 1e12}]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        if {$latest ne ""} {
+            dict set measured $name cell_$transition $latest
+            dict set measured $name ${transition}_transition [get_property $port slew_max_$transition]
+        }
+    }
+}
 write_timing_model ${stem}_$corner.lib
 
-# The macros have typical views only, so the view's comment marks the arcs
-# through them as estimates.
 set file [open ${stem}_$corner.lib]
 set view [read $file]
 close $file
+
+# each clock-to-output table moved by its offset
+set lines {}
+set moved 0
+set worst 0.0
+foreach line [split $view \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set pin_cap ""
+        set kind ""
+    } elseif {[regexp {^\s*capacitance : ([-0-9.]+);} $line -> value] && [info exists pin]} {
+        set pin_cap $value
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> kind]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> points]} {
+        set points [split [string map {" " ""} $points] ,]
+    } elseif {[regexp {^(\s*)values\("([^"]+)"\);} $line -> indent table_values] && $kind eq "rising_edge"} {
+        if {![dict exists $measured $pin $table]} {
+            error "no measured $table at the output $pin"
+        }
+        set table_values [split [string map {" " ""} $table_values] ,]
+        set at [expr {[dict get $measured $pin load] + $pin_cap}]
+        set offset [expr {[dict get $measured $pin $table] - [table_value $points $table_values $at]}]
+        set shifted {}
+        foreach value $table_values {
+            lappend shifted [format %.5f [expr {$value + $offset}]]
+        }
+        set line "${indent}values(\"[join $shifted ,]\");"
+        incr moved
+        if {[string match cell_* $table] && abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    lappend lines $line
+}
+set view [join $lines \n]
+puts [format "handoff: %d clock-to-output tables moved to the block's timing at the pins, delay by up to %+.2f ps" \
+          $moved $worst]
+# The macros have typical views only, so the view's comment marks the arcs
+# through them as estimates.
 set note "arcs through the SRAM macros rest on their typical-only views and are estimates"
 if {[regsub {comment\s*: "";} $view "comment : \"$note\";" view] != 1} {
     error "no comment line in ${stem}_$corner.lib"

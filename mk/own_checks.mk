@@ -141,6 +141,8 @@ own-checks-selftest:
 		OWN_ABSTRACT_LEF=$(ABSTRACT_CASE)/texel_cache_pin_moved.lef,pin tex_valid is on the north edge)
 	$(call expect_failure,abstract_arc,own-abstract-compare $(ABSTRACT_CASE_VARS) \
 		OWN_ABSTRACT_SLOW=$(ABSTRACT_CASE)/texel_cache_slow_arc.lib,worst by 25.00 ps at setup of req_valid rise to clk)
+	$(call expect_failure,abstract_pin_capacitance,own-abstract-compare $(ABSTRACT_CASE_VARS) \
+		OWN_ABSTRACT_SLOW=$(ABSTRACT_CASE)/texel_cache_slow_pincap.lib,worst by 15.52 ps at output of tex_valid rise to clk)
 	$(call expect_failure,abstract_corner,own-abstract-compare $(ABSTRACT_CASE_VARS) \
 		OWN_ABSTRACT_TYPICAL=$(ABSTRACT_CASE)/texel_cache_none.lib,no Liberty view at)
 	$(call expect_failure,clock_skew,own-clock-tree-slow OWN_ODB=$(OWN_CASES)/clock_skew.def \

@@ -742,7 +742,8 @@ FF on 113 endpoints and inserted 317 hold buffers (+18.2 ps and +4.6 ps on
 the placement estimate). The repair on the global routes, at the new setup
 margin of 40 ps, repaired 101 slew nets and 254 setup endpoints and inserted
 259 hold buffers, and read +39.5 ps of setup and +4.3 ps of hold. Detailed
-routing converged to no violation in five iterations (34 minutes, 37 GB).
+routing converged to no violation in nine iterations (34 minutes of routing
+at 14 threads, 37 minutes for the command, 37 GB).
 The flow's extraction read +19.4 ps of setup at SS (a step of 20 ps from the
 global routes) and -6.1 ps of hold at FF.
 

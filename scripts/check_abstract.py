@@ -528,7 +528,14 @@ def read_view(path, corner, ports):
                         if "index_1" in table.complex:
                             points = [number(v, where) for item in table.complex["index_1"]
                                       for v in item.replace(",", " ").split()]
-                        arcs[("output", name, related, transition)] = (points, values(table, where))
+                        # A table indexed by total_output_net_capacitance is read at
+                        # the external load plus the pin's own capacitance, which
+                        # the view sets to the block's wire from driver to pin.
+                        # The timing engine that wrote the view reads it so
+                        # (report_dcalc on a one-instance netlist of the run 16
+                        # view: 10.68 fF of pin and 5 fF of load at 15.68 fF).
+                        pin_cap = number(pin.attributes.get("capacitance", "nan"), where)
+                        arcs[("output", name, related, transition)] = (points, values(table, where), pin_cap)
             else:
                 stop(f"{where}: timing type {kind} of {name} is not checked")
     return arcs, pins, clocks
@@ -585,13 +592,13 @@ def check_corner(corner, view_path, timing_path, ports):
             fail(f"{view_path}: {label} is not found in the routed database")
             continue
         if kind == "output":
-            points, table = arcs[key]
+            points, table, pin_cap = arcs[key]
             if name not in loads:
                 stop(f"{timing_path}: no load of {name}")
             if "max" not in measured[key]:
                 fail(f"{timing_path}: no late arrival at {name}")
                 continue
-            model = interpolate(points, table, loads[name])
+            model = interpolate(points, table, loads[name] + pin_cap)
             block = measured[key]["max"]
             compared["clock-to-output"].append((model - block, label, model, block))
             if "min" in measured[key]:

@@ -1,4 +1,4 @@
-/* The view of a reduced texel_cache at the slow corner, with the ports of interface.rst, written by hand in the form of write_timing_model; timing_slow.txt holds the same arcs */
+/* The view of a reduced texel_cache at the slow corner, with the ports of interface.rst, written by hand in the form of write_timing_model, with 6 fF of wire on the output tex_valid; timing_slow.txt holds the same arcs */
 library (texel_cache) {
   comment : "arcs through the SRAM macros rest on their typical-only views and are estimates";
   delay_model                    : table_lookup;
@@ -65,7 +65,7 @@ library (texel_cache) {
     }
     pin("tex_valid") {
       direction : output;
-      capacitance : 0.0000;
+      capacitance : 6.0000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;

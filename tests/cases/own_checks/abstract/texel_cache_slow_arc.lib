@@ -65,7 +65,7 @@ library (texel_cache) {
     }
     pin("tex_valid") {
       direction : output;
-      capacitance : 0.0000;
+      capacitance : 6.0000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;

@@ -83,7 +83,15 @@ Each Liberty view is a timing model of the routed block that
 the same session and the functional constraints without their driving cells.
 It gives the setup and hold time of every input against the clock pin and the
 clock-to-output delay of every output as a function of its load, with the
-clock's source latency at zero. The view holds the block's nominal timing. It
+clock's source latency at zero. Each output pin carries the capacitance of
+its wire inside the block, which a timer adds to the load of the chip's net
+before it reads the tables. The tool's clock-to-output tables leave out the
+wire's own delay, so ``flow/handoff.tcl`` times the block first and moves
+each table by the difference between the block's own latest arrival and slew
+at the pin and the table, at the constraints' load of 5 fF. The views are
+exact at that load. At another load they miss the change of the wire's delay
+with the load, which is about the wire's resistance times the change of load
+and was not measured. The view holds the block's nominal timing. It
 leaves out the OCV derates and the clock uncertainty of the block's
 constraints, so the chip's own derates and uncertainty apply to it. The SRAM
 macros have typical views only, so every arc through a macro is an estimate at

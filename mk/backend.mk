@@ -68,6 +68,9 @@ $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 	$(call backend_stamp,$< flow/eco.tcl flow/shift_hold.tcl constraints/shift.sdc)
 
+$(STAMPS)/eco3.sha: $(STAMPS)/eco.sha FORCE
+	$(call backend_stamp,$< flow/eco_final.tcl)
+
 # clock tree, with the timing repair that follows it, then hold in scan
 # shift in a session with the shift constraints alone
 cts: $(RESULTS)/4_cts.odb
@@ -96,13 +99,20 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
 # (flow/eco.tcl), and the stock final report extracts the result. The first
 # round works on the extraction of the routed database. Its new nets have no
 # parasitics until they are extracted, so the second round repairs again on
-# the extraction of the first, and its result is the signed-off database.
+# the extraction of the first. Both route every net again, so each
+# extraction moves every wire, and the third round (flow/eco_final.tcl)
+# buffers the nets still over the slew bound on the second round's
+# extraction, repairs hold within 1 ps, and routes only the nets it touches.
+# Its result is the signed-off database; the second round's folder keeps the
+# name eco.
 # Setup repair follows the worst endpoint alone (TNS_END_PERCENT), which
 # bounds its run time on a database that misses by a wide margin.
 ECO1_RESULTS := $(WORK_HOME)/results/asap7/texel_cache/eco1
-ECO_RESULTS := $(WORK_HOME)/results/asap7/texel_cache/eco
+ECO2_RESULTS := $(WORK_HOME)/results/asap7/texel_cache/eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/texel_cache/eco3
 ECO1 := $(BACKEND) FLOW_VARIANT=eco1 TNS_END_PERCENT=0
-ECO := $(BACKEND) FLOW_VARIANT=eco TNS_END_PERCENT=0
+ECO2 := $(BACKEND) FLOW_VARIANT=eco TNS_END_PERCENT=0
+ECO := $(BACKEND) FLOW_VARIANT=eco3 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_L
 
 define eco_round
 	mkdir -p $(2)
@@ -110,17 +120,21 @@ define eco_round
 	cp constraints/shift.sdc $(2)/shift.sdc
 	$(3) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=6_0_shift_hold \
 		SHIFT_INPUT=6_routed.odb SHIFT_OUTPUT=6_shift.odb SHIFT_SPEF=6_routed.spef
-	$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=6_shift.odb
+	$(3) run RUN_SCRIPT=$(CURDIR)/flow/$(4) RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=6_shift.odb
 	$(3) do-6_report
 endef
 
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO1_RESULTS)/6_final.odb: $(STAMPS)/eco.sha $(RESULTS)/6_final.gds
-	$(call eco_round,$(RESULTS)/6_final,$(ECO1_RESULTS),$(ECO1))
+	$(call eco_round,$(RESULTS)/6_final,$(ECO1_RESULTS),$(ECO1),eco.tcl)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
-	$(call eco_round,$(ECO1_RESULTS)/6_final,$(ECO_RESULTS),$(ECO))
+$(ECO2_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
+	$(call eco_round,$(ECO1_RESULTS)/6_final,$(ECO2_RESULTS),$(ECO2),eco.tcl)
+	$(ECO2) do-gds
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco3.sha $(ECO2_RESULTS)/6_final.gds
+	$(call eco_round,$(ECO2_RESULTS)/6_final,$(ECO_RESULTS),$(ECO),eco_final.tcl)
 	$(ECO) do-gds
 
 # hand-off views

@@ -69,7 +69,7 @@ $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 	$(call backend_stamp,$< flow/eco.tcl flow/shift_hold.tcl constraints/shift.sdc)
 
 $(STAMPS)/eco3.sha: $(STAMPS)/eco.sha FORCE
-	$(call backend_stamp,$< flow/eco_final.tcl)
+	$(call backend_stamp,$< flow/eco_final.tcl flow/shift_hold_final.tcl)
 
 # clock tree, with the timing repair that follows it, then hold in scan
 # shift in a session with the shift constraints alone
@@ -118,7 +118,7 @@ define eco_round
 	mkdir -p $(2)
 	for kind in odb sdc spef; do cp $(1).$$kind $(2)/6_routed.$$kind; done
 	cp constraints/shift.sdc $(2)/shift.sdc
-	$(3) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=6_0_shift_hold \
+	$(3) run RUN_SCRIPT=$(CURDIR)/flow/$(5) RUN_LOG_NAME_STEM=6_0_shift_hold \
 		SHIFT_INPUT=6_routed.odb SHIFT_OUTPUT=6_shift.odb SHIFT_SPEF=6_routed.spef
 	$(3) run RUN_SCRIPT=$(CURDIR)/flow/$(4) RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=6_shift.odb
 	$(3) do-6_report
@@ -127,14 +127,14 @@ endef
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO1_RESULTS)/6_final.odb: $(STAMPS)/eco.sha $(RESULTS)/6_final.gds
-	$(call eco_round,$(RESULTS)/6_final,$(ECO1_RESULTS),$(ECO1),eco.tcl)
+	$(call eco_round,$(RESULTS)/6_final,$(ECO1_RESULTS),$(ECO1),eco.tcl,shift_hold.tcl)
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
-	$(call eco_round,$(ECO1_RESULTS)/6_final,$(ECO2_RESULTS),$(ECO2),eco.tcl)
+	$(call eco_round,$(ECO1_RESULTS)/6_final,$(ECO2_RESULTS),$(ECO2),eco.tcl,shift_hold.tcl)
 	$(ECO2) do-gds
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco3.sha $(ECO2_RESULTS)/6_final.gds
-	$(call eco_round,$(ECO2_RESULTS)/6_final,$(ECO_RESULTS),$(ECO),eco_final.tcl)
+	$(call eco_round,$(ECO2_RESULTS)/6_final,$(ECO_RESULTS),$(ECO),eco_final.tcl,shift_hold_final.tcl)
 	$(ECO) do-gds
 
 # hand-off views

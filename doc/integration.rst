@@ -9,10 +9,10 @@ west edge, the filter unit takes texels on the east edge, the cluster crossbar
 to L2 meets the north edge, and the cluster spine brings the clocks, resets,
 register port and scan ports to the south edge.
 
-The figures in these notes are those of run 16 (see Runs, Run 16), made on
-the RTL of the current freeze. Its hand-off views were built from the routed
-database before the ECO round, since that round's routing did not converge,
-so they carry the hold and slew misses listed under Sign-off status.
+The figures in these notes are those of run 17 (see Runs, Run 17), made on
+the RTL of the current freeze. Its hand-off views were built from the
+database of the third ECO round, which the full sign-off run judged; the one
+item that stays open is listed under Sign-off status.
 
 Deliverables
 ------------
@@ -127,7 +127,7 @@ fill pins above the data row.
 Positions are pin centres in um from the lower left corner of the die, as y
 on the west and east edges and as x on the north and south edges. They
 follow from the rules of ``flow/floorplan.py`` and the outline, and are those
-of run 16. The abstract gives the exact shapes.
+of run 17. The abstract gives the exact shapes.
 
 ========================  ======  =====  =================
 Pins                      Edge    Layer  Position (um)
@@ -182,20 +182,20 @@ clock pins.
 ======  =============  ======================  =========  ======
 Corner  Earliest (ps)  Insertion delay (ps)    Skew (ps)  Run
 ======  =============  ======================  =========  ======
-SS      245.0          283.5                   38.5       run 16
-FF      151.8          197.1                   45.4       run 16
+SS      245.6          283.1                   37.5       run 17
+FF      151.5          196.3                   44.8       run 17
 ======  =============  ======================  =========  ======
 
 The insertion delay is the latest arrival, and the earliest is the insertion
-delay less the skew. The macro clock pins arrive between 253.0 and 280.7 ps
-at SS, beside registers that arrive between 246.9 and 283.5 ps (run 16,
+delay less the skew. The macro clock pins arrive between 253.6 and 279.4 ps
+at SS, beside registers that arrive between 247.4 and 283.1 ps (run 17,
 ``macro_clock_arrivals.rst`` of the hand-off). The port budgets are counted
 from the mean arrival at the block's registers, which lies between the
 earliest and the latest arrival. No arrival was measured at TT.
 
 ``reg_clk`` runs at 200 MHz, asynchronous to ``clk``. Its tree is built below
 the test clock multiplexer, and its insertion delay was not reported in
-run 16.
+run 17.
 
 Port timing
 -----------
@@ -246,7 +246,7 @@ Every output                                        Driven by a register (``scan
 ==================================================  =================================================
 
 There is no combinational path from an input to an output (none in the routed
-netlist of run 16, by the project's feedthrough check), so the budgets do not
+netlist of run 17, by the project's feedthrough check), so the budgets do not
 chain through the block.
 
 Power grid
@@ -270,11 +270,11 @@ figures below.
 The static IR-drop limit of 3% per rail holds for the sum of the block's drop
 and the chip grid's drop, since the two add. The block's drop is computed from
 the feed points, with the chip grid taken as ideal, for the testbench's
-sustained workload (65.9 mW per copy at TT, run 16). The chip grid may drop the rest
+sustained workload (65.9 mW per copy at TT, run 17). The chip grid may drop the rest
 between its supply and the feed points above each copy:
 
 ====  =====  ========================  ======================
-Rail  Limit  Block's own drop, run 16  Left for the chip grid
+Rail  Limit  Block's own drop, run 17  Left for the chip grid
 ====  =====  ========================  ======================
 VDD   3%     1.71%                     1.29%
 VSS   3%     1.58%                     1.42%
@@ -352,7 +352,7 @@ Scan and test
 The block has full scan in 16 chains, from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, with every clock gate opened by ``scan_en``. The
 synchronizer flops stay out of the chains. The chains are balanced within 10
-flops, and in run 16 they hold 908 or 909 flops.
+flops, and in run 17 they hold 908 or 909 flops.
 
 In the functional mode ``test_mode`` and ``scan_en`` are 0. Scan shift runs at
 100 MHz on ``clk``, with ``test_mode`` and ``scan_en`` high. The register
@@ -373,32 +373,23 @@ the Scan shift simulation section of the verification chapter does.
 Sign-off status
 ---------------
 
-The block is not signed off. Run 16 took a clean checkout through synthesis,
-scan, the clock tree and routing to a routed GDS with no routing violation.
-Its ECO round repaired the hold and slew misses below on its estimate, but
-the round's detailed routing did not converge, so the sign-off run and the
-hand-off views use the routed database before the round. That sign-off run
-read SIGNOFF OPEN. Setup, the port budgets, the clock tree, IR drop, routing,
-DRC, LVS, equivalence and the RTL match pass. LVS traces the metal to the
-cell pins without device extraction, and the kit has no antenna rules. These
-items stay open, each with its figure of run 16:
+The block is not signed off. Run 17 took the routed database of run 16 (a
+clean checkout through synthesis, scan, the clock tree and routing) through
+three ECO rounds, and its full sign-off run passed every check but routing:
+setup, hold in both modes at every corner, slew and capacitance, the port
+budgets, the clock tree, IR drop, power, DRC, LVS, equivalence and the RTL
+match. LVS traces the metal to the cell pins without device extraction, and
+the kit has no antenna rules. This item stays open:
 
 ===============================  ===================================================
-Item                             Figure, run 16
+Item                             Figure, run 17
 ===============================  ===================================================
-Hold, functional                 -6.1 ps at FF on 36 endpoints, met at SS and TT
-Hold, scan shift                 -39.0 ps at SS, -26.6 ps at TT, -17.6 ps at FF, on
-                                 hops from the register port's ``clk`` flops into
-                                 its ``reg_clk`` flops
-Slew, both modes                 141 pins over 320 ps at SS (worst 374 ps), 20 at TT,
-                                 40 at FF
-Clock-to-output arcs of the      up to 33.9 ps earlier than the block's own timing
-timing models                    at SS (21.3 ps at FF, 25.4 ps at TT), since the
-                                 wire from each output driver to its pin is left out
+Routing, spacing on M6           3 markers between the wide clock trunk and branch
+                                 wires and two signal nets that the third ECO
+                                 round routed next to them
 ===============================  ===================================================
 
-A hold miss does not depend on the shift rate, so shifting more slowly does
-not cover the scan-shift hold misses. No timing of the chip was run, and no
-flat timing of the block's netlist at the top. The timing models are
-compared with the block's own timing by the check under Timing views, and no
-TT clock arrival or ``reg_clk`` insertion delay was produced.
+The markers lie inside the block, away from its pins. No timing of the chip
+was run, and no flat timing of the block's netlist at the top. The timing
+models are compared with the block's own timing by the check under Timing
+views, and no TT clock arrival or ``reg_clk`` insertion delay was produced.

@@ -5,16 +5,16 @@ texel_cache,bench_single_samples_per_cycle,1
 texel_cache,bench_texels_per_cycle,16
 texel_cache,bench_workload_end_ns,1306
 texel_cache,bench_workload_start_ns,769
-texel_cache,cell_area_um2,13152.3
+texel_cache,cell_area_um2,13238.7
 texel_cache,core_area_um2,46284.7
 texel_cache,die_area_um2,48212.3
 texel_cache,excepted_endpoints,234
 texel_cache,exceptions,12
-texel_cache,hold_slack_ns,-0.038967
+texel_cache,hold_slack_ns,0.002439
 texel_cache,max_delays_ns,1
 texel_cache,period_ns,1
-texel_cache,power_mw,65.8602
-texel_cache,setup_slack_ns,0.019435
+texel_cache,power_mw,65.8934
+texel_cache,setup_slack_ns,0.024854
 texel_cache,synth_cells,79163
 texel_cache,timed_endpoints,64782
-texel_cache,wire_length_um,847104
+texel_cache,wire_length_um,849673

@@ -8,21 +8,20 @@ needs, fetches missing lines from L2, and returns 16 texels per cycle to the
 filter unit in request order. It is built flat in ASAP7 at 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C), with 20 SRAM macros.
 
-![routed layout with the placement density, run 16](runs/routed.png)
+![routed layout with the placement density, run 17](runs/routed.png)
 
-The design is not signed off. Run 16 took a clean checkout of commit
-886c378 (RTL of f8c601d) through synthesis, scan, the clock tree, global and
-detailed routing to a GDS with no routing violation. Its ECO round repaired
-the remaining hold and slew misses on its estimate, but the round's detailed
-routing restarted after an inaccessible pin and stopped at 437 violations,
-so the ECO database was not used. The full sign-off run on the routed
-database before the ECO round gives SIGNOFF OPEN with 26 checks passing:
-setup, routing, DRC, LVS, IR drop, equivalence and the RTL match pass, and
-the failing items of hold and slew stand in `signoff/pending` with their
-figures. Functional hold
-misses by 6.1 ps at FF on 36 endpoints, scan-shift hold by 39.0 ps on 43
-hops between the register port's two clock groups, and 141 pins are over the
-slew limit at SS.
+The design is not signed off; one check is open. Run 17 took the routed
+database of run 16 (a clean checkout of 886c378, RTL of f8c601d; no input
+of those stages has changed since) through three ECO rounds with the flow
+of 8e3977b, and its full sign-off run reads SIGNOFF FAIL with 27 checks
+passing and the routing check failing on three spacing markers on M6; with
+those markers in `signoff/pending`, the routing check reads as open. Setup
+(+24.9 ps at SS), hold in both modes at every corner (+2.4 ps at FF), slew
+and capacitance, DRC, LVS, IR drop, power, equivalence, the RTL match, the
+bench, coverage, mutants and the goals pass. The markers stand between the
+wide clock trunk and branch wires and two nets that the last ECO round
+routed next to them; routing those nets again with the clock wires' rule in
+view is the open step.
 
 The RTL is frozen at commit f8c601d. Back-to-back samples of four probes
 needed a request every cycle to reach 16 texels per cycle, so a request
@@ -34,40 +33,42 @@ the tap cells.
 
 ## Targets
 
-Figures of run 16 come from its sign-off run on the routed database before
-the ECO round (configuration of the commit that records it, flow of
-886c378) and from the project's own scripts on the same database.
+Figures of run 17 come from its full sign-off run on the third ECO round's
+database (configuration and flow of 8e3977b, databases up to the routed GDS
+from run 16, a clean checkout of 886c378) and from the project's own scripts
+on the same database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +19.4 ps | run 16, 886c378 |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | functional -6.1 ps at FF (36 endpoints), met at SS and TT; scan shift -39.0 ps at SS (43 hops inside the register port) | run 16, 886c378 |
-| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | sdc, clocks, constrained and exceptions pass | run 16, 886c378 |
-| Clock insertion delay | <= 350 ps | 283.5 ps at SS, 197.1 ps at FF (own script) | run 16, 886c378 |
-| Clock skew, flops and 24 macro clock pins | <= 80 ps | 38.5 ps at SS, 45.4 ps at FF (own script) | run 16, 886c378 |
-| Hold buffers | < 10% of cell area | 3.51% | run 16, 886c378 |
-| SLVT cells | <= 25% | 11.26% | run 16, 886c378 |
-| Static IR drop | <= 3% per rail | 1.71% on VDD, 1.58% on VSS, with the stated macro powers | run 16, 886c378 |
-| Routing, antennas, LVS | clean | no violation, open or short; LVS passes (metal traced to the cell pins, no device extraction in the kit); the kit has no antenna rules | run 16, 886c378 |
-| DRC | no class beyond a stock block's | passes | run 16, 886c378 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 141 pins over the slew limit at SS, worst 374 ps; every scan port buffered | run 16, 886c378 |
-| Equivalence and RTL match | proved | both pass; 78 of 14,845 registers rest on random runs | run 16, 886c378 |
-| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | run 16, 886c378 |
-| Throughput, back-to-back four-probe all-hit samples | >= 16 texels per cycle | 16 (`bench_short_texels_per_cycle`) | run 16, 886c378 |
-| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | run 16, 886c378 |
-| Coverage | 90% of lines and branches | 100% and 100% | run 16, 886c378 |
-| Mutants | 85% and 70% | 100% and 100% | run 16, 886c378 |
-| Die area | <= 48,250 um2 | 48,212 um2 (275.56 x 174.96 um) | run 16, 886c378 |
-| Starting utilization, aspect ratio | 52%, 1.6 | 52.6%, 1.590 (core 271.2 x 170.6 um); 56.7% after routing | run 16, 886c378 |
-| Size | about 50,000 cells | 79,163 cells after synthesis, 14,551 flops | run 16, 886c378 |
-| Scan | 16 chains within 10 flops | 16 chains of 908 or 909 flops; the shift simulation passes on the routed netlist | run 16, 886c378 |
-| Combinational input-to-output paths | none | none in the routed netlist | run 16, 886c378 |
-| Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 16, 886c378 |
-| Workload power | none stated | 65.9 mW at TT | run 16, 886c378 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +24.9 ps | run 17, 8e3977b |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | functional +22.7 ps at SS, +9.2 ps at TT, +2.4 ps at FF; scan shift +5.1 ps at SS, +6.7 ps at TT, +2.4 ps at FF | run 17, 8e3977b |
+| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | sdc, clocks, constrained and exceptions pass | run 17, 8e3977b |
+| Clock insertion delay | <= 350 ps | 283.1 ps at SS, 196.3 ps at FF (own script) | run 17, 8e3977b |
+| Clock skew, flops and 24 macro clock pins | <= 80 ps | 37.5 ps at SS, 44.8 ps at FF (own script) | run 17, 8e3977b |
+| Hold buffers | < 10% of cell area | 3.91% | run 17, 8e3977b |
+| SLVT cells | <= 25% | 11.21% | run 17, 8e3977b |
+| Static IR drop | <= 3% per rail | 1.71% on VDD, 1.58% on VSS, with the stated macro powers | run 17, 8e3977b |
+| Routing, antennas, LVS | clean | no open or short; 3 spacing markers on M6 between clock and signal wires (open); LVS passes (metal traced to the cell pins, no device extraction in the kit); the kit has no antenna rules | run 17, 8e3977b |
+| DRC | no class beyond a stock block's | passes | run 17, 8e3977b |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, worst slew 278 ps at SS; every scan port buffered | run 17, 8e3977b |
+| Equivalence and RTL match | proved | both pass; 78 of 14,845 registers rest on random runs | run 17, 8e3977b |
+| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | run 17, 8e3977b |
+| Throughput, back-to-back four-probe all-hit samples | >= 16 texels per cycle | 16 (`bench_short_texels_per_cycle`) | run 17, 8e3977b |
+| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | run 17, 8e3977b |
+| Coverage | 90% of lines and branches | 100% and 100% | run 17, 8e3977b |
+| Mutants | 85% and 70% | 100% and 100% | run 17, 8e3977b |
+| Die area | <= 48,250 um2 | 48,212 um2 (275.56 x 174.96 um) | run 17, 8e3977b |
+| Starting utilization, aspect ratio | 52%, 1.6 | 52.6%, 1.590 (core 271.2 x 170.6 um); 56.9% after routing | run 17, 8e3977b |
+| Size | about 50,000 cells | 79,163 cells after synthesis, 14,551 flops | run 17, 8e3977b |
+| Scan | 16 chains within 10 flops | 16 chains of 908 or 909 flops; the shift simulation passes on the routed netlist | run 17, 8e3977b |
+| Combinational input-to-output paths | none | none in the routed netlist | run 17, 8e3977b |
+| Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 17, 8e3977b |
+| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing (own script) | run 17, 8e3977b |
+| Workload power | none stated | 65.9 mW at TT | run 17, 8e3977b |
 
 Runs are listed in `runs/runs.rst`, the last sign-off figures in
-`runs/signoff.csv`, the table of macro clock arrivals in
-`runs/macro_clock_arrivals.rst`, and the open sign-off items in
+`runs/signoff.csv` (recorded by run 17), the table of macro clock arrivals
+in `runs/macro_clock_arrivals.rst`, and the open sign-off item in
 `signoff/pending`.
 
 ## Closed and open
@@ -76,38 +77,34 @@ Closed: the specification and interface, the review tables, the reference
 model, the protocol models, the full RTL (every unit and all 20 macros at
 their specified size) with the request buffer, now frozen, the testbench
 with its coverage and mutant bars, the constraints of both modes, the flow
-from synthesis through detailed routing to a GDS (run 16), setup, routing,
-DRC, LVS, IR drop, equivalence and the RTL match, the clock tree within its
-insertion and skew limits on the extracted layout, the hand-off views (GDS,
-LEF, Liberty at SS, TT and FF, netlists, SPEF, constraints written out for
-both modes), and the project's own checks (clock insertion and skew with the
-table of macro clock arrivals, hold-buffer area, SLVT share, utilization,
-feedthrough, four-state simulation, scan shift through every chain, the
-hand-off views against the routed database and the interface, which fails on
-the clock-to-output arcs as listed below), each seen to fail on its bad
-input. CI holds the placed design to the floorplan and scan
-targets and runs `signoff --early` on it.
+from synthesis through detailed routing and three ECO rounds to a GDS (run
+17), setup, hold in both modes, slew and capacitance, DRC, LVS, IR drop,
+power, equivalence and the RTL match, the clock tree within its insertion
+and skew limits on the extracted layout, the hand-off views (GDS, LEF,
+Liberty at SS, TT and FF with clock-to-output at the pins, netlists, SPEF,
+constraints written out for both modes), and the project's own checks
+(clock insertion and skew with the table of macro clock arrivals,
+hold-buffer area, SLVT share, utilization, feedthrough, four-state
+simulation, scan shift through every chain, the hand-off views against the
+routed database and the interface), each seen to fail on its bad input. CI
+holds the placed design to the floorplan and scan targets and runs
+`signoff --early` on it.
 
-Open, each with its figure in `signoff/pending` or below:
+Open:
 
-- functional hold at FF (-6.1 ps) and slew (141 pins at SS) on the routed
-  database; the ECO round repairs both on its estimate, but its detailed
-  routing in run 16 restarted after DRT-1231 on a scan-enable pin from the
-  wires that the stopped attempt had left, and ended at 437 violations;
-  `flow/eco.tcl` now destroys every signal wire before it routes again,
-  which no run has used yet;
-- scan-shift hold (-39.0 ps) on hops from the register port's core-clock
-  flops into its `reg_clk` flops; the test clock now takes the trunk and
-  meets the core's 95th percentile, but the register port's own core-clock
-  flops sit near the early end of the tree; the ECO round's shift session
-  repaired them on its estimate;
-- the hand-off check: write_timing_model leaves the wire between each output
-  driver and its pin out of the clock-to-output arcs, so 1,155 of the 1,338
-  arcs of the slow view are early by more than the check's 1 ps, the worst
-  by 33.9 ps at `l2_req_line[0]` (21.3 ps at FF, 25.4 ps at TT, run 16); the
-  setup and hold arcs and the LEF pass;
+- routing: three spacing markers on M6 (run 17), between the clock trunk
+  and branch wires, which are wider than 33 nm and so ask 72 nm beside them,
+  and two nets that the third ECO round routed next to them while it kept
+  every other wire; that round's router read no violation. The full sign-off
+  run with the row in `signoff/pending` has not been made, only the routing
+  check with it;
+- release 1.0 is not tagged, since the block is not signed off, and
+  `signoff run --release` has not been run;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
-  table at its smallest accepted size of 48 entries.
+  table at its smallest accepted size of 48 entries;
+- the hand-off views are exact at the constraints' load of 5 fF; at other
+  loads they miss the change of each output wire's own delay with the load,
+  which was not measured.
 
 The macros' power for IR analysis is the requirements' estimate alone:
 sign-off reads macro Liberty views without the kit's placeholder power,
@@ -144,22 +141,19 @@ sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 |---|---|
 | `bash .ci/run` | What CI runs: bench, coverage and mutants, model tests, four-state simulation, own-check self-tests, and the flow through global placement with `signoff --early` and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow` |
-| `make cts route final eco` | Clock tree, routing, GDS and the two ECO rounds |
+| `make cts route final eco` | Clock tree, routing, GDS and the three ECO rounds |
 | `make signoff` | Everything above with the hand-off views, the full sign-off run, the project's own checks and the check of the views against the routed database and the interface |
 | `make handoff` | GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC under `build/handoff` |
 | `make model` | The protocol models (outside CI) |
 
-Every stage runs on `NUM_CORES=8` threads, and its results depend on that
-number. The figures of run 16 come from the flow of 886c378, and
-`flow/eco.tcl` has changed since, so a clean `make signoff` builds ECO
-rounds that no run has made yet. A stage runs again when the content of its inputs changes. Two
-makes in one checkout can start the same stage twice, so the targets after
-the ECO round are made one after the other. The
-database before the ECO round is judged with
-`signoff run signoff/texel_cache.toml -D variant=base` and
-`make -f mk/own_checks.mk own-checks`, whose default is that database. Its
-hand-off views were built with the commands of the `handoff` rule, since
-`make handoff` builds the ECO database first.
+Every stage runs on `NUM_CORES=8` threads but detailed routing, which runs
+on 14, and its results depend on those numbers. A stage runs again when the
+content of its inputs changes. Two makes in one checkout can start the same
+stage twice, so the targets after the ECO rounds are made one after the
+other. An earlier database is judged with `signoff run
+signoff/texel_cache.toml -D variant=NAME` (`base` before the ECO rounds,
+`eco1`, `eco`) and `make -f mk/own_checks.mk own-checks
+OWN_RESULTS=build/flow/results/asap7/texel_cache/NAME`.
 
 ## Test
 

@@ -146,8 +146,9 @@ sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make handoff` | GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC under `build/handoff` |
 | `make model` | The protocol models (outside CI) |
 
-Every stage runs on `NUM_CORES=8` threads but detailed routing, which runs
-on 14, and its results depend on those numbers. A stage runs again when the
+Every stage runs on `NUM_CORES=8` threads but the detailed routing of the
+routing stage, which runs on 14 (the ECO rounds route on 8), and its results
+depend on those numbers. A stage runs again when the
 content of its inputs changes. Two makes in one checkout can start the same
 stage twice, so the targets after the ECO rounds are made one after the
 other. An earlier database is judged with `signoff run

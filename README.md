@@ -97,7 +97,9 @@ Open:
   and two nets that the third ECO round routed next to them while it kept
   every other wire; that round's router read no violation. The full sign-off
   run with the row in `signoff/pending` has not been made, only the routing
-  check with it;
+  check with it. A trial that routed the two nets and the two clock nets
+  again cleared the markers (routing check only, no extraction, see Run 17
+  in `runs/runs.rst`); the flow does not do that yet;
 - release 1.0 is not tagged, since the block is not signed off, and
   `signoff run --release` has not been run;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin

@@ -139,9 +139,34 @@ foreach inst $held {
     }
 }
 
+# the box around a net's pins, in database units
+proc pin_box {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] == 0} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 # the wires of the nets whose pins changed or moved are routed again, and
 # every other wire stays
 set changed 0
+set changed_boxes {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $kept $name] && [dict get $kept $name] eq [pin_places $net]} {
@@ -150,9 +175,42 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    set box [pin_box $net]
+    if {$box ne {}} {
+        lappend changed_boxes $box
+    }
     incr changed
 }
 utl::report "eco final: $changed nets routed again"
+
+# The trunk and H-tree nets route again with the changed nets that may come
+# near them. Their rule (flow/cts.tcl) asks three times the minimum spacing
+# on M6 and M7, and the kit asks 72 nm on M6 beside a wire wider than 33 nm.
+# Run 17's third round kept those wires and routed two of its nets 48 nm from
+# the trunk and a branch on M6 with no violation in the router's own report,
+# and sign-off found 3 spacing markers there: the router held the rule's
+# spacing for the nets it routed, not for the kept wires of another net. A
+# trial on that database that destroyed the wires of the two nets, of the
+# trunk and of the branch and routed the four again cleared every marker. So
+# each net with a non-default rule whose pin box meets the pin box of a
+# changed net, grown by 10 um, is routed again.
+set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+set ruled {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    lassign [pin_box $net] x0 y0 x1 y1
+    foreach box $changed_boxes {
+        lassign $box a0 b0 a1 b1
+        if {$a0 - $reach <= $x1 && $x0 <= $a1 + $reach && $b0 - $reach <= $y1 && $y0 <= $b1 + $reach} {
+            odb::dbWire_destroy [$net getWire]
+            lappend ruled [$net getName]
+            break
+        }
+    }
+}
+utl::report "eco final: [llength $ruled] nets of the clock trunk rule routed again: [join $ruled {, }]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
 # Should the router stop with DRT-1231 on the kept wires (runs 13 and 16),
 # every signal wire is destroyed, keeping the global routes, and the block is

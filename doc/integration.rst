@@ -9,10 +9,10 @@ west edge, the filter unit takes texels on the east edge, the cluster crossbar
 to L2 meets the north edge, and the cluster spine brings the clocks, resets,
 register port and scan ports to the south edge.
 
-The figures in these notes are those of run 17 (see Runs, Run 17), made on
+The figures in these notes are those of run 18 (see Runs, Run 18), made on
 the RTL of the current freeze. Its hand-off views were built from the
-database of the third ECO round, which the full sign-off run judged; the one
-item that stays open is listed under Sign-off status.
+database of the third ECO round, which the sign-off run judged and passed
+(see Sign-off status).
 
 Deliverables
 ------------
@@ -127,7 +127,7 @@ fill pins above the data row.
 Positions are pin centres in um from the lower left corner of the die, as y
 on the west and east edges and as x on the north and south edges. They
 follow from the rules of ``flow/floorplan.py`` and the outline, and are those
-of run 17. The abstract gives the exact shapes.
+of run 18. The abstract gives the exact shapes.
 
 ========================  ======  =====  =================
 Pins                      Edge    Layer  Position (um)
@@ -182,20 +182,20 @@ clock pins.
 ======  =============  ======================  =========  ======
 Corner  Earliest (ps)  Insertion delay (ps)    Skew (ps)  Run
 ======  =============  ======================  =========  ======
-SS      245.6          283.1                   37.5       run 17
-FF      151.5          196.3                   44.8       run 17
+SS      245.9          283.0                   37.1       run 18
+FF      151.5          196.2                   44.8       run 18
 ======  =============  ======================  =========  ======
 
 The insertion delay is the latest arrival, and the earliest is the insertion
-delay less the skew. The macro clock pins arrive between 253.6 and 279.4 ps
-at SS, beside registers that arrive between 247.4 and 283.1 ps (run 17,
+delay less the skew. The macro clock pins arrive between 254.2 and 279.3 ps
+at SS, beside registers that arrive between 247.8 and 283.0 ps (run 18,
 ``macro_clock_arrivals.rst`` of the hand-off). The port budgets are counted
 from the mean arrival at the block's registers, which lies between the
 earliest and the latest arrival. No arrival was measured at TT.
 
 ``reg_clk`` runs at 200 MHz, asynchronous to ``clk``. Its tree is built below
 the test clock multiplexer, and its insertion delay was not reported in
-run 17.
+run 18.
 
 Port timing
 -----------
@@ -246,7 +246,7 @@ Every output                                        Driven by a register (``scan
 ==================================================  =================================================
 
 There is no combinational path from an input to an output (none in the routed
-netlist of run 17, by the project's feedthrough check), so the budgets do not
+netlist of run 18, by the project's feedthrough check), so the budgets do not
 chain through the block.
 
 Power grid
@@ -270,11 +270,11 @@ figures below.
 The static IR-drop limit of 3% per rail holds for the sum of the block's drop
 and the chip grid's drop, since the two add. The block's drop is computed from
 the feed points, with the chip grid taken as ideal, for the testbench's
-sustained workload (65.9 mW per copy at TT, run 17). The chip grid may drop the rest
+sustained workload (65.9 mW per copy at TT, run 18). The chip grid may drop the rest
 between its supply and the feed points above each copy:
 
 ====  =====  ========================  ======================
-Rail  Limit  Block's own drop, run 17  Left for the chip grid
+Rail  Limit  Block's own drop, run 18  Left for the chip grid
 ====  =====  ========================  ======================
 VDD   3%     1.71%                     1.29%
 VSS   3%     1.58%                     1.42%
@@ -352,7 +352,7 @@ Scan and test
 The block has full scan in 16 chains, from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, with every clock gate opened by ``scan_en``. The
 synchronizer flops stay out of the chains. The chains are balanced within 10
-flops, and in run 17 they hold 908 or 909 flops.
+flops, and in run 18 they hold 908 or 909 flops.
 
 In the functional mode ``test_mode`` and ``scan_en`` are 0. Scan shift runs at
 100 MHz on ``clk``, with ``test_mode`` and ``scan_en`` high. The register
@@ -373,23 +373,17 @@ the Scan shift simulation section of the verification chapter does.
 Sign-off status
 ---------------
 
-The block is not signed off. Run 17 took the routed database of run 16 (a
-clean checkout through synthesis, scan, the clock tree and routing) through
-three ECO rounds, and its full sign-off run passed every check but routing:
-setup, hold in both modes at every corner, slew and capacitance, the port
-budgets, the clock tree, IR drop, power, DRC, LVS, equivalence and the RTL
-match. LVS traces the metal to the cell pins without device extraction, and
-the kit has no antenna rules. This item stays open:
+The block is signed off: the sign-off run of release 1.0 (``signoff run
+--release``, run 18) passed every check with nothing pending. Run 18 took
+the routed database of run 16 (a clean checkout through synthesis, scan, the
+clock tree and routing) through the three ECO rounds of the release's flow,
+the first two made in run 17 with the same inputs, and its sign-off runs
+passed setup, hold in both modes at every corner, slew and capacitance, the
+port budgets, the clock tree, routing, IR drop, power, DRC, LVS, equivalence
+and the RTL match. LVS traces the metal to the cell pins without device
+extraction, and the kit has no antenna rules.
 
-===============================  ===================================================
-Item                             Figure, run 17
-===============================  ===================================================
-Routing, spacing on M6           3 markers between the wide clock trunk and branch
-                                 wires and two signal nets that the third ECO
-                                 round routed next to them
-===============================  ===================================================
-
-The markers lie inside the block, away from its pins. No timing of the chip
-was run, and no flat timing of the block's netlist at the top. The timing
-models are compared with the block's own timing by the check under Timing
-views, and no TT clock arrival or ``reg_clk`` insertion delay was produced.
+No timing of the chip was run, and no flat timing of the block's netlist at
+the top. The timing models are compared with the block's own timing by the
+check under Timing views, and no TT clock arrival or ``reg_clk`` insertion
+delay was produced.

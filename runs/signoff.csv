@@ -13,8 +13,8 @@ texel_cache,exceptions,12
 texel_cache,hold_slack_ns,0.002439
 texel_cache,max_delays_ns,1
 texel_cache,period_ns,1
-texel_cache,power_mw,65.8934
-texel_cache,setup_slack_ns,0.024854
+texel_cache,power_mw,65.8938
+texel_cache,setup_slack_ns,0.025242
 texel_cache,synth_cells,79163
 texel_cache,timed_endpoints,64782
-texel_cache,wire_length_um,849673
+texel_cache,wire_length_um,849672

@@ -8,20 +8,18 @@ needs, fetches missing lines from L2, and returns 16 texels per cycle to the
 filter unit in request order. It is built flat in ASAP7 at 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C), with 20 SRAM macros.
 
-![routed layout with the placement density, run 17](runs/routed.png)
+![routed layout with the placement density, run 18](runs/routed.png)
 
-The design is not signed off; one check is open. Run 17 took the routed
-database of run 16 (a clean checkout of 886c378, RTL of f8c601d; no input
-of those stages has changed since) through three ECO rounds with the flow
-of 8e3977b, and its full sign-off run reads SIGNOFF FAIL with 27 checks
-passing and the routing check failing on three spacing markers on M6; with
-those markers in `signoff/pending`, the routing check reads as open. Setup
-(+24.9 ps at SS), hold in both modes at every corner (+2.4 ps at FF), slew
-and capacitance, DRC, LVS, IR drop, power, equivalence, the RTL match, the
-bench, coverage, mutants and the goals pass. The markers stand between the
-wide clock trunk and branch wires and two nets that the last ECO round
-routed next to them; routing those nets again with the clock wires' rule in
-view is the open step.
+The design is signed off: `signoff run signoff/texel_cache.toml --release`
+reads SIGNOFF PASS with 29 checks passing and nothing open or pending (run
+18). Run 18 took the routed database of run 16 (a clean checkout of
+886c378, RTL of f8c601d; no input of those stages has changed since) and
+the first two ECO rounds of run 17 through the third ECO round of 60e94f6,
+which routes the clock trunk's nets again with the nets it changes. Setup
+(+25.2 ps at SS), hold in both modes at every corner (+2.4 ps at FF),
+slew and capacitance, routing, DRC, LVS, IR drop, power, equivalence, the
+RTL match, the bench, coverage, mutants, the goals and the record pass, and
+so do the project's own checks. Release 1.0 is the commit tagged `v1.0`.
 
 The RTL is frozen at commit f8c601d. Back-to-back samples of four probes
 needed a request every cycle to reach 16 texels per cycle, so a request
@@ -33,43 +31,42 @@ the tap cells.
 
 ## Targets
 
-Figures of run 17 come from its full sign-off run on the third ECO round's
-database (configuration and flow of 8e3977b, databases up to the routed GDS
-from run 16, a clean checkout of 886c378) and from the project's own scripts
-on the same database.
+Figures of run 18 come from its sign-off runs on the third ECO round's
+database (configuration and flow of 60e94f6, databases up to the routed GDS
+from run 16, a clean checkout of 886c378, and of the first two ECO rounds
+from run 17) and from the project's own scripts on the same database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +24.9 ps | run 17, 8e3977b |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | functional +22.7 ps at SS, +9.2 ps at TT, +2.4 ps at FF; scan shift +5.1 ps at SS, +6.7 ps at TT, +2.4 ps at FF | run 17, 8e3977b |
-| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | sdc, clocks, constrained and exceptions pass | run 17, 8e3977b |
-| Clock insertion delay | <= 350 ps | 283.1 ps at SS, 196.3 ps at FF (own script) | run 17, 8e3977b |
-| Clock skew, flops and 24 macro clock pins | <= 80 ps | 37.5 ps at SS, 44.8 ps at FF (own script) | run 17, 8e3977b |
-| Hold buffers | < 10% of cell area | 3.91% | run 17, 8e3977b |
-| SLVT cells | <= 25% | 11.21% | run 17, 8e3977b |
-| Static IR drop | <= 3% per rail | 1.71% on VDD, 1.58% on VSS, with the stated macro powers | run 17, 8e3977b |
-| Routing, antennas, LVS | clean | no open or short; 3 spacing markers on M6 between clock and signal wires (open); LVS passes (metal traced to the cell pins, no device extraction in the kit); the kit has no antenna rules | run 17, 8e3977b |
-| DRC | no class beyond a stock block's | passes | run 17, 8e3977b |
-| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, worst slew 278 ps at SS; every scan port buffered | run 17, 8e3977b |
-| Equivalence and RTL match | proved | both pass; 78 of 14,845 registers rest on random runs | run 17, 8e3977b |
-| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | run 17, 8e3977b |
-| Throughput, back-to-back four-probe all-hit samples | >= 16 texels per cycle | 16 (`bench_short_texels_per_cycle`) | run 17, 8e3977b |
-| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | run 17, 8e3977b |
-| Coverage | 90% of lines and branches | 100% and 100% | run 17, 8e3977b |
-| Mutants | 85% and 70% | 100% and 100% | run 17, 8e3977b |
-| Die area | <= 48,250 um2 | 48,212 um2 (275.56 x 174.96 um) | run 17, 8e3977b |
-| Starting utilization, aspect ratio | 52%, 1.6 | 52.6%, 1.590 (core 271.2 x 170.6 um); 56.9% after routing | run 17, 8e3977b |
-| Size | about 50,000 cells | 79,163 cells after synthesis, 14,551 flops | run 17, 8e3977b |
-| Scan | 16 chains within 10 flops | 16 chains of 908 or 909 flops; the shift simulation passes on the routed netlist | run 17, 8e3977b |
-| Combinational input-to-output paths | none | none in the routed netlist | run 17, 8e3977b |
-| Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 17, 8e3977b |
-| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing (own script) | run 17, 8e3977b |
-| Workload power | none stated | 65.9 mW at TT | run 17, 8e3977b |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +25.2 ps | run 18, 60e94f6 |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | functional +22.7 ps at SS, +9.2 ps at TT, +2.4 ps at FF; scan shift +5.2 ps at SS, +6.4 ps at TT, +2.4 ps at FF | run 18, 60e94f6 |
+| Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | sdc, clocks, constrained and exceptions pass | run 18, 60e94f6 |
+| Clock insertion delay | <= 350 ps | 283.0 ps at SS, 196.2 ps at FF (own script) | run 18, 60e94f6 |
+| Clock skew, flops and 24 macro clock pins | <= 80 ps | 37.1 ps at SS, 44.8 ps at FF (own script) | run 18, 60e94f6 |
+| Hold buffers | < 10% of cell area | 3.91% | run 18, 60e94f6 |
+| SLVT cells | <= 25% | 11.21% | run 18, 60e94f6 |
+| Static IR drop | <= 3% per rail | 1.71% on VDD, 1.58% on VSS, with the stated macro powers | run 18, 60e94f6 |
+| Routing, antennas, LVS | clean | no open, short or spacing marker; LVS passes (metal traced to the cell pins, no device extraction in the kit); the kit has no antenna rules | run 18, 60e94f6 |
+| DRC | no class beyond a stock block's | passes | run 18, 60e94f6 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, worst slew 278 ps at SS; every scan port buffered | run 18, 60e94f6 |
+| Equivalence and RTL match | proved | both pass; 78 of 14,845 registers rest on random runs | run 18, 60e94f6 |
+| Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | run 18, 60e94f6 |
+| Throughput, back-to-back four-probe all-hit samples | >= 16 texels per cycle | 16 (`bench_short_texels_per_cycle`) | run 18, 60e94f6 |
+| All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | run 18, 60e94f6 |
+| Coverage | 90% of lines and branches | 100% and 100% | run 18, 60e94f6 |
+| Mutants | 85% and 70% | 100% and 100% | run 18, 60e94f6 |
+| Die area | <= 48,250 um2 | 48,212 um2 (275.56 x 174.96 um) | run 18, 60e94f6 |
+| Starting utilization, aspect ratio | 52%, 1.6 | 52.6%, 1.590 (core 271.2 x 170.6 um); 56.9% after routing | run 18, 60e94f6 |
+| Size | about 50,000 cells | 79,163 cells after synthesis, 14,551 flops | run 18, 60e94f6 |
+| Scan | 16 chains within 10 flops | 16 chains of 908 or 909 flops; the shift simulation passes on the routed netlist | run 18, 60e94f6 |
+| Combinational input-to-output paths | none | none in the routed netlist | run 18, 60e94f6 |
+| Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 18, 60e94f6 |
+| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing (own script) | run 18, 60e94f6 |
+| Workload power | none stated | 65.9 mW at TT | run 18, 60e94f6 |
 
 Runs are listed in `runs/runs.rst`, the last sign-off figures in
-`runs/signoff.csv` (recorded by run 17), the table of macro clock arrivals
-in `runs/macro_clock_arrivals.rst`, and the open sign-off item in
-`signoff/pending`.
+`runs/signoff.csv` (recorded by run 18), and the table of macro clock
+arrivals in `runs/macro_clock_arrivals.rst`. `signoff/pending` is empty.
 
 ## Closed and open
 
@@ -77,36 +74,35 @@ Closed: the specification and interface, the review tables, the reference
 model, the protocol models, the full RTL (every unit and all 20 macros at
 their specified size) with the request buffer, now frozen, the testbench
 with its coverage and mutant bars, the constraints of both modes, the flow
-from synthesis through detailed routing and three ECO rounds to a GDS (run
-17), setup, hold in both modes, slew and capacitance, DRC, LVS, IR drop,
-power, equivalence and the RTL match, the clock tree within its insertion
-and skew limits on the extracted layout, the hand-off views (GDS, LEF,
-Liberty at SS, TT and FF with clock-to-output at the pins, netlists, SPEF,
-constraints written out for both modes), and the project's own checks
-(clock insertion and skew with the table of macro clock arrivals,
-hold-buffer area, SLVT share, utilization, feedthrough, four-state
-simulation, scan shift through every chain, the hand-off views against the
-routed database and the interface), each seen to fail on its bad input. CI
-holds the placed design to the floorplan and scan targets and runs
-`signoff --early` on it.
+from synthesis through detailed routing and three ECO rounds to a GDS,
+sign-off of that GDS with every check passing (run 18, also with
+`--release`), among them setup, hold in both modes, slew and capacitance,
+routing, DRC, LVS, IR drop, power, equivalence and the RTL match, the clock
+tree within its insertion and skew limits on the extracted layout, the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF with clock-to-output at
+the pins, netlists, SPEF, constraints written out for both modes), and the
+project's own checks (clock insertion and skew with the table of macro
+clock arrivals, hold-buffer area, SLVT share, utilization, feedthrough,
+four-state simulation, scan shift through every chain, the hand-off views
+against the routed database and the interface), each seen to fail on its
+bad input. CI holds the placed design to the floorplan and scan targets and
+runs `signoff --early` on it.
 
 Open:
 
-- routing: three spacing markers on M6 (run 17), between the clock trunk
-  and branch wires, which are wider than 33 nm and so ask 72 nm beside them,
-  and two nets that the third ECO round routed next to them while it kept
-  every other wire; that round's router read no violation. The full sign-off
-  run with the row in `signoff/pending` has not been made, only the routing
-  check with it. A trial that routed the two nets and the two clock nets
-  again cleared the markers (routing check only, no extraction, see Run 17
-  in `runs/runs.rst`); the flow does not do that yet;
-- release 1.0 is not tagged, since the block is not signed off, and
-  `signoff run --release` has not been run;
+- the signed-off database was built in one checkout in steps, each stage
+  run again when its inputs' content changed (run 16 to the routed GDS,
+  run 17's first two ECO rounds, run 18's third); one `make signoff` of
+  60e94f6 from an empty build folder has not been completed;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
   table at its smallest accepted size of 48 entries;
 - the hand-off views are exact at the constraints' load of 5 fF; at other
   loads they miss the change of each output wire's own delay with the load,
-  which was not measured.
+  which was not measured;
+- LVS traces the metal to the cell pins without device extraction (the kit
+  has no LVS deck), DRC runs the deck on 101 of the die's 504 windows, and
+  the routing check holds the trunk rule's nets to the kit's spacing, not to
+  the rule's wider one, as the sign-off run notes.
 
 The macros' power for IR analysis is the requirements' estimate alone:
 sign-off reads macro Liberty views without the kit's placeholder power,

@@ -4,7 +4,7 @@ Integration notes
 The texel prefetch cache (``texel_cache``) is delivered to the chip as a flat
 hard macro in ASAP7, placed once in each of the 96 shader clusters. The die
 of the block is 275.56 x 174.96 um, and its core of 271.24 x 170.64 um lies
-2.16 um inside the die edge on every side. The texture address unit abuts the
+2.16 um inside the die edge on each side. The texture address unit abuts the
 west edge, the filter unit takes texels on the east edge, the cluster crossbar
 to L2 meets the north edge, and the cluster spine brings the clocks, resets,
 register port and scan ports to the south edge.
@@ -17,7 +17,7 @@ database of the third ECO round, which the sign-off run judged and passed
 Deliverables
 ------------
 
-``make handoff`` writes the views of the final database, after the ECO round,
+``make handoff`` writes the views of the final database, after the third ECO round,
 under ``build/handoff``:
 
 ==============================  ==================================================
@@ -53,10 +53,10 @@ their abstracts give it.
 
 Each timing model is written by ``flow/handoff.tcl`` in a session that loads
 one corner only, with that corner's extracted parasitics and the functional
-constraints without their driving cells, so that the chip's own drivers are
+constraints without their driving cells, so that the chip's drivers are
 timed against the model. The clock's source latency is set to 0 and the
 clock is propagated, so every arc is measured from the ``clk`` or ``reg_clk``
-pin and includes the block's own clock tree. The models describe the
+pin and includes the block's clock tree. The models describe the
 functional mode (``test_mode`` and ``scan_en`` at 0).
 
 The kit's extraction rules hold one RC model, so the three SPEF files carry the
@@ -81,21 +81,21 @@ Timing views
 Each Liberty view is a timing model of the routed block that
 ``write_timing_model`` writes at its corner, with the parasitics extracted in
 the same session and the functional constraints without their driving cells.
-It gives the setup and hold time of every input against the clock pin and the
-clock-to-output delay of every output as a function of its load, with the
+It gives the setup and hold time of each input against the clock pin and the
+clock-to-output delay of each output as a function of its load, with the
 clock's source latency at zero. Each output pin carries the capacitance of
 its wire inside the block, which a timer adds to the load of the chip's net
 before it reads the tables. The tool's clock-to-output tables leave out the
-wire's own delay, so ``flow/handoff.tcl`` times the block first and moves
-each table by the difference between the block's own latest arrival and slew
+delay of that wire, so ``flow/handoff.tcl`` times the block first and moves
+each table by the difference between the block's latest arrival and slew
 at the pin and the table, at the constraints' load of 5 fF. The views are
 exact at that load. At another load they miss the change of the wire's delay
 with the load, which is about the wire's resistance times the change of load
-and was not measured. The view holds the block's nominal timing. It
-leaves out the OCV derates and the clock uncertainty of the block's
-constraints, so the chip's own derates and uncertainty apply to it. The SRAM
-macros have typical views only, so every arc through a macro is an estimate at
-every corner, and the comment of each view says so. A view has a single
+and was not measured. The view holds the block's nominal timing. It leaves
+out the OCV derates and the clock uncertainty of the block's constraints, and
+the chip's derates and uncertainty apply to it instead. The SRAM macros have
+typical views only, so each arc through a macro is an estimate at all
+corners, and the comment of each view says so. A view has a single
 clock-to-output arc for each output, from the late arrival, so a hold check
 at the chip on the block's outputs needs a margin for the earlier early
 arrival, which the check below reports at each corner.
@@ -103,9 +103,9 @@ arrival, which the check below reports at each corner.
 ``make signoff`` checks the hand-off views with ``scripts/check_abstract.py``
 once they are built. At each corner the block is timed on the routed database
 with that corner's SPEF and the constraints of the views, without derates and
-uncertainty, and every arc of the view must agree with it within 1 ps, the
-clock-to-output delays at the load of the constraints. The
-LEF pins must match the port table of the interface in name, direction, edge
+uncertainty, and each arc of the view must agree with it within 1 ps, the
+clock-to-output delays at the load of the constraints. The LEF pins must
+match the port table of the interface in name, direction, edge
 and layer. The abstract must have obstructions on M1 to M7 and nothing on the
 layers above M7 but supply pins, and its outline must be the die of the
 specification.
@@ -203,7 +203,7 @@ Port timing
 Every port is timed from the mean clock arrival at the block's registers.
 Each budget is the part of the clock period that lies outside the block, for
 the chip's wire and the neighbour's logic. The minimum delay outside the block
-is 0 ps on every port, for hold.
+is 0 ps on all ports, for hold.
 
 ========================================  ============  ====================
 Ports                                     Clock         Outside the block
@@ -261,7 +261,7 @@ and the ``VDD`` straps at x = 10.26 + 10.8k um (k = 0 to 24).
 
 The chip's M8 straps of each net must cross them every 43.2 um, the first
 21.6 um above the bottom edge of the core, so at y = 23.76, 66.96, 110.16 and
-153.36 um, with a via stack from M8 to M7 at every crossing of straps of one
+153.36 um, with a via stack from M8 to M7 at each crossing of straps of one
 net. These 100 crossings of each net are the feed points of the block's IR
 analysis (``flow/supply_sources.py`` writes them into the sign-off
 configuration). A chip grid at another pitch or offset is not covered by the
@@ -270,8 +270,8 @@ figures below.
 The static IR-drop limit of 3% per rail holds for the sum of the block's drop
 and the chip grid's drop, since the two add. The block's drop is computed from
 the feed points, with the chip grid taken as ideal, for the testbench's
-sustained workload (65.9 mW per copy at TT, run 18). The chip grid may drop the rest
-between its supply and the feed points above each copy:
+sustained workload (65.9 mW per copy at TT, run 18). The chip grid may drop
+the rest between its supply and the feed points above each copy:
 
 ====  =====  ========================  ======================
 Rail  Limit  Block's own drop, run 18  Left for the chip grid
@@ -298,7 +298,7 @@ Keep-outs and layers
 The block routes signals on M2 to M7 and uses M1 for its rails. The abstract
 obstructs M1 to M7 over the whole outline. The signal pins are reached at the
 die edge and the supply pins from M8 above. M8 and M9 carry nothing of the
-block and are left free for the chip grid. Inside the block every macro has a
+block and are left free for the chip grid. Inside the block each macro has a
 halo of 1 um on each side, which holds no standard cell, and the macros are
 placed in the N and FN orientations only.
 
@@ -373,7 +373,7 @@ the Scan shift simulation section of the verification chapter does.
 Sign-off status
 ---------------
 
-The block is signed off: the sign-off run of release 1.0 (``signoff run
+The block is signed off. The sign-off run of release 1.0 (``signoff run
 --release``, run 18) passed every check with nothing pending. Run 18 took
 the routed database of run 16 (a clean checkout through synthesis, scan, the
 clock tree and routing) through the three ECO rounds of the release's flow,

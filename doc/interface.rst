@@ -2,8 +2,8 @@ Interface
 =========
 
 The texel prefetch cache (``texel_cache``) takes sample requests from the
-texture address unit on its west edge, returns filtered-ready texels to the
-filter unit on its east edge, exchanges line requests and fills with L2 on its
+texture address unit on its west edge, returns texels to the filter unit on
+its east edge, exchanges line requests and fills with L2 on its
 north edge, and has a configuration port on its south edge. This chapter
 states what is seen at the ports and registers. It is complete enough to build
 a testbench and a reference model from, and the reference model in
@@ -120,7 +120,7 @@ Texture layout
 --------------
 
 Texels are 32 bits. A texture is stored in blocks of 16 x 16 texels (1 KB).
-Blocks are stored row by row: the block of texel ``(x, y)`` has the block
+Blocks are stored row by row, and the block of texel ``(x, y)`` has the block
 address ``base_block + (y >> 4) * pitch_blocks + (x >> 4)``, modulo 2\
 :sup:`25`. Inside a block, tiles of 4 x 4 texels (one 64-byte line each) are
 stored in Morton order, and inside a tile the texels are in Morton order too.
@@ -197,11 +197,16 @@ the ids of requests still outstanding.
 Register port
 -------------
 
-An access is a four-phase handshake on ``reg_clk``. The requester raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable; the
-block performs the access in the core domain and raises ``reg_ack``, with
-``reg_rdata`` valid for a read; the requester lowers ``reg_req``; the block
-lowers ``reg_ack``. A new access starts only after ``reg_ack`` is low. The
+An access is a four-phase handshake on ``reg_clk``:
+
+1. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The block performs the access in the core domain and raises ``reg_ack``,
+   with ``reg_rdata`` valid for a read.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``.
+
+A new access starts only after ``reg_ack`` is low. The
 inputs must stay stable from the rise of ``reg_req`` to the rise of
 ``reg_ack``. ``reg_rdata`` is 0 outside a read's acknowledge.
 
@@ -243,21 +248,23 @@ synchronizer misses the first. From the next edge the core domain is held in
 reset. ``tex_valid`` falls then, and the sample whose beats were being
 sent is cut without its ``tex_last``, so the filter unit must discard a partial
 sample when it sees the core reset. Samples accepted before the reset are
-dropped, including one accepted at the edge where ``req_ready`` falls. A request already on ``l2_req_*`` stays there until L2 takes it, and a
-fill already accepted still clears its request's outstanding state. The pin
+dropped, including one accepted at the edge where ``req_ready`` falls. A
+request already on ``l2_req_*`` stays there until L2 takes it, and a fill
+already accepted still clears its request's outstanding state. The pin
 table keeps the outstanding state of every request through a core reset, and
 an entry whose request is outstanding is not reused until its fill has been
-accepted and dropped. After ``rst_n`` rises, the core reset ends at the second or third
-``clk`` edge and the tag valid bits are cleared by a sweep of 32 cycles.
-``req_ready`` and ``l2_fill_ready`` rise at most 40 edges after ``rst_n``
-rises, and ``reg_ack`` stays low until the sweep has ended. The configuration registers return to their reset
-values.
+accepted and dropped. After ``rst_n`` rises, the core reset ends at the
+second or third ``clk`` edge and the tag valid bits are cleared by a sweep of
+32 cycles. ``req_ready`` and ``l2_fill_ready`` rise at most 40 edges after
+``rst_n`` rises, and ``reg_ack`` stays low until the sweep has ended. The
+configuration registers return to their reset values.
 
 Register-port reset (``reg_rst_n``). ``reg_ack`` and ``reg_rdata`` fall to 0
 at the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, or at the
-fourth, and the register-port domain is held in reset from then on. An access in progress is abandoned; a
-write may or may not have taken effect and must be repeated. Nothing in the
-core domain changes, and the configuration registers keep their values.
+fourth, and the register-port domain is held in reset from then on. An
+access in progress is abandoned. A write may or may not have taken effect
+and must be repeated. Nothing in the core domain changes, and the
+configuration registers keep their values.
 
 Both resets together. While both are asserted, the outstanding state of every
 request, the captured fill and the request on ``l2_req_*`` are cleared as
@@ -272,10 +279,10 @@ Ordering and shared resources
 ==============================================  ==============================================
 Case                                            Outcome
 ==============================================  ==============================================
-Two probes of one group in one line             One lookup and one pin entry; the line's use
+Two probes of one group in one line             One lookup and one pin entry. The line's use
                                                 count rises by the number of lanes that use it
-Two samples, or groups, in one line             One pin entry; both groups return that line's
-                                                data; a miss is requested once
+Two samples, or groups, in one line             One pin entry. Both groups return that line's
+                                                data, and a miss is requested once
 A lookup of a line whose fill is pending        Hits the pin entry and waits for the fill
 A miss whose set has all four ways pinned       The walk stalls until a way is unpinned
 A miss with no free pin entry                   The walk stalls until an entry is freed
@@ -285,8 +292,8 @@ A fill and a probe read of the same data bank   The probe read goes first for at
                                                 cycles, then the fill
 Two misses ready for L2 in one cycle            The one the oldest queued record waits on
                                                 goes first, then allocation order
-A fill returning out of order                   Written when it arrives; beats stay in order
+A fill returning out of order                   Written when it arrives. Beats stay in order
 A register access during a core reset or sweep  ``reg_ack`` waits until the sweep has ended
-A ``CONFIG`` write while samples are in flight  Applies to allocations from the next cycle;
-                                                texels are unaffected
+A ``CONFIG`` write while samples are in flight  Applies to allocations from the next cycle.
+                                                Texels are unaffected
 ==============================================  ==============================================

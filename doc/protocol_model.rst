@@ -208,9 +208,10 @@ check the id on ``l2_req`` (variant ``pin_protocol.loaded_request_reuse``).
 
 The first run of the message model stopped on a counterexample in which a
 fill of an old request was accepted after a core reset and its entry was
-allocated again before the fill buffer had dropped it. In the pipeline model the drop happens in the cycle
-after acceptance, before any lookup can use the entry, so the failure needs a
-fill buffer that can hold such a fill for longer. Allocation that also skips
+allocated again before the fill buffer had dropped it. In the pipeline
+model the drop happens in the cycle after acceptance, before any lookup can
+use the entry, so the failure needs a fill buffer that can hold such a fill
+for longer. Allocation that also skips
 the id in the fill buffer removes the dependence on that timing.
 
 A group that waits in cycle 6 must see every tag write to its row while it
@@ -230,7 +231,7 @@ message model still drains, because entries are pinned only by records, and
 every record drains once its fill arrives. The exception matters only for
 latency.
 
-The walk needs one stall that the pipeline table does not list: a group waits
+The walk needs one stall that the pipeline table does not list. A group waits
 in cycle 6 when the probe queue cannot take its record.
 
 Each bad variant below removes one rule of the design, from the design review

@@ -11,7 +11,7 @@ so area is weighed heavily and the block is implemented flat.
 
 The block is built in ASAP7 on one core clock of 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C), with a register port on a 200 MHz clock of its own. It
-contains about 50,000 standard cells and exactly 20 SRAM macros. What is seen
+contains about 50,000 standard cells and 20 SRAM macros. What is seen
 at the ports and registers is specified in the Interface chapter. This
 chapter specifies how the block is built.
 
@@ -45,8 +45,8 @@ Unit                Function                                                    
 Every SRAM, clock gate, synchronizer and the test clock multiplexer is placed
 behind a wrapper module (``sram_256x128``, ``sram_32x46``, ``regfile_128x64``,
 ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``clock_mux``). The two-port
-macro has a behavioural model of the project's own, because the model shipped
-with the kit has other ports than its LEF and Liberty views.
+macro is simulated with a behavioural model written for the project, because
+the model shipped with the kit has other ports than its LEF and Liberty views.
 
 Addressing and banking
 ----------------------
@@ -60,8 +60,8 @@ derives three indices from a line address ``A``:
 - tag ``T = A[28:7]`` (22 bits). ``A[6:4]`` is recovered as
   ``S[6:4] ^ T[2:0] ^ T[5:3]``, so the tag and set identify the line.
 
-The tag bank is ``S[1:0]``, which is the tile's x and y parity, so the four
-tiles of any 2 x 2 group of neighbouring tiles fall in four different banks.
+The tag bank is ``S[1:0]``, the tile's x and y parity. The four tiles of any
+2 x 2 group of neighbouring tiles therefore fall in four different banks.
 Each bank holds 32 sets of four ways. A tag macro row holds two ways (valid
 bit and tag, 23 bits each), so a bank uses two ``fakeram_32x46`` macros, one
 for ways 0 and 1 and one for ways 2 and 3.
@@ -82,8 +82,8 @@ For the quad ``q = {qy, qx}`` of a line in tag bank ``{ty, tx}`` this is
 ``{qy, tx ^ ty, qx}``, so the four quads of a line land in four different
 banks, and lines of tag banks 0 and 3 use banks 0, 1, 4 and 5 while lines of
 tag banks 1 and 2 use banks 2, 3, 6 and 7. The word address in a data bank is
-``{S[6:2], S[0], way}`` (8 bits), so each bank holds exactly 256 words and a
-fill writes four banks in one cycle.
+``{S[6:2], S[0], way}`` (8 bits). Each bank holds 256 words, and a fill
+writes four banks in one cycle.
 
 The quads of any window of 4 x 2 or 2 x 4 aligned quads fall in eight
 different banks, so a group whose quads fit such a window is read in one
@@ -129,11 +129,11 @@ that leaves at most one of them, so a request can be accepted every cycle
 while the setup stage takes one a cycle. A request accepted into an empty
 buffer reaches the setup stage at the next edge, as a single request register
 would. A group that needs more than four lines, or two lines in one tag bank,
-is split, and the walk stalls a cycle. The read pipeline from the queue read to the output
-stalls in place. A data macro is read only when its read-data register will
-be free, because the macro does not hold its output without a read, and the
-two-entry skid queue in ``texel_output`` covers the one-cycle delay of the
-registered stall.
+is split, and the walk stalls a cycle. The read pipeline from the queue read
+to the output stalls in place. A data macro is read only when its read-data
+register will be free, because the macro does not hold its output without a
+read, and the two-entry skid queue in ``texel_output`` covers the one-cycle
+delay of the registered stall.
 
 Pin and miss table
 ------------------
@@ -176,7 +176,7 @@ that read is held by a pending entry, so a tag hit on a slot that an entry
 holds for another line is counted as a miss, and such a slot is never a
 victim. A later write to the row blocks the issue of the pass.
 
-Entries are split by tag bank: entry ``e`` holds only lines of tag bank
+Entries are split by tag bank. Entry ``e`` holds only lines of tag bank
 ``e mod 4``, so each of the four lookups of a group is compared against a
 quarter of the table. ``PIN_ENTRIES`` must therefore be a multiple of 4. A walk
 that touches only two tag banks can use only half the entries for its misses.
@@ -232,10 +232,11 @@ Fills wait in a one-entry buffer for a cycle in which the read group does not
 need their four banks. After two cycles of waiting the fill takes priority and
 the read group stalls one cycle, so a fill is written by its third cycle in
 the buffer and the wait count never passes two. ``l2_fill_ready`` is low while
-the buffer is full or the core is in reset. The eight read-data registers are placed beside
-their macros. The crossbar selects, for each of the 16 output texels, one of
-the 32 texels of the eight read words, in two registered stages near the east
-edge. ``tex_ready`` drives the load enable of the output register directly.
+the buffer is full or the core is in reset. The eight read-data registers are
+placed beside their macros. The crossbar selects, for each of the 16 output
+texels, one of the 32 texels of the eight read words, in two registered stages
+near the east edge. ``tex_ready`` drives the load enable of the output
+register directly.
 
 Clocks, resets and modes
 ------------------------
@@ -311,16 +312,16 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.6 times as wide as it is tall, sized for a
-starting utilization of 52%, counted as OpenROAD counts it: standard cells
-and macros over the core area. The macros take 12,905 um2 (eight of 16.72 x
-84 um, four of 8.36 x 33.6 um and eight of 6.08 x 11.2 um). The plan's
-estimate of 9,300 um2 of standard cells gave a core of about 261 x 163 um.
-The netlist of run 4 (Runs, section Run 4) has 11,163 um2 of standard cells
-once its flops are scan flops, so 24,067 um2 with the macros. At 52% that
-asks for 46,283 um2 of core, which at an aspect ratio of 1.6 is 272.1 x
-170.1 um. With the height rounded to the 2.16 um grid that the rows and the
-M4 tracks share, ``flow/floorplan.py`` sizes the core at 271.24 x 170.64 um
-(aspect 1.59) and the die at 275.56 x 174.96 um, which the floorplan check reads as 52.4%
+starting utilization of 52%, counted as OpenROAD counts it (standard cells and
+macros over the core area). The macros take 12,905 um2 (eight of 16.72 x 84
+um, four of 8.36 x 33.6 um and eight of 6.08 x 11.2 um). The plan's estimate
+of 9,300 um2 of standard cells gave a core of about 261 x 163 um. The netlist
+of run 4 (Runs, section Run 4) has 11,163 um2 of standard cells once its flops
+are scan flops, which gives 24,067 um2 with the macros. At 52% that asks for
+46,283 um2 of core, which at an aspect ratio of 1.6 is 272.1 x 170.1 um. With
+the height rounded to the 2.16 um grid that the rows and the M4 tracks share,
+``flow/floorplan.py`` sizes the core at 271.24 x 170.64 um (aspect 1.59) and
+the die at 275.56 x 174.96 um, which the floorplan check reads as 52.4%
 utilization with the tap cells. The RTL was frozen at commit fa34977, whose
 netlist this is. The rtl check of run 13 then found registers that hold only
 constants or copies of other registers, which synthesis removes, and commits
@@ -329,14 +330,14 @@ the same 14,421 flops and 31 um2 more cell area before scan, so the outline
 stays as derived here, and the RTL was frozen at 0040256.
 
 Short samples then needed a request every cycle to reach 16 texels per cycle
-(finding T1 of the Design review), and the request buffer of commits 586a69f and f8c601d moved
-the freeze to f8c601d. Its netlist has 79,183 cells and 14,551 flops after
-synthesis (130 more flops) and 11,228 um2 of standard cells once its flops
-are scan flops. The outline is not derived again, and ``flow/floorplan.py``
-keeps the core of 271.24 x 170.64 um, which the new netlist fills to 52.1%
-at the start (52.6% with the tap cells, read by the floorplan check). A
-later change of the RTL needs a reason from a report, a review or a failing
-test.
+(finding T1 of the Design review), and the request buffer of commits 586a69f
+and f8c601d moved the freeze to f8c601d. Its netlist has 79,183 cells and
+14,551 flops after synthesis (130 more flops) and 11,228 um2 of standard cells
+once its flops are scan flops. The outline is not derived again, and
+``flow/floorplan.py`` keeps the core of 271.24 x 170.64 um, which the new
+netlist fills to 52.1% at the start (52.6% with the tap cells, read by the
+floorplan check). A later change of the RTL needs a reason from a report, a
+review or a failing test.
 
 ::
 
@@ -367,7 +368,7 @@ block's supply pins. The macros' M4 supply pins are joined by M5 straps.
 For IR analysis each 256x128 macro counts 3.0 mW, each 128x64 macro 1.5 mW
 and each 32x46 macro 0.5 mW, and the supply is fed where the chip's M8
 straps cross the M7 straps. The kit's Liberty views of the fake macros carry
-placeholder internal and leakage power of their own (2.83 mW for a 32x46
+placeholder internal and leakage power (2.83 mW for a 32x46
 macro in the workload), and sign-off adds the stated figure to whatever the
 view holds. Sign-off therefore reads macro views without that power,
 written from the kit's views by ``flow/macro_views.py`` with the timing
@@ -407,7 +408,7 @@ the SLVT budget.
 
 Each macro's clock pin is hung on the leaf net of its own read-data and input
 registers, so that macro and neighbouring flops see nearly the same arrival.
-Where those registers are gated, the macro gets a leaf buffer of its own
+Where those registers are gated, the macro gets a separate leaf buffer
 beside its clock pins, on the quadrant net that drives their gate, because a
 gated net would stop the macro clock.
 

@@ -14,8 +14,8 @@ Reference model
 ``model/texel_model.py`` decodes a request, places the probes, applies clamp
 or wrap, and gives each texel's line address and position, the set index with
 its folded bits, the tag bank and the data bank. ``model/make_cases.py``
-writes the request and beat vectors in ``tests/cases`` from it. The model's
-own tests (``make model-test``, 18 tests) check the data bank function on
+writes the request and beat vectors in ``tests/cases`` from it. The tests of
+the model (``make model-test``, 18 tests) check the data bank function on
 every 4 x 2 and 2 x 4 window of aligned quads, and check on a grid of 1/16
 texel in slope, step and start position that every group of a walk within 14
 degrees of an axis with steps of at most one texel fits such a window and

@@ -12,10 +12,11 @@ slow corner (SS, 0.63 V, 100 C), with 20 SRAM macros.
 
 The design is signed off: `signoff run signoff/texel_cache.toml --release`
 reads SIGNOFF PASS with 29 checks passing and nothing open or pending (run
-18). Run 18 took the routed database of run 16 (a clean checkout of
-886c378, RTL of f8c601d; no input of those stages has changed since) and
-the first two ECO rounds of run 17 through the third ECO round of 60e94f6,
-which routes the clock trunk's nets again with the nets it changes. Setup
+18). Run 18 took the routed database of run 16, made from a clean checkout
+of 886c378 with the RTL of f8c601d, and the first two ECO rounds of run 17
+through the third ECO round of 60e94f6, which routes the clock trunk's nets
+again with the nets it changes. No input of the reused stages has changed
+since they ran. Setup
 (+25.2 ps at SS), hold in both modes at every corner (+2.4 ps at FF),
 slew and capacitance, routing, DRC, LVS, IR drop, power, equivalence, the
 RTL match, the bench, coverage, mutants, the goals and the record pass, and
@@ -25,9 +26,9 @@ The RTL is frozen at commit f8c601d. Back-to-back samples of four probes
 needed a request every cycle to reach 16 texels per cycle, so a request
 buffer of two entries was added after a review of the change, and the
 freeze moved from 0040256 (see the Floorplan section of the specification).
-The outline stays as fixed at the first freeze: a core of 271.24 x 170.64 um
-and a die of 275.56 x 174.96 um, which the new netlist fills to 52.6% with
-the tap cells.
+The outline stays as fixed at the first freeze, with a core of 271.24 x
+170.64 um and a die of 275.56 x 174.96 um. The new netlist fills it to 52.6%
+with the tap cells.
 
 ## Targets
 
@@ -46,10 +47,10 @@ from run 17) and from the project's own scripts on the same database.
 | Hold buffers | < 10% of cell area | 3.91% | run 18, 60e94f6 |
 | SLVT cells | <= 25% | 11.21% | run 18, 60e94f6 |
 | Static IR drop | <= 3% per rail | 1.71% on VDD, 1.58% on VSS, with the stated macro powers | run 18, 60e94f6 |
-| Routing, antennas, LVS | clean | no open, short or spacing marker; LVS passes (metal traced to the cell pins, no device extraction in the kit); the kit has no antenna rules | run 18, 60e94f6 |
+| Routing, antennas, LVS | clean | no open, short or spacing marker. LVS passes (metal traced to the cell pins, no device extraction in the kit). The kit has no antenna rules | run 18, 60e94f6 |
 | DRC | no class beyond a stock block's | passes | run 18, 60e94f6 |
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, worst slew 278 ps at SS; every scan port buffered | run 18, 60e94f6 |
-| Equivalence and RTL match | proved | both pass; 78 of 14,845 registers rest on random runs | run 18, 60e94f6 |
+| Equivalence and RTL match | proved | both pass, with 78 of 14,845 registers resting on random runs | run 18, 60e94f6 |
 | Throughput, near-axis 16:1 all-hit samples | >= 16 texels per cycle | 16 (`bench_texels_per_cycle`) | run 18, 60e94f6 |
 | Throughput, back-to-back four-probe all-hit samples | >= 16 texels per cycle | 16 (`bench_short_texels_per_cycle`) | run 18, 60e94f6 |
 | All-hit latency | <= 16 cycles | 15 (`bench_hit_latency_cycles`) | run 18, 60e94f6 |
@@ -64,9 +65,10 @@ from run 17) and from the project's own scripts on the same database.
 | Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing (own script) | run 18, 60e94f6 |
 | Workload power | none stated | 65.9 mW at TT | run 18, 60e94f6 |
 
-Runs are listed in `runs/runs.rst`, the last sign-off figures in
-`runs/signoff.csv` (recorded by run 18), and the table of macro clock
-arrivals in `runs/macro_clock_arrivals.rst`. `signoff/pending` is empty.
+The runs and their records are in the Runs document and the table of
+macro clock arrivals in Macro clock arrivals, both under `runs/`. The last
+sign-off figures are in `runs/signoff.csv` (recorded by run 18), and
+`signoff/pending` is empty.
 
 ## Closed and open
 
@@ -92,22 +94,22 @@ Open:
 
 - the signed-off database was built in one checkout in steps, each stage
   run again when its inputs' content changed (run 16 to the routed GDS,
-  run 17's first two ECO rounds, run 18's third); one `make signoff` of
-  60e94f6 from an empty build folder has not been completed;
+  run 17's first two ECO rounds, run 18's third), and one `make signoff`
+  of 60e94f6 from an empty build folder has not been completed;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
   table at its smallest accepted size of 48 entries;
-- the hand-off views are exact at the constraints' load of 5 fF; at other
-  loads they miss the change of each output wire's own delay with the load,
-  which was not measured;
+- the hand-off views are exact at the constraints' load of 5 fF, and at
+  other loads they miss the change of each output wire's delay with the
+  load, which was not measured;
 - LVS traces the metal to the cell pins without device extraction (the kit
   has no LVS deck), DRC runs the deck on 101 of the die's 504 windows, and
   the routing check holds the trunk rule's nets to the kit's spacing, not to
   the rule's wider one, as the sign-off run notes.
 
-The macros' power for IR analysis is the requirements' estimate alone:
-sign-off reads macro Liberty views without the kit's placeholder power,
-which `make macro-views` writes from the kit's views with their timing
-unchanged (see the Floorplan section of the specification).
+The macros' power for IR analysis is the requirements' estimate alone,
+because sign-off reads macro Liberty views without the kit's placeholder
+power. `make macro-views` writes these views from the kit's views with
+their timing unchanged (see the Floorplan section of the specification).
 
 ## Layout of the repository
 
@@ -118,7 +120,7 @@ unchanged (see the Floorplan section of the specification).
 | `model/` | Python reference model and its tests; Murphi models of the pin-table protocol |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration, floorplan generator, power grid, scan, clock tree, routing and ECO scripts |
-| `mk/` | Make rules of the back end, the own checks and the protocol models |
+| `mk/` | Make rules of the back end, the project's checks and the protocol models |
 | `scripts/` | The project's own checks of targets that `signoff` does not measure |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review, verification, protocol models |
@@ -146,10 +148,9 @@ sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 Every stage runs on `NUM_CORES=8` threads but the detailed routing of the
 routing stage, which runs on 14 (the ECO rounds route on 8), and its results
-depend on those numbers. A stage runs again when the
-content of its inputs changes. Two makes in one checkout can start the same
-stage twice, so the targets after the ECO rounds are made one after the
-other. An earlier database is judged with `signoff run
+depend on those numbers. A stage runs again when the content of its inputs
+changes. Two makes in one checkout can start the same stage twice, so the
+targets after the ECO rounds are made one after the other. An earlier database is judged with `signoff run
 signoff/texel_cache.toml -D variant=NAME` (`base` before the ECO rounds,
 `eco1`, `eco`) and `make -f mk/own_checks.mk own-checks
 OWN_RESULTS=build/flow/results/asap7/texel_cache/NAME`.

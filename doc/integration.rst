@@ -86,12 +86,12 @@ clock-to-output delay of each output as a function of its load, with the
 clock's source latency at zero. Each output pin carries the capacitance of
 its wire inside the block, which a timer adds to the load of the chip's net
 before it reads the tables. The tool's clock-to-output tables leave out the
-delay of that wire, so ``flow/handoff.tcl`` times the block first and moves
-each table by the difference between the block's latest arrival and slew
-at the pin and the table, at the constraints' load of 5 fF. The views are
-exact at that load. At another load they miss the change of the wire's delay
-with the load, which is about the wire's resistance times the change of load
-and was not measured. The view holds the block's nominal timing. It leaves
+delay of that wire and keep the slope of the driver cell alone, so
+``flow/handoff.tcl`` times the block at external loads of 0, 2, 5, 10, 20,
+40 and 80 fF on each output and rebuilds each clock-to-output table from
+the block's latest arrival and slew at the pin, at those loads plus the
+pin's capacitance. The views are exact at those loads and interpolate
+between them. The view holds the block's nominal timing. It leaves
 out the OCV derates and the clock uncertainty of the block's constraints, and
 the chip's derates and uncertainty apply to it instead. The SRAM macros have
 typical views only, so each arc through a macro is an estimate at all
@@ -103,10 +103,11 @@ arrival, which the check below reports at each corner.
 ``make signoff`` checks the hand-off views with ``scripts/check_abstract.py``
 once they are built. At each corner the block is timed on the routed database
 with that corner's SPEF and the constraints of the views, without derates and
-uncertainty, and each arc of the view must agree with it within 1 ps, the
-clock-to-output delays at the load of the constraints. The LEF pins must
-match the port table of the interface in name, direction, edge
-and layer. The abstract must have obstructions on M1 to M7 and nothing on the
+uncertainty, and each arc of the view must agree with it within 1 ps. The
+clock-to-output delays are judged at the constraints' load of 5 fF and
+again at 1, 15 and 30 fF, which lie between the loads of the tables. The
+LEF pins must match the port table of the interface in name, direction,
+edge and layer. The abstract must have obstructions on M1 to M7 and nothing on the
 layers above M7 but supply pins, and its outline must be the die of the
 specification.
 

@@ -46,12 +46,14 @@ unset_timing_derate
 # the block's own arrival at the pin when written first in the session (the
 # wire's delay is missing), and up to 18.9 ps later when the block had been
 # timed first; timing read after write_timing_model was 14.5 ps early at
-# l2_req_line[0] at FF. So the block's latest arrival and slew at each output
-# are read first, at the constraints' load, and each clock-to-output table is
-# then moved by the difference between them and the table at that load plus
-# the pin's capacitance. The view is then exact at that load; at other loads
-# it misses the change of the wire's delay with the load, about the wire's
-# resistance times the change of load.
+# l2_req_line[0] at FF. Moving each table by its offset at the constraints'
+# load left the slope of the driver alone, and on run 18's views that was up
+# to 5.5 ps late at 2 fF and 27.0 ps early at 20 fF (l2_req_line[0] at FF).
+# So the block's latest arrival and slew at each output are read first at
+# the constraints' load and at a range of loads, and each clock-to-output
+# table is then rebuilt from them.
+
+# a value between the points of a table
 proc table_value {points table load} {
     set i 1
     while {$i < [llength $points] - 1 && [lindex $points $i] < $load} {
@@ -63,40 +65,72 @@ proc table_value {points table load} {
     set y1 [lindex $table $i]
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
-set measured [dict create]
-foreach port [all_outputs] {
-    set name [get_full_name $port]
-    dict set measured $name load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
-    foreach transition {rise fall} {
-        set latest ""
-        foreach path_end [find_timing_paths -${transition}_to $port -path_delay max \
-                              -group_path_count 1000 -endpoint_path_count 1000] {
-            set path [$path_end path]
-            if {![regexp {^\S+ \S+ [\^v]max (\S+) ([\^v]) } [$path tag] -> clock edge]} {
-                error "$name: no launching clock in the path tag '[$path tag]'"
+# latest arrival from the launching edge, and slew, at each output
+proc measure_outputs {} {
+    set measured [dict create]
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        dict set measured $name load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+        foreach transition {rise fall} {
+            set latest ""
+            foreach path_end [find_timing_paths -${transition}_to $port -path_delay max \
+                                  -group_path_count 1000 -endpoint_path_count 1000] {
+                set path [$path_end path]
+                if {![regexp {^\S+ \S+ [\^v]max (\S+) ([\^v]) } [$path tag] -> clock edge]} {
+                    error "$name: no launching clock in the path tag '[$path tag]'"
+                }
+                set launch [lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
+                set arrival [expr {([$path_end data_arrival_time] - $launch) * 1e12}]
+                if {$latest eq "" || $arrival > $latest} {
+                    set latest $arrival
+                }
             }
-            set launch [lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
-            set arrival [expr {([$path_end data_arrival_time] - $launch) * 1e12}]
-            if {$latest eq "" || $arrival > $latest} {
-                set latest $arrival
+            if {$latest ne ""} {
+                dict set measured $name cell_$transition $latest
+                dict set measured $name ${transition}_transition [get_property $port slew_max_$transition]
             }
         }
-        if {$latest ne ""} {
-            dict set measured $name cell_$transition $latest
-            dict set measured $name ${transition}_transition [get_property $port slew_max_$transition]
+    }
+    return $measured
+}
+set measured [measure_outputs]
+
+# the same over the loads of the sweep
+# A load set in the session leaves the reduced parasitics of the output's
+# net as they were, which read l2_req_line[0] 57.6 ps early at 20 fF on run
+# 18 at SS, so the parasitics are read again after each load.
+set sweep_loads {0 2 5 10 20 40 80}
+set sweep [dict create]
+foreach load $sweep_loads {
+    set_load $load [all_outputs]
+    read_spef ${stem}_$corner.spef
+    dict for {name values} [measure_outputs] {
+        foreach table {cell_rise cell_fall rise_transition fall_transition} {
+            if {[dict exists $values $table]} {
+                dict lappend sweep [list $name $table] [dict get $values $table]
+            }
         }
     }
 }
+foreach port [all_outputs] {
+    set_load [dict get $measured [get_full_name $port] load] $port
+}
+read_spef ${stem}_$corner.spef
+
 write_timing_model ${stem}_$corner.lib
 
 set file [open ${stem}_$corner.lib]
 set view [read $file]
 close $file
 
-# each clock-to-output table moved by its offset
+# each clock-to-output table rebuilt from the sweep
+# Its loads become the pin's capacitance plus the loads of the sweep, so
+# that a timer reading the table at the chip's load plus the pin's
+# capacitance meets the block's timing at each load of the sweep.
 set lines {}
-set moved 0
+set rebuilt 0
 set worst 0.0
+set kind ""
 foreach line [split $view \n] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set pin_cap ""
@@ -105,21 +139,30 @@ foreach line [split $view \n] {
         set pin_cap $value
     } elseif {[regexp {^\s*timing_type : (\S+);} $line -> kind]} {
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-    } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> points]} {
+    } elseif {[regexp {^(\s*)index_1\("([^"]+)"\);} $line -> indent points] && $kind eq "rising_edge"} {
         set points [split [string map {" " ""} $points] ,]
+        if {[llength $points] != [llength $sweep_loads]} {
+            error "$pin: $table has [llength $points] loads, the sweep [llength $sweep_loads]"
+        }
+        set loads {}
+        foreach load $sweep_loads {
+            lappend loads [format %.5f [expr {$pin_cap + $load}]]
+        }
+        set line "${indent}index_1(\"[join $loads {, }]\");"
     } elseif {[regexp {^(\s*)values\("([^"]+)"\);} $line -> indent table_values] && $kind eq "rising_edge"} {
-        if {![dict exists $measured $pin $table]} {
+        set key [list $pin $table]
+        if {![dict exists $sweep $key] || [llength [dict get $sweep $key]] != [llength $sweep_loads]} {
             error "no measured $table at the output $pin"
         }
         set table_values [split [string map {" " ""} $table_values] ,]
         set at [expr {[dict get $measured $pin load] + $pin_cap}]
         set offset [expr {[dict get $measured $pin $table] - [table_value $points $table_values $at]}]
-        set shifted {}
-        foreach value $table_values {
-            lappend shifted [format %.5f [expr {$value + $offset}]]
+        set values {}
+        foreach value [dict get $sweep $key] {
+            lappend values [format %.5f $value]
         }
-        set line "${indent}values(\"[join $shifted ,]\");"
-        incr moved
+        set line "${indent}values(\"[join $values ,]\");"
+        incr rebuilt
         if {[string match cell_* $table] && abs($offset) > abs($worst)} {
             set worst $offset
         }
@@ -127,8 +170,8 @@ foreach line [split $view \n] {
     lappend lines $line
 }
 set view [join $lines \n]
-puts [format "handoff: %d clock-to-output tables moved to the block's timing at the pins, delay by up to %+.2f ps" \
-          $moved $worst]
+puts [format "handoff: %d clock-to-output tables rebuilt from the block's timing at the pins, which lay up to %+.2f ps from the tool's tables at the constraints' load" \
+          $rebuilt $worst]
 # The macros have typical views only, so the view's comment marks the arcs
 # through them as estimates.
 set note "arcs through the SRAM macros rest on their typical-only views and are estimates"

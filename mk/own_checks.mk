@@ -29,6 +29,9 @@ OWN_ABSTRACT_SLOW ?= $(OWN_HANDOFF)/texel_cache_slow.lib
 OWN_ABSTRACT_FAST ?= $(OWN_HANDOFF)/texel_cache_fast.lib
 OWN_ABSTRACT_TYPICAL ?= $(OWN_HANDOFF)/texel_cache_typical.lib
 OWN_ABSTRACT_TIMING ?= $(OWN_DIR)/abstract
+# the outputs are also judged at these loads in fF, besides the constraints'
+OWN_ABSTRACT_LOADS ?= 1 15 30
+OWN_ABSTRACT_SUFFIX ?=
 
 OWN_CASES = tests/cases/own_checks
 
@@ -95,19 +98,22 @@ own-abstract:
 	for corner in slow fast typical; do \
 		ABSTRACT_DB=$(OWN_ODB) ABSTRACT_SPEF=$(OWN_HANDOFF)/texel_cache_$$corner.spef \
 			ABSTRACT_SDC=$(OWN_HANDOFF)/views.sdc ABSTRACT_CORNER=$$corner \
-			ABSTRACT_TABLE=$(OWN_DIR)/abstract/timing_$$corner.txt \
+			ABSTRACT_TABLE=$(OWN_DIR)/abstract/timing_$$corner.txt ABSTRACT_LOADS="$(OWN_ABSTRACT_LOADS)" \
 			$(OWN_OPENROAD) scripts/abstract_timing.tcl > $(OWN_DIR)/abstract/timing_$$corner.log 2>&1 || status=1; \
 		grep -E '^(FAIL|abstract:)' $(OWN_DIR)/abstract/timing_$$corner.log || tail -5 $(OWN_DIR)/abstract/timing_$$corner.log; \
 	done; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-abstract-compare \
-		OWN_ABSTRACT_TIMING=$(OWN_DIR)/abstract || status=1; \
+	for suffix in "" $(patsubst %,_load%,$(OWN_ABSTRACT_LOADS)); do \
+		echo "abstract: outputs of the tables timing_*$$suffix.txt"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-abstract-compare \
+			OWN_ABSTRACT_TIMING=$(OWN_DIR)/abstract OWN_ABSTRACT_SUFFIX=$$suffix || status=1; \
+	done; \
 	exit $$status
 
 own-abstract-compare:
 	python3 scripts/check_abstract.py --lef $(OWN_ABSTRACT_LEF) --interface $(OWN_INTERFACE) --specification $(OWN_SPEC) \
-		--corner slow $(OWN_ABSTRACT_SLOW) $(OWN_ABSTRACT_TIMING)/timing_slow.txt \
-		--corner fast $(OWN_ABSTRACT_FAST) $(OWN_ABSTRACT_TIMING)/timing_fast.txt \
-		--corner typical $(OWN_ABSTRACT_TYPICAL) $(OWN_ABSTRACT_TIMING)/timing_typical.txt
+		--corner slow $(OWN_ABSTRACT_SLOW) $(OWN_ABSTRACT_TIMING)/timing_slow$(OWN_ABSTRACT_SUFFIX).txt \
+		--corner fast $(OWN_ABSTRACT_FAST) $(OWN_ABSTRACT_TIMING)/timing_fast$(OWN_ABSTRACT_SUFFIX).txt \
+		--corner typical $(OWN_ABSTRACT_TYPICAL) $(OWN_ABSTRACT_TIMING)/timing_typical$(OWN_ABSTRACT_SUFFIX).txt
 
 # bad inputs
 # each case must fail with its own message, and a pass or a failure for

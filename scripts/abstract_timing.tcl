@@ -77,9 +77,7 @@ foreach clock $clocks {
     set_input_delay 0 -clock $clock -add_delay $inputs
 }
 
-set table [open $::env(ABSTRACT_TABLE) w]
-puts $table "corner $corner"
-set count 0
+set lines [list "corner $corner"]
 
 # setup and hold at the inputs
 # A port's setup is its latest data arrival at a capturing register plus that
@@ -88,7 +86,7 @@ set count 0
 # not these times, so every endpoint is visited.
 foreach port $inputs {
     set name [get_full_name $port]
-    puts $table "port $name input"
+    lappend lines "port $name input"
     foreach transition {rise fall} {
         set worst [dict create]
         set ends [find_timing_paths -${transition}_from $port -path_delay min_max \
@@ -114,8 +112,7 @@ foreach port $inputs {
         }
         dict for {key value} $worst {
             lassign $key check clock
-            puts $table [format "%s %s %s %s %.3f" $check $name $clock $transition [expr {$value * 1e12}]]
-            incr count
+            lappend lines [format "%s %s %s %s %.3f" $check $name $clock $transition [expr {$value * 1e12}]]
         }
     }
 }
@@ -124,35 +121,56 @@ foreach port $inputs {
 # the late and early arrivals at the port count from the launching clock
 # edge, and the port's load from the constraints goes with them for the
 # lookup in the view's tables
-foreach port [all_outputs] {
-    set name [get_full_name $port]
-    puts $table [format "port %s output %.4f" $name [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
-    foreach transition {rise fall} {
-        set worst [dict create]
-        set ends [find_timing_paths -${transition}_to $port -path_delay min_max \
-            -group_path_count 1000 -endpoint_path_count 1000]
-        foreach path_end $ends {
-            set path [$path_end path]
-            if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) } [$path tag] -> clock edge]} {
-                fail "$name: no launching clock in the path tag '[$path tag]'"
+proc output_lines {} {
+    set lines {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        lappend lines [format "port %s output %.4f" $name [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
+        foreach transition {rise fall} {
+            set worst [dict create]
+            set ends [find_timing_paths -${transition}_to $port -path_delay min_max \
+                -group_path_count 1000 -endpoint_path_count 1000]
+            foreach path_end $ends {
+                set path [$path_end path]
+                if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) } [$path tag] -> clock edge]} {
+                    fail "$name: no launching clock in the path tag '[$path tag]'"
+                }
+                set launch [lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
+                set side [$path_end min_max]
+                set value [expr {([$path_end data_arrival_time] - $launch) * 1e12}]
+                set key [list $side $clock]
+                if {![dict exists $worst $key] || ($side eq "max" && $value > [dict get $worst $key]) \
+                        || ($side eq "min" && $value < [dict get $worst $key])} {
+                    dict set worst $key $value
+                }
             }
-            set launch [lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
-            set side [$path_end min_max]
-            set value [expr {([$path_end data_arrival_time] - $launch) * 1e12}]
-            set key [list $side $clock]
-            if {![dict exists $worst $key] || ($side eq "max" && $value > [dict get $worst $key]) \
-                    || ($side eq "min" && $value < [dict get $worst $key])} {
-                dict set worst $key $value
+            dict for {key value} $worst {
+                lassign $key side clock
+                lappend lines [format "output %s %s %s %s %.3f" $name $clock $transition $side $value]
             }
-        }
-        dict for {key value} $worst {
-            lassign $key side clock
-            puts $table [format "output %s %s %s %s %.3f" $name $clock $transition $side $value]
-            incr count
         }
     }
+    return $lines
 }
 
-close $table
-puts "abstract: $count arcs of the $corner corner written to $::env(ABSTRACT_TABLE)"
+proc write_table {path lines} {
+    set table [open $path w]
+    puts $table [join $lines \n]
+    close $table
+    set arcs [llength [lsearch -all -regexp $lines {^(setup|hold|output) }]]
+    puts "abstract: $arcs arcs of the $::env(ABSTRACT_CORNER) corner written to $path"
+}
+write_table $::env(ABSTRACT_TABLE) [concat $lines [output_lines]]
+
+# the outputs again at each load of ABSTRACT_LOADS, as the chip's nets may
+# load them other than the constraints do
+# A load set in the session leaves the reduced parasitics of the output's
+# net as they were, so the parasitics are read again after it.
+if {[info exists ::env(ABSTRACT_LOADS)]} {
+    foreach load $::env(ABSTRACT_LOADS) {
+        set_load $load [all_outputs]
+        read_spef $::env(ABSTRACT_SPEF)
+        write_table [file rootname $::env(ABSTRACT_TABLE)]_load$load.txt [concat $lines [output_lines]]
+    }
+}
 exit 0

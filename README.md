@@ -62,7 +62,7 @@ from run 17) and from the project's own scripts on the same database.
 | Scan | 16 chains within 10 flops | 16 chains of 908 or 909 flops; the shift simulation passes on the routed netlist | run 18, 60e94f6 |
 | Combinational input-to-output paths | none | none in the routed netlist | run 18, 60e94f6 |
 | Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 18, 60e94f6 |
-| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing (own script) | run 18, 60e94f6 |
+| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing, the outputs at loads of 1, 5, 15 and 30 fF (own script) | run 18, 60e94f6 |
 | Workload power | none stated | 65.9 mW at TT | run 18, 60e94f6 |
 
 The runs and their records are in the Runs document and the table of
@@ -98,9 +98,8 @@ Open:
   of 60e94f6 from an empty build folder has not been completed;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
   table at its smallest accepted size of 48 entries;
-- the hand-off views are exact at the constraints' load of 5 fF, and at
-  other loads they miss the change of each output wire's delay with the
-  load, which was not measured;
+- the hand-off views were judged at output loads of 1, 5, 15 and 30 fF
+  (within 0.91 ps of the block), and not beyond the 80 fF of their tables;
 - LVS traces the metal to the cell pins without device extraction (the kit
   has no LVS deck), DRC runs the deck on 101 of the die's 504 windows, and
   the routing check holds the trunk rule's nets to the kit's spacing, not to

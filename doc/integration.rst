@@ -383,8 +383,9 @@ passed setup, hold in both modes at every corner, slew and capacitance, the
 port budgets, the clock tree, routing, IR drop, power, DRC, LVS, equivalence
 and the RTL match. LVS traces the metal to the cell pins without device
 extraction, and the kit has no antenna rules. A clean checkout built from an empty
-folder (run 19) gave the same databases and GDS as runs 16 to 18, and its
-own sign-off run was not made.
+folder (run 19) gave the same databases, GDS and hand-off views as runs 16
+to 18, and its ``make signoff`` read SIGNOFF PASS with every project check
+passing and the same figures.
 
 No timing of the chip was run, and no flat timing of the block's netlist at
 the top. The timing models are compared with the block's own timing by the

@@ -8,22 +8,24 @@ needs, fetches missing lines from L2, and returns 16 texels per cycle to the
 filter unit in request order. It is built flat in ASAP7 at 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C), with 20 SRAM macros.
 
-![routed layout with the placement density, run 18](runs/routed.png)
+![routed layout with the placement density, runs 18 and 19](runs/routed.png)
 
-The design passes sign-off: `signoff run signoff/texel_cache.toml
---release` reads SIGNOFF PASS with 29 checks passing and nothing open or
-pending, and `make signoff` reads SIGNOFF PASS with every project check
-passing (run 18). Run 18 took the routed database of run 16, made from a
-clean checkout of 886c378 with the RTL of f8c601d, and the first two ECO
-rounds of run 17 through the third ECO round of 60e94f6, which routes the
-clock trunk's nets again with the nets it changes. No input of the reused
-stages has changed since they ran. Setup (+25.2 ps at SS), hold in both
-modes at every corner (+2.4 ps at FF), slew and capacitance, routing, DRC,
-LVS, IR drop, power, equivalence, the RTL match, the bench, coverage,
-mutants, the goals and the record pass. A clean checkout built from an
-empty folder (run 19) gave the same databases as runs 16 to 18 through
-the third ECO round's GDS, the one that run 18 signed off, and its own
-`make signoff` has not been completed. Release 1.0 is the commit tagged `v1.0`.
+The design is signed off: `make signoff` from a clean checkout and an empty
+build folder reads SIGNOFF PASS with 29 checks passing and every project
+check passing (run 19, commit dc5d585), and `signoff run
+signoff/texel_cache.toml --release` reads SIGNOFF PASS with 29 checks
+passing and nothing open or pending (run 18). Run 18 took the routed
+database of run 16, made from a clean checkout of 886c378 with the RTL of
+f8c601d, and the first two ECO rounds of run 17 through the third ECO round
+of 60e94f6, which routes the clock trunk's nets again with the nets it
+changes. No input of the reused stages has changed since they ran. Setup
+(+25.2 ps at SS), hold in both modes at every corner (+2.4 ps at FF), slew
+and capacitance, routing, DRC, LVS, IR drop, power, equivalence, the RTL
+match, the bench, coverage, mutants, the goals and the record pass. A clean
+checkout built from an empty folder (run 19) gave the same databases as runs
+16 to 18 through the third ECO round's GDS, the one that run 18 signed off,
+the same hand-off views, and the same figures in its own `make signoff`.
+Release 1.0 is the commit tagged `v1.0`.
 
 The RTL is frozen at commit f8c601d. Back-to-back samples of four probes
 needed a request every cycle to reach 16 texels per cycle, so a request
@@ -41,6 +43,9 @@ from run 16, a clean checkout of 886c378, and of the first two ECO rounds
 from run 17) and from the project's own scripts on the same database. The
 hand-off views were built again from that database with the flow of
 dc5d585, which rebuilds their clock-to-output tables over a range of loads.
+Run 19 built the same database and views from a clean checkout (60e94f6
+through the ECO rounds, dc5d585 for the views) in an empty build folder, and
+its `make signoff` gave every figure of the table again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -67,7 +72,7 @@ dc5d585, which rebuilds their clock-to-output tables over a range of loads.
 | Scan | 16 chains within 10 flops | 16 chains of 908 or 909 flops; the shift simulation passes on the routed netlist | run 18, 60e94f6 |
 | Combinational input-to-output paths | none | none in the routed netlist | run 18, 60e94f6 |
 | Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 18, 60e94f6 |
-| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing, the outputs at loads of 1, 5, 15 and 30 fF (own script) | run 18, dc5d585 |
+| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing, the outputs at loads of 1, 5, 15 and 30 fF (own script) | runs 18 and 19, dc5d585 |
 | Workload power | none stated | 65.9 mW at TT | run 18, 60e94f6 |
 
 The runs and their records are in the Runs document and the table of
@@ -81,27 +86,22 @@ Closed: the specification and interface, the review tables, the reference
 model, the protocol models, the full RTL (every unit and all 20 macros at
 their specified size) with the request buffer, now frozen, the testbench
 with its coverage and mutant bars, the constraints of both modes, the flow
-from synthesis through detailed routing and three ECO rounds to a GDS,
-sign-off of that GDS with every check passing (run 18, also with
-`--release`), among them setup, hold in both modes, slew and capacitance,
-routing, DRC, LVS, IR drop, power, equivalence and the RTL match, the clock
-tree within its insertion and skew limits on the extracted layout, the
-hand-off views (GDS, LEF, Liberty at SS, TT and FF with clock-to-output at
-the pins, netlists, SPEF, constraints written out for both modes), and the
-project's own checks (clock insertion and skew with the table of macro
-clock arrivals, hold-buffer area, SLVT share, utilization, feedthrough,
-four-state simulation, scan shift through every chain, the hand-off views
-against the routed database and the interface), each seen to fail on its
-bad input. CI holds the placed design to the floorplan and scan targets and
-runs `signoff --early` on it.
+from synthesis through detailed routing and three ECO rounds to a GDS, sign-
+off of that GDS with every check passing (run 18, also with `--release`, and
+run 19, the `make signoff` of a clean checkout), among them setup, hold in
+both modes, slew and capacitance, routing, DRC, LVS, IR drop, power,
+equivalence and the RTL match, the clock tree within its insertion and skew
+limits on the extracted layout, the hand-off views (GDS, LEF, Liberty at SS,
+TT and FF with clock-to-output at the pins, netlists, SPEF, constraints
+written out for both modes), and the project's own checks (clock insertion
+and skew with the table of macro clock arrivals, hold-buffer area, SLVT
+share, utilization, feedthrough, four-state simulation, scan shift through
+every chain, the hand-off views against the routed database and the
+interface), each seen to fail on its bad input. CI holds the placed design
+to the floorplan and scan targets and runs `signoff --early` on it.
 
 Open:
 
-- the signed-off database was built in one checkout in steps, each stage
-  run again when its inputs' content changed (run 16 to the routed GDS,
-  run 17's first two ECO rounds, run 18's third). Run 19, a clean checkout
-  from an empty build folder, matched it through the third ECO round's GDS, and its `make signoff`
-  has not been completed;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
   table at its smallest accepted size of 48 entries;
 - the hand-off views were judged at output loads of 1, 5, 15 and 30 fF

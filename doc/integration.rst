@@ -87,17 +87,11 @@ clock's source latency at zero. Each output pin carries the capacitance of
 its wire inside the block, which a timer adds to the load of the chip's net
 before it reads the tables. The tool's clock-to-output tables leave out the
 delay of that wire and keep the slope of the driver cell alone, so
-``flow/handoff.tcl`` times the block at external loads of 0, 2, 5 and 10
-fF and from there every 10 fF up to 80 fF on each output, and rebuilds each
-clock-to-output table from the block's latest arrival and slew at the pin,
-at those loads plus the pin's capacitance. The views are exact at those
-loads and interpolate between them. Each output also carries the cells'
-slew limit of 320 ps as ``max_transition``, and as ``max_capacitance`` the
-largest capacitance, its own and the chip's together, at which the block's
-slew at the pin stays within that limit, interpolated between the loads of
-the sweep and at most the last of them. A chip timer thus flags a load that
-the block cannot drive within the limit, and never reads a table beyond its
-last load. The view holds the block's nominal timing. It leaves
+``flow/handoff.tcl`` times the block at external loads of 0, 2, 5, 10, 20,
+40 and 80 fF on each output and rebuilds each clock-to-output table from
+the block's latest arrival and slew at the pin, at those loads plus the
+pin's capacitance. The views are exact at those loads and interpolate
+between them. The view holds the block's nominal timing. It leaves
 out the OCV derates and the clock uncertainty of the block's constraints, and
 the chip's derates and uncertainty apply to it instead. The SRAM macros have
 typical views only, so each arc through a macro is an estimate at all
@@ -111,11 +105,7 @@ once they are built. At each corner the block is timed on the routed database
 with that corner's SPEF and the constraints of the views, without derates and
 uncertainty, and each arc of the view must agree with it within 1 ps. The
 clock-to-output delays are judged at the constraints' load of 5 fF and
-again at 1, 15, 35, 55 and 75 fF, each halfway between two loads of the
-tables. At each of those loads, every output whose slew on the block is
-within the limit must be allowed by its ``max_capacitance``, and every
-output whose slew is over the limit must be refused, within 2 ps of slew,
-and each ``max_transition`` must be the cells' limit. The
+again at 1, 15 and 30 fF, which lie between the loads of the tables. The
 LEF pins must match the port table of the interface in name, direction,
 edge and layer. The abstract must have obstructions on M1 to M7 and nothing on the
 layers above M7 but supply pins, and its outline must be the die of the

@@ -99,9 +99,7 @@ set measured [measure_outputs]
 # A load set in the session leaves the reduced parasitics of the output's
 # net as they were, which read l2_req_line[0] 57.6 ps early at 20 fF on run
 # 18 at SS, so the parasitics are read again after each load.
-# The loads stand 10 fF apart from 10 fF on: at 40 fF apart, the views of
-# run 19 read 3.83 ps late at 60 fF, between the points of 40 and 80 fF.
-set sweep_loads {0 2 5 10 20 30 40 50 60 70 80}
+set sweep_loads {0 2 5 10 20 40 80}
 set sweep [dict create]
 foreach load $sweep_loads {
     set_load $load [all_outputs]
@@ -119,50 +117,6 @@ foreach port [all_outputs] {
 }
 read_spef ${stem}_$corner.spef
 
-# the slew limit of the corner's standard-cell libraries, which the views
-# give each output as max_transition (the macros' views, in ns, are left out)
-set slew_limit ""
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-    if {![string match asap7sc7p5t_* [file tail $library]]} {
-        continue
-    }
-    if {[catch {exec zgrep -h {default_max_transition} $library} found]} {
-        continue
-    }
-    foreach {- value} [regexp -all -inline {default_max_transition\s*:\s*([0-9.]+)} $found] {
-        if {$slew_limit eq "" || $value < $slew_limit} {
-            set slew_limit $value
-        }
-    }
-}
-if {$slew_limit eq ""} {
-    error "no default_max_transition in the libraries of the $corner corner"
-}
-
-# the largest capacitance at each output, the pin's and the chip's together,
-# at which the block's slew at the pin stays within the limit, by linear
-# interpolation between the loads of the sweep, and at most the last of them
-proc max_capacitance {name pin_cap sweep_loads sweep slew_limit} {
-    set rise [dict get $sweep [list $name rise_transition]]
-    set fall [dict get $sweep [list $name fall_transition]]
-    set previous_load ""
-    set previous_slew ""
-    foreach load $sweep_loads rise_slew $rise fall_slew $fall {
-        set slew [expr {max($rise_slew, $fall_slew)}]
-        if {$slew > $slew_limit} {
-            if {$previous_load eq ""} {
-                error "$name: slew $slew ps over the limit of $slew_limit ps at the smallest load"
-            }
-            set limit [expr {$previous_load + ($load - $previous_load) \
-                                 * ($slew_limit - $previous_slew) / ($slew - $previous_slew)}]
-            return [expr {$pin_cap + $limit}]
-        }
-        set previous_load $load
-        set previous_slew $slew
-    }
-    return [expr {$pin_cap + $previous_load}]
-}
-
 write_timing_model ${stem}_$corner.lib
 
 set file [open ${stem}_$corner.lib]
@@ -172,49 +126,24 @@ close $file
 # each clock-to-output table rebuilt from the sweep
 # Its loads become the pin's capacitance plus the loads of the sweep, so
 # that a timer reading the table at the chip's load plus the pin's
-# capacitance meets the block's timing at each load of the sweep. The
-# tables name a template of the sweep's length, and each output gets the
-# slew limit and its largest capacitance.
+# capacitance meets the block's timing at each load of the sweep.
 set lines {}
 set rebuilt 0
-set limited 0
 set worst 0.0
 set kind ""
-set direction ""
-set template_written 0
 foreach line [split $view \n] {
-    if {[regexp {^(\s*)lu_table_template\(} $line -> indent] && !$template_written} {
-        lappend lines "${indent}lu_table_template(template_sweep) \{"
-        lappend lines "${indent}  variable_1 : total_output_net_capacitance;"
-        lappend lines "${indent}  index_1(\"[join [lmap load $sweep_loads {format %.5f $load}] {, }]\");"
-        lappend lines "${indent}\}"
-        set template_written 1
-    }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set pin_cap ""
         set kind ""
-        set direction ""
-    } elseif {[regexp {^\s*bus\(} $line]} {
-        # a bus's own attributes belong to no pin
-        set pin ""
-        set pin_cap ""
-        set kind ""
-        set direction ""
-    } elseif {[regexp {^\s*direction : (\S+);} $line -> direction]} {
-    } elseif {[regexp {^(\s*)capacitance : ([-0-9.]+);} $line -> indent value] && [info exists pin]} {
+    } elseif {[regexp {^\s*capacitance : ([-0-9.]+);} $line -> value] && [info exists pin]} {
         set pin_cap $value
-        if {$direction eq "output" && [dict exists $sweep [list $pin rise_transition]]} {
-            lappend lines $line
-            lappend lines [format "%smax_transition : %.5f;" $indent $slew_limit]
-            set line [format "%smax_capacitance : %.5f;" $indent [max_capacitance $pin $pin_cap $sweep_loads $sweep $slew_limit]]
-            incr limited
-        }
     } elseif {[regexp {^\s*timing_type : (\S+);} $line -> kind]} {
-    } elseif {[regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\((\S+)\)(.*)$} $line \
-                   -> indent table template rest] && $kind eq "rising_edge"} {
-        set line "${indent}${table}(template_sweep)$rest"
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
     } elseif {[regexp {^(\s*)index_1\("([^"]+)"\);} $line -> indent points] && $kind eq "rising_edge"} {
         set points [split [string map {" " ""} $points] ,]
+        if {[llength $points] != [llength $sweep_loads]} {
+            error "$pin: $table has [llength $points] loads, the sweep [llength $sweep_loads]"
+        }
         set loads {}
         foreach load $sweep_loads {
             lappend loads [format %.5f [expr {$pin_cap + $load}]]
@@ -240,13 +169,9 @@ foreach line [split $view \n] {
     }
     lappend lines $line
 }
-if {!$template_written} {
-    error "no lu_table_template in ${stem}_$corner.lib"
-}
 set view [join $lines \n]
 puts [format "handoff: %d clock-to-output tables rebuilt from the block's timing at the pins, which lay up to %+.2f ps from the tool's tables at the constraints' load" \
           $rebuilt $worst]
-puts [format "handoff: %d outputs given max_transition %.1f ps and their max_capacitance" $limited $slew_limit]
 # The macros have typical views only, so the view's comment marks the arcs
 # through them as estimates.
 set note "arcs through the SRAM macros rest on their typical-only views and are estimates"

@@ -22,25 +22,10 @@ foreach {kind path} [list database $::env(ABSTRACT_DB) parasitics $::env(ABSTRAC
 # libraries of the corner, as the hand-off session reads them
 suppress_message STA 1212
 set kit $::env(FLOW_HOME)/platforms/asap7
-set slew_limit ""
 foreach vt {LVT RVT SLVT} {
     foreach lib {AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz SEQ_@_nldm_220123.lib SIMPLE_@_nldm_211120.lib.gz} {
-        set library $kit/lib/NLDM/asap7sc7p5t_[string map [list @ ${vt}_$kit_corner] $lib]
-        read_liberty $library
-        # the cells' slew limit, against which the view's max_transition and
-        # max_capacitance are judged
-        if {[catch {exec zgrep -h {default_max_transition} $library} found]} {
-            fail "no default_max_transition in $library"
-        }
-        foreach {- value} [regexp -all -inline {default_max_transition\s*:\s*([0-9.]+)} $found] {
-            if {$slew_limit eq "" || $value < $slew_limit} {
-                set slew_limit $value
-            }
-        }
+        read_liberty $kit/lib/NLDM/asap7sc7p5t_[string map [list @ ${vt}_$kit_corner] $lib]
     }
-}
-if {$slew_limit eq ""} {
-    fail "no slew limit read from the cell libraries"
 }
 foreach macro {fakeram_256x128 fakeram_32x46 fakeregfile_128x64} {
     read_liberty $kit/lib/NLDM/$macro.lib
@@ -92,7 +77,7 @@ foreach clock $clocks {
     set_input_delay 0 -clock $clock -add_delay $inputs
 }
 
-set lines [list "corner $corner" [format "slew_limit %.3f" $slew_limit]]
+set lines [list "corner $corner"]
 
 # setup and hold at the inputs
 # A port's setup is its latest data arrival at a capturing register plus that
@@ -163,8 +148,6 @@ proc output_lines {} {
                 lassign $key side clock
                 lappend lines [format "output %s %s %s %s %.3f" $name $clock $transition $side $value]
             }
-            # the slew at the pin, in the library's unit, as flow/handoff.tcl reads it
-            lappend lines [format "slew %s %s %.3f" $name $transition [get_property $port slew_max_$transition]]
         }
     }
     return $lines

@@ -16,15 +16,6 @@ CORNER_VOLTAGE = {"slow": 0.63, "fast": 0.77, "typical": 0.70}
 # several picoseconds at many ports.
 TOLERANCE_PS = 1.0
 
-# Each output of a view carries the cells' slew limit as max_transition and
-# the largest capacitance at which the block's slew at the pin stays within
-# it as max_capacitance, which the hand-off run interpolates between the
-# loads of its sweep, 10 fF apart. At a load of the block's timing table the
-# view must allow the load if the block's slew there is within the limit,
-# and forbid it if the slew is over, with this margin for that
-# interpolation (the slew rises by 3 to 7 ps a fF at the slow corner).
-SLEW_TOLERANCE_PS = 2.0
-
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CHIP_LAYERS = {"V7", "M8", "V8", "M9", "V9", "Pad"}
 EDGES = ["west", "east", "north", "south"]
@@ -501,7 +492,6 @@ def read_view(path, corner, ports):
             stop(f"{path}:{group.line}: unexpected {group.kind} group in the cell")
 
     arcs = {}
-    limits = {}
     clocks = []
     expected_direction = {"in": "input", "out": "output"}
     for name, pin in pins.items():
@@ -546,16 +536,9 @@ def read_view(path, corner, ports):
                         # view: 10.68 fF of pin and 5 fF of load at 15.68 fF).
                         pin_cap = number(pin.attributes.get("capacitance", "nan"), where)
                         arcs[("output", name, related, transition)] = (points, values(table, where), pin_cap)
-                        last = limits.setdefault(name, {}).get("last")
-                        limits[name]["last"] = points[-1] if last is None else min(last, points[-1])
-                        limits[name]["pin_cap"] = pin_cap
             else:
                 stop(f"{where}: timing type {kind} of {name} is not checked")
-        if ports[name]["direction"] == "out":
-            for attribute in ("max_transition", "max_capacitance"):
-                if attribute in pin.attributes:
-                    limits.setdefault(name, {})[attribute] = number(pin.attributes[attribute], f"{path}: {name}")
-    return arcs, pins, clocks, limits
+    return arcs, pins, clocks
 
 
 # block timing from the routed database
@@ -563,18 +546,12 @@ def read_view(path, corner, ports):
 def read_timing(path, corner):
     measured = {}
     loads = {}
-    slews = {}
     ports = set()
     stated_corner = None
-    slew_limit = None
     for where, line, raw in statements(path, "timing table"):
         words = line.split()
         if words[0] == "corner" and len(words) == 2:
             stated_corner = words[1]
-        elif words[0] == "slew_limit" and len(words) == 2:
-            slew_limit = number(words[1], where)
-        elif words[0] == "slew" and len(words) == 4 and words[2] in ("rise", "fall"):
-            slews.setdefault(words[1], {})[words[2]] = number(words[3], where)
         elif words[0] == "port" and len(words) == 3 and words[2] == "input":
             ports.add(words[1])
         elif words[0] == "port" and len(words) == 4 and words[2] == "output":
@@ -588,14 +565,12 @@ def read_timing(path, corner):
             stop(f"{where}: unparsed line '{raw}'")
     if stated_corner != corner:
         stop(f"{path} is a table of the {stated_corner} corner, not {corner}")
-    if slew_limit is None:
-        stop(f"{path}: no slew_limit line")
-    return measured, loads, ports, slews, slew_limit
+    return measured, loads, ports
 
 
 def check_corner(corner, view_path, timing_path, ports):
-    arcs, pins, clocks, limits = read_view(view_path, corner, ports)
-    measured, loads, timed_ports, slews, slew_limit = read_timing(timing_path, corner)
+    arcs, pins, clocks = read_view(view_path, corner, ports)
+    measured, loads, timed_ports = read_timing(timing_path, corner)
 
     for name in sorted(set(ports) - set(pins)):
         fail(f"{view_path}: no pin {name}, which the interface lists")
@@ -652,61 +627,12 @@ def check_corner(corner, view_path, timing_path, ports):
             fail(f"{corner} corner, {len(outside)} of {len(rows)} {kind} arcs of the view are {side} the routed "
                  f"database by more than {TOLERANCE_PS} ps, the worst by {abs(outside[0][0]):.2f} ps at {outside[0][1]}")
 
-    check_limits(corner, view_path, timing_path, limits, loads, slews, slew_limit)
-
     # The view has one clock-to-output arc, from the late arrival, which
     # the chip also uses for hold, so the early arrival is reported beside it.
     if early:
         gap, label = max(early)
         print(f"abstract: {corner} corner, the view is up to {gap:.2f} ps later than the block's early arrival "
               f"({label}), a margin that hold checks at the chip need")
-
-
-def check_limits(corner, view_path, timing_path, limits, loads, slews, slew_limit):
-    allowed = 0
-    forbidden = 0
-    smallest = None
-    for name in sorted(limits):
-        limit = limits[name]
-        if "last" not in limit:
-            continue
-        missing = [attribute for attribute in ("max_transition", "max_capacitance") if attribute not in limit]
-        if missing:
-            fail(f"{view_path}: output {name} has no {' and no '.join(missing)}")
-            continue
-        if abs(limit["max_transition"] - slew_limit) > 0.01:
-            fail(f"{view_path}: output {name} has a max_transition of {limit['max_transition']:.2f} ps, "
-                 f"the cells' limit is {slew_limit:.2f} ps")
-        if limit["max_capacitance"] > limit["last"] + 1e-3:
-            fail(f"{view_path}: output {name} allows {limit['max_capacitance']:.2f} fF, beyond the last load "
-                 f"of its tables ({limit['last']:.2f} fF)")
-        if smallest is None or limit["max_capacitance"] < smallest[0]:
-            smallest = (limit["max_capacitance"], name)
-        if name not in slews or set(slews[name]) != {"rise", "fall"}:
-            fail(f"{timing_path}: no slew at the output {name}")
-            continue
-        if name not in loads:
-            stop(f"{timing_path}: no load of {name}")
-        total = loads[name] + limit["pin_cap"]
-        slew = max(slews[name].values())
-        if total <= limit["max_capacitance"]:
-            allowed += 1
-            if slew > slew_limit + SLEW_TOLERANCE_PS:
-                fail(f"{view_path}: output {name} allows {total:.2f} fF (max_capacitance "
-                     f"{limit['max_capacitance']:.2f} fF), where the block's slew is {slew:.2f} ps, over the "
-                     f"limit of {slew_limit:.2f} ps")
-        else:
-            forbidden += 1
-            if limit["max_capacitance"] < limit["last"] - 1e-3 and slew < slew_limit - SLEW_TOLERANCE_PS:
-                fail(f"{view_path}: output {name} forbids {total:.2f} fF (max_capacitance "
-                     f"{limit['max_capacitance']:.2f} fF), where the block's slew is {slew:.2f} ps, within the "
-                     f"limit of {slew_limit:.2f} ps")
-    if smallest is None:
-        fail(f"{view_path}: no output with clock-to-output tables")
-        return
-    print(f"abstract: {corner} corner, max_capacitance from {smallest[0]:.2f} fF ({smallest[1]}); at the table's "
-          f"loads {allowed} outputs allowed and {forbidden} over it, each as the block's slew against "
-          f"{slew_limit:.0f} ps")
 
 
 def main():

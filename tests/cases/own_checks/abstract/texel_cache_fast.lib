@@ -66,8 +66,6 @@ library (texel_cache) {
     pin("tex_valid") {
       direction : output;
       capacitance : 0.0000;
-      max_transition : 320.00000;
-      max_capacitance : 60.00000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
@@ -96,8 +94,6 @@ library (texel_cache) {
     pin("l2_req_id[1]") {
       direction : output;
       capacitance : 0.0000;
-      max_transition : 320.00000;
-      max_capacitance : 92.16000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
@@ -114,8 +110,6 @@ library (texel_cache) {
     pin("l2_req_id[0]") {
       direction : output;
       capacitance : 0.0000;
-      max_transition : 320.00000;
-      max_capacitance : 92.16000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;

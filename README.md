@@ -105,9 +105,15 @@ Open:
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
   table at its smallest accepted size of 48 entries;
 - the hand-off views were judged at output loads of 1, 5, 15 and 30 fF
-  (within 0.91 ps of the block), and not beyond the 80 fF of their tables;
+  (within 0.91 ps of the block); a trial read them up to 3.83 ps late at
+  60 fF and 13.84 ps early at 120 fF, beyond the 80 fF of their tables, and
+  they state no `max_transition` or `max_capacitance`, though the slowest
+  outputs pass the cells' 320 ps slew limit from about 32 fF at SS
+  (`l2_req_line[0]`). Views swept every 10 fF with both limits lay up to
+  3.4 ps from the block at 55 and 75 fF and were withdrawn (run 20);
 - LVS traces the metal to the cell pins without device extraction (the kit
-  has no LVS deck), DRC runs the deck on 101 of the die's 504 windows, and
+  has no LVS deck), DRC runs the deck on a draw of 101 of the die's 504 windows (five more
+  draws passed in run 20, and the six cover about 284 windows), and
   the routing check holds the trunk rule's nets to the kit's spacing, not to
   the rule's wider one, as the sign-off run notes.
 

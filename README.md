@@ -25,7 +25,9 @@ match, the bench, coverage, mutants, the goals and the record pass. A clean
 checkout built from an empty folder (run 19) gave the same databases as runs
 16 to 18 through the third ECO round's GDS, the one that run 18 signed off,
 the same hand-off views, and the same figures in its own `make signoff`.
-Release 1.0 is the commit tagged `v1.0`.
+A clean checkout of 47ee180 on another machine (run 21) gave run 16's
+figures at the routing stage and run 17's after the first ECO round, and
+was stopped in the second round. Release 1.0 is the commit tagged `v1.0`.
 
 The RTL is frozen at commit f8c601d. Back-to-back samples of four probes
 needed a request every cycle to reach 16 texels per cycle, so a request
@@ -110,7 +112,10 @@ Open:
   they state no `max_transition` or `max_capacitance`, though the slowest
   outputs pass the cells' 320 ps slew limit from about 32 fF at SS
   (`l2_req_line[0]`). Views swept every 10 fF with both limits lay up to
-  3.4 ps from the block at 55 and 75 fF and were withdrawn (run 20);
+  3.4 ps from the block at 55 and 75 fF and were withdrawn (run 20). The
+  block's own delay steps by up to 6.9 ps between loads 1 fF apart above
+  about 40 fF (run 21's trial), so no table of fixed points follows it
+  within 1 ps there;
 - LVS traces the metal to the cell pins without device extraction (the kit
   has no LVS deck), DRC runs the deck on a draw of 101 of the die's 504 windows (five more
   draws passed in run 20, and the six cover about 284 windows), and

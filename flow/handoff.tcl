@@ -112,6 +112,128 @@ foreach load $sweep_loads {
         }
     }
 }
+
+# slew limit of the corner's cell libraries
+# The macros' views are left out, because no port meets a macro pin.
+set slew_limit ""
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    if {![string match asap7sc7p5t_* [file tail $library]]} {
+        continue
+    }
+    if {[catch {exec zgrep -ho {max_transition *: *[0-9.]*} $library} found]} {
+        error "no max_transition in $library"
+    }
+    foreach {- value} [regexp -all -inline {max_transition *: *([0-9.]+)} $found] {
+        if {$slew_limit eq "" || $value < $slew_limit} {
+            set slew_limit $value
+        }
+    }
+}
+if {$slew_limit eq ""} {
+    error "no cell library among the libraries of the $corner corner"
+}
+
+# largest external load of each output
+# The views follow the block within 1 ps only up to about 30 fF (run 21), so
+# no output allows more. An output whose slew at the pin reaches the cells'
+# limit at a smaller load allows that load, interpolated in the sweep.
+set load_limit 30.0
+# the larger of the rise and fall slews at each load of the sweep
+proc sweep_slews {sweep name} {
+    foreach table {rise_transition fall_transition} {
+        if {![dict exists $sweep [list $name $table]]} {
+            error "no measured $table at the output $name"
+        }
+    }
+    return [lmap rise [dict get $sweep [list $name rise_transition]] fall [dict get $sweep [list $name fall_transition]] {
+        expr {max($rise, $fall)}
+    }]
+}
+# the largest load of the sweep below a load with its slew within the limit
+proc sweep_floor {sweep_loads sweep_slew slew_limit load} {
+    set floor 0
+    foreach sweep_load $sweep_loads slew $sweep_slew {
+        if {$sweep_load < $load && $slew <= $slew_limit} {
+            set floor $sweep_load
+        }
+    }
+    return $floor
+}
+# the block's slew at each output, each at its own load
+proc time_at_loads {ports allowed spef} {
+    foreach port $ports {
+        set_load [dict get $allowed [get_full_name $port]] $port
+    }
+    read_spef $spef
+    set slews [dict create]
+    dict for {name values} [measure_outputs] {
+        dict set slews $name [expr {max([dict get $values rise_transition], [dict get $values fall_transition])}]
+    }
+    return $slews
+}
+set allowed [dict create]
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set sweep_slew [sweep_slews $sweep $name]
+    if {[lindex $sweep_slew 0] > $slew_limit} {
+        error "$name: slew [lindex $sweep_slew 0] ps at no external load, over the limit of $slew_limit ps"
+    }
+    set load $load_limit
+    for {set i 1} {$i < [llength $sweep_loads]} {incr i} {
+        set s0 [lindex $sweep_slew [expr {$i - 1}]]
+        set s1 [lindex $sweep_slew $i]
+        if {$s1 > $slew_limit} {
+            set l0 [lindex $sweep_loads [expr {$i - 1}]]
+            set l1 [lindex $sweep_loads $i]
+            set load [expr {min($load, $l0 + ($l1 - $l0) * ($slew_limit - $s0) / ($s1 - $s0))}]
+            break
+        }
+    }
+    dict set allowed $name $load
+}
+
+# the block timed at those loads
+# The block's slew is not linear between the loads of the sweep. Where it
+# is over the limit at the interpolated load, the load is moved down by the
+# sweep's slope to 1 ps below the limit, but not below the sweep's last load
+# within it, and timed again. An output still over falls back to that load
+# of the sweep.
+set slews [time_at_loads [all_outputs] $allowed ${stem}_$corner.spef]
+set floors [dict create]
+dict for {name slew} $slews {
+    if {$slew > $slew_limit} {
+        set load [dict get $allowed $name]
+        set sweep_slew [sweep_slews $sweep $name]
+        set floor [sweep_floor $sweep_loads $sweep_slew $slew_limit $load]
+        set i [lsearch -exact $sweep_loads $floor]
+        set slope [expr {([lindex $sweep_slew [expr {$i + 1}]] - [lindex $sweep_slew $i]) \
+                             / ([lindex $sweep_loads [expr {$i + 1}]] - $floor)}]
+        if {$slope <= 0} {
+            error "$name: slew $slew ps at $load fF, over the limit, and no rise of the slew in the sweep"
+        }
+        dict set allowed $name [expr {max($floor, $load - ($slew - $slew_limit + 1.0) / $slope)}]
+        dict set floors $name $floor
+    }
+}
+set fallen 0
+if {[dict size $floors] > 0} {
+    set slews [time_at_loads [all_outputs] $allowed ${stem}_$corner.spef]
+    dict for {name floor} $floors {
+        if {[dict get $slews $name] > $slew_limit} {
+            dict set allowed $name $floor
+            incr fallen
+        }
+    }
+}
+set smallest ""
+dict for {name load} $allowed {
+    if {$smallest eq "" || $load < [dict get $allowed $smallest]} {
+        set smallest $name
+    }
+}
+puts [format "handoff: largest external load %.2f fF at %s, %d outputs timed again below the slew limit, %d back at a load of the sweep" \
+          [dict get $allowed $smallest] $smallest [dict size $floors] $fallen]
+
 foreach port [all_outputs] {
     set_load [dict get $measured [get_full_name $port] load] $port
 }
@@ -123,20 +245,52 @@ set file [open ${stem}_$corner.lib]
 set view [read $file]
 close $file
 
+# signal pins that get limits
+set outputs [lmap port [all_outputs] {get_full_name $port}]
+set signal_inputs {}
+foreach port [all_inputs] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getSigType] ni {POWER GROUND}} {
+        lappend signal_inputs [get_full_name $port]
+    }
+}
+
 # each clock-to-output table rebuilt from the sweep
 # Its loads become the pin's capacitance plus the loads of the sweep, so
 # that a timer reading the table at the chip's load plus the pin's
 # capacitance meets the block's timing at each load of the sweep.
+# A timer also checks max_capacitance against the pin's own capacitance plus
+# the chip's load (OpenSTA counts the pin's capacitance, a set_load on the
+# net or port, and the receivers' pins), so each output's max_capacitance
+# is its capacitance plus its largest external load. Every signal input and
+# clock gets the cells' limit as max_transition, because the view's setup,
+# hold and clock tree arcs are scalars and bound no slew, and the first cell
+# behind each of them is a standard cell with that limit. Limits that the
+# tool wrote are replaced.
 set lines {}
 set rebuilt 0
 set worst 0.0
 set kind ""
+set limited {}
 foreach line [split $view \n] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set pin_cap ""
         set kind ""
-    } elseif {[regexp {^\s*capacitance : ([-0-9.]+);} $line -> value] && [info exists pin]} {
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+        set kind ""
+    } elseif {[regexp {^\s*max_(transition|capacitance) :} $line]} {
+        continue
+    } elseif {[regexp {^(\s*)capacitance : ([-0-9.]+);} $line -> indent value] && [info exists pin]} {
         set pin_cap $value
+        if {$pin in $outputs} {
+            append line [format "\n%smax_capacitance : %.5f;" $indent [expr {$pin_cap + [dict get $allowed $pin]}]]
+            append line [format "\n%smax_transition : %.5f;" $indent $slew_limit]
+            lappend limited $pin
+        } elseif {$pin in $signal_inputs} {
+            append line [format "\n%smax_transition : %.5f;" $indent $slew_limit]
+            lappend limited $pin
+        }
     } elseif {[regexp {^\s*timing_type : (\S+);} $line -> kind]} {
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
     } elseif {[regexp {^(\s*)index_1\("([^"]+)"\);} $line -> indent points] && $kind eq "rising_edge"} {
@@ -169,7 +323,14 @@ foreach line [split $view \n] {
     }
     lappend lines $line
 }
+foreach name [concat $outputs $signal_inputs] {
+    if {$name ni $limited} {
+        error "no pin $name with a capacitance in ${stem}_$corner.lib"
+    }
+}
 set view [join $lines \n]
+puts [format "handoff: max_capacitance on %d outputs, and max_transition of %.1f ps on them and on %d inputs" \
+          [llength $outputs] $slew_limit [llength $signal_inputs]]
 puts [format "handoff: %d clock-to-output tables rebuilt from the block's timing at the pins, which lay up to %+.2f ps from the tool's tables at the constraints' load" \
           $rebuilt $worst]
 # The macros have typical views only, so the view's comment marks the arcs

@@ -12,6 +12,7 @@ OWN_SPEC ?= doc/specification.rst
 OWN_TOP ?= texel_cache
 OWN_MACRO_PINS ?= 24
 OWN_TABLE ?= $(OWN_DIR)/macro_clock_arrivals.rst
+OWN_REGISTER_CLOCK ?= reg_clk
 OWN_OPENROAD = openroad -no_splash -threads $(OWN_THREADS) -exit
 
 XPROP_RTL ?= $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_128x64.sv
@@ -30,18 +31,23 @@ OWN_ABSTRACT_FAST ?= $(OWN_HANDOFF)/texel_cache_fast.lib
 OWN_ABSTRACT_TYPICAL ?= $(OWN_HANDOFF)/texel_cache_typical.lib
 OWN_ABSTRACT_TIMING ?= $(OWN_DIR)/abstract
 # the outputs are also judged at these loads in fF, besides the constraints'
-OWN_ABSTRACT_LOADS ?= 1 15 30
+# and the largest load that each output's max_capacitance allows
+OWN_ABSTRACT_LOADS ?= 1 15
 OWN_ABSTRACT_SUFFIX ?=
+OWN_ABSTRACT_TIMING_SLOW ?= $(OWN_ABSTRACT_TIMING)/timing_slow$(OWN_ABSTRACT_SUFFIX).txt
+OWN_ABSTRACT_TIMING_FAST ?= $(OWN_ABSTRACT_TIMING)/timing_fast$(OWN_ABSTRACT_SUFFIX).txt
+OWN_ABSTRACT_TIMING_TYPICAL ?= $(OWN_ABSTRACT_TIMING)/timing_typical$(OWN_ABSTRACT_SUFFIX).txt
 
 OWN_CASES = tests/cases/own_checks
 
-.PHONY: own-checks own-checks-selftest own-clock-tree-slow own-clock-tree-fast \
+.PHONY: own-checks own-checks-selftest own-clock-tree-slow own-clock-tree-fast own-clock-tree-typical \
+	own-clock-tree-register \
 	own-cell-mix own-feedthrough own-xprop own-scan-shift own-abstract own-abstract-compare
 
 # every check runs even after one has failed
 own-checks:
 	@status=0; \
-	for target in own-clock-tree-slow own-clock-tree-fast own-cell-mix own-feedthrough own-xprop own-scan-shift; do \
+	for target in own-clock-tree-slow own-clock-tree-fast own-clock-tree-typical own-clock-tree-register own-cell-mix own-feedthrough own-xprop own-scan-shift; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -57,6 +63,19 @@ own-clock-tree-fast:
 	CLOCK_DB=$(OWN_ODB) CLOCK_SPEF=$(OWN_SPEF) CLOCK_SDC=$(OWN_SDC) CLOCK_SPEC=$(OWN_SPEC) CLOCK_CORNER=fast \
 		CLOCK_MACRO_PINS=$(OWN_MACRO_PINS) \
 		$(OWN_OPENROAD) scripts/clock_tree_report.tcl
+
+own-clock-tree-typical:
+	CLOCK_DB=$(OWN_ODB) CLOCK_SPEF=$(OWN_SPEF) CLOCK_SDC=$(OWN_SDC) CLOCK_SPEC=$(OWN_SPEC) CLOCK_CORNER=typical \
+		CLOCK_MACRO_PINS=$(OWN_MACRO_PINS) \
+		$(OWN_OPENROAD) scripts/clock_tree_report.tcl
+
+# the register port's clock reaches no macro
+own-clock-tree-register:
+	@for corner in slow fast; do \
+		CLOCK_DB=$(OWN_ODB) CLOCK_SPEF=$(OWN_SPEF) CLOCK_SDC=$(OWN_SDC) CLOCK_SPEC=$(OWN_SPEC) CLOCK_CORNER=$$corner \
+			CLOCK_NAME=$(OWN_REGISTER_CLOCK) CLOCK_MACRO_PINS=0 \
+			$(OWN_OPENROAD) scripts/clock_tree_report.tcl || exit 1; \
+	done
 
 # cell mix and utilization
 own-cell-mix:
@@ -90,19 +109,25 @@ own-scan-shift:
 # hand-off views against the routed database and the interface
 # The block is timed at each corner with the parasitics that the hand-off run
 # extracted, and a table left by an earlier run is removed first, so that a
-# corner that fails to time has no table and fails the comparison.
+# corner that fails to time has no table and fails the comparison. The
+# external loads that each view's max_capacitance values allow are read from
+# the view first.
 own-abstract:
 	@mkdir -p $(OWN_DIR)/abstract
-	rm -f $(OWN_DIR)/abstract/timing_*.txt
+	rm -f $(OWN_DIR)/abstract/timing_*.txt $(OWN_DIR)/abstract/limit_loads_*.txt
 	@status=0; \
-	for corner in slow fast typical; do \
+	for view in slow=$(OWN_ABSTRACT_SLOW) fast=$(OWN_ABSTRACT_FAST) typical=$(OWN_ABSTRACT_TYPICAL); do \
+		corner=$${view%%=*}; \
+		python3 scripts/check_abstract.py --interface $(OWN_INTERFACE) \
+			--limit-loads $$corner $${view#*=} $(OWN_DIR)/abstract/limit_loads_$$corner.txt || status=1; \
 		ABSTRACT_DB=$(OWN_ODB) ABSTRACT_SPEF=$(OWN_HANDOFF)/texel_cache_$$corner.spef \
 			ABSTRACT_SDC=$(OWN_HANDOFF)/views.sdc ABSTRACT_CORNER=$$corner \
 			ABSTRACT_TABLE=$(OWN_DIR)/abstract/timing_$$corner.txt ABSTRACT_LOADS="$(OWN_ABSTRACT_LOADS)" \
+			ABSTRACT_LIMIT_LOADS=$(OWN_DIR)/abstract/limit_loads_$$corner.txt \
 			$(OWN_OPENROAD) scripts/abstract_timing.tcl > $(OWN_DIR)/abstract/timing_$$corner.log 2>&1 || status=1; \
 		grep -E '^(FAIL|abstract:)' $(OWN_DIR)/abstract/timing_$$corner.log || tail -5 $(OWN_DIR)/abstract/timing_$$corner.log; \
 	done; \
-	for suffix in "" $(patsubst %,_load%,$(OWN_ABSTRACT_LOADS)); do \
+	for suffix in "" $(patsubst %,_load%,$(OWN_ABSTRACT_LOADS)) _limit; do \
 		echo "abstract: outputs of the tables timing_*$$suffix.txt"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-abstract-compare \
 			OWN_ABSTRACT_TIMING=$(OWN_DIR)/abstract OWN_ABSTRACT_SUFFIX=$$suffix || status=1; \
@@ -111,9 +136,9 @@ own-abstract:
 
 own-abstract-compare:
 	python3 scripts/check_abstract.py --lef $(OWN_ABSTRACT_LEF) --interface $(OWN_INTERFACE) --specification $(OWN_SPEC) \
-		--corner slow $(OWN_ABSTRACT_SLOW) $(OWN_ABSTRACT_TIMING)/timing_slow$(OWN_ABSTRACT_SUFFIX).txt \
-		--corner fast $(OWN_ABSTRACT_FAST) $(OWN_ABSTRACT_TIMING)/timing_fast$(OWN_ABSTRACT_SUFFIX).txt \
-		--corner typical $(OWN_ABSTRACT_TYPICAL) $(OWN_ABSTRACT_TIMING)/timing_typical$(OWN_ABSTRACT_SUFFIX).txt
+		--corner slow $(OWN_ABSTRACT_SLOW) $(OWN_ABSTRACT_TIMING_SLOW) \
+		--corner fast $(OWN_ABSTRACT_FAST) $(OWN_ABSTRACT_TIMING_FAST) \
+		--corner typical $(OWN_ABSTRACT_TYPICAL) $(OWN_ABSTRACT_TIMING_TYPICAL)
 
 # bad inputs
 # each case must fail with its own message, and a pass or a failure for
@@ -143,6 +168,29 @@ own-checks-selftest:
 	else \
 		echo "FAIL selftest abstract_good: the good case fails, see $(OWN_DIR)/selftest/abstract_good.log"; exit 1; \
 	fi
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-abstract-compare $(ABSTRACT_CASE_VARS) \
+			OWN_ABSTRACT_SUFFIX=_limit > $(OWN_DIR)/selftest/abstract_good_limit.log 2>&1; then \
+		echo "PASS selftest abstract_good_limit: the reduced block passes at each output's max_capacitance"; \
+	else \
+		echo "FAIL selftest abstract_good_limit: the good case fails, see $(OWN_DIR)/selftest/abstract_good_limit.log"; \
+		exit 1; \
+	fi
+	@python3 scripts/check_abstract.py --interface $(ABSTRACT_CASE)/interface.rst --limit-loads slow \
+		$(ABSTRACT_CASE)/texel_cache_slow.lib $(OWN_DIR)/selftest/limit_loads_slow.txt \
+		> $(OWN_DIR)/selftest/abstract_limit_loads.log 2>&1 \
+		&& diff $(ABSTRACT_CASE)/limit_loads_slow.txt $(OWN_DIR)/selftest/limit_loads_slow.txt \
+		>> $(OWN_DIR)/selftest/abstract_limit_loads.log 2>&1 \
+		&& echo "PASS selftest abstract_limit_loads: the loads at max_capacitance are those of the view" \
+		|| { echo "FAIL selftest abstract_limit_loads: see $(OWN_DIR)/selftest/abstract_limit_loads.log"; exit 1; }
+	@if python3 scripts/check_abstract.py --interface $(ABSTRACT_CASE)/interface.rst --limit-loads slow \
+			$(ABSTRACT_CASE)/texel_cache_slow_nolimits.lib $(OWN_DIR)/selftest/limit_loads_none.txt \
+			> $(OWN_DIR)/selftest/abstract_limit_loads_none.log 2>&1; then \
+		echo "FAIL selftest abstract_limit_loads_none: loads written from a view without max_capacitance"; exit 1; \
+	elif grep -q 'outputs have no max_capacitance' $(OWN_DIR)/selftest/abstract_limit_loads_none.log; then \
+		echo "PASS selftest abstract_limit_loads_none: outputs have no max_capacitance"; \
+	else \
+		echo "FAIL selftest abstract_limit_loads_none: see $(OWN_DIR)/selftest/abstract_limit_loads_none.log"; exit 1; \
+	fi
 	$(call expect_failure,abstract_pin_edge,own-abstract-compare $(ABSTRACT_CASE_VARS) \
 		OWN_ABSTRACT_LEF=$(ABSTRACT_CASE)/texel_cache_pin_moved.lef,pin tex_valid is on the north edge)
 	$(call expect_failure,abstract_arc,own-abstract-compare $(ABSTRACT_CASE_VARS) \
@@ -151,11 +199,24 @@ own-checks-selftest:
 		OWN_ABSTRACT_SLOW=$(ABSTRACT_CASE)/texel_cache_slow_pincap.lib,worst by 15.52 ps at output of tex_valid rise to clk)
 	$(call expect_failure,abstract_corner,own-abstract-compare $(ABSTRACT_CASE_VARS) \
 		OWN_ABSTRACT_TYPICAL=$(ABSTRACT_CASE)/texel_cache_none.lib,no Liberty view at)
+	$(call expect_failure,abstract_no_limits,own-abstract-compare $(ABSTRACT_CASE_VARS) \
+		OWN_ABSTRACT_SLOW=$(ABSTRACT_CASE)/texel_cache_slow_nolimits.lib,output tex_valid has no max_capacitance)
+	$(call expect_failure,abstract_clock_limit,own-abstract-compare $(ABSTRACT_CASE_VARS) \
+		OWN_ABSTRACT_SLOW=$(ABSTRACT_CASE)/texel_cache_slow_noclocklimit.lib,input clk has no max_transition)
+	$(call expect_failure,abstract_max_capacitance,own-abstract-compare $(ABSTRACT_CASE_VARS) \
+		OWN_ABSTRACT_SLOW=$(ABSTRACT_CASE)/texel_cache_slow_maxcap.lib,output tex_valid allows 34.00 fF of external load)
+	$(call expect_failure,abstract_slew_at_limit,own-abstract-compare $(ABSTRACT_CASE_VARS) OWN_ABSTRACT_SUFFIX=_limit \
+		OWN_ABSTRACT_SLOW=$(ABSTRACT_CASE)/texel_cache_slow_slew.lib \
+		OWN_ABSTRACT_TIMING_SLOW=$(ABSTRACT_CASE)/timing_slow_limit_slew.txt,output tex_valid: slew 352.40 ps at 28.00 fF)
+	$(call expect_failure,abstract_limit_load,own-abstract-compare $(ABSTRACT_CASE_VARS) OWN_ABSTRACT_SUFFIX=_limit \
+		OWN_ABSTRACT_TIMING_SLOW=$(ABSTRACT_CASE)/timing_slow_limit_slew.txt,output tex_valid was timed at 28.0000 fF)
 	$(call expect_failure,clock_skew,own-clock-tree-slow OWN_ODB=$(OWN_CASES)/clock_skew.def \
 		OWN_SPEF=$(OWN_CASES)/clock_skew.spef OWN_SDC=$(OWN_CASES)/clock_skew.sdc OWN_MACRO_PINS=1 \
 		OWN_TABLE=$(OWN_DIR)/selftest/clock_skew.rst,FAIL clock_skew)
 	$(call expect_failure,clock_without_spef,own-clock-tree-slow OWN_ODB=$(OWN_CASES)/clock_skew.def \
 		OWN_SPEF=$(OWN_CASES)/clock_skew_missing.spef OWN_SDC=$(OWN_CASES)/clock_skew.sdc OWN_MACRO_PINS=1,no parasitics file)
+	$(call expect_failure,register_clock,own-clock-tree-register OWN_ODB=$(OWN_CASES)/clock_skew.def \
+		OWN_SPEF=$(OWN_CASES)/clock_skew.spef OWN_SDC=$(OWN_CASES)/clock_skew.sdc,defines no clock reg_clk)
 	$(call expect_failure,clock_macro_count,own-clock-tree-slow OWN_ODB=$(OWN_CASES)/clock_skew.def \
 		OWN_SPEF=$(OWN_CASES)/clock_skew.spef OWN_SDC=$(OWN_CASES)/clock_skew.sdc,found 1 macro clock pins)
 	$(call expect_failure,latency_mismatch,own-clock-tree-slow OWN_ODB=$(OWN_CASES)/clock_skew.def \

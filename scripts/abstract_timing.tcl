@@ -3,7 +3,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {ABSTRACT_DB ABSTRACT_SPEF ABSTRACT_SDC ABSTRACT_CORNER ABSTRACT_TABLE} {
+foreach name {ABSTRACT_DB ABSTRACT_SPEF ABSTRACT_SDC ABSTRACT_CORNER ABSTRACT_TABLE ABSTRACT_LIMIT_LOADS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -13,19 +13,35 @@ if {![dict exists {slow SS fast FF typical TT} $corner]} {
     fail "corner '$corner' is not slow, fast or typical"
 }
 set kit_corner [dict get {slow SS fast FF typical TT} $corner]
-foreach {kind path} [list database $::env(ABSTRACT_DB) parasitics $::env(ABSTRACT_SPEF) constraints $::env(ABSTRACT_SDC)] {
+foreach {kind path} [list database $::env(ABSTRACT_DB) parasitics $::env(ABSTRACT_SPEF) constraints $::env(ABSTRACT_SDC) \
+                          "max_capacitance loads" $::env(ABSTRACT_LIMIT_LOADS)] {
     if {![file exists $path]} {
         fail "no $kind file at '$path'"
     }
 }
 
 # libraries of the corner, as the hand-off session reads them
+# The smallest max_transition of the cell libraries is the limit that the
+# views' max_transition and the block's slews are judged against.
 suppress_message STA 1212
 set kit $::env(FLOW_HOME)/platforms/asap7
+set slew_limit ""
 foreach vt {LVT RVT SLVT} {
     foreach lib {AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz SEQ_@_nldm_220123.lib SIMPLE_@_nldm_211120.lib.gz} {
-        read_liberty $kit/lib/NLDM/asap7sc7p5t_[string map [list @ ${vt}_$kit_corner] $lib]
+        set library $kit/lib/NLDM/asap7sc7p5t_[string map [list @ ${vt}_$kit_corner] $lib]
+        read_liberty $library
+        if {[catch {exec zgrep -ho {max_transition *: *[0-9.]*} $library} found]} {
+            fail "no max_transition in $library"
+        }
+        foreach {- value} [regexp -all -inline {max_transition *: *([0-9.]+)} $found] {
+            if {$slew_limit eq "" || $value < $slew_limit} {
+                set slew_limit $value
+            }
+        }
     }
+}
+if {$slew_limit eq ""} {
+    fail "no slew limit read from the cell libraries"
 }
 foreach macro {fakeram_256x128 fakeram_32x46 fakeregfile_128x64} {
     read_liberty $kit/lib/NLDM/$macro.lib
@@ -77,7 +93,7 @@ foreach clock $clocks {
     set_input_delay 0 -clock $clock -add_delay $inputs
 }
 
-set lines [list "corner $corner"]
+set lines [list "corner $corner" [format "slew_limit %.3f" $slew_limit]]
 
 # setup and hold at the inputs
 # A port's setup is its latest data arrival at a capturing register plus that
@@ -148,6 +164,7 @@ proc output_lines {} {
                 lassign $key side clock
                 lappend lines [format "output %s %s %s %s %.3f" $name $clock $transition $side $value]
             }
+            lappend lines [format "slew %s %s %.3f" $name $transition [get_property $port slew_max_$transition]]
         }
     }
     return $lines
@@ -173,4 +190,32 @@ if {[info exists ::env(ABSTRACT_LOADS)]} {
         write_table [file rootname $::env(ABSTRACT_TABLE)]_load$load.txt [concat $lines [output_lines]]
     }
 }
+
+# the outputs again, each at the largest external load that its
+# max_capacitance in the view allows
+set limit_loads [dict create]
+set file [open $::env(ABSTRACT_LIMIT_LOADS)]
+foreach line [split [read $file] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![regexp {^(\S+) ([0-9.]+)$} $line -> name load]} {
+        fail "$::env(ABSTRACT_LIMIT_LOADS): unparsed line '$line'"
+    }
+    dict set limit_loads $name $load
+}
+close $file
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {![dict exists $limit_loads $name]} {
+        fail "$::env(ABSTRACT_LIMIT_LOADS): no load of the output $name"
+    }
+    set_load [dict get $limit_loads $name] $port
+    dict unset limit_loads $name
+}
+if {[dict size $limit_loads] > 0} {
+    fail "$::env(ABSTRACT_LIMIT_LOADS): [join [dict keys $limit_loads] {, }] are not outputs of the block"
+}
+read_spef $::env(ABSTRACT_SPEF)
+write_table [file rootname $::env(ABSTRACT_TABLE)]_limit.txt [concat $lines [list "loads max_capacitance"] [output_lines]]
 exit 0

@@ -16,6 +16,19 @@ CORNER_VOLTAGE = {"slow": 0.63, "fast": 0.77, "typical": 0.70}
 # several picoseconds at many ports.
 TOLERANCE_PS = 1.0
 
+# The views follow the block within that tolerance only up to about 30 fF of
+# external load, so no output may allow more than this through its
+# max_capacitance, which is the pin's own capacitance plus the external load
+# that it allows.
+LOAD_LIMIT_FF = 30.0
+
+# The hand-off run times the block at each output's max_capacitance load and
+# keeps its slew there within the limit, so at that load the block's slew
+# differs from the hand-off run's only by the five digits of the view and by
+# what differs between two sessions on the same database, parasitics and
+# constraints, which is a hundredth of a picosecond for setup and hold.
+SLEW_TOLERANCE_PS = 0.5
+
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CHIP_LAYERS = {"V7", "M8", "V8", "M9", "V9", "Pad"}
 EDGES = ["west", "east", "north", "south"]
@@ -546,12 +559,21 @@ def read_view(path, corner, ports):
 def read_timing(path, corner):
     measured = {}
     loads = {}
+    slews = {}
     ports = set()
     stated_corner = None
+    slew_limit = None
+    at_limit = False
     for where, line, raw in statements(path, "timing table"):
         words = line.split()
         if words[0] == "corner" and len(words) == 2:
             stated_corner = words[1]
+        elif words[0] == "slew_limit" and len(words) == 2:
+            slew_limit = number(words[1], where)
+        elif words == ["loads", "max_capacitance"]:
+            at_limit = True
+        elif words[0] == "slew" and len(words) == 4 and words[2] in ("rise", "fall"):
+            slews.setdefault(words[1], {})[words[2]] = number(words[3], where)
         elif words[0] == "port" and len(words) == 3 and words[2] == "input":
             ports.add(words[1])
         elif words[0] == "port" and len(words) == 4 and words[2] == "output":
@@ -565,12 +587,114 @@ def read_timing(path, corner):
             stop(f"{where}: unparsed line '{raw}'")
     if stated_corner != corner:
         stop(f"{path} is a table of the {stated_corner} corner, not {corner}")
-    return measured, loads, ports
+    if slew_limit is None:
+        stop(f"{path}: no slew_limit line")
+    return {"measured": measured, "loads": loads, "ports": ports, "slews": slews,
+            "slew_limit": slew_limit, "at_limit": at_limit}
+
+
+# slew and load limits of the view
+
+def pin_limit(pin, attribute, name, path):
+    if attribute not in pin.attributes:
+        return None
+    return number(pin.attributes[attribute], f"{path}: {attribute} of {name}")
+
+
+def allowed_loads(pins, ports, path):
+    """The external load that each output's max_capacitance allows, None where it has none."""
+    allowed = {}
+    for name in sorted(ports):
+        if ports[name]["direction"] != "out" or name not in pins:
+            continue
+        limit = pin_limit(pins[name], "max_capacitance", name, path)
+        own = pin_limit(pins[name], "capacitance", name, path)
+        if own is None:
+            stop(f"{path}: output {name} has no capacitance")
+        allowed[name] = None if limit is None else limit - own
+    return allowed
+
+
+def check_limits(corner, view_path, pins, ports, slew_limit):
+    allowed = allowed_loads(pins, ports, view_path)
+    edges = {}
+    for name in sorted(set(ports) & set(pins)):
+        port = ports[name]
+        kind = "output" if port["direction"] == "out" else "input"
+        transition = pin_limit(pins[name], "max_transition", name, view_path)
+        if transition is None:
+            fail(f"{view_path}: {kind} {name} has no max_transition")
+        elif kind == "output" and abs(transition - slew_limit) > 0.01:
+            fail(f"{view_path}: output {name} has a max_transition of {transition:.2f} ps, "
+                 f"the cells' limit is {slew_limit:.2f} ps")
+        elif kind == "input" and not 0 < transition <= slew_limit + 0.01:
+            fail(f"{view_path}: input {name} has a max_transition of {transition:.2f} ps, "
+                 f"outside 0 to the cells' limit of {slew_limit:.2f} ps")
+        edge = edges.setdefault(port["edge"], {"load": None, "slew": None})
+        if kind == "input" and transition is not None:
+            if edge["slew"] is None or transition < edge["slew"][0]:
+                edge["slew"] = (transition, name)
+        if kind != "output":
+            continue
+        load = allowed[name]
+        if load is None:
+            fail(f"{view_path}: output {name} has no max_capacitance")
+            continue
+        if load > LOAD_LIMIT_FF + 1e-3:
+            fail(f"{view_path}: output {name} allows {load:.2f} fF of external load (max_capacitance less its "
+                 f"capacitance), more than {LOAD_LIMIT_FF:.0f} fF")
+        elif load <= 0:
+            fail(f"{view_path}: output {name} allows no external load ({load:.2f} fF)")
+        if edge["load"] is None or load < edge["load"][0]:
+            edge["load"] = (load, name)
+
+    summary = []
+    for edge in EDGES:
+        if edge not in edges:
+            continue
+        load, slew = edges[edge]["load"], edges[edge]["slew"]
+        load_text = f"load {load[0]:.2f} fF ({load[1]})" if load else "no output load"
+        slew_text = f"slew {slew[0]:.2f} ps ({slew[1]})" if slew else "no input slew"
+        summary.append(f"{edge} {load_text}, {slew_text}")
+    print(f"abstract: {corner} corner, largest external load and input slew by edge: {'; '.join(summary)}")
+    return allowed
+
+
+def check_slews(corner, timing_path, timing, allowed, slew_limit):
+    """The block's slew at each output wherever the view allows the output's load."""
+    judged = []
+    for name in sorted(allowed):
+        load = timing["loads"].get(name)
+        if load is None or allowed[name] is None:
+            continue
+        if timing["at_limit"] and abs(load - allowed[name]) > 1e-3:
+            fail(f"{timing_path}: output {name} was timed at {load:.4f} fF, its max_capacitance allows "
+                 f"{allowed[name]:.4f} fF")
+            continue
+        if load > allowed[name] + 1e-3:
+            continue
+        slews = timing["slews"].get(name, {})
+        if set(slews) != {"rise", "fall"}:
+            fail(f"{timing_path}: no rise and fall slew at the output {name}")
+            continue
+        slew = max(slews.values())
+        judged.append((slew, name, load))
+        if slew > slew_limit + SLEW_TOLERANCE_PS:
+            fail(f"{corner} corner, output {name}: slew {slew:.2f} ps at {load:.2f} fF, within its max_capacitance, "
+                 f"is over max_transition ({slew_limit:.2f} ps) by more than {SLEW_TOLERANCE_PS} ps")
+    if not judged:
+        if timing["at_limit"]:
+            fail(f"{timing_path}: no output slew to judge at max_capacitance")
+        return
+    slew, name, load = max(judged)
+    print(f"abstract: {corner} corner, {len(judged)} output slews within max_capacitance, the largest "
+          f"{slew:.2f} ps at {name} ({load:.2f} fF), against {slew_limit:.2f} ps")
 
 
 def check_corner(corner, view_path, timing_path, ports):
     arcs, pins, clocks = read_view(view_path, corner, ports)
-    measured, loads, timed_ports = read_timing(timing_path, corner)
+    timing = read_timing(timing_path, corner)
+    measured, loads, timed_ports = timing["measured"], timing["loads"], timing["ports"]
 
     for name in sorted(set(ports) - set(pins)):
         fail(f"{view_path}: no pin {name}, which the interface lists")
@@ -627,6 +751,9 @@ def check_corner(corner, view_path, timing_path, ports):
             fail(f"{corner} corner, {len(outside)} of {len(rows)} {kind} arcs of the view are {side} the routed "
                  f"database by more than {TOLERANCE_PS} ps, the worst by {abs(outside[0][0]):.2f} ps at {outside[0][1]}")
 
+    allowed = check_limits(corner, view_path, pins, ports, timing["slew_limit"])
+    check_slews(corner, timing_path, timing, allowed, timing["slew_limit"])
+
     # The view has one clock-to-output arc, from the late arrival, which
     # the chip also uses for hold, so the early arrival is reported beside it.
     if early:
@@ -635,16 +762,42 @@ def check_corner(corner, view_path, timing_path, ports):
               f"({label}), a margin that hold checks at the chip need")
 
 
+def write_limit_loads(corner, view_path, output_path, ports):
+    _, pins, _ = read_view(view_path, corner, ports)
+    allowed = allowed_loads(pins, ports, view_path)
+    missing = [name for name, load in allowed.items() if load is None]
+    if missing:
+        stop(f"{view_path}: {len(missing)} outputs have no max_capacitance, the first {missing[0]}")
+    if not allowed:
+        stop(f"{view_path}: no output of the interface")
+    with open(output_path, "w") as table:
+        for name, load in allowed.items():
+            table.write(f"{name} {load:.5f}\n")
+    print(f"abstract: external loads at max_capacitance of {len(allowed)} outputs written to {output_path}")
+    if failures:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", required=True)
+    parser.add_argument("--lef")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--specification", default="doc/specification.rst")
     parser.add_argument("--corner", nargs=3, action="append", default=[],
                         metavar=("NAME", "LIBERTY", "TIMING"))
+    parser.add_argument("--limit-loads", nargs=3, metavar=("NAME", "LIBERTY", "OUTPUT"),
+                        help="write the external load that each output's max_capacitance allows, and stop")
     args = parser.parse_args()
 
     ports = read_interface(args.interface)
+    if args.limit_loads:
+        name, view, output = args.limit_loads
+        if name not in CORNERS:
+            stop(f"corner '{name}' is not one of {', '.join(CORNERS)}")
+        write_limit_loads(name, view, output, ports)
+        return
+    if not args.lef:
+        parser.error("--lef is required")
     die = read_die(args.specification)
     check_lef(args.lef, ports, die)
 
@@ -662,8 +815,9 @@ def main():
     if failures:
         print(f"FAIL abstract: {len(failures)} finding{'' if len(failures) == 1 else 's'}")
         sys.exit(1)
-    print(f"PASS abstract: LEF pins, edges, layers and outline match the interface, and the Liberty arcs "
-          f"of {', '.join(CORNERS)} match the routed database within {TOLERANCE_PS} ps ({ESTIMATE})")
+    print(f"PASS abstract: LEF pins, edges, layers and outline match the interface, the Liberty arcs "
+          f"of {', '.join(CORNERS)} match the routed database within {TOLERANCE_PS} ps ({ESTIMATE}), and every "
+          f"signal pin has its slew limit and every output its largest load")
 
 
 main()

@@ -1,4 +1,4 @@
-/* The view of a reduced texel_cache at the typical corner, with the ports of interface.rst, written by hand in the form of write_timing_model; timing_typical.txt holds the same arcs */
+/* The view of a reduced texel_cache at the typical corner, with the ports of interface.rst, written by hand in the form of write_timing_model; timing_typical.txt holds the same arcs, and timing_typical_limit.txt those at the max_capacitance of each output */
 library (texel_cache) {
   comment : "arcs through the SRAM macros rest on their typical-only views and are estimates";
   delay_model                    : table_lookup;
@@ -28,6 +28,7 @@ library (texel_cache) {
       direction : input;
       clock : true;
       capacitance : 3.0124;
+      max_transition : 320.00000;
       timing() {
         timing_sense : positive_unate;
         timing_type : min_clock_tree_path;
@@ -42,6 +43,7 @@ library (texel_cache) {
     pin("req_valid") {
       direction : input;
       capacitance : 1.5126;
+      max_transition : 320.00000;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
@@ -66,6 +68,8 @@ library (texel_cache) {
     pin("tex_valid") {
       direction : output;
       capacitance : 0.0000;
+      max_capacitance : 30.00000;
+      max_transition : 320.00000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
@@ -94,6 +98,8 @@ library (texel_cache) {
     pin("l2_req_id[1]") {
       direction : output;
       capacitance : 0.0000;
+      max_capacitance : 30.00000;
+      max_transition : 320.00000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
@@ -110,6 +116,8 @@ library (texel_cache) {
     pin("l2_req_id[0]") {
       direction : output;
       capacitance : 0.0000;
+      max_capacitance : 30.00000;
+      max_transition : 320.00000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;

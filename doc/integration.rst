@@ -100,16 +100,74 @@ clock-to-output arc for each output, from the late arrival, so a hold check
 at the chip on the block's outputs needs a margin for the earlier early
 arrival, which the check below reports at each corner.
 
+Limits at the pins
+~~~~~~~~~~~~~~~~~~
+
+Every signal pin of a view carries ``max_transition``, and every output also
+carries ``max_capacitance``. ``max_transition`` is 320 ps on every pin, the
+smallest ``max_transition`` or ``default_max_transition`` in the kit's
+standard-cell libraries of the view's corner. At an output it bounds
+the block's own slew at the pin. At an input, the clocks included, it
+bounds the slew that the chip may bring to the pin, because the first cell
+behind every input is a standard cell (a port buffer, or a buffer or
+multiplexer of a clock tree), and the input pins of the kit's cells have
+that limit. The setup, hold and
+clock insertion arcs of a view are scalars, timed with an ideal edge at the
+pin, so they set no smaller bound. Note that they also leave out the delay
+that a slow edge adds in the block's first cell.
+
+A timer compares ``max_capacitance`` with the pin's own ``capacitance`` plus
+all that the chip connects to the net: a ``set_load`` on the net or on the
+port, and the input pins of the receivers. This is the same total at which
+it reads the clock-to-output tables. On a reduced view in OpenSTA, an
+output with 6 fF of pin capacitance and a ``max_capacitance`` of 20 fF,
+loaded with 14 fF by ``set_load`` on the net and one ``BUFx2_ASAP7_75t_R``
+input, reads 20.51 fF in ``report_check_types -max_capacitance``. Each
+output's ``max_capacitance`` is therefore its pin capacitance plus the
+largest external load that it allows. That load is 30 fF, up to which the
+views follow the block within 1 ps (see Runs, Run 21), or less where the
+block's slew at the pin reaches 320 ps first. ``flow/handoff.tcl`` finds
+that load by linear interpolation between the loads of its sweep and times
+the block there. Where the slew is still over the limit, it moves the load
+down by the sweep's slope to 1 ps below the limit, but not below the
+sweep's last load within it, and times the block again. An output still
+over the limit then allows that load of the sweep.
+
+The chip may put at most the loads and slews below on the pins of each
+edge. A load is the smallest that an output of the edge allows at that
+corner, and each output's own figure is in its view. A larger load needs a
+buffer outside the block, placed at the pin. No view with these limits has
+yet been built from the signed-off database, so the loads are to be filled
+from the release run, whose check of the views prints them by edge.
+
+=====  ======================  ======================  ======================  ==========
+Edge   Load at SS (fF)         Load at FF (fF)         Load at TT (fF)         Input slew
+=====  ======================  ======================  ======================  ==========
+West   (from the release run)  (from the release run)  (from the release run)  320 ps
+East   (from the release run)  (from the release run)  (from the release run)  320 ps
+North  (from the release run)  (from the release run)  (from the release run)  320 ps
+South  (from the release run)  (from the release run)  (from the release run)  320 ps
+=====  ======================  ======================  ======================  ==========
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
 ``make signoff`` checks the hand-off views with ``scripts/check_abstract.py``
 once they are built. At each corner the block is timed on the routed database
 with that corner's SPEF and the constraints of the views, without derates and
 uncertainty, and each arc of the view must agree with it within 1 ps. The
-clock-to-output delays are judged at the constraints' load of 5 fF and
-again at 1, 15 and 30 fF, which lie between the loads of the tables. The
-LEF pins must match the port table of the interface in name, direction,
-edge and layer. The abstract must have obstructions on M1 to M7 and nothing on the
-layers above M7 but supply pins, and its outline must be the die of the
-specification.
+clock-to-output delays are judged at the constraints' load of 5 fF, again at
+1 and 15 fF, and at the largest external load that each output's
+``max_capacitance`` allows. At each of these loads that an output allows,
+the block's slew at the pin must be within its ``max_transition`` to 0.5 ps.
+The hand-off run timed the block at exactly the load of ``max_capacitance``,
+so the margin covers only the digits of the view and of the tables. Every
+output must carry both limits, with the cells' limit as ``max_transition``
+and at most 30 fF of external load, and every signal input a
+``max_transition`` of at most the cells' limit. The LEF pins must match the
+port table of the interface in name, direction, edge and layer. The abstract
+must have obstructions on M1 to M7 and nothing on the layers above M7 but
+supply pins, and its outline must be the die of the specification.
 
 Outline and pins
 ----------------
@@ -175,28 +233,35 @@ Clocks
 ``clk`` enters at the middle of the south edge from the cluster spine. A
 buffer at the pin drives the trunk north to the core centre, where an H-tree
 spreads it over the block (see the Clock tree section of the specification).
-The chip balances the block's ``clk`` pin against its neighbours with the
-insertion delay below. It is measured by the project's clock-tree script on
-the extracted layout with the late derate, over every flop and the 24 macro
-clock pins.
+The chip balances the block's ``clk`` and ``reg_clk`` pins against their
+neighbours with the insertion delays below. They are measured by the
+project's clock-tree script (``scripts/clock_tree_report.tcl``) on the
+extracted layout with the late derate, for ``clk`` over every flop and the
+24 macro clock pins, and for ``reg_clk`` over the register port's flops that
+it clocks in the functional mode.
 
-======  =============  ======================  =========  ======
-Corner  Earliest (ps)  Insertion delay (ps)    Skew (ps)  Run
-======  =============  ======================  =========  ======
-SS      245.9          283.0                   37.1       run 18
-FF      151.5          196.2                   44.8       run 18
-======  =============  ======================  =========  ======
+===========  ======  =============  ======================  =========  =======
+Clock        Corner  Earliest (ps)  Insertion delay (ps)    Skew (ps)  Run
+===========  ======  =============  ======================  =========  =======
+``clk``      SS      245.9          283.0                   37.1       run 18
+``clk``      TT      pending        pending                 pending    pending
+``clk``      FF      151.5          196.2                   44.8       run 18
+``reg_clk``  SS      pending        pending                 pending    pending
+``reg_clk``  FF      pending        pending                 pending    pending
+===========  ======  =============  ======================  =========  =======
+
+The rows marked pending come from the release run of release 1.0.1 on the
+signed-off database, which has not been made yet.
 
 The insertion delay is the latest arrival, and the earliest is the insertion
 delay less the skew. The macro clock pins arrive between 254.2 and 279.3 ps
 at SS, beside registers that arrive between 247.8 and 283.0 ps (run 18,
 ``macro_clock_arrivals.rst`` of the hand-off). The port budgets are counted
 from the mean arrival at the block's registers, which lies between the
-earliest and the latest arrival. No arrival was measured at TT.
+earliest and the latest arrival.
 
 ``reg_clk`` runs at 200 MHz, asynchronous to ``clk``. Its tree is built below
-the test clock multiplexer, and its insertion delay was not reported in
-run 18.
+the test clock multiplexer.
 
 Port timing
 -----------
@@ -374,20 +439,28 @@ the Scan shift simulation section of the verification chapter does.
 Sign-off status
 ---------------
 
-The block is signed off. The sign-off run of release 1.0 (``signoff run
---release``, run 18) passed every check with nothing pending. Run 18 took
-the routed database of run 16 (a clean checkout through synthesis, scan, the
-clock tree and routing) through the three ECO rounds of the release's flow,
-the first two made in run 17 with the same inputs, and its sign-off runs
-passed setup, hold in both modes at every corner, slew and capacitance, the
-port budgets, the clock tree, routing, IR drop, power, DRC, LVS, equivalence
-and the RTL match. LVS traces the metal to the cell pins without device
-extraction, and the kit has no antenna rules. A clean checkout built from an empty
-folder (run 19) gave the same databases, GDS and hand-off views as runs 16
-to 18, and its ``make signoff`` read SIGNOFF PASS with every project check
-passing and the same figures.
+Each release is named by the commit of the repository that holds it.
+
+=======  ============  =============================================  ==============================
+Release  Commit        Change                                         Signed off by
+=======  ============  =============================================  ==============================
+1.0      305a183       First release                                  runs 18 and 19
+1.0.1    not released  ``max_capacitance`` and ``max_transition`` in  not yet run
+                       the views, clock figures of ``reg_clk`` and
+                       of ``clk`` at TT. Same database as 1.0
+1.1      not released  A write clears a statistics counter, as an     not yet run
+                       ECO on the database of 1.0.1
+=======  ============  =============================================  ==============================
+
+Release 1.0 is signed off. Its sign-off run (``signoff run --release``, run
+18) passed every check with nothing pending, among them setup, hold in both
+modes at every corner, slew and capacitance, the port budgets, the clock
+tree, routing, IR drop, power, DRC, LVS, equivalence and the RTL match. LVS
+traces the metal to the cell pins without device extraction, and the kit
+has no antenna rules. ``make signoff`` of a clean checkout in an empty build
+folder (run 19) gave the same databases, GDS and hand-off views and read
+SIGNOFF PASS with every project check passing.
 
 No timing of the chip was run, and no flat timing of the block's netlist at
 the top. The timing models are compared with the block's own timing by the
-check under Timing views, and no TT clock arrival or ``reg_clk`` insertion
-delay was produced.
+check under Timing views.

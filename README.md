@@ -10,44 +10,36 @@ slow corner (SS, 0.63 V, 100 C), with 20 SRAM macros.
 
 ![routed layout with the placement density, runs 18 and 19](runs/routed.png)
 
-The design is signed off: `make signoff` from a clean checkout and an empty
-build folder reads SIGNOFF PASS with 29 checks passing and every project
-check passing (run 19, commit dc5d585), and `signoff run
-signoff/texel_cache.toml --release` reads SIGNOFF PASS with 29 checks
-passing and nothing open or pending (run 18). Run 18 took the routed
-database of run 16, made from a clean checkout of 886c378 with the RTL of
-f8c601d, and the first two ECO rounds of run 17 through the third ECO round
-of 60e94f6, which routes the clock trunk's nets again with the nets it
-changes. No input of the reused stages has changed since they ran. Setup
-(+25.2 ps at SS), hold in both modes at every corner (+2.4 ps at FF), slew
-and capacitance, routing, DRC, LVS, IR drop, power, equivalence, the RTL
-match, the bench, coverage, mutants, the goals and the record pass. A clean
-checkout built from an empty folder (run 19) gave the same databases as runs
-16 to 18 through the third ECO round's GDS, the one that run 18 signed off,
-the same hand-off views, and the same figures in its own `make signoff`.
-A clean checkout of 47ee180 on another machine (run 21) gave run 16's
-figures at the routing stage and run 17's after the first ECO round, and
-was stopped in the second round. Release 1.0 is the commit tagged `v1.0`.
+Release 1.0 is signed off. `signoff run signoff/texel_cache.toml --release`
+read SIGNOFF PASS on its database with nothing open or pending (run 18), and
+`make signoff` of a clean checkout in an empty build folder read SIGNOFF
+PASS with every project check passing (run 19, commit dc5d585). The Runs
+document tells how runs 16 to 19 built and reused that database.
 
-The RTL is frozen at commit f8c601d. Back-to-back samples of four probes
-needed a request every cycle to reach 16 texels per cycle, so a request
-buffer of two entries was added after a review of the change, and the
-freeze moved from 0040256 (see the Floorplan section of the specification).
-The outline stays as fixed at the first freeze, with a core of 271.24 x
-170.64 um and a die of 275.56 x 174.96 um. The new netlist fills it to 52.6%
-with the tap cells.
+The RTL is frozen at commit f8c601d, with a core of 271.24 x 170.64 um and a
+die of 275.56 x 174.96 um filled to 52.6% at the start with the tap cells.
+Release 1.1, which clears a statistics counter on a write, is an ECO on the
+signed-off database (see the Register port section of the interface): its
+RTL, reference model and testbench changes are the patch in `eco/`, and its
+layout change is `flow/eco_counter_clear.tcl`.
+
+## Releases
+
+| Release | Commit | What changed | Signed off by |
+|---|---|---|---|
+| 1.0 | 305a183 | The first release: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of both modes | run 18 (`--release`), run 19 (`make signoff` of a clean checkout) |
+| 1.0.1 | not released | Liberty views with `max_capacitance` and `max_transition` on their pins, judged at those limits; `reg_clk` insertion delay and skew at SS and FF, and `clk` at TT, in the integration notes. The database is release 1.0's | not yet run |
+| 1.1 | not released | A write to `SAMPLES`, `LOOKUPS`, `MISSES` or `STALLS` clears that counter, as an ECO on release 1.0.1's database | not yet run |
+
+Commits after 305a183 up to c9c46a8 change only the records, the README and
+the integration notes (the change of 1012c93 was withdrawn by 47ee180).
 
 ## Targets
 
-Figures of run 18 come from its sign-off runs on the third ECO round's
-database (configuration and flow of 60e94f6, databases up to the routed GDS
-from run 16, a clean checkout of 886c378, and of the first two ECO rounds
-from run 17) and from the project's own scripts on the same database. The
-hand-off views were built again from that database with the flow of
-dc5d585, which rebuilds their clock-to-output tables over a range of loads.
-Run 19 built the same database and views from a clean checkout (60e94f6
-through the ECO rounds, dc5d585 for the views) in an empty build folder, and
-its `make signoff` gave every figure of the table again.
+The figures are release 1.0's, from the sign-off runs of run 18 on the third
+ECO round's database and from the project's own scripts on it, and run 19
+gave each of them again from a clean checkout. The hand-off views are those
+of dc5d585.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -74,7 +66,7 @@ its `make signoff` gave every figure of the table again.
 | Scan | 16 chains within 10 flops | 16 chains of 908 or 909 flops; the shift simulation passes on the routed netlist | run 18, 60e94f6 |
 | Combinational input-to-output paths | none | none in the routed netlist | run 18, 60e94f6 |
 | Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 18, 60e94f6 |
-| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing, the outputs at loads of 1, 5, 15 and 30 fF (own script) | runs 18 and 19, dc5d585 |
+| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing, the outputs at loads of 1, 5, 15 and 30 fF (own script, release 1.0's views, which state no load or slew limit) | runs 18 and 19, dc5d585 |
 | Workload power | none stated | 65.9 mW at TT | run 18, 60e94f6 |
 
 The runs and their records are in the Runs document and the table of
@@ -84,43 +76,41 @@ sign-off figures are in `runs/signoff.csv` (recorded by run 18), and
 
 ## Closed and open
 
-Closed: the specification and interface, the review tables, the reference
-model, the protocol models, the full RTL (every unit and all 20 macros at
-their specified size) with the request buffer, now frozen, the testbench
-with its coverage and mutant bars, the constraints of both modes, the flow
-from synthesis through detailed routing and three ECO rounds to a GDS, sign-
-off of that GDS with every check passing (run 18, also with `--release`, and
-run 19, the `make signoff` of a clean checkout), among them setup, hold in
-both modes, slew and capacitance, routing, DRC, LVS, IR drop, power,
-equivalence and the RTL match, the clock tree within its insertion and skew
-limits on the extracted layout, the hand-off views (GDS, LEF, Liberty at SS,
-TT and FF with clock-to-output at the pins, netlists, SPEF, constraints
-written out for both modes), and the project's own checks (clock insertion
-and skew with the table of macro clock arrivals, hold-buffer area, SLVT
-share, utilization, feedthrough, four-state simulation, scan shift through
-every chain, the hand-off views against the routed database and the
-interface), each seen to fail on its bad input. CI holds the placed design
-to the floorplan and scan targets and runs `signoff --early` on it.
+Closed (release 1.0): the specification and interface, the review tables,
+the reference model, the protocol models, the full RTL with the request
+buffer, now frozen, the testbench with its coverage and mutant bars, the
+constraints of both modes, the flow from synthesis through detailed routing
+and three ECO rounds to a GDS, sign-off of that GDS with every check passing
+(runs 18 and 19), the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
+netlists, SPEF, constraints of both modes), and the project's own checks
+(clock insertion and skew with the table of macro clock arrivals, hold-buffer
+area, SLVT share, utilization, feedthrough, four-state simulation, scan
+shift through every chain, the hand-off views against the routed database
+and the interface), each seen to fail on its bad input. CI holds the placed
+design to the floorplan and scan targets and runs `signoff --early` on it.
 
 Open:
 
+- release 1.0.1: `flow/handoff.tcl` now gives every output a
+  `max_capacitance` (its pin capacitance plus at most 30 fF, less where the
+  block's slew reaches 320 ps first) and every signal pin a
+  `max_transition` of 320 ps, and the check of the views judges each output
+  at 1, 5 and 15 fF and at its own `max_capacitance`. This has run on the
+  reduced views of the self-test only. The views of the release database,
+  their check, the clock figures of `reg_clk` at SS and FF and of `clk` at
+  TT, and the sign-off run of the release are still to be made;
+- release 1.1: the interface and the review of the counter clear are done;
+  the patch, its bench, coverage and mutants, the layout change and its
+  sign-off are not;
+- the views' setup, hold and insertion arcs are scalars timed with an ideal
+  edge, so a chip timer adds nothing for a slow input edge inside the block;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
   table at its smallest accepted size of 48 entries;
-- the hand-off views were judged at output loads of 1, 5, 15 and 30 fF
-  (within 0.91 ps of the block); a trial read them up to 3.83 ps late at
-  60 fF and 13.84 ps early at 120 fF, beyond the 80 fF of their tables, and
-  they state no `max_transition` or `max_capacitance`, though the slowest
-  outputs pass the cells' 320 ps slew limit from about 32 fF at SS
-  (`l2_req_line[0]`). Views swept every 10 fF with both limits lay up to
-  3.4 ps from the block at 55 and 75 fF and were withdrawn (run 20). The
-  block's own delay steps by up to 6.9 ps between loads 1 fF apart above
-  about 40 fF (run 21's trial), so no table of fixed points follows it
-  within 1 ps there;
 - LVS traces the metal to the cell pins without device extraction (the kit
-  has no LVS deck), DRC runs the deck on a draw of 101 of the die's 504 windows (five more
-  draws passed in run 20, and the six cover about 284 windows), and
-  the routing check holds the trunk rule's nets to the kit's spacing, not to
-  the rule's wider one, as the sign-off run notes.
+  has no LVS deck), DRC runs the deck on a draw of 101 of the die's 504
+  windows (five more draws passed in run 20, and the six cover about 284
+  windows), and the routing check holds the trunk rule's nets to the kit's
+  spacing, not to the rule's wider one, as the sign-off run notes.
 
 The macros' power for IR analysis is the requirements' estimate alone,
 because sign-off reads macro Liberty views without the kit's placeholder

@@ -91,6 +91,9 @@ image: $(RESULTS)/3_place.odb
 # clock tree, routing, GDS, ECO, hand-off and sign-off
 include mk/backend.mk
 
+# release 1.1, an ECO on the signed-off database
+include mk/eco.mk
+
 # the project's own checks and the protocol models
 include mk/own_checks.mk
 include mk/model.mk

@@ -221,12 +221,12 @@ Address  Name         Type  Reset       Content
 0x0004   ``CONFIG``   RW    0x00000008  [6:0] ``prefetch_reserve``: free pin entries
                                         kept for demand misses
 0x0008   ``STATUS``   RO    0           [6:0] pinned entries, [14:8] outstanding
-                                        requests, [16] tag sweep running,
-                                        [17] samples in flight
-0x000C   ``SAMPLES``  RO    0           Samples accepted, wraps
-0x0010   ``LOOKUPS``  RO    0           Line lookups, wraps
-0x0014   ``MISSES``   RO    0           Line misses (lines requested from L2), wraps
-0x0018   ``STALLS``   RO    0           Cycles in which the walk stalled, wraps
+                                        requests, [16] tag sweep running
+                                        (reads 0), [17] samples in flight
+0x000C   ``SAMPLES``  WC    0           Samples accepted, wraps
+0x0010   ``LOOKUPS``  WC    0           Line lookups, wraps
+0x0014   ``MISSES``   RC    0           Line misses (lines requested from L2), wraps
+0x0018   ``STALLS``   RC    0           Cycles in which the walk stalled, wraps
 =======  ===========  ====  ==========  ============================================
 
 The registers live in the core domain, so a core reset returns them to their
@@ -234,6 +234,43 @@ reset values and a register-port reset leaves them as they are. A write to
 ``CONFIG`` takes effect from the cycle after it reaches the core domain.
 Lowering ``prefetch_reserve`` below the number of free entries has no effect
 on requests already sent.
+
+Type RO is read-only, RW is read and written, and WC is read-only but
+cleared by a write of any value. ``reg_addr[15:2]`` is decoded in full. The
+bits of ``CONFIG`` above bit 6 are ignored on a write and read as 0. An
+access waits while the tag sweep runs, so ``STATUS[16]`` reads 0.
+
+The counters count modulo 2\ :sup:`32`, with no overflow flag. A write to a
+counter clears it and leaves the other three counting. ``reg_rdata`` is 0 in
+a write's acknowledge, as for every write. A write to ``ID``, ``STATUS`` or
+an unused address still has no effect. In release 1.0 the counters are
+read-only and a write to them has no effect, and the ``ID`` is the same in
+both releases.
+
+Every access takes place at the ``clk`` edge at which the core domain
+performs it, between the rise of ``reg_req`` and the rise of ``reg_ack``. A
+read returns the exact count of the events counted before that edge, never
+a partly carried value, and a clear drops every event that the counter would
+have added at that edge (up to four lookups) and counts every later one. A
+sample accepted at a ``clk`` edge is counted in ``SAMPLES`` two edges later.
+Lookups, misses and stalls are counted inside the block, so a testbench
+bounds their counts by the cycles of an access. An access waits at most 12
+``clk`` cycles for the counters' internal carries. With ``req_valid`` low
+and no sample in flight (``STATUS[17]`` low), no counter changes, so a read
+after a clear then returns 0. A read followed by a clear loses the events
+counted between the two, and an interval is measured without loss by two
+reads and a subtraction modulo 2\ :sup:`32`.
+
+A clear follows the reset rules of the port. During a core reset or the tag
+sweep after it, the write waits for ``reg_ack`` like any access and is
+performed once the sweep has ended, before or after the first samples
+accepted after the reset are counted. A register-port reset during the
+write abandons it. The counter may or may not have been cleared, and an
+abandoned access is performed, if at all, before the register-port reset
+ends. A clear as the first access after either reset is served in full.
+
+A register access never changes the timing of the sample, texel and L2
+ports.
 
 Resets
 ------
@@ -263,8 +300,8 @@ Register-port reset (``reg_rst_n``). ``reg_ack`` and ``reg_rdata`` fall to 0
 at the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, or at the
 fourth, and the register-port domain is held in reset from then on. An
 access in progress is abandoned. A write may or may not have taken effect
-and must be repeated. Nothing in the core domain changes, and the
-configuration registers keep their values.
+and must be repeated. The reset itself changes nothing in the core domain,
+and the configuration registers keep their values.
 
 Both resets together. While both are asserted, the outstanding state of every
 request, the captured fill and the request on ``l2_req_*`` are cleared as
@@ -296,4 +333,8 @@ A fill returning out of order                   Written when it arrives. Beats s
 A register access during a core reset or sweep  ``reg_ack`` waits until the sweep has ended
 A ``CONFIG`` write while samples are in flight  Applies to allocations from the next cycle.
                                                 Texels are unaffected
+A counter write while samples are in flight     Clears that counter. Texels are unaffected
+A clear and its counter's event at one edge     The event is dropped. The other counters count
+A read and its counter's event at one edge      The event is counted after the read
+An access while a counter carries                The access waits for the carry
 ==============================================  ==============================================

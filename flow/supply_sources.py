@@ -1,4 +1,4 @@
-"""Print the [power] feed points of signoff/texel_cache.toml from a floorplan database.
+"""Print the [power] feed points of signoff/texel_cache_common.toml from a floorplan database.
 
     openroad -python -exit flow/supply_sources.py 2_floorplan.odb
 

@@ -140,7 +140,7 @@ synth-feedthrough: $(RESULTS)/1_2_yosys.v
 
 ci-flow: global-place
 
-test-function: signoff-front model-test own-xprop own-checks-selftest
+test-function: signoff-front eco-front model-test own-xprop own-checks-selftest
 
 test-flow: ci-flow early check-floorplan check-floorplan-bad synth-feedthrough
 

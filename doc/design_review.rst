@@ -169,3 +169,94 @@ reset.
      - The buffer adds 129 flops and about 61 um2 (estimate), 0.5% of the cell area.
      - The outline stays as frozen. The specification states the new counts and starting utilization.
      - ``scripts/check_floorplan.py``
+
+Counter clear
+-------------
+
+Release 1.1 clears a counter on a write. The change was reviewed before its
+RTL, from the requirements and the changed interface alone, by working the
+cases of a clear in mid-traffic, a clear with a carry in flight, a read as
+the first access after a clear, a clear as the first access after each
+reset, writes to the other registers beside a clear, clears back to back, a
+counter that wraps, and the register type. The interface was then corrected
+as the table says, and the patch was written from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - A clear in mid-traffic can only be checked if the edge at which each counter counts is known. The text tied none to a port, and "an event" left open how many of the four lookups of one edge are dropped.
+     - The interface states that a sample accepted at an edge is counted two edges later, that a clear drops every increment of its counter at its edge (up to four lookups) and that the other three count at that edge too, and that lookups, misses and stalls are bounded by the cycles of an access.
+     - ``test=registers`` (clears in traffic, ``SAMPLES`` bounded by the accepted samples, the counters left counting exact)
+   * - C2
+     - serious
+     - The carry between the counter's bytes was described as internal structure with no bound, so the wait that it adds to an access was unbounded and a read during a carry had no stated result.
+     - A read returns the exact count, never a partly carried value, and an access waits at most 12 ``clk`` cycles for the counters' carries.
+     - ``test=registers`` (the 256th sample from 5 cycles before to 16 after the clear's ``reg_req``)
+   * - C3
+     - note
+     - A read after a clear can be expected to return 0 only if no event can occur, and the text gave no idle condition.
+     - With ``req_valid`` low and ``STATUS[17]`` low no counter changes.
+     - ``test=registers`` (clears when idle read 0, twice)
+   * - C4
+     - note
+     - A clear held by a core reset or the tag sweep had no order against the first samples after the reset.
+     - The write is performed once the sweep has ended, before or after the first samples accepted after the reset are counted.
+     - ``test=core_reset``
+   * - C5
+     - note
+     - A clear abandoned by a register-port reset had no bound on when it might still take effect, and "nothing in the core domain changes" read against a clear that lands during the reset.
+     - An abandoned access is performed, if at all, before the register-port reset ends, and the reset itself changes nothing in the core domain.
+     - ``test=register_reset``
+   * - C6
+     - note
+     - The text did not say how ``CONFIG`` bits 31 to 7 behave, or that ``reg_addr[15:2]`` is decoded in full, so a write to 0x100C could be taken for a clear of ``SAMPLES``.
+     - Both are stated.
+     - ``test=registers`` (writes to ``ID``, ``STATUS``, ``CONFIG`` and each address one bit from a counter's)
+   * - C7
+     - note
+     - Clears of two counters back to back, and the three counters left counting.
+     - None needed.
+     - ``test=registers`` (every ordered pair of counters)
+   * - C8
+     - risk
+     - The wrap of a counter needs 2\ :sup:`32` events and the carry into the top byte 2\ :sup:`24`, which no top-level run reaches, and a counter cannot be preset.
+     - The interface states counting modulo 2\ :sup:`32` with no overflow flag. The carry out of the low byte is reached at the top level. The higher carries and the wrap are not simulated, and stay a listed weakness.
+     - ``test=registers`` (the low byte's carry only)
+   * - C9
+     - serious
+     - Type RC means cleared by a read in the usual register-model convention, the opposite of this register.
+     - The counters are type WC, and the table has a legend of its types.
+     - ``test=registers`` (two reads return the same count)
+   * - C10
+     - note
+     - The text gave no bound on the time from ``reg_req`` to ``reg_ack``.
+     - Not changed by this release. The testbench's watchdog fails a lost acknowledge.
+     - the testbench's watchdog on ``reg_ack``
+   * - C11
+     - note
+     - ``STATUS[16]`` (tag sweep running) can never read 1, because every access waits for the sweep to end.
+     - The interface says that the bit reads 0. The RTL of release 1.0 is frozen, so the bit stays.
+     - none
+   * - C12
+     - note
+     - Software cannot tell release 1.1 from 1.0, since the ``ID`` is the same.
+     - The ``ID`` stays, because a change of its value would change the read path of a frozen register. The chip's documentation names the block's release.
+     - none
+   * - C13
+     - note
+     - A read followed by a clear loses the events between the two, and the four counters cannot be read or cleared together.
+     - The interface says so, and that an interval is measured without loss by two reads and a subtraction.
+     - none
+   * - C14
+     - note
+     - The ordering table had no row for a clear and an event at one edge, a read and an event at one edge, or an access during a carry.
+     - The rows are added.
+     - ``test=registers``; ``test=core_reset``

@@ -254,7 +254,8 @@ a partly carried value, and a clear drops every event that the counter would
 have added at that edge (up to four lookups) and counts every later one. A
 sample accepted at a ``clk`` edge is counted in ``SAMPLES`` two edges later.
 Lookups, misses and stalls are counted inside the block, so a testbench
-bounds their counts by the cycles of an access. An access waits at most 12
+bounds their counts by the cycles of an access. ``SAMPLES`` and ``STALLS``
+add at most one a cycle, and ``LOOKUPS`` and ``MISSES`` at most four. An access waits at most 12
 ``clk`` cycles for the counters' internal carries. With ``req_valid`` low
 and no sample in flight (``STATUS[17]`` low), no counter changes, so a read
 after a clear then returns 0. A read followed by a clear loses the events
@@ -298,8 +299,11 @@ configuration registers return to their reset values.
 
 Register-port reset (``reg_rst_n``). ``reg_ack`` and ``reg_rdata`` fall to 0
 at the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, or at the
-fourth, and the register-port domain is held in reset from then on. An
-access in progress is abandoned. A write may or may not have taken effect
+fourth, and the register-port domain is held in reset from then on. After
+``reg_rst_n`` rises, the register-port reset ends at the second or third
+rising edge of ``reg_clk``. The requester lowers ``reg_req`` during the reset
+and starts the next access after it has ended. An access in progress is
+abandoned. A write may or may not have taken effect
 and must be repeated. The reset itself changes nothing in the core domain,
 and the configuration registers keep their values.
 

@@ -445,3 +445,33 @@ All-hit latency        at most 16 cycles (``hit_latency_cycles``)     testbench
 The expected critical paths are the pin-table loop, the four-way tag compare
 with forwarding after the macro's clock to output, and the 1,024-bit run from
 the bank channels to the crossbar.
+
+Release 1.1
+-----------
+
+Release 1.1 clears a counter on a write to its word (see the Register port
+section of the interface). In release 1.0 the counters are read-only. The
+RTL of release 1.0 is frozen, so the change is an ECO on the signed-off
+database of the third ECO round.
+
+In the RTL (the patch in ``eco/``), ``event_counter`` takes a ``clear`` input
+that acts like the core reset on the count and the carries, and
+``register_port`` drives it for the counter whose word a performed write
+addresses (``core_perform``, ``access_write`` and ``access_word`` from 3 to
+6). Because an access is performed only while no counter carries, the clear
+never meets a carry in flight, and the carry that its own increment would
+start is dropped with the increment.
+
+In the layout (``flow/eco_counter_clear.tcl``), the new logic takes its
+inputs from the registers' outputs: ``command_valid``, ``request_synced``,
+``access_write``, ``quiesce_held``, the core reset request, the twelve
+carries and the fourteen bits of ``access_word``. For each counter, a NOR2
+gives ``~(core_reset | clear)`` to the AND inputs at which the core reset
+forces the count to 0, and an OR2 gives ``core_reset | clear`` where the
+reset enters an OR behind the inverter that drives a flop. The second and
+third carries are left as they are, since every carry is 0 whenever a write
+is performed. On the placed database of the base this moves 132 reset pins
+to the new nets and adds 27 cells. No cell of the base moves. The new cells
+are legalized on free sites near their pins, the fill cells around them give
+way and are placed again in the gaps, and only the nets whose pins changed
+are routed again.

@@ -90,6 +90,44 @@ Run                    What it checks
                        1,000 below that
 =====================  ==========================================================
 
+The testbench of release 1.1 is the one above with the patch in ``eco/``,
+written from the interface, which adds the counter clear to three runs:
+
+=====================  ==========================================================
+Run                    What release 1.1 adds
+=====================  ==========================================================
+``registers``          Writes to ``ID``, ``STATUS``, ``CONFIG`` and every address
+                       one bit from a counter's leave the counters as they are,
+                       and two reads return the same count. A clear at each
+                       byte offset of each counter zeroes that counter alone,
+                       clears back to back cover every ordered pair, and clears
+                       when idle read 0 twice. With traffic running, a cleared
+                       ``SAMPLES`` must lie between the samples counted from the
+                       clear's ``reg_ack`` to the read's ``reg_req`` and from
+                       the clear's ``reg_req`` to the read's ``reg_ack``, a
+                       cleared ``LOOKUPS`` or ``MISSES`` at most four a cycle of
+                       that window and ``STALLS`` one, and the counters not
+                       cleared must end at the testbench's totals. With
+                       ``SAMPLES`` at 0xFF, the 256th sample is offered from 5
+                       cycles before to 16 after the clear's ``reg_req``, and
+                       no read may show a stale carry
+``core_reset``         A clear of ``SAMPLES`` raised while ``rst_n`` is low, at
+                       the first ``reg_clk`` edge after it rises and after
+                       ``req_ready`` rises, with a sample offered every cycle.
+                       ``reg_ack`` must come 32 cycles or more after ``rst_n``
+                       rises, and the count must lie within its bounds
+``register_reset``     A clear cut by a register-port reset that falls from two
+                       ``reg_clk`` cycles before ``reg_req`` rises to eight
+                       after. The count must be 0 or unchanged, 0 where
+                       ``reg_ack`` rose, and the same 100 cycles later. Then a
+                       clear as the first access after the reset reads 0
+=====================  ==========================================================
+
+The new checks fail on the RTL of release 1.0 in all three runs (93 errors
+in ``registers``). The patched bench, coverage and mutants run with the bars
+of the base (``make eco-front``, also in CI). The carries above the second
+byte and the wrap of a counter are not simulated.
+
 The ten cases that the protocol models produced run inside ``conflicts``,
 ``pinning``, ``core_reset`` and ``register_reset``, as the Protocol models
 chapter lists them.

@@ -60,7 +60,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/texel_model.py",
+  "model": "model/texel_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram_32x46",

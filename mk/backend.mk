@@ -46,7 +46,7 @@ FINAL_VARS := \
 BACKEND_VARS := $(CTS_VARS) $(ROUTE_VARS) $(FINAL_VARS)
 BACKEND := $(ORFS) $(BACKEND_VARS)
 
-.PHONY: eco handoff routed-image signoff
+.PHONY: eco handoff routed-image signoff signoff-base
 
 # content stamps of the later stages
 define backend_stamp
@@ -146,24 +146,30 @@ HANDOFF := $(CURDIR)/build/handoff
 
 handoff: $(HANDOFF)/texel_cache.lef
 
+# views of a final database: its results folder, its flow command, the
+# views' folder
+define handoff_views
+	mkdir -p $(3)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(3)/views.sdc
+	for corner in slow fast typical; do \
+		$(2) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+			CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+			HANDOFF_DIR=$(3) || exit 1; \
+	done
+	cp $(1)/6_final.gds $(3)/texel_cache.gds
+	cp $(1)/6_final.v $(3)/texel_cache.v
+	for mode in func shift; do \
+		$(2) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
+			HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_DIR=$(3) || exit 1; \
+	done
+	-$(MAKE) --no-print-directory -f mk/own_checks.mk own-clock-tree-slow OWN_RESULTS=$(1) \
+		OWN_TABLE=$(3)/macro_clock_arrivals.rst
+	test -s $(3)/macro_clock_arrivals.rst
+endef
+
 $(HANDOFF)/texel_cache.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl constraints/func.sdc \
 		constraints/shift.sdc
-	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/views.sdc
-	for corner in slow fast typical; do \
-		$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-			CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-			HANDOFF_DIR=$(HANDOFF) || exit 1; \
-	done
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/texel_cache.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/texel_cache.v
-	for mode in func shift; do \
-		$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
-			HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) || exit 1; \
-	done
-	-$(MAKE) --no-print-directory -f mk/own_checks.mk own-clock-tree-slow OWN_RESULTS=$(ECO_RESULTS) \
-		OWN_TABLE=$(HANDOFF)/macro_clock_arrivals.rst
-	test -s $(HANDOFF)/macro_clock_arrivals.rst
+	$(call handoff_views,$(ECO_RESULTS),$(ECO),$(HANDOFF))
 
 # layout picture of the routed design
 routed-image: $(ECO_RESULTS)/6_final.gds
@@ -177,7 +183,7 @@ routed-image: $(ECO_RESULTS)/6_final.gds
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 
-signoff: $(ECO_RESULTS)/6_final.gds $(MACRO_VIEWS) $(HANDOFF)/texel_cache.lef
+signoff-base: $(ECO_RESULTS)/6_final.gds $(MACRO_VIEWS) $(HANDOFF)/texel_cache.lef
 	status=0; \
 	signoff run signoff/texel_cache.toml -j $(NUM_CORES) -D work=$(patsubst $(CURDIR)/%,%,$(WORK_HOME)) \
 		--out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \

@@ -41,7 +41,7 @@ OWN_ABSTRACT_TIMING_TYPICAL ?= $(OWN_ABSTRACT_TIMING)/timing_typical$(OWN_ABSTRA
 OWN_CASES = tests/cases/own_checks
 
 .PHONY: own-checks own-checks-selftest own-clock-tree-slow own-clock-tree-fast own-clock-tree-typical \
-	own-clock-tree-register \
+	own-clock-tree-register own-lef-equal \
 	own-cell-mix own-feedthrough own-xprop own-scan-shift own-abstract own-abstract-compare
 
 # every check runs even after one has failed
@@ -140,6 +140,17 @@ own-abstract-compare:
 		--corner fast $(OWN_ABSTRACT_FAST) $(OWN_ABSTRACT_TIMING_FAST) \
 		--corner typical $(OWN_ABSTRACT_TYPICAL) $(OWN_ABSTRACT_TIMING_TYPICAL)
 
+# the abstract of an ECO must equal the base's, since the chip's floorplan
+# rests on it
+own-lef-equal:
+	@test -s $(OWN_LEF_BASE) && test -s $(OWN_LEF_ECO)
+	@if cmp -s $(OWN_LEF_BASE) $(OWN_LEF_ECO); then \
+		echo "PASS lef_equal: $(OWN_LEF_ECO) equals $(OWN_LEF_BASE)"; \
+	else \
+		diff $(OWN_LEF_BASE) $(OWN_LEF_ECO) | head -20; \
+		echo "FAIL lef_equal: $(OWN_LEF_ECO) differs from $(OWN_LEF_BASE)"; exit 1; \
+	fi
+
 # bad inputs
 # each case must fail with its own message, and a pass or a failure for
 # another reason fails the self-test
@@ -191,6 +202,8 @@ own-checks-selftest:
 	else \
 		echo "FAIL selftest abstract_limit_loads_none: see $(OWN_DIR)/selftest/abstract_limit_loads_none.log"; exit 1; \
 	fi
+	$(call expect_failure,lef_equal,own-lef-equal OWN_LEF_BASE=$(ABSTRACT_CASE)/texel_cache.lef \
+		OWN_LEF_ECO=$(ABSTRACT_CASE)/texel_cache_pin_moved.lef,FAIL lef_equal)
 	$(call expect_failure,abstract_pin_edge,own-abstract-compare $(ABSTRACT_CASE_VARS) \
 		OWN_ABSTRACT_LEF=$(ABSTRACT_CASE)/texel_cache_pin_moved.lef,pin tex_valid is on the north edge)
 	$(call expect_failure,abstract_arc,own-abstract-compare $(ABSTRACT_CASE_VARS) \

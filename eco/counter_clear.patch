@@ -459,6 +459,15 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
    task automatic run_registers();
      texture_t surface;
      logic [127:0] samples[24];
+@@ -1639,7 +1961,7 @@
+       end
+     end
+ 
+-    // writes that have no effect
++    // writes that change no register, with the counters at 0
+     register_write(ADDRESS_ID, 32'h0);
+     register_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+     register_write(ADDRESS_SAMPLES, 32'h5);
 @@ -1745,6 +2067,7 @@
      wait_drained(40000);
      status_staircase();

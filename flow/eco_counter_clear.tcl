@@ -2,6 +2,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 6_routed.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
+}
 
 # Release 1.1 clears a counter on a write to its word. Each counter flop's
 # next state is forced to 0 by one pin that the core reset reaches through
@@ -359,22 +362,23 @@ while {[llength $waiting] > 0} {
 
 set micron [$block getDbUnitsPerMicron]
 set reach [expr {3 * $micron}]
-set removed_fill 0
+set cleared {}
 foreach inst [$block getInsts] {
-    if {![string match FILLER* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
         continue
     }
     set box [$inst getBBox]
     foreach cell $added {
         lassign [$cell getLocation] x y
         if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+            lappend cleared [list [$inst getName] [$inst getMaster] [$inst getOrient] [$inst getPlacementStatus] \
+                                 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             odb::dbInst_destroy $inst
-            incr removed_fill
             break
         }
     }
 }
-utl::report "eco counter clear: $removed_fill fill cells removed around the new cells"
+utl::report "eco counter clear: [llength $cleared] fill cells cleared around the new cells"
 
 set held {}
 foreach inst [$block getInsts] {
@@ -387,6 +391,29 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+
+# the cleared fill cells that no new cell overlaps stand again, under their
+# own names
+set boxes [lmap inst $added {$inst getBBox}]
+set restored 0
+foreach fill $cleared {
+    lassign $fill name master orient status x0 y0 x1 y1
+    set free 1
+    foreach box $boxes {
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus $status
+        incr restored
+    }
+}
+utl::report "eco counter clear: [expr {[llength $cleared] - $restored}] fill cells removed under the new cells"
 foreach inst $added {
     lassign [$inst getLocation] x y
     utl::report [format "eco counter clear: %s (%s) at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \

@@ -14,3 +14,34 @@ variant = "counter_clear"
 synth = "$work/results/asap7/texel_cache/$variant/1_2_yosys.v"
 odb = "$work/results/asap7/texel_cache/$variant/6_final.odb"
 gds = "$work/results/asap7/texel_cache/$variant/6_final.gds"
+
+# the ECO keeps every base cell where it stands, and only fill cells give way
+[frozen]
+start = "$work/results/asap7/texel_cache/eco3/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 adds the counter clear to the signed-off database of release 1.0.1; the logic changes, so netlist and logic are not kept"
+
+# the plan of the change, from flow/eco_counter_clear.tcl on the base's
+# routed database: 27 new cells, no base cell moved, resized or removed,
+# and 67 nets whose pins change with the 9 nets of the clock trunk rule that
+# route with them. The rest of the bound leaves room for the router to move
+# a few neighbours of the new wires.
+[[goal]]
+figure = "cells_added"
+max = 27
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100

@@ -472,6 +472,6 @@ reset enters an OR behind the inverter that drives a flop. The second and
 third carries are left as they are, since every carry is 0 whenever a write
 is performed. On the placed database of the base this moves 132 reset pins
 to the new nets and adds 27 cells. No cell of the base moves. The new cells
-are legalized on free sites near their pins, the fill cells around them give
-way and are placed again in the gaps, and only the nets whose pins changed
-are routed again.
+are legalized on free sites near their pins, the fill cells give way and are
+placed again after routing, and only the nets whose pins changed are routed
+again, with the nets of the clock trunk rule.

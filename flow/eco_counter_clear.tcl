@@ -317,8 +317,7 @@ foreach net $left {
 
 # placement
 # Each new cell starts at the centre of the cells it connects, nearest first,
-# and only the new cells move in legalization. Fill cells give way where the
-# new cells land and fill the gaps again afterwards.
+# and only the new cells move in legalization.
 proc centre_of {inst} {
     set xs {}
     set ys {}
@@ -361,24 +360,11 @@ while {[llength $waiting] > 0} {
 }
 
 set micron [$block getDbUnitsPerMicron]
-set reach [expr {3 * $micron}]
-set cleared {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach cell $added {
-        lassign [$cell getLocation] x y
-        if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
-            lappend cleared [list [$inst getName] [$inst getMaster] [$inst getOrient] [$inst getPlacementStatus] \
-                                 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            odb::dbInst_destroy $inst
-            break
-        }
-    }
-}
-utl::report "eco counter clear: [llength $cleared] fill cells cleared around the new cells"
+# The fill cells give way to the new cells, and are placed again once the
+# wires are routed. The legalizer keeps the sites that it saw taken, so the
+# fill is removed before it runs. filler_placement names each fill cell by
+# its row and site, so the fill away from the new cells comes back as it was.
+remove_fillers
 
 set held {}
 foreach inst [$block getInsts] {
@@ -392,28 +378,6 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# the cleared fill cells that no new cell overlaps stand again, under their
-# own names
-set boxes [lmap inst $added {$inst getBBox}]
-set restored 0
-foreach fill $cleared {
-    lassign $fill name master orient status x0 y0 x1 y1
-    set free 1
-    foreach box $boxes {
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            set free 0
-            break
-        }
-    }
-    if {$free} {
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x0 $y0
-        $inst setPlacementStatus $status
-        incr restored
-    }
-}
-utl::report "eco counter clear: [expr {[llength $cleared] - $restored}] fill cells removed under the new cells"
 foreach inst $added {
     lassign [$inst getLocation] x y
     utl::report [format "eco counter clear: %s (%s) at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
@@ -481,7 +445,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_counter_clear_route_drc.rpt -droute_end_iter 20 -verbose 1
 
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -69,7 +69,9 @@ Run                    What it checks
                        two idle cycles between them
 ``conflicts``          Two textures 8 KB apart at one footprint, a vertical walk
                        with step 4 in a texture 128 texels wide, three textures
-                       64 KB apart, back-to-back misses in one set
+                       64 KB apart, back-to-back misses in one set, and a miss
+                       into a full set followed by a lookup of each old line
+                       0, 1 and 2 idle cycles later, in every tag bank
 ``pinning``            A long ``tex_ready`` stall with a conflicting miss in the
                        same set, and a lookup waiting on a full set
 ``rates``              Rates for steps between one and two texels and for 45
@@ -149,8 +151,9 @@ Line coverage                 100%                          same
 Branch coverage               100%                          same
 Mutants, general draw         30 of 30 (85% needed)         same
 Mutants, control draw         20 of 20 (70% needed)         same
-Mutants with ``--seed 2``     29 of 30 and 19 of 20         ``signoff --only mutants``
-                                                            at 78f67f7
+Mutants with ``--seed 2``     29 of 30 and 20 of 20         ``signoff --only mutants``
+                                                            with the bench of release
+                                                            1.0.1
 ============================  ============================  ===============================
 
 On the RTL that accepted a request at most every other cycle, the short
@@ -175,9 +178,19 @@ take the queue to at most 124 rows, plus one row read again for the head, out
 of 128. ``pinning`` fills the queue to that point, and a copy of the RTL with
 this mutant passes all 12 runs.
 
-The survivor of the control draw with ``--seed 2`` is ``pinned8`` stuck at 0
-in the pin table's ``hit_usable``, so that a tag hit on a way that an entry
-holds for another line would count as a hit. It has not been analysed yet.
+The survivor of the control draw with ``--seed 2`` was ``pinned8`` stuck at
+0 in the pin table's ``hit_usable``, so that a tag hit on a way that an
+entry holds for another line counts as a hit. A lookup reads the tag row as
+it stood before the tag write of a miss that has just evicted a line, and
+only a lookup issued exactly two cycles after that miss depends on
+``pinned8`` alone: one cycle after, ``previous_hold`` covers it, and three or
+more after, it waits for the tag write or reads the new tag. ``conflicts``
+now sends the evicting miss and a lookup of each old line of the set with
+0, 1 and 2 idle cycles between them, in every tag bank, and checks that the
+two lines are then looked up again without an L2 request and that exactly
+one of the four old lines is requested again. With the fault, every bank
+fails at one idle cycle, where the old line's probe returns the new line's
+texels.
 
 Four-state simulation
 ---------------------

@@ -126,7 +126,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
        register_results.push_back(reg_rdata);
        if (reg_ack !== 1'b1)
          fail($sformatf("no reg_ack for the access to %h", access.address));
-@@ -1085,6 +1102,123 @@
+@@ -1124,6 +1141,123 @@
        fail("no core reset met a request taken at the edge where req_ready falls");
    endtask
  
@@ -250,7 +250,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
    // a register-port reset, then a core reset within one L2 latency
    task automatic case_port_reset_then_core_reset();
      logic [31:0] status;
-@@ -1515,6 +1649,7 @@
+@@ -1554,6 +1688,7 @@
      case_request_through_reset();
      case_fill_at_sweep_end();
      case_reset_in_stream();
@@ -258,7 +258,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
    endtask
  
    task automatic run_register_reset();
-@@ -1591,6 +1726,7 @@
+@@ -1630,6 +1765,7 @@
      expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after the core reset");
      case_port_reset_then_core_reset();
      case_both_resets();
@@ -266,7 +266,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
    endtask
  
    // misses under one prefetch reserve, for the most L2 requests outstanding at once
-@@ -1602,6 +1738,192 @@
+@@ -1641,6 +1777,192 @@
      wait_drained(40000);
    endtask
  
@@ -459,7 +459,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
    task automatic run_registers();
      texture_t surface;
      logic [127:0] samples[24];
-@@ -1639,7 +1961,7 @@
+@@ -1678,7 +2000,7 @@
        end
      end
  
@@ -468,7 +468,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
      register_write(ADDRESS_ID, 32'h0);
      register_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
      register_write(ADDRESS_SAMPLES, 32'h5);
-@@ -1745,6 +2067,7 @@
+@@ -1784,6 +2106,7 @@
      wait_drained(40000);
      status_staircase();
      reserve_exact();

@@ -726,13 +726,53 @@ module texel_cache_tb;
   endtask
 
   // a line looked up two groups behind the miss that evicts it, while its tag is still in the row read
-  task automatic case_evicted_hit(int bank, int old);
+  // with one idle cycle between the samples, the lookup reads the row in the cycle in which the miss decides,
+  // before its tag write, so the hit on the old tag is refused only because the entry of the miss holds the way
+  task automatic case_evicted_hit(int bank, int old, int spacing, output bit evicted);
+    int requests_before;
+    int requests;
+    string what;
+    what = $sformatf("S(%0d) behind the miss of S(4) in tag bank %0d, %0d idle cycles", old, bank, spacing);
     for (int k = 0; k < 4; k++)
       request_queue.push_back(set_sample(bank, k));
     wait_drained(4000);
+    requests_before = l2_requests;
+    request_spacing = spacing;
     request_queue.push_back(set_sample(bank, 4));
     request_queue.push_back(set_sample(bank, old));
     wait_drained(4000);
+    request_spacing = 0;
+    requests = l2_requests - requests_before;
+    if (requests != 1 && requests != 2)
+      fail($sformatf("%s: %0d L2 requests, expected 1 or 2", what, requests));
+
+    // both lines stay in the set
+    requests_before = l2_requests;
+    request_queue.push_back(set_sample(bank, 4));
+    request_queue.push_back(set_sample(bank, old));
+    wait_drained(4000);
+    expect_requests(requests_before, 0, {what, ", lines left in the set"});
+    evicted = requests == 2;
+  endtask
+
+  // a miss into a full set evicts exactly one of its four lines, which must then be requested again
+  task automatic evicted_hit_cases();
+    l2_defaults();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int spacing = 0; spacing < 3; spacing++) begin
+        int evicted;
+        evicted = 0;
+        for (int old = 0; old < 4; old++) begin
+          bit requested;
+          fresh_core();
+          case_evicted_hit(bank, old, spacing, requested);
+          evicted += int'(requested);
+        end
+        if (evicted != 1)
+          fail($sformatf("miss of S(4) in tag bank %0d, %0d idle cycles: %0d of S(0) to S(3) requested again, expected 1",
+                         bank, spacing, evicted));
+      end
+    end
   endtask
 
   task automatic expect_lines_left(int bank, string what);
@@ -822,7 +862,7 @@ module texel_cache_tb;
   endtask
 
   // every variant of a case in set 0 of each tag bank, each from an empty cache
-  typedef enum {SET_FORWARDING, EVICTED_HIT, FULL_SET_WAIT, SAME_LINE_TWICE, PIN_UNTIL_READ} set_case_t;
+  typedef enum {SET_FORWARDING, FULL_SET_WAIT, SAME_LINE_TWICE, PIN_UNTIL_READ} set_case_t;
 
   task automatic set_cases(set_case_t kind, int variants);
     l2_defaults();
@@ -831,7 +871,6 @@ module texel_cache_tb;
         fresh_core();
         case (kind)
           SET_FORWARDING: case_set_forwarding(bank, variant);
-          EVICTED_HIT: case_evicted_hit(bank, variant);
           FULL_SET_WAIT: case_full_set_wait(bank, variant);
           SAME_LINE_TWICE: case_same_line_twice(bank, variant);
           PIN_UNTIL_READ: case_pin_until_read(bank);
@@ -1919,7 +1958,7 @@ module texel_cache_tb;
     apart_texture_walks();
     set_cases(SET_FORWARDING, 4);
     case_split_forwarding();
-    set_cases(EVICTED_HIT, 4);
+    evicted_hit_cases();
     set_cases(FULL_SET_WAIT, 4);
   endtask
 

@@ -99,9 +99,13 @@ Open:
   reduced views of the self-test only. The views of the release database,
   their check, the clock figures of `reg_clk` at SS and FF and of `clk` at
   TT, and the sign-off run of the release are still to be made;
-- release 1.1: the interface and the review of the counter clear are done;
-  the patch, its bench, coverage and mutants, the layout change and its
-  sign-off are not;
+- release 1.1: the interface, the review, the patch and its bench are done,
+  and the bench, coverage and mutants pass on the patched copy. The layout
+  script has placed its 27 cells on the base's routed database with no base
+  cell moved (the frozen check passed), and on the base's placed database
+  the equivalence check proved it equal to the synthesized patched RTL. The
+  script has not yet run on the signed-off database, so its routing, its
+  extraction and the sign-off of release 1.1 are still to be made;
 - the views' setup, hold and insertion arcs are scalars timed with an ideal
   edge, so a chip timer adds nothing for a slow input edge inside the block;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin
@@ -116,22 +120,6 @@ The macros' power for IR analysis is the requirements' estimate alone,
 because sign-off reads macro Liberty views without the kit's placeholder
 power. `make macro-views` writes these views from the kit's views with
 their timing unchanged (see the Floorplan section of the specification).
-
-## Layout of the repository
-
-| Folder | Content |
-|---|---|
-| `rtl/` | SystemVerilog of the block, one module per file, and the model of the two-port macro |
-| `tb/` | Self-checking top-level testbench with an out-of-order L2 model |
-| `model/` | Python reference model and its tests; Murphi models of the pin-table protocol |
-| `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | OpenROAD-flow-scripts configuration, floorplan generator, power grid, scan, clock tree, routing and ECO scripts |
-| `mk/` | Make rules of the back end, the project's checks and the protocol models |
-| `scripts/` | The project's own checks of targets that `signoff` does not measure |
-| `signoff/` | Sign-off configuration, locked limits and the list of open items |
-| `doc/` | Specification, interface, integration notes, design review, verification, protocol models |
-| `runs/` | Run table and records, layout pictures, sign-off figures |
-| `tests/` | Inputs the project writes (`cases/`) and takes from elsewhere (`fixtures/`) |
 
 ## Tools
 
@@ -148,8 +136,10 @@ sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `bash .ci/run` | What CI runs: bench, coverage and mutants, model tests, four-state simulation, own-check self-tests, and the flow through global placement with `signoff --early` and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow` |
 | `make cts route final eco` | Clock tree, routing, GDS and the three ECO rounds |
-| `make signoff` | Everything above with the hand-off views, the full sign-off run, the project's own checks and the check of the views against the routed database and the interface |
+| `make signoff` | Everything above with the hand-off views, the full sign-off run, the project's own checks and the check of the views against the routed database and the interface, first for the base (`make signoff-base`) and then for release 1.1 (`make eco-signoff`) |
 | `make handoff` | GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC under `build/handoff` |
+| `make eco-front` | Bench, coverage and mutants of release 1.1 on the patched copy in `build/eco/src` |
+| `make eco-clear eco-handoff` | Release 1.1's layout change on the base's signed-off database and its views under `build/handoff_1_1` |
 | `make model` | The protocol models (outside CI) |
 
 Every stage runs on `NUM_CORES=8` threads but the detailed routing of the
@@ -160,6 +150,31 @@ targets after the ECO rounds are made one after the other. An earlier database i
 signoff/texel_cache.toml -D variant=NAME` (`base` before the ECO rounds,
 `eco1`, `eco`) and `make -f mk/own_checks.mk own-checks
 OWN_RESULTS=build/flow/results/asap7/texel_cache/NAME`.
+
+## Build time
+
+`make signoff` from an empty build folder can take longer than one
+eight-hour working session on the build machine (15 cores, 48 GB): the
+clean run of c9c46a8 needed about seven and a half hours to reach the third
+ECO round, because each of the first two ECO rounds routes every signal net
+of the block again. Run 22, on a machine with nothing else running, reached
+the end of the third round in about 4.6 hours of flow time. The flow
+resumes from its build folder after a stop: each stage runs again only when
+the content of its inputs has changed. Wall time by stage:
+
+| Stage | Run 21 | Clean run of c9c46a8 | Run 22 |
+|---|---|---|---|
+| Synthesis through the clock tree | 34 min | about 45 min | 18 min |
+| Routing stage (global and detailed routing, fill and extraction) | detailed routing 66 min | 125 min | 72 min (detailed routing 49) |
+| First ECO round | 105 min of detailed routing | 170 min | 73 min |
+| Second ECO round | stopped | 105 min | 75 min |
+| Third ECO round | not reached | stopped | 37 min |
+| Hand-off views (`make handoff`) | not reached | not reached | not yet run |
+| Sign-off run and own checks (`make signoff-base`) | not reached | not reached | not yet run |
+
+The times differ with what else the machine runs. Run 19, on the machine
+before this one, took 17 minutes for the views and 34 for the sign-off run
+and own checks.
 
 ## Test
 

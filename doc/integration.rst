@@ -10,9 +10,11 @@ to L2 meets the north edge, and the cluster spine brings the clocks, resets,
 register port and scan ports to the south edge.
 
 The figures in these notes are those of run 18 (see Runs, Run 18), made on
-the RTL of the current freeze. Its hand-off views were built from the
-database of the third ECO round, which the sign-off run judged and passed
-(see Sign-off status).
+the RTL of the current freeze, and of run 24, the sign-off of release 1.0.1
+on the same database. The hand-off views were built from the database of
+the third ECO round, which the sign-off run judged and passed (see Sign-off
+status). Release 1.1, an ECO on that database, has views of its own (see
+Release 1.1).
 
 Deliverables
 ------------
@@ -136,18 +138,20 @@ over the limit then allows that load of the sweep.
 The chip may put at most the loads and slews below on the pins of each
 edge. A load is the smallest that an output of the edge allows at that
 corner, and each output's own figure is in its view. A larger load needs a
-buffer outside the block, placed at the pin. No view with these limits has
-yet been built from the signed-off database, so the loads are to be filled
-from the release run, whose check of the views prints them by edge.
+buffer outside the block, placed at the pin. The figures are those that the
+check of the views printed by edge on release 1.0.1's views (run 24). Only
+the north edge's ``l2_req_line`` outputs, whose drivers reach 320 ps of
+slew first, allow less than 30 fF; ``l2_req_line[0]`` sets the figure at
+every corner.
 
-=====  ======================  ======================  ======================  ==========
-Edge   Load at SS (fF)         Load at FF (fF)         Load at TT (fF)         Input slew
-=====  ======================  ======================  ======================  ==========
-West   (from the release run)  (from the release run)  (from the release run)  320 ps
-East   (from the release run)  (from the release run)  (from the release run)  320 ps
-North  (from the release run)  (from the release run)  (from the release run)  320 ps
-South  (from the release run)  (from the release run)  (from the release run)  320 ps
-=====  ======================  ======================  ======================  ==========
+=====  ===============  ===============  ===============  ==========
+Edge   Load at SS (fF)  Load at FF (fF)  Load at TT (fF)  Input slew
+=====  ===============  ===============  ===============  ==========
+West   30.00            30.00            30.00            320 ps
+East   30.00            30.00            30.00            320 ps
+North  21.21            28.77            25.90            320 ps
+South  30.00            30.00            30.00            320 ps
+=====  ===============  ===============  ===============  ==========
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -244,14 +248,14 @@ it clocks in the functional mode.
 Clock        Corner  Earliest (ps)  Insertion delay (ps)    Skew (ps)  Run
 ===========  ======  =============  ======================  =========  =======
 ``clk``      SS      245.9          283.0                   37.1       run 18
-``clk``      TT      pending        pending                 pending    pending
+``clk``      TT      189.7          224.2                   34.5       run 24
 ``clk``      FF      151.5          196.2                   44.8       run 18
-``reg_clk``  SS      pending        pending                 pending    pending
-``reg_clk``  FF      pending        pending                 pending    pending
+``reg_clk``  SS      259.5          265.6                   6.2        run 24
+``reg_clk``  FF      151.5          154.7                   3.2        run 24
 ===========  ======  =============  ======================  =========  =======
 
-The rows marked pending come from the release run of release 1.0.1 on the
-signed-off database, which has not been made yet.
+Run 24 is the sign-off run of release 1.0.1 on release 1.0's database, so
+the rows of run 18 stand unchanged beside it (run 24 gave them again).
 
 The insertion delay is the latest arrival, and the earliest is the insertion
 delay less the skew. The macro clock pins arrive between 254.2 and 279.3 ps

@@ -423,6 +423,30 @@ foreach net [$block getNets] {
         lappend changed_boxes $box
     }
 }
+# A kept net that the router rips up in a repair iteration needs an access
+# point of each of its pins inside the worker that holds the pin. The SI pin
+# of u_tag_lookup.g_bank[2].plru[31][0] (SDFHx1, flipped, at 48.438 18.090
+# um) has an M2 shape from x 48.905 to 49.028 um, which crosses the gcell
+# line at 49.020 um (86 x 570 nm) by 8 nm, and its one via access point at x
+# 48.951 um. In the third iteration, whose worker grid has an edge on that
+# line, the worker east of it held the pin's sliver and the net's other pins
+# but not the access point, and the router stopped with DRT-1231 when a
+# marker next to the new cells made it rip up that net. Its wire is
+# destroyed here, so that it is routed from its guide in the first
+# iteration, whose workers do not cut the pin.
+foreach name {_011604_} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 20 "eco counter clear: no net $name"
+    }
+    if {[lsearch -exact $changed $name] < 0} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend changed $name
+        lappend changed_boxes [pin_box $net]
+    }
+}
 utl::report "eco counter clear: [llength $changed] nets routed again: [join $changed {, }]"
 set reach [expr {10 * $micron}]
 set ruled {}

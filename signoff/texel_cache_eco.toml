@@ -25,7 +25,9 @@ reason = "release 1.1 adds the counter clear to the signed-off database of relea
 # routed database: 27 new cells, no base cell moved, resized or removed,
 # and 67 nets whose pins change with the 9 nets of the clock trunk rule that
 # route with them. The rest of the bound leaves room for the router to move
-# a few neighbours of the new wires.
+# a few neighbours of the new wires. One kept net also routes again, so
+# that the router finds an access point of its pin (see
+# flow/eco_counter_clear.tcl), which the bound leaves room for.
 [[goal]]
 figure = "cells_added"
 max = 27

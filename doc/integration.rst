@@ -449,12 +449,17 @@ Each release is named by the commit of the repository that holds it.
 Release  Commit        Change                                         Signed off by
 =======  ============  =============================================  ==============================
 1.0      305a183       First release                                  runs 18 and 19
-1.0.1    not released  ``max_capacitance`` and ``max_transition`` in  not yet run
+1.0.1    412d47a       ``max_capacitance`` and ``max_transition`` in  run 24
                        the views, clock figures of ``reg_clk`` and
                        of ``clk`` at TT. Same database as 1.0
 1.1      not released  A write clears a statistics counter, as an     not yet run
                        ECO on the database of 1.0.1
 =======  ============  =============================================  ==============================
+
+Release 1.0.1 is signed off on release 1.0's database with its own views:
+``make signoff-base`` and ``signoff run --release`` read SIGNOFF PASS with
+every project check passing, the check of the views at each output's
+``max_capacitance`` among them (run 24).
 
 Release 1.0 is signed off. Its sign-off run (``signoff run --release``, run
 18) passed every check with nothing pending, among them setup, hold in both

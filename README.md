@@ -10,11 +10,12 @@ slow corner (SS, 0.63 V, 100 C), with 20 SRAM macros.
 
 ![routed layout with the placement density, runs 18 and 19](runs/routed.png)
 
-Release 1.0 is signed off. `signoff run signoff/texel_cache.toml --release`
-read SIGNOFF PASS on its database with nothing open or pending (run 18), and
-`make signoff` of a clean checkout in an empty build folder read SIGNOFF
-PASS with every project check passing (run 19, commit dc5d585). The Runs
-document tells how runs 16 to 19 built and reused that database.
+Release 1.0.1 is signed off: the views of release 1.0's database now carry
+their load and slew limits, and `make signoff-base` and `signoff run
+signoff/texel_cache.toml --release` read SIGNOFF PASS on it with every
+project check passing (run 24, commit 412d47a). Release 1.0 was signed off
+by runs 18 and 19; the Runs document tells how runs 16 to 22 built and
+reused that database.
 
 The RTL is frozen at commit f8c601d, with a core of 271.24 x 170.64 um and a
 die of 275.56 x 174.96 um filled to 52.6% at the start with the tap cells.
@@ -28,7 +29,7 @@ layout change is `flow/eco_counter_clear.tcl`.
 | Release | Commit | What changed | Signed off by |
 |---|---|---|---|
 | 1.0 | 305a183 | The first release: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of both modes | run 18 (`--release`), run 19 (`make signoff` of a clean checkout) |
-| 1.0.1 | not released | Liberty views with `max_capacitance` and `max_transition` on their pins, judged at those limits; `reg_clk` insertion delay and skew at SS and FF, and `clk` at TT, in the integration notes. The database is release 1.0's | not yet run |
+| 1.0.1 | 412d47a | Liberty views with `max_capacitance` and `max_transition` on their pins, judged at those limits; `reg_clk` insertion delay and skew at SS and FF, and `clk` at TT, in the integration notes. The database is release 1.0's | run 24 (`make signoff-base` and `--release`) |
 | 1.1 | not released | A write to `SAMPLES`, `LOOKUPS`, `MISSES` or `STALLS` clears that counter, as an ECO on release 1.0.1's database | not yet run |
 
 Commits after 305a183 up to c9c46a8 change only the records, the README and
@@ -36,18 +37,18 @@ the integration notes (the change of 1012c93 was withdrawn by 47ee180).
 
 ## Targets
 
-The figures are release 1.0's, from the sign-off runs of run 18 on the third
-ECO round's database and from the project's own scripts on it, and run 19
-gave each of them again from a clean checkout. The hand-off views are those
-of dc5d585.
+The figures are release 1.0.1's, on release 1.0's database (the third ECO
+round's): the sign-off runs and own scripts of run 18 gave them, run 19
+gave each again from a clean checkout, and run 24 gave each again with
+release 1.0.1's views (commit 412d47a), which it also judged.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +25.2 ps | run 18, 60e94f6 |
 | Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | functional +22.7 ps at SS, +9.2 ps at TT, +2.4 ps at FF; scan shift +5.2 ps at SS, +6.4 ps at TT, +2.4 ps at FF | run 18, 60e94f6 |
 | Port budgets (400 / 450 / 550 ps, 45% of `reg_clk`) | from the mean clock arrival | sdc, clocks, constrained and exceptions pass | run 18, 60e94f6 |
-| Clock insertion delay | <= 350 ps | 283.0 ps at SS, 196.2 ps at FF (own script) | run 18, 60e94f6 |
-| Clock skew, flops and 24 macro clock pins | <= 80 ps | 37.1 ps at SS, 44.8 ps at FF (own script) | run 18, 60e94f6 |
+| Clock insertion delay | <= 350 ps | `clk` 283.0 ps at SS, 224.2 ps at TT, 196.2 ps at FF; `reg_clk` 265.6 ps at SS, 154.7 ps at FF (own script) | runs 18 and 24 |
+| Clock skew, flops and 24 macro clock pins | <= 80 ps | `clk` 37.1 ps at SS, 34.5 ps at TT, 44.8 ps at FF; `reg_clk` 6.2 ps at SS, 3.2 ps at FF (own script) | runs 18 and 24 |
 | Hold buffers | < 10% of cell area | 3.91% | run 18, 60e94f6 |
 | SLVT cells | <= 25% | 11.21% | run 18, 60e94f6 |
 | Static IR drop | <= 3% per rail | 1.71% on VDD, 1.58% on VSS, with the stated macro powers | run 18, 60e94f6 |
@@ -66,7 +67,7 @@ of dc5d585.
 | Scan | 16 chains within 10 flops | 16 chains of 908 or 909 flops; the shift simulation passes on the routed netlist | run 18, 60e94f6 |
 | Combinational input-to-output paths | none | none in the routed netlist | run 18, 60e94f6 |
 | Four-state simulation | no unknown control output after reset | none at 155 edges after reset | run 18, 60e94f6 |
-| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing, the outputs at loads of 1, 5, 15 and 30 fF (own script, release 1.0's views, which state no load or slew limit) | runs 18 and 19, dc5d585 |
+| Hand-off views | match the block | LEF pins, edges, layers and outline as the interface; every setup, hold and clock-to-output arc at SS, TT and FF within 1 ps of the block's own timing, the outputs at loads of 1, 5 and 15 fF and at each output's own `max_capacitance` (worst +0.91 ps at FF); every output's slew within its `max_transition` of 320 ps there (own script) | run 24, 412d47a |
 | Workload power | none stated | 65.9 mW at TT | run 18, 60e94f6 |
 
 The runs and their records are in the Runs document and the table of
@@ -75,6 +76,10 @@ sign-off figures are in `runs/signoff.csv` (recorded by run 18), and
 `signoff/pending` is empty.
 
 ## Closed and open
+
+Closed (release 1.0.1): the views' `max_capacitance` and `max_transition`,
+judged at those limits, and the clock figures of `reg_clk` and of `clk` at
+TT (run 24).
 
 Closed (release 1.0): the specification and interface, the review tables,
 the reference model, the protocol models, the full RTL with the request
@@ -91,14 +96,6 @@ design to the floorplan and scan targets and runs `signoff --early` on it.
 
 Open:
 
-- release 1.0.1: `flow/handoff.tcl` now gives every output a
-  `max_capacitance` (its pin capacitance plus at most 30 fF, less where the
-  block's slew reaches 320 ps first) and every signal pin a
-  `max_transition` of 320 ps, and the check of the views judges each output
-  at 1, 5 and 15 fF and at its own `max_capacitance`. This has run on the
-  reduced views of the self-test only. The views of the release database,
-  their check, the clock figures of `reg_clk` at SS and FF and of `clk` at
-  TT, and the sign-off run of the release are still to be made;
 - release 1.1: the interface, the review, the patch and its bench are done,
   and the bench, coverage and mutants pass on the patched copy. The layout
   script has placed its 27 cells on the base's routed database with no base
@@ -169,8 +166,8 @@ the content of its inputs has changed. Wall time by stage:
 | First ECO round | 105 min of detailed routing | 170 min | 73 min |
 | Second ECO round | stopped | 105 min | 75 min |
 | Third ECO round | not reached | stopped | 37 min |
-| Hand-off views (`make handoff`) | not reached | not reached | not yet run |
-| Sign-off run and own checks (`make signoff-base`) | not reached | not reached | not yet run |
+| Hand-off views (`make handoff`) | not reached | not reached | 21 min (run 24, in run 22's build folder) |
+| Sign-off run and own checks (`make signoff-base`) | not reached | not reached | 50 min (run 24, in run 22's build folder) |
 
 The times differ with what else the machine runs. Run 19, on the machine
 before this one, took 17 minutes for the views and 34 for the sign-off run

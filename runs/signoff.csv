@@ -18,3 +18,22 @@ texel_cache,setup_slack_ns,0.025242
 texel_cache,synth_cells,79163
 texel_cache,timed_endpoints,64782
 texel_cache,wire_length_um,849672
+texel_cache_eco,bench_hit_latency_cycles,15
+texel_cache_eco,bench_short_texels_per_cycle,16
+texel_cache_eco,bench_single_samples_per_cycle,1
+texel_cache_eco,bench_texels_per_cycle,16
+texel_cache_eco,bench_workload_end_ns,1306
+texel_cache_eco,bench_workload_start_ns,769
+texel_cache_eco,cell_area_um2,13241.2
+texel_cache_eco,core_area_um2,46284.7
+texel_cache_eco,die_area_um2,48212.3
+texel_cache_eco,excepted_endpoints,234
+texel_cache_eco,exceptions,12
+texel_cache_eco,hold_slack_ns,0.002439
+texel_cache_eco,max_delays_ns,1
+texel_cache_eco,period_ns,1
+texel_cache_eco,power_mw,65.8943
+texel_cache_eco,setup_slack_ns,0.025242
+texel_cache_eco,synth_cells,79300
+texel_cache_eco,timed_endpoints,64782
+texel_cache_eco,wire_length_um,850087

@@ -30,7 +30,7 @@ layout change is `flow/eco_counter_clear.tcl`.
 |---|---|---|---|
 | 1.0 | 305a183 | The first release: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of both modes | run 18 (`--release`), run 19 (`make signoff` of a clean checkout) |
 | 1.0.1 | 412d47a | Liberty views with `max_capacitance` and `max_transition` on their pins, judged at those limits; `reg_clk` insertion delay and skew at SS and FF, and `clk` at TT, in the integration notes. The database is release 1.0's | run 24 (`make signoff-base` and `--release`) |
-| 1.1 | not released | A write to `SAMPLES`, `LOOKUPS`, `MISSES` or `STALLS` clears that counter, as an ECO on release 1.0.1's database | not yet run |
+| 1.1 | 0e74750 | A write to `SAMPLES`, `LOOKUPS`, `MISSES` or `STALLS` clears that counter, as an ECO on release 1.0.1's database (27 cells added, none moved or removed, 71 nets rerouted; LEF equal to 1.0.1's) | run 25 (`make eco-clear eco-handoff eco-signoff`, SIGNOFF PASS; figures of release 1.1 are in the Runs document, Run 25) |
 
 Commits after 305a183 up to c9c46a8 change only the records, the README and
 the integration notes (the change of 1012c93 was withdrawn by 47ee180).
@@ -96,13 +96,10 @@ design to the floorplan and scan targets and runs `signoff --early` on it.
 
 Open:
 
-- release 1.1: the interface, the review, the patch and its bench are done,
-  and the bench, coverage and mutants pass on the patched copy. The layout
-  script has placed its 27 cells on the base's routed database with no base
-  cell moved (the frozen check passed), and on the base's placed database
-  the equivalence check proved it equal to the synthesized patched RTL. The
-  script has not yet run on the signed-off database, so its routing, its
-  extraction and the sign-off of release 1.1 are still to be made;
+- release 1.1: the ECO, its views and its sign-off passed (run 25), each made
+  by its own target in run 22's build folder; one `make signoff` of both
+  releases in a row has not been run since, so it is not yet shown that a
+  single `make signoff` reads SIGNOFF PASS for both;
 - the views' setup, hold and insertion arcs are scalars timed with an ideal
   edge, so a chip timer adds nothing for a slow input edge inside the block;
 - the cell count, about 79,000 against the estimate of 50,000, with the pin

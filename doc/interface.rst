@@ -225,8 +225,8 @@ Address  Name         Type  Reset       Content
                                         (reads 0), [17] samples in flight
 0x000C   ``SAMPLES``  WC    0           Samples accepted, wraps
 0x0010   ``LOOKUPS``  WC    0           Line lookups, wraps
-0x0014   ``MISSES``   RC    0           Line misses (lines requested from L2), wraps
-0x0018   ``STALLS``   RC    0           Cycles in which the walk stalled, wraps
+0x0014   ``MISSES``   WC    0           Line misses (lines requested from L2), wraps
+0x0018   ``STALLS``   WC    0           Cycles in which the walk stalled, wraps
 =======  ===========  ====  ==========  ============================================
 
 The registers live in the core domain, so a core reset returns them to their

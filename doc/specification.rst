@@ -474,4 +474,11 @@ is performed. On the placed database of the base this moves 132 reset pins
 to the new nets and adds 27 cells. No cell of the base moves. The new cells
 are legalized on free sites near their pins, the fill cells give way and are
 placed again after routing, and only the nets whose pins changed are routed
-again, with the nets of the clock trunk rule.
+again, with the nets of the clock trunk rule. One kept net, ``_011604_``, is
+routed again from its global route as well: in the first detailed routing
+of the change, the router found no access point for the scan input of the
+flop that it drives, whose pin shape crosses the line between two routing
+cells, and stopped (DRT-1231; see Runs, Run 25). No other wire is destroyed.
+The script routes 77 nets (68 changed or kept for access, and the 9 nets of
+the trunk rule); the sign-off run counts 71 nets whose routing differs from
+the base's, within the ECO's goal of 100.

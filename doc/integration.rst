@@ -440,6 +440,51 @@ even length returns it unchanged. The port buffers do not invert. The test
 patterns take each chain's length and order from the delivered netlist, as
 the Scan shift simulation section of the verification chapter does.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one function: a write of any value to ``SAMPLES``,
+``LOOKUPS``, ``MISSES`` or ``STALLS`` clears that counter and leaves the
+other three counting. The Register port section of the interface states
+from which access a cleared counter reads 0, that an event of the counter at
+the edge of its clear is dropped, and the reset rules around a clear. A
+write to ``ID``, ``STATUS`` or an unused address still has no effect. No
+port, timing budget or clock changes.
+
+The release is an ECO on release 1.0.1's database: 27 cells are added on
+free sites, no cell is moved, removed or resized, and 71 nets are routed
+again (see the Release 1.1 section of the specification). ``make
+eco-handoff`` writes its views under ``build/handoff_1_1``, with the files
+and names of the Deliverables table. Against release 1.0.1's views (run 25):
+
+- the LEF is equal byte for byte, so the outline, pins, layers and
+  obstructions are unchanged, and a chip placed with release 1.0.1 takes
+  release 1.1 without a change to its floorplan;
+- every arc of the Liberty views lies within 0.51 ps of release 1.0.1's (the
+  largest is at ``reg_req`` at SS), and every pin's ``max_capacitance`` and
+  ``max_transition`` is the same, so the tables under Limits at the pins
+  hold for both releases;
+- the check of the views passes on the ECO's database at the same loads as
+  for release 1.0.1;
+- the clock figures of the own script are, for ``clk``, 283.1 ps of
+  insertion and 37.1 ps of skew at SS, 224.3 and 34.3 ps at TT and 196.2 and
+  44.6 ps at FF, and for ``reg_clk`` 266.1 and 6.3 ps at SS and 154.9 and
+  3.3 ps at FF.
+
+The sign-off figures of release 1.1 (run 25), beside release 1.0.1's:
+
+===============  ===================  ===================
+Figure           Release 1.0.1        Release 1.1
+===============  ===================  ===================
+Setup SS/TT/FF   +25.2/+158.7/+202.2  +25.2/+159.6/+201.0
+Hold func        +22.7/+9.2/+2.4      +22.7/+9.2/+2.4
+Hold shift       +5.2/+6.4/+2.4       +5.0/+6.4/+2.4
+Worst slew       277.6/273.8/281.1    277.6/273.8/281.1
+===============  ===================  ===================
+
+Times in ps at SS/TT/FF. The scan chains keep their order and length, since
+the ECO adds no flop.
+
 Sign-off status
 ---------------
 
@@ -452,9 +497,17 @@ Release  Commit        Change                                         Signed off
 1.0.1    412d47a       ``max_capacitance`` and ``max_transition`` in  run 24
                        the views, clock figures of ``reg_clk`` and
                        of ``clk`` at TT. Same database as 1.0
-1.1      not released  A write clears a statistics counter, as an     not yet run
+1.1      0e74750       A write clears a statistics counter, as an     runs 25 and 26
                        ECO on the database of 1.0.1
 =======  ============  =============================================  ==============================
+
+Release 1.1 is signed off on its own database and views: ``make
+eco-signoff`` read SIGNOFF PASS with its own configuration, whose frozen
+check found no change to the ports, pins, pin order, outline, clock tree or
+placement of release 1.0.1, and whose goals bound the cells added, removed,
+resized and moved and the nets routed again, with every project check
+passing (run 25). ``make signoff`` then signed off both releases in one run
+(run 26).
 
 Release 1.0.1 is signed off on release 1.0's database with its own views:
 ``make signoff-base`` and ``signoff run --release`` read SIGNOFF PASS with
@@ -473,3 +526,9 @@ SIGNOFF PASS with every project check passing.
 No timing of the chip was run, and no flat timing of the block's netlist at
 the top. The timing models are compared with the block's own timing by the
 check under Timing views.
+
+Hold inside the block is judged with 10 ps of clock uncertainty, and its
+worst functional slack at FF is +2.4 ps beyond that (run 18; the same in
+run 25). The block's clock pins are driven ideally in its own timing, with
+no input slew set, so how far the chip's slew and on-chip variation at
+``clk`` move the block's internal hold slack is not measured.

@@ -497,7 +497,7 @@ Release  Commit        Change                                         Signed off
 1.0.1    412d47a       ``max_capacitance`` and ``max_transition`` in  run 24
                        the views, clock figures of ``reg_clk`` and
                        of ``clk`` at TT. Same database as 1.0
-1.1      0e74750       A write clears a statistics counter, as an     runs 25 and 26
+1.1      e43bbed       A write clears a statistics counter, as an     runs 25 to 27
                        ECO on the database of 1.0.1
 =======  ============  =============================================  ==============================
 
@@ -507,7 +507,8 @@ check found no change to the ports, pins, pin order, outline, clock tree or
 placement of release 1.0.1, and whose goals bound the cells added, removed,
 resized and moved and the nets routed again, with every project check
 passing (run 25). ``make signoff`` then signed off both releases in one run
-(run 26).
+(run 26), and ``signoff run signoff/texel_cache_eco.toml --release`` read
+SIGNOFF PASS at e43bbed with nothing open or pending (run 27).
 
 Release 1.0.1 is signed off on release 1.0's database with its own views:
 ``make signoff-base`` and ``signoff run --release`` read SIGNOFF PASS with

@@ -14,7 +14,8 @@ Releases 1.0.1 and 1.1 are signed off. One `make signoff` (run 26, at
 c1e6eb4, resumed from the build folder of a clean checkout) read SIGNOFF
 PASS for the base (`texel_cache`, the database of releases 1.0 and 1.0.1)
 and for the ECO of release 1.1 (`texel_cache_eco`), with every project
-check passing on each. Release 1.1 is commit 0e74750 (run 25), release
+check passing on each, and `signoff run --release` of release 1.1 read
+SIGNOFF PASS at e43bbed (run 27). Release 1.1 is commit e43bbed, release
 1.0.1 commit 412d47a (run 24), release 1.0 commit 305a183 (runs 18 and
 19); the Runs document tells how runs 16 to 22 built and reused the base's
 database.
@@ -32,7 +33,11 @@ layout change is `flow/eco_counter_clear.tcl`.
 |---|---|---|---|
 | 1.0 | 305a183 | The first release: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of both modes | run 18 (`--release`), run 19 (`make signoff` of a clean checkout) |
 | 1.0.1 | 412d47a | Liberty views with `max_capacitance` and `max_transition` on their pins, judged at those limits; `reg_clk` insertion delay and skew at SS and FF, and `clk` at TT, in the integration notes. The database is release 1.0's | run 24 (`make signoff-base` and `--release`) |
-| 1.1 | 0e74750 | A write to `SAMPLES`, `LOOKUPS`, `MISSES` or `STALLS` clears that counter, as an ECO on release 1.0.1's database (27 cells added, none moved or removed, 71 nets rerouted; LEF equal to 1.0.1's) | run 25 (`make eco-clear eco-handoff eco-signoff`), run 26 (`make signoff` of both releases); SIGNOFF PASS |
+| 1.1 | e43bbed | A write to `SAMPLES`, `LOOKUPS`, `MISSES` or `STALLS` clears that counter, as an ECO on release 1.0.1's database (27 cells added, none moved or removed, 71 nets rerouted; LEF equal to 1.0.1's) | run 25 (`make eco-clear eco-handoff eco-signoff`), run 26 (`make signoff` of both releases), run 27 (`--release`); SIGNOFF PASS |
+
+Release 1.1 was first named 0e74750; e43bbed has the same design files,
+views and sign-off configuration, and adds release 1.1's integration notes
+and corrects the types of two counters in the interface's register table.
 
 Commits after 305a183 up to c9c46a8 change only the records, the README and
 the integration notes (the change of 1012c93 was withdrawn by 47ee180).

@@ -94,6 +94,9 @@ include mk/backend.mk
 # release 1.1, an ECO on the signed-off database
 include mk/eco.mk
 
+# release 1.2, leakage recovery on release 1.1's database
+include mk/leakage.mk
+
 # the project's own checks and the protocol models
 include mk/own_checks.mk
 include mk/model.mk

@@ -482,3 +482,150 @@ cells, and stopped (DRT-1231; see Runs, Run 25). No other wire is destroyed.
 The script routes 77 nets (68 changed or kept for access, and the 9 nets of
 the trunk rule); the sign-off run counts 71 nets whose routing differs from
 the base's, within the ECO's goal of 100.
+
+Release 1.2: leakage recovery
+-----------------------------
+
+The die carries 96 copies of the block, so its leakage at the hot corner
+counts 96 times. Release 1.2 gives cells off the critical paths a higher
+threshold voltage on release 1.1's signed-off database. The kit draws the
+SLVT, LVT and RVT flavours of a cell with the same size and pin shapes and
+only other threshold layers, so a cell takes another flavour where it
+stands: no cell is added, removed or moved, and no wire or via changes.
+The logic is release 1.1's.
+
+Measure
+~~~~~~~
+
+``scripts/leakage.py`` sums the leakage of the standard cells of a netlist
+at one corner from the kit's Liberty: each cell's leakage is the mean of its
+state-dependent values, every input state taken as equally likely. It gives
+the figures by flavour and by unit (the unit of the nearest register that a
+cell feeds) and, given the netlist before, counts the exchanged cells and
+fails on any other change. Macros, taps and fill are left out. On release
+1.1's netlist at SS (100 C) it reads 0.955 mW:
+
+=====================================  ========  ============
+Cells                                  Count     Leakage (mW)
+=====================================  ========  ============
+clock network, SLVT                    2,665     0.382
+registers, LVT                         14,551    0.184
+other cells, SLVT                      7,398     0.262
+other cells, LVT                       8,490     0.071
+other cells, RVT                       56,654    0.057
+=====================================  ========  ============
+
+The target is at least a third less at SS, 0.637 mW or less. The sign-off
+run's ``leakage_power_mw`` is the leakage of the whole netlist at TT, the
+power check's corner.
+
+Candidates
+~~~~~~~~~~
+
+``flow/eco_leakage.tcl`` finds its candidates by query on the database:
+every cell whose master has the suffix of the SLVT or LVT flavour and a
+twin of a higher flavour. It leaves out:
+
+- the clock network, found by walking from each clock port through every
+  cell but registers and macros: the tree's buffers and inverters, the
+  clock gates, the test clock multiplexer and the BUFx2 delay cells ahead of
+  the leaf buffers (2,665 cells). The insertion delay and skew rest on
+  their SLVT flavour (see Clock tree);
+- macros, tap cells and fill, and any cell marked dont_touch.
+
+Registers are the tree's sinks, not its cells, and are candidates. Their
+flavour changes their clock pin's capacitance (0.462 fF for LVT and
+0.448 fF for RVT SDFHx1 at SS), which moves a leaf's arrival by a fraction
+of a picosecond. Without them the target cannot be met: with every other
+candidate RVT, the leakage at SS falls by 33.1% at most (0.316 mW of
+0.955 mW, own script). In the kit's Liberty a higher flavour of a cell has
+less input capacitance than a lower one, so an exchange does not slow the
+cell's drivers.
+
+Order and judgement
+~~~~~~~~~~~~~~~~~~~
+
+A session loads the slow, typical and fast corners with the extracted
+parasitics of release 1.1 (its SPEF read for each corner) and the
+functional constraints, read again once the parasitics are in, as sign-off
+reads them. The exchanges are made in rounds:
+
+1. Towards RVT, in six rounds. A round takes every candidate that is not yet
+   RVT and whose worst setup slack through any of its pins is at least the
+   round's margin above the floor: 150, 60, 25, 10, 4 and 0 ps. Cells far
+   from the critical paths go first, so that the slack of a shared path
+   goes to the cells that are tried while it lasts.
+2. Towards LVT, for the SLVT cells still SLVT, in three rounds at margins
+   of 25, 8 and 0 ps.
+
+After each round the timer updates incrementally, and the round's
+exchanges on any path that misses a floor are taken back in halves: on each
+such path, the half of the round's exchanges with the smaller estimated
+saving (the cell's area times the difference of its flavours' leakage per
+area, taken from BUFx2 at SS: RVT 1.5, LVT 11, SLVT 71 nW) goes back, at
+least one, and the paths are timed again until none misses. An exchange
+whose output net has a pin over 288 ps of slew (90% of the kit's 320 ps) is
+taken back at once. A path can also miss with no exchange of the round on
+it: a higher flavour has less input capacitance, so a cell beside the path
+can speed up its driver, and a register on the clock net of one of the
+path's registers moves their clock arrival. Such a path has the round's
+exchanges among its side loads and on those clock nets taken back, and
+failing those, every register of the round, since the port budgets refer to
+one register's clock arrival.
+
+The floors are:
+
+- setup at SS: 11 ps, the 10 ps that the release keeps (the chip's clock
+  slew and the views' scalar arcs are not measured; see the integration
+  notes) and 1 ps between the session's timer and sign-off's. No path of
+  release 1.1 is below it (+25.2 ps functional, +931.6 ps in scan shift), so
+  the rule that a path below 10 ps is not made slower binds nothing;
+- hold at each corner: the lower of its worst slack before the change and
+  5 ps, so that the worst hold slack at each corner is not made worse;
+- no rise in the count of pins over the Liberty's slew or capacitance
+  limits.
+
+A second session loads the scan shift constraints, applies the exchanges,
+judges shift by the same floors (taken from release 1.1 in that mode) and
+takes back what misses there. A third session judges the functional mode
+again with the final exchanges and fails on any miss, then writes the
+database. The stock final report extracts it again and writes the GDS; the
+sign-off run judges the new extraction.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The trial on a copy of release 1.1's database (the leakage stage of the
+flow, run 28) exchanged 27,438 of 30,080 candidates and took back none in
+scan shift:
+
+======================================  ==================  ==================
+Figure                                  Release 1.1         Trial
+======================================  ==================  ==================
+Cells SLVT / LVT / RVT                  10,063 / 23,041 /   see Runs, Run 28
+                                        56,654
+Standard-cell leakage at SS (own)       0.955 mW            0.538 mW (-43.7%)
+Standard-cell leakage at TT (own)       0.137 mW            0.079 mW (-42.7%)
+Sign-off leakage at TT, expected        0.260 mW            0.117 mW
+Setup at SS, functional                 +25.2 ps            +11.0 ps
+Hold functional SS / TT / FF            +22.7 / +9.2 /      +25.9 / +12.1 /
+                                        +2.4 ps             +4.9 ps
+Setup at SS, scan shift                 +931.6 ps           +915.0 ps
+Hold scan shift SS / TT / FF            +5.0 / +6.4 /       +18.3 / +10.4 /
+                                        +5.0 ps             +5.2 ps
+======================================  ==================  ==================
+
+Timing of the session (the flow's extraction of release 1.1 and the
+constraints read as sign-off reads them). The expected sign-off leakage
+scales each instance's leakage in release 1.1's sign-off run by the ratio
+of its new flavour's Liberty leakage to its old one's. The sign-off
+configuration of the release (``signoff/texel_cache_leakage.toml``) takes
+its goals from these figures: no cell added, removed or moved, no net
+routed again, at most 27,438 cells resized and at most 0.125 mW of
+leakage at TT.
+
+Most of the exchanges go to RVT: the setup margin of most cells exceeds
+what an exchange costs, and the worst functional path of release 1.1
+(+25.2 ps) left room above the 11 ps floor for the cells near it. The hold
+slack rises at every corner, since the data paths are slower and only the
+clock network keeps its flavour.

@@ -76,9 +76,11 @@ eco-signoff: $(CLEAR_RESULTS)/6_final.gds $(MACRO_VIEWS) $(CLEAR_HANDOFF)/texel_
 		OWN_LEF_ECO=$(CLEAR_HANDOFF)/texel_cache.lef || status=1; \
 	exit $$status
 
-# every release from one make: the base first, then the ECO on its database
+# every release from one make: the base first, then each ECO on the
+# database before it
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory leakage-signoff || status=1; \
 	exit $$status

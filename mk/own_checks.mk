@@ -40,9 +40,14 @@ OWN_ABSTRACT_TIMING_TYPICAL ?= $(OWN_ABSTRACT_TIMING)/timing_typical$(OWN_ABSTRA
 
 OWN_CASES = tests/cases/own_checks
 
+# leakage of the standard cells against the netlist before a threshold
+# exchange; the target is a third less at SS
+OWN_LEAKAGE_BEFORE ?= build/flow/results/asap7/texel_cache/counter_clear/6_final.v
+OWN_LEAKAGE_AT_MOST ?= 0.6667
+
 .PHONY: own-checks own-checks-selftest own-clock-tree-slow own-clock-tree-fast own-clock-tree-typical \
 	own-clock-tree-register own-lef-equal \
-	own-cell-mix own-feedthrough own-xprop own-scan-shift own-abstract own-abstract-compare
+	own-cell-mix own-feedthrough own-xprop own-scan-shift own-abstract own-abstract-compare own-leakage
 
 # every check runs even after one has failed
 own-checks:
@@ -76,6 +81,15 @@ own-clock-tree-register:
 			CLOCK_NAME=$(OWN_REGISTER_CLOCK) CLOCK_MACRO_PINS=0 \
 			$(OWN_OPENROAD) scripts/clock_tree_report.tcl || exit 1; \
 	done
+
+# leakage by flavour and unit at SS and TT, before and after
+own-leakage:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/leakage.py $(OWN_NETLIST) --corner TT --before $(OWN_LEAKAGE_BEFORE) \
+		--json $(OWN_DIR)/leakage_TT.json > $(OWN_DIR)/leakage_TT.txt || { cat $(OWN_DIR)/leakage_TT.txt; exit 1; }
+	python3 scripts/leakage.py $(OWN_NETLIST) --corner SS --before $(OWN_LEAKAGE_BEFORE) \
+		--at-most $(OWN_LEAKAGE_AT_MOST) --json $(OWN_DIR)/leakage_SS.json > $(OWN_DIR)/leakage_SS.txt; \
+		status=$$?; tail -n 4 $(OWN_DIR)/leakage_SS.txt; exit $$status
 
 # cell mix and utilization
 own-cell-mix:
@@ -235,6 +249,12 @@ own-checks-selftest:
 	$(call expect_failure,latency_mismatch,own-clock-tree-slow OWN_ODB=$(OWN_CASES)/clock_skew.def \
 		OWN_SPEF=$(OWN_CASES)/clock_skew.spef OWN_SDC=$(OWN_CASES)/clock_skew.sdc OWN_MACRO_PINS=1 \
 		OWN_SPEC=$(OWN_CASES)/latency_mismatch.rst,states 20 ps of internal clock latency)
+	$(call expect_failure,leakage_function,own-leakage OWN_NETLIST=$(OWN_CASES)/leakage_function.v \
+		OWN_LEAKAGE_BEFORE=$(OWN_CASES)/leakage_before.v OWN_DIR=$(OWN_DIR)/selftest,not a threshold exchange)
+	$(call expect_failure,leakage_unread,own-leakage OWN_NETLIST=$(OWN_CASES)/leakage_unread.v \
+		OWN_LEAKAGE_BEFORE=$(OWN_CASES)/leakage_before.v OWN_DIR=$(OWN_DIR)/selftest,unread line: specify)
+	$(call expect_failure,leakage_target,own-leakage OWN_NETLIST=$(OWN_CASES)/leakage_after.v \
+		OWN_LEAKAGE_BEFORE=$(OWN_CASES)/leakage_before.v OWN_DIR=$(OWN_DIR)/selftest OWN_LEAKAGE_AT_MOST=0.05,more than 0.05)
 	$(call expect_failure,hold_buffers,own-cell-mix OWN_ODB=$(OWN_CASES)/cell_mix.def,FAIL hold_buffer_area)
 	$(call expect_failure,slvt_cells,own-cell-mix OWN_ODB=$(OWN_CASES)/cell_mix.def,FAIL slvt_cells)
 	$(call expect_failure,feedthrough,own-feedthrough OWN_NETLIST=$(OWN_CASES)/feedthrough.v \

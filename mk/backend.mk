@@ -167,8 +167,12 @@ define handoff_views
 	test -s $(3)/macro_clock_arrivals.rst
 endef
 
-$(HANDOFF)/texel_cache.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl constraints/func.sdc \
-		constraints/shift.sdc
+# the views are written again when the content of their scripts or
+# constraints changes, not their dates
+$(STAMPS)/handoff.sha: FORCE
+	$(call backend_stamp,flow/handoff.tcl flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc)
+
+$(HANDOFF)/texel_cache.lef: $(ECO_RESULTS)/6_final.gds $(STAMPS)/handoff.sha
 	$(call handoff_views,$(ECO_RESULTS),$(ECO),$(HANDOFF))
 
 # layout picture of the routed design

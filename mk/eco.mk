@@ -59,8 +59,7 @@ $(CLEAR_RESULTS)/6_final.gds: $(STAMPS)/clear.sha $(ECO_RESULTS)/6_final.gds $(C
 # hand-off views of release 1.1, whose LEF must equal release 1.0.1's
 eco-handoff: $(CLEAR_HANDOFF)/texel_cache.lef
 
-$(CLEAR_HANDOFF)/texel_cache.lef: $(CLEAR_RESULTS)/6_final.gds $(HANDOFF)/texel_cache.lef flow/handoff.tcl \
-		flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
+$(CLEAR_HANDOFF)/texel_cache.lef: $(CLEAR_RESULTS)/6_final.gds $(HANDOFF)/texel_cache.lef $(STAMPS)/handoff.sha
 	$(call handoff_views,$(CLEAR_RESULTS),$(CLEAR),$(CLEAR_HANDOFF))
 
 # sign-off of release 1.1 and the project's own checks on it

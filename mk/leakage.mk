@@ -35,8 +35,7 @@ $(LEAK_RESULTS)/6_final.gds: $(STAMPS)/leakage.sha $(CLEAR_RESULTS)/6_final.gds
 # hand-off views of release 1.2, whose LEF must equal release 1.1's
 leakage-handoff: $(LEAK_HANDOFF)/texel_cache.lef
 
-$(LEAK_HANDOFF)/texel_cache.lef: $(LEAK_RESULTS)/6_final.gds $(CLEAR_HANDOFF)/texel_cache.lef flow/handoff.tcl \
-		flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
+$(LEAK_HANDOFF)/texel_cache.lef: $(LEAK_RESULTS)/6_final.gds $(CLEAR_HANDOFF)/texel_cache.lef $(STAMPS)/handoff.sha
 	$(call handoff_views,$(LEAK_RESULTS),$(LEAK),$(LEAK_HANDOFF))
 
 # sign-off of release 1.2 and the project's own checks on it

@@ -485,6 +485,73 @@ Worst slew       277.6/273.8/281.1    277.6/273.8/281.1
 Times in ps at SS/TT/FF. The scan chains keep their order and length, since
 the ECO adds no flop.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the block's leakage and changes nothing else that the
+chip sees but the timing and load limits in its Liberty views. No port,
+function, clock, constraint or layout shape changes. On release 1.1's
+database, 27,438 cells outside the clock network take a higher threshold
+flavour of the same cell (21,020 LVT to RVT, 13,604 of them registers;
+5,946 SLVT to RVT; 472 SLVT to LVT), drawn with the same size and pins, so
+no cell moves and no wire or via changes (see the section Release 1.2:
+leakage recovery of the specification). The clock network keeps its SLVT
+cells.
+
+``make leakage-handoff`` writes the views under ``build/handoff_1_2``, with
+the files and names of the Deliverables table. Against release 1.1's views
+(run 29):
+
+- the LEF is equal byte for byte (own check), and the GDS places the other
+  flavours' cells where release 1.1's stood, with no wire or via changed
+  (the sign-off run's frozen check);
+- the Liberty arcs move with the cells' flavours, and the check of the
+  views judges them against the block as before;
+- the outputs whose drivers became RVT allow less load before their slew
+  reaches 320 ps: at SS, 27 outputs allow less than 30 fF (2 in release
+  1.1), and the figures by edge fall as below. A chip that puts more than
+  these loads on release 1.2's pins needs a buffer at them;
+- the clock figures of the own script move by 0.2 ps at most, since the
+  registers' clock pins lose a little capacitance: for ``clk``, 282.9 ps of
+  insertion and 37.0 ps of skew at SS, 224.1 and 34.2 ps at TT, 196.1 and
+  44.5 ps at FF; for ``reg_clk``, 266.0 and 6.2 ps at SS and 154.9 and
+  3.2 ps at FF.
+
+=====  ===============  ===============  ===============  ==========
+Edge   Load at SS (fF)  Load at FF (fF)  Load at TT (fF)  Input slew
+=====  ===============  ===============  ===============  ==========
+West   30.00 (30.00)    30.00 (30.00)    30.00 (30.00)    320 ps
+East   27.98 (30.00)    30.00 (30.00)    30.00 (30.00)    320 ps
+North  18.06 (21.21)    27.76 (28.77)    24.17 (25.90)    320 ps
+South  26.30 (30.00)    30.00 (30.00)    30.00 (30.00)    320 ps
+=====  ===============  ===============  ===============  ==========
+
+Release 1.1's figures in brackets (the table under Limits at the pins).
+The check of the views printed these by edge on release 1.2's views (run
+29), where every arc lies within 1 ps of the block's own timing (worst
++0.93 ps).
+
+The sign-off figures of release 1.2 (run 29), beside release 1.1's:
+
+=====================  ===================  ===================
+Figure                 Release 1.1          Release 1.2
+=====================  ===================  ===================
+Setup SS/TT/FF         +25.2/+159.6/+201.0  +10.3/+120.8/+178.8
+Hold func              +22.7/+9.2/+2.4      +25.9/+12.0/+4.9
+Hold shift             +5.0/+6.4/+2.4       +16.0/+9.3/+4.9
+Worst slew at SS       277.6                287.9
+Leakage at TT (mW)     0.260                0.117
+Workload power (mW)    65.9                 65.1
+=====================  ===================  ===================
+
+Times in ps at SS/TT/FF. The release keeps at least +10 ps of setup slack
+at SS, beyond the limit of 0, because the chip's clock slew and the views'
+scalar arcs are not measured (see Sign-off status). Hold slack rises at
+every corner, since the data paths are slower and the clock network is
+unchanged. The standard cells' leakage at SS and 100 C falls from 0.955 to
+0.538 mW (own script, every input state equally likely), so the 96 copies
+of the die leak about 40 mW less at the hot corner.
+
 Sign-off status
 ---------------
 
@@ -499,7 +566,19 @@ Release  Commit        Change                                         Signed off
                        of ``clk`` at TT. Same database as 1.0
 1.1      e43bbed       A write clears a statistics counter, as an     runs 25 to 27
                        ECO on the database of 1.0.1
+1.2      see below     Leakage recovery: cells take a higher          runs 28 to 30
+                       threshold flavour on the database of 1.1
 =======  ============  =============================================  ==============================
+
+Release 1.2 is signed off on its own database and views: ``make
+leakage-signoff`` read SIGNOFF PASS with its own configuration, whose
+frozen check found no change to the ports, pins, pin order, outline, clock
+tree, placement, logic or any wire or via of release 1.1, and whose goals
+bound the cells added, removed, moved and resized, the nets routed again
+and the leakage, with every project check passing (run 29). The
+release is named by the commit at which ``signoff run
+signoff/texel_cache_leakage.toml --release`` reads SIGNOFF PASS; until that
+run is recorded in the Runs document, release 1.2 has no commit.
 
 Release 1.1 is signed off on its own database and views: ``make
 eco-signoff`` read SIGNOFF PASS with its own configuration, whose frozen
@@ -530,6 +609,6 @@ check under Timing views.
 
 Hold inside the block is judged with 10 ps of clock uncertainty, and its
 worst functional slack at FF is +2.4 ps beyond that (run 18; the same in
-run 25). The block's clock pins are driven ideally in its own timing, with
+run 25), and +4.9 ps in release 1.2 (run 29). The block's clock pins are driven ideally in its own timing, with
 no input slew set, so how far the chip's slew and on-chip variation at
 ``clk`` move the block's internal hold slack is not measured.

@@ -37,3 +37,22 @@ texel_cache_eco,setup_slack_ns,0.025242
 texel_cache_eco,synth_cells,79300
 texel_cache_eco,timed_endpoints,64782
 texel_cache_eco,wire_length_um,850087
+texel_cache_leakage,bench_hit_latency_cycles,15
+texel_cache_leakage,bench_short_texels_per_cycle,16
+texel_cache_leakage,bench_single_samples_per_cycle,1
+texel_cache_leakage,bench_texels_per_cycle,16
+texel_cache_leakage,bench_workload_end_ns,1306
+texel_cache_leakage,bench_workload_start_ns,769
+texel_cache_leakage,cell_area_um2,13241.2
+texel_cache_leakage,core_area_um2,46284.7
+texel_cache_leakage,die_area_um2,48212.3
+texel_cache_leakage,excepted_endpoints,234
+texel_cache_leakage,exceptions,12
+texel_cache_leakage,hold_slack_ns,0.004883
+texel_cache_leakage,max_delays_ns,1
+texel_cache_leakage,period_ns,1
+texel_cache_leakage,power_mw,65.1233
+texel_cache_leakage,setup_slack_ns,0.010337
+texel_cache_leakage,synth_cells,79300
+texel_cache_leakage,timed_endpoints,64782
+texel_cache_leakage,wire_length_um,850087

@@ -539,7 +539,7 @@ Figure                 Release 1.1          Release 1.2
 Setup SS/TT/FF         +25.2/+159.6/+201.0  +10.3/+120.8/+178.8
 Hold func              +22.7/+9.2/+2.4      +25.9/+12.0/+4.9
 Hold shift             +5.0/+6.4/+2.4       +16.0/+9.3/+4.9
-Worst slew at SS       277.6                287.9
+Worst slew             277.6/273.8/281.1    287.9/278.7/283.6
 Leakage at TT (mW)     0.260                0.117
 Workload power (mW)    65.9                 65.1
 =====================  ===================  ===================
@@ -566,7 +566,7 @@ Release  Commit        Change                                         Signed off
                        of ``clk`` at TT. Same database as 1.0
 1.1      e43bbed       A write clears a statistics counter, as an     runs 25 to 27
                        ECO on the database of 1.0.1
-1.2      see below     Leakage recovery: cells take a higher          runs 28 to 30
+1.2      ba25c45       Leakage recovery: cells take a higher          runs 28 to 31
                        threshold flavour on the database of 1.1
 =======  ============  =============================================  ==============================
 
@@ -575,10 +575,10 @@ leakage-signoff`` read SIGNOFF PASS with its own configuration, whose
 frozen check found no change to the ports, pins, pin order, outline, clock
 tree, placement, logic or any wire or via of release 1.1, and whose goals
 bound the cells added, removed, moved and resized, the nets routed again
-and the leakage, with every project check passing (run 29). The
-release is named by the commit at which ``signoff run
-signoff/texel_cache_leakage.toml --release`` reads SIGNOFF PASS; until that
-run is recorded in the Runs document, release 1.2 has no commit.
+and the leakage, with every project check passing (run 29). ``signoff
+run signoff/texel_cache_leakage.toml --release`` read SIGNOFF PASS at
+ba25c45 with nothing open or pending (run 31), and ``make signoff``
+then signed off all three releases in one run (run 30).
 
 Release 1.1 is signed off on its own database and views: ``make
 eco-signoff`` read SIGNOFF PASS with its own configuration, whose frozen

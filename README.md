@@ -12,10 +12,12 @@ on the signed-off database.
 
 ![routed layout with the placement density, runs 18 and 19](runs/routed.png)
 
-Releases 1.0.1 and 1.1 are signed off. Release 1.2 read SIGNOFF PASS with
-every own check passing (run 29, at 5cea1b6); its `--release` run and one
-`make signoff` of all three releases (run 30) are to name its commit. The
-Runs document under `runs/` has every run and its record.
+Releases 1.0.1, 1.1 and 1.2 are signed off. Release 1.2 (commit ba25c45)
+read SIGNOFF PASS with every own check passing (run 29) and in its
+`--release` run (run 31); one `make signoff`
+of all three releases read SIGNOFF PASS for each, with every own check
+passing (run 30, at 5cea1b6, resumed from the build folder). The Runs
+document under `runs/` has every run and its record.
 
 ## Releases
 
@@ -24,13 +26,13 @@ Runs document under `runs/` has every run and its record.
 | 1.0 | 305a183 | The first release: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of both modes | runs 18 and 19 |
 | 1.0.1 | 412d47a | `max_capacitance` and `max_transition` in the views; clock figures of `reg_clk` and of `clk` at TT. Same database as 1.0 | run 24 |
 | 1.1 | e43bbed | A write clears a statistics counter: an ECO of 27 cells on 1.0.1's database, LEF unchanged | runs 25 to 27 |
-| 1.2 | not yet named | Leakage recovery: 27,438 cells take a higher threshold flavour on 1.1's database, with no cell moved and no wire changed | runs 28 to 30 |
+| 1.2 | ba25c45 | Leakage recovery: 27,438 cells take a higher threshold flavour on 1.1's database, with no cell moved and no wire changed | runs 28 to 31 |
 
 ## Targets
 
-Sign-off figures of each release on its own database and views. Release
-1.0.1's are from run 18 (again in runs 19, 24 and 26), release 1.1's from
-run 25 (again in run 26), release 1.2's from run 29.
+Each release's figures come from its own database and views, in the run
+named at the column's head (1.0.1's again in runs 19, 24 and 26, 1.1's in
+run 26).
 
 | Target | Limit | 1.0.1 (run 18) | 1.1 (run 25) | 1.2 (run 29) |
 |---|---|---|---|---|
@@ -41,8 +43,7 @@ run 25 (again in run 26), release 1.2's from run 29.
 | Clock insertion, `clk` at SS / TT / FF (own script) | <= 350 ps | 283.0 / 224.2 / 196.2 ps | 283.1 / 224.3 / 196.2 ps | 282.9 / 224.1 / 196.1 ps |
 | Clock skew, `clk` at SS / TT / FF (own script) | <= 80 ps | 37.1 / 34.5 / 44.8 ps | 37.1 / 34.3 / 44.6 ps | 37.0 / 34.2 / 44.5 ps |
 | `reg_clk` insertion and skew, SS / FF (own script) | <= 350, <= 80 ps | 265.6 and 6.2 / 154.7 and 3.2 ps | 266.1 and 6.3 / 154.9 and 3.3 ps | 266.0 and 6.2 / 154.9 and 3.2 ps |
-| Hold buffers (own script) | < 10% of cell area | 3.91% | 3.91% | 3.91% |
-| SLVT cells (own script) | <= 25% | 11.21% | 11.21% | 4.06% |
+| Hold buffers; SLVT cells (own script) | < 10% of area; <= 25% | 3.91%; 11.21% | the same | 3.91%; 4.06% |
 | Standard-cell leakage at SS, 100 C (own script) | 1.2: a third below 1.1 | not measured | 0.955 mW | 0.538 mW (-43.7%) |
 | Leakage at TT (sign-off power run) | 1.2: from the plan, <= 0.125 mW | 0.260 mW | 0.260 mW | 0.117 mW |
 | Workload power at TT | none stated | 65.9 mW | 65.9 mW | 65.1 mW |
@@ -50,11 +51,10 @@ run 25 (again in run 26), release 1.2's from run 29.
 | Routing, DRC, LVS | clean | pass (see Open) | pass | pass |
 | Equivalence and RTL match | proved | pass, 78 of 14,845 registers on random runs | pass against the patched RTL | pass against the patched RTL |
 | Frozen database and goals | as configured | not applicable | 27 cells added, none moved, 71 nets rerouted | nothing frozen changed, metal and vias included; 27,438 cells resized, none added, removed or moved, no net rerouted |
-| Throughput, latency (bench) | >= 16 texels per cycle, <= 16 cycles | 16 and 16, 15 cycles | the same | the same |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 100% and 100% | the same | the same |
+| Throughput, latency, coverage, mutants (bench) | 16 texels per cycle, 16 cycles, 90%, 85% and 70% | 16 and 16, 15 cycles, 100%, 100% and 100% | the same | the same |
 | Die area, utilization | <= 48,250 um2 | 48,212 um2; 56.9% | the same, LEF equal | the same, LEF equal |
 | Size, scan | about 50,000 cells; 16 chains | 79,163 cells after synthesis, 14,551 flops; 16 chains of 908 or 909 | 79,300 cells | 79,300 cells; shift simulation passes |
-| Feedthrough, four-state simulation | none | none; none at 155 edges | the same | none; none at 155 edges |
+| Feedthrough, four-state simulation | none | none; none at 155 edges | the same | the same |
 | Hand-off views against the block (own script) | within 1 ps | pass, worst +0.91 ps | pass; Liberty within 0.51 ps of 1.0.1's | pass, worst +0.93 ps; LEF equal to 1.1's |
 
 `runs/signoff.csv` holds the last recorded sign-off figures of each
@@ -62,21 +62,10 @@ release, and `signoff/pending` is empty.
 
 ## Closed and open
 
-Closed:
-
-- Release 1.2 (runs 28 and 29): leakage recovery by threshold exchange on
-  release 1.1's database, planned in the specification (section Release 1.2:
-  leakage recovery), with its own leakage measure, sign-off configuration,
-  frozen layers and goals, and views.
-- Release 1.1 (runs 25 to 27): a write clears a statistics counter, as an
-  ECO on the signed-off database with its own patch, bench, views and
-  sign-off configuration.
-- Release 1.0.1 (run 24): the views' `max_capacitance` and
-  `max_transition`, and the clock figures of `reg_clk` and of `clk` at TT.
-- Release 1.0 (runs 18 and 19): specification, interface, reference and
-  protocol models, RTL, testbench, constraints of both modes, the flow to a
-  signed-off GDS, the hand-off views and the project's own checks, each
-  seen to fail on its bad input.
+Closed: every release in the table, each with its views, sign-off
+configuration and own checks (each own check seen to fail on a bad input);
+release 1.2's plan is in the specification (section Release 1.2: leakage
+recovery) and its leakage measure is `scripts/leakage.py`.
 
 Open:
 
@@ -135,5 +124,6 @@ counts, from the runs named:
 | Sign-off run and own checks of a release | about 50 min | 24 to 26 |
 | Release 1.1's layout change (`make eco-clear`) | 37 min | 25 |
 | Release 1.2's layout change (`make leakage-eco`) | about 29 min | 28 |
+| `make signoff` of three releases, no stage remade | 157 min | 30 |
 
 From an empty build folder, `make signoff` takes about 9 hours.

@@ -264,8 +264,8 @@ at SS, beside registers that arrive between 247.8 and 283.0 ps (run 18,
 from the mean arrival at the block's registers, which lies between the
 earliest and the latest arrival.
 
-``reg_clk`` runs at 200 MHz, asynchronous to ``clk``. Its tree is built below
-the test clock multiplexer.
+``reg_clk`` runs at up to 200 MHz, asynchronous to ``clk``. Its tree is built
+below the test clock multiplexer.
 
 Port timing
 -----------
@@ -409,8 +409,9 @@ A core reset alone may be applied in mid-traffic. The filter unit must discard
 a partial sample when it sees the core reset. L2 answers every request that it
 has taken, also across a core reset, and a fill for a request of the reset
 core is accepted and dropped. L2 must have no request of this block in flight
-when both resets are asserted together, because that is the only event that
-frees the ids of requests still outstanding.
+when both resets are asserted together, as the L2 port section of the interface
+defines it, because that is the only event that frees the ids of requests still
+outstanding.
 
 After a reset ends, the first transfer is accepted in the first cycle in which
 the port's ready allows it, and it is served in full. On the register port

@@ -57,7 +57,8 @@ Port                          Dir  Clock        Edge   Layer  Function
 ``reg_wdata[31:0]``           in   ``reg_clk``  South  M5     Write data
 ``reg_rdata[31:0]``           out  ``reg_clk``  South  M5     Read data, valid while ``reg_ack`` is high
 ``clk``                       in                South  M5     Core clock, 1.0 GHz
-``reg_clk``                   in                South  M5     Register-port clock, 200 MHz, asynchronous
+``reg_clk``                   in                South  M5     Register-port clock, up to 200 MHz,
+                                                                asynchronous
 ``rst_n``                     in   async        South  M5     Core reset, active low
 ``reg_rst_n``                 in   async        South  M5     Register-port reset, active low
 ``test_mode``                 in   static       South  M5     0 in functional mode
@@ -72,7 +73,8 @@ the metal of the pin. The LEF abstract must agree with both.
 A transfer on a valid/ready port takes place at a rising edge of ``clk`` at
 which both signals are high. A valid output, once raised, stays high with its
 data unchanged until the transfer, except when a core reset removes it (see
-`Resets`_). ``l2_req_valid`` is never removed by a core reset.
+`Resets`_). ``l2_req_valid`` is never removed by a core reset. A valid input
+may fall, and its data change, before its transfer.
 
 In functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift mode
 both are 1, every flop of the register-port domain is clocked by ``clk``, and
@@ -159,22 +161,24 @@ Latency and throughput
 
 An all-hit sample whose request is accepted at rising edge ``E`` has its first
 beat on ``tex_*`` (``tex_valid`` high) after edge ``E + L`` with ``L`` at most
-16, when no earlier sample is in flight and ``tex_ready`` is high. The
-testbench reports ``L`` as the figure ``hit_latency_cycles``.
+16, when no earlier sample is in flight, ``tex_ready`` is high and its first
+group of four probes meets the condition below. The testbench reports ``L``
+as the figure ``hit_latency_cycles``.
 
 The block returns 16 texels per cycle, so a 16-probe sample takes four cycles,
 while every group of four probes touches at most four lines, in four
-different tag banks, and its quads fit a window of 4 x 2 or 2 x 4 aligned
-quads. Every group of a walk within 14 degrees of an axis with steps of at most
-one texel meets this condition. Other groups take a second read cycle or a
-second lookup cycle. A new request can be accepted every cycle, because two
-requests are buffered behind ``req_ready``. A beat carries the probes of one
-sample only, so back-to-back samples of ``n`` probes return ``4n`` texels in
-``ceil(n / 4)`` cycles, which is 16 texels per cycle for 4, 8, 12 and 16 probes
-and 4 texels per cycle (one sample per cycle) for one probe. The testbench
-reports the sustained rate of back-to-back all-hit 16-probe samples within this
-condition as ``texels_per_cycle`` and that of four-probe samples as
-``short_texels_per_cycle``.
+different tag banks, and its quads, after clamp or wrap, fit a window of
+4 x 2 or 2 x 4 aligned quads. Every group of a walk within 14 degrees of an axis
+with steps of at most one texel meets this condition. Other groups take one
+lookup cycle for each line of their fullest tag bank, and a second read cycle
+where two of their words share a data bank. A new request can be accepted
+every cycle, because two requests are buffered behind ``req_ready``. A beat
+carries the probes of one sample only, so back-to-back samples of ``n`` probes
+return ``4n`` texels in ``ceil(n / 4)`` cycles, which is 16 texels per cycle
+for 4, 8, 12 and 16 probes and 4 texels per cycle (one sample per cycle) for
+one probe. The testbench reports the sustained rate of back-to-back all-hit
+16-probe samples within this condition as ``texels_per_cycle`` and that of
+four-probe samples as ``short_texels_per_cycle``.
 
 L2 port
 -------
@@ -186,13 +190,16 @@ requests in any order and after any delay, with one fill of the whole line
 for each request, carrying the request's id. ``l2_fill_ready`` is low while
 the fill buffer is full and while the core is in reset or sweeping its tags.
 It is a register, so it is low for at least the cycle after each accepted
-fill, and fills are accepted at most every other cycle.
+fill and high again by the third edge after it, outside a core reset and its
+sweep. Fills are accepted at most every other cycle.
 A fill whose id has no pending entry (possible only after a core reset) is
 accepted and dropped.
 
 L2 must see no request of this block in flight when ``rst_n`` and
 ``reg_rst_n`` are asserted together, because that is the only event that frees
-the ids of requests still outstanding.
+the ids of requests still outstanding. Resets less than 3 ns apart count as
+asserted together, since each reset path is bounded only to one ``clk`` period
+and a synchronizer can take a cycle more to resolve.
 
 Register port
 -------------
@@ -220,12 +227,19 @@ Address  Name         Type  Reset       Content
 0x0000   ``ID``       RO    0x54584301  Block identifier
 0x0004   ``CONFIG``   RW    0x00000008  [6:0] ``prefetch_reserve``: free pin entries
                                         kept for demand misses
-0x0008   ``STATUS``   RO    0           [6:0] pinned entries, [14:8] outstanding
-                                        requests, [16] tag sweep running
-                                        (reads 0), [17] samples in flight
+0x0008   ``STATUS``   RO    0           [6:0] pin entries in use (pending,
+                                        issued, or resident and pinned), [14:8]
+                                        outstanding requests, [16] tag sweep
+                                        running (reads 0), [17] a sample has
+                                        been accepted and its last beat not yet
+                                        taken, other bits read 0
 0x000C   ``SAMPLES``  WC    0           Samples accepted, wraps
-0x0010   ``LOOKUPS``  WC    0           Line lookups, wraps
-0x0014   ``MISSES``   WC    0           Line misses (lines requested from L2), wraps
+0x0010   ``LOOKUPS``  WC    0           Line lookups, one per distinct line of
+                                        a group even when its pass is issued
+                                        again, wraps
+0x0014   ``MISSES``   WC    0           Line misses (lines requested from L2),
+                                        counted when the miss is allocated,
+                                        wraps
 0x0018   ``STALLS``   WC    0           Cycles in which the walk stalled, wraps
 =======  ===========  ====  ==========  ============================================
 
@@ -239,6 +253,9 @@ Type RO is read-only, RW is read and written, and WC is read-only but
 cleared by a write of any value. ``reg_addr[15:2]`` is decoded in full. The
 bits of ``CONFIG`` above bit 6 are ignored on a write and read as 0. An
 access waits while the tag sweep runs, so ``STATUS[16]`` reads 0.
+Bits 14 to 0 of ``STATUS`` show the state after the ``clk`` edge four cycles
+before the edge of the access, and bit 17 is high from the third edge after a
+sample is accepted to the first edge after its last beat is taken.
 
 The counters count modulo 2\ :sup:`32`, with no overflow flag. A write to a
 counter clears it and leaves the other three counting. ``reg_rdata`` is 0 in
@@ -256,7 +273,10 @@ sample accepted at a ``clk`` edge is counted in ``SAMPLES`` two edges later.
 Lookups, misses and stalls are counted inside the block, so a testbench
 bounds their counts by the cycles of an access. ``SAMPLES`` and ``STALLS``
 add at most one a cycle, and ``LOOKUPS`` and ``MISSES`` at most four. An access waits at most 12
-``clk`` cycles for the counters' internal carries. With ``req_valid`` low
+``clk`` cycles for the counters' internal carries. Outside a reset and the tag
+sweep, and with that wait included, ``reg_ack`` rises at most 7 ``reg_clk``
+cycles after the first rising edge at which ``reg_req`` is high, and at most 9
+in the first access after a register-port reset. With ``req_valid`` low
 and no sample in flight (``STATUS[17]`` low), no counter changes, so a read
 after a clear then returns 0. A read followed by a clear loses the events
 counted between the two, and an interval is measured without loss by two
@@ -278,7 +298,10 @@ Resets
 
 Both resets are asserted and released asynchronously at the ports, and each is
 taken through a two-flop synchronizer on its own clock, so that every output
-changes only at a clock edge.
+changes only at a clock edge. ``clk`` and ``reg_clk`` must run while a reset is
+asserted. Each reset must stay low for at least three rising edges of its own
+clock, and both resets asserted together must be low at the same time for at
+least three rising edges of ``clk``.
 
 Core reset (``rst_n``). ``req_ready`` and ``l2_fill_ready`` fall at the
 third rising edge of ``clk`` after ``rst_n`` falls, or at the fourth when the

@@ -129,11 +129,11 @@ that leaves at most one of them, so a request can be accepted every cycle
 while the setup stage takes one a cycle. A request accepted into an empty
 buffer reaches the setup stage at the next edge, as a single request register
 would. A group that needs more than four lines, or two lines in one tag bank,
-is split, and the walk stalls a cycle. The read pipeline from the queue read
-to the output stalls in place. A data macro is read only when its read-data
-register will be free, because the macro does not hold its output without a
-read, and the two-entry skid queue in ``texel_output`` covers the one-cycle
-delay of the registered stall.
+is split, and the walk stalls a cycle for each pass after the first. The read
+pipeline from the queue read to the output stalls in place. A data macro is
+read only when its read-data register will be free, because the macro does
+not hold its output without a read, and the two-entry skid queue in
+``texel_output`` covers the one-cycle delay of the registered stall.
 
 Pin and miss table
 ------------------

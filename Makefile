@@ -97,6 +97,9 @@ include mk/eco.mk
 # release 1.2, leakage recovery on release 1.1's database
 include mk/leakage.mk
 
+# release 1.3, three RTL mends on release 1.2's database
+include mk/fix.mk
+
 # the project's own checks and the protocol models
 include mk/own_checks.mk
 include mk/model.mk
@@ -143,7 +146,8 @@ synth-feedthrough: $(RESULTS)/1_2_yosys.v
 
 ci-flow: global-place
 
-test-function: signoff-front eco-front model-test own-xprop own-checks-selftest
+test-function: signoff-front eco-front fix-front fix-entries fix-entries-before fix-xprop model-test own-xprop \
+	own-checks-selftest
 
 test-flow: ci-flow early check-floorplan check-floorplan-bad synth-feedthrough
 

@@ -553,6 +553,31 @@ unchanged. The standard cells' leakage at SS and 100 C falls from 0.955 to
 0.538 mW (own script, every input state equally likely), so the 96 copies
 of the die leak about 40 mW less at the hot corner.
 
+Release 1.3
+-----------
+
+Release 1.3 changes three behaviours at the register port, each to meet
+the interface, as an ECO on release 1.2's database (see the section
+Release 1.3 of the specification). No port, pin, clock or constraint
+changes, and no cell of release 1.2 moves.
+
+- A register access that the core domain performed before the edge at
+  which ``req_ready`` falls for a core reset is acknowledged with its
+  result. In release 1.2 a core reset cleared the acknowledge and the read
+  data, and a read whose acknowledge passed its synchronizer as the reset
+  took effect returned 0.
+- ``STALLS`` counts every cycle in which the walk waits, by the rule of its
+  row in the interface. Release 1.2 counted only the cycles in which the
+  pass select held a group, and none of a wait for a pinned set or a free
+  pin entry while fewer than four passes queued behind it, so the counts of
+  the two releases differ.
+- With ``PIN_ENTRIES`` of 64 to 96, ``STATUS`` and the prefetch reserve
+  count each tag bank's entries in full. The block as delivered has 48
+  entries, for which nothing changes.
+
+Release 1.3 is not yet signed off: its layout change, views and sign-off
+run are still to be made (see Sign-off status).
+
 Sign-off status
 ---------------
 
@@ -569,6 +594,9 @@ Release  Commit        Change                                         Signed off
                        ECO on the database of 1.0.1
 1.2      ba25c45       Leakage recovery: cells take a higher          runs 28 to 31
                        threshold flavour on the database of 1.1
+1.3      not released  A read across a core reset, ``STALLS`` and     not signed off
+                       the per-bank counts of large tables, as an
+                       ECO on the database of 1.2
 =======  ============  =============================================  ==============================
 
 Release 1.2 is signed off on its own database and views: ``make

@@ -240,7 +240,13 @@ Address  Name         Type  Reset       Content
 0x0014   ``MISSES``   WC    0           Line misses (lines requested from L2),
                                         counted when the miss is allocated,
                                         wraps
-0x0018   ``STALLS``   WC    0           Cycles in which the walk stalled, wraps
+0x0018   ``STALLS``   WC    0           Cycles in which the walk waits, each
+                                        once: a group waits for a further
+                                        lookup pass or for room in the ring of
+                                        four passes, a pass waits to issue
+                                        (probe queue full, tag write), or a
+                                        pass that could not allocate waits to
+                                        be decided again, wraps
 =======  ===========  ====  ==========  ============================================
 
 The registers live in the core domain, so a core reset returns them to their
@@ -317,8 +323,10 @@ an entry whose request is outstanding is not reused until its fill has been
 accepted and dropped. After ``rst_n`` rises, the core reset ends at the
 second or third ``clk`` edge and the tag valid bits are cleared by a sweep of
 32 cycles. ``req_ready`` and ``l2_fill_ready`` rise at most 40 edges after
-``rst_n`` rises, and ``reg_ack`` stays low until the sweep has ended. The
-configuration registers return to their reset values.
+``rst_n`` rises. A register access that the core domain performed before the
+edge at which ``req_ready`` falls is acknowledged with its result, also while
+the core is in reset or sweeping. Any other access is performed after the
+sweep has ended. The configuration registers return to their reset values.
 
 Register-port reset (``reg_rst_n``). ``reg_ack`` and ``reg_rdata`` fall to 0
 at the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, or at the
@@ -357,7 +365,9 @@ A fill and a probe read of the same data bank   The probe read goes first for at
 Two misses ready for L2 in one cycle            The one the oldest queued record waits on
                                                 goes first, then allocation order
 A fill returning out of order                   Written when it arrives. Beats stay in order
-A register access during a core reset or sweep  ``reg_ack`` waits until the sweep has ended
+A register access during a core reset or sweep  ``reg_ack`` waits until the sweep has ended,
+                                                unless the access was performed before
+                                                ``req_ready`` fell
 A ``CONFIG`` write while samples are in flight  Applies to allocations from the next cycle.
                                                 Texels are unaffected
 A counter write while samples are in flight     Clears that counter. Texels are unaffected

@@ -629,3 +629,57 @@ what an exchange costs, and the worst functional path of release 1.1
 (+25.2 ps) left room above the 11 ps floor for the cells near it. The hold
 slack rises at every corner, since the data paths are slower and only the
 clock network keeps its flavour.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the logic in three places, each to meet a rule of the
+interface, as an ECO on release 1.2's signed-off database. The RTL and
+testbench changes are the patch ``eco/fix.patch``, applied after release
+1.1's.
+
+- ``register_port`` keeps ``core_ack`` and ``read_data`` out of the core
+  reset. Both are the held side of the handshake, which the ``reg_clk`` side
+  samples after its synchronizer while the request is high, so an access
+  performed before the reset is acknowledged with its result. ``core_ack``
+  still falls when the synchronized request falls, and ``core_start`` waits
+  for that, so the access is not performed twice. ``prefetch_reserve`` keeps
+  its reset.
+- ``tag_lookup`` holds ``retry_wait`` from a failed decision to the next
+  decision, and gives ``walk_wait`` when that flag is set or when a pass in
+  the ring is not issued (``issue != tail`` with ``issue_valid`` low).
+  ``probe_walk`` counts a stall in every cycle in which its pass select holds
+  a group or ``walk_wait`` is high.
+- ``pin_table`` holds the per-bank counts of free, valid and outstanding
+  entries in ``$clog2(PIN_ENTRIES / 4 + 1)`` bits, so that a quarter of 64 to
+  96 entries is counted in full. At 48 entries the counts stay 4 bits wide
+  and the netlist does not change. The other widths that the table size sets
+  (entry index, ids, miss queue, ``STATUS`` sums) already hold 96 entries.
+
+In the layout (``flow/eco_fix.tcl``), each of the 33 flops of ``core_ack``
+and ``read_data`` has one pin at its next-state gate that the core reset
+reaches through buffers and inverters. That pin moves to a tie cell at its
+level outside a reset (20 pins high, 13 low, one tie cell for every eight
+pins). The stall count takes twelve new cells, with the ``retry_wait`` flop
+(a non-scan DFFHQNx1 on the leaf clock net of ``decide_valid``). The
+registers give the inputs: ``issue`` and ``tail`` of the ring, ``decide_valid``
+and the core reset, with ``~decide_fail`` and ``issue_valid`` from the
+next-state gate of ``stage7_valid``, ``issue_valid`` at its own gate ahead of
+its buffers. The old next state of ``event_stall`` enters an AO21 with
+``~core_reset & walk_wait``. The new cells are legalized on free sites near
+their pins, the fill cells give way and are placed again after routing, and
+only the nets whose pins changed are routed again, with the nets of the
+clock trunk rule near them. No cell of release 1.2 moves.
+
+The four cells after ``issue_valid`` and ``~decide_fail`` are SLVT, because
+these signals arrive late in the cycle, and the others RVT. On the base's
+clock-tree database (Runs, Run 33) the script adds 17 cells and changes the
+pins of 35 nets, among them the leaf clock net of the new flop. With
+placement parasitics the new paths had +200.2 ps of setup at SS (``issue``
+to ``event_stall``) and +212.6 ps (the decision to ``retry_wait``), and
+``stage7_valid`` lost 17.4 ps. On the base's placed and clock-tree
+databases the equivalence check of the sign-off command found every register
+equal to the synthesized patched RTL but the 132 that release 1.1's clear
+changes, which those databases lack. The sign-off configuration of the
+release is ``signoff/texel_cache_fix.toml``, whose frozen check keeps the
+clock tree but for the new flop.

@@ -130,6 +130,57 @@ in ``registers``). The patched bench, coverage and mutants run with the bars
 of the base (``make eco-front``, also in CI). The carries above the second
 byte and the wrap of a counter are not simulated.
 
+The testbench of release 1.3, also in the patch in ``eco/``, adds checks to
+two runs, changes one bound in a third, and has a run of its own for other
+table sizes:
+
+=====================  ==========================================================
+Run                    What release 1.3 adds
+=====================  ==========================================================
+``core_reset``         Reads of ``ID``, of ``CONFIG`` after a write of 0x2A and
+                       of ``SAMPLES`` after three samples, with ``rst_n``
+                       falling 16 to 26 ns after ``reg_req`` rises, in steps of
+                       1 ns and at four offsets between them. Each read must be
+                       acknowledged with the value before the reset, or with the
+                       reset value if ``reg_ack`` comes 32 or more cycles after
+                       ``rst_n`` rises. The registers must then read their
+                       reset values
+``pinning``            ``STALLS`` cleared, then six one-probe samples into one
+                       set, and sixteen one-line samples of one tag bank with a
+                       reserve of 0, each with fills held for 400 cycles once
+                       the walk waits. ``STALLS`` must be at least the cycles
+                       from the last L2 request before the wait to the first
+                       after it, less 16, and at most the cycles from the
+                       clear's ``reg_req`` to the read's ``reg_ack``
+``miss_count``         The rise of ``STALLS`` over each phase, which begins and
+                       ends with the block idle, must lie between the cycles of
+                       the phase less one per beat and less 1,000, and the
+                       cycles of the phase, since a wait can fall in a cycle in
+                       which a beat leaves. The patched RTL stays 58 to 93
+                       cycles below the upper bound
+``entries``            Not a sign-off run. On a copy of the RTL whose
+                       ``PIN_ENTRIES`` default is N, with ``+pin_entries=N``:
+                       N / 4 held misses of tag bank 0 with no reserve read
+                       ``STATUS`` with N / 4 pinned and outstanding, and one
+                       more waits. Groups of four lines with fills held take
+                       N - R entries at reserves R of 0, 8, 20 and 40. Walks
+                       whose groups need four lines of one tag bank take
+                       min(N / 4, N - 40) entries at a reserve of 40, and 30
+                       of them finish within a limit that the run prints
+=====================  ==========================================================
+
+The bench declares the L2 ids 7 bits wide, for 96 entries, and takes the
+table size from ``+pin_entries`` (48 by default). The port checker holds
+every request and fill id below the table size, so the top id bit stays 0 on
+the 6-bit id port of 48 and 64 entries. ``make fix-entries`` runs
+``entries`` at 48, 64 and 96 entries on the patched RTL, and
+``make fix-entries-before`` at 64 and 96 on release 1.2's RTL, where it must
+fail; both are in CI, with ``make fix-front`` (bench, coverage and mutants of
+the patched copy with the bars of the base). The new checks fail on the RTL
+of release 1.2 (18 wrong reads in ``core_reset``, ``STALLS`` reads of 0 and 9
+in ``pinning``, and 4 and 8 errors in ``entries`` at 64 and 96 entries). At
+48 entries ``entries`` passes on both releases.
+
 The ten cases that the protocol models produced run inside ``conflicts``,
 ``pinning``, ``core_reset`` and ``register_reset``, as the Protocol models
 chapter lists them.

@@ -82,4 +82,5 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory leakage-signoff || status=1; \
+	$(MAKE) --no-print-directory fix-signoff || status=1; \
 	exit $$status

@@ -16,8 +16,11 @@ Releases 1.0.1, 1.1 and 1.2 are signed off. Release 1.2 (commit ba25c45)
 read SIGNOFF PASS with every own check passing (run 29) and in its
 `--release` run (run 31); one `make signoff`
 of all three releases read SIGNOFF PASS for each, with every own check
-passing (run 30, at 5cea1b6, resumed from the build folder). The Runs
-document under `runs/` has every run and its record.
+passing (run 30, at 5cea1b6, resumed from the build folder). Release 1.3,
+which mends a register read across a core reset, the `STALLS` count and the
+per-bank counts of large pin tables, has its patch, testbench, layout
+script and sign-off configuration, but has not been laid out or signed off
+yet. The Runs document under `runs/` has every run and its record.
 
 ## Releases
 
@@ -27,6 +30,7 @@ document under `runs/` has every run and its record.
 | 1.0.1 | 412d47a | `max_capacitance` and `max_transition` in the views; clock figures of `reg_clk` and of `clk` at TT. Same database as 1.0 | run 24 |
 | 1.1 | e43bbed | A write clears a statistics counter: an ECO of 27 cells on 1.0.1's database, LEF unchanged | runs 25 to 27 |
 | 1.2 | ba25c45 | Leakage recovery: 27,438 cells take a higher threshold flavour on 1.1's database, with no cell moved and no wire changed | runs 28 to 31 |
+| 1.3 | not released | Three mends (a read across a core reset, `STALLS`, per-bank counts of 64 to 96 pin entries): an ECO on 1.2's database | not signed off |
 
 ## Targets
 
@@ -69,6 +73,12 @@ recovery) and its leakage measure is `scripts/leakage.py`.
 
 Open:
 
+- Release 1.3: `make fix-eco`, `fix-handoff` and `fix-signoff` have not run,
+  so it has no layout, views or sign-off run. Its patch passes bench,
+  coverage and mutants (`make fix-front`), `make fix-entries` and
+  `fix-xprop`, and the layout script was tried on the base's placed and
+  clock-tree databases only (run 33). The build folder of this machine was
+  lost, and a clean rebuild of release 1.2's database (run 32) was under way.
 - `make signoff` of all releases has run only from a build folder that a
   clean checkout began (run 22) and later sessions resumed; building from
   an empty folder takes longer than one session (see Stage times).
@@ -98,11 +108,12 @@ from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test: bench, coverage and mutants of both RTL versions, model tests, four-state simulation, own-check self-tests, and the flow through global placement with `signoff --early` and the floorplan check |
+| `bash .ci/run` | The test: bench, coverage and mutants of the three RTL versions (base, 1.1, 1.3), release 1.3's entries runs, model tests, four-state simulation of the base's and release 1.3's RTL, own-check self-tests, and the flow through global placement with `signoff --early` and the floorplan check |
 | `make eco` | Synthesis through routing, GDS and the three ECO rounds of the base under `build/flow` |
-| `make signoff` | Everything, then for each release in turn (base, 1.1, 1.2) its views, sign-off run and own checks |
-| `make handoff`, `make eco-handoff`, `make leakage-handoff` | The views of each release under `build/handoff`, `build/handoff_1_1`, `build/handoff_1_2` |
-| `make eco-clear`, `make leakage-eco` | The layout changes of releases 1.1 and 1.2 |
+| `make signoff` | Everything, then for each release in turn (base, 1.1, 1.2, 1.3) its views, sign-off run and own checks |
+| `make handoff`, `make eco-handoff`, `make leakage-handoff`, `make fix-handoff` | The views of each release under `build/handoff`, `build/handoff_1_1`, `build/handoff_1_2`, `build/handoff_1_3` |
+| `make eco-clear`, `make leakage-eco`, `make fix-eco` | The layout changes of releases 1.1, 1.2 and 1.3 |
+| `make fix-front`, `make fix-entries`, `make fix-entries-before`, `make fix-xprop` | Release 1.3's bench, coverage and mutants; its entries run at 48, 64 and 96 pin entries, and at 64 and 96 on release 1.2's RTL, where it must fail; four-state simulation of its RTL |
 | `make model` | The protocol models (outside CI) |
 
 Stages run on 8 threads (detailed routing of the routing stage on 14), and

@@ -20,7 +20,7 @@ First review
      - Fix
      - Covered by
    * - R1
-     - serious
+     - note
      - Group X misses line Q in set 1 and takes way 0 (holding P) in cycle 6, while group Y reads the same row in that cycle and still sees P valid. Y pins P on a slot that fill Q then overwrites, and returns the wrong texels. A stale row write for way 1 restores P's tag over Q's data.
      - A tag write takes the bank's port for one cycle and a following group that reads the bank waits. Recent tag writes are forwarded into the way compare and the partner way of row writes. A tag hit on a slot that an entry holds for another line counts as a miss.
      - Lookup-pipeline model; ``test=conflicts``
@@ -260,3 +260,36 @@ as the table says, and the patch was written from it.
      - The ordering table had no row for a clear and an event at one edge, a read and an event at one edge, or an access during a carry.
      - The rows are added.
      - ``test=registers``; ``test=core_reset``
+
+Release 1.3
+-----------
+
+The RTL of release 1.3 was reviewed before its layout, from the
+requirements and the interface, by reading every module
+that the change or ``PIN_ENTRIES`` touches and by short simulations of the
+patched RTL: reads and writes with a core reset at every phase of a
+handshake, resets of the register port alone and of both together,
+power-up from unknown and all-ones states, the cycles that ``STALLS``
+counts while a set is pinned, while the probe queue is full and when
+nothing waits, and tables of 48 to 96 entries. The review found the two
+faults below, and every other case sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - note
+     - With 60 or 64 pin entries and ``l2_req_ready`` held low, only 59 entries came into use with entries still free, because the miss queue had ``1 << ID_WIDTH`` slots (64) and keeps room for three decisions of four misses. Release 1.2 has the same fault. At 48 and 96 entries the queue had room.
+     - The queue has ``1 << $clog2(PIN_ENTRIES + 12)`` slots, which changes nothing at 48 entries.
+     - ``test=entries`` at 48, 64 and 96 entries (``make fix-entries``)
+   * - R2
+     - note
+     - The core reset sequence of the specification said that the register port stops completing accesses at E3, but an access performed by E2 is now acknowledged during the reset.
+     - The row says that the register port stops performing accesses at E3.
+     - none

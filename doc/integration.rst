@@ -572,8 +572,9 @@ changes, and no cell of release 1.2 moves.
   pin entry while fewer than four passes queued behind it, so the counts of
   the two releases differ.
 - With ``PIN_ENTRIES`` of 64 to 96, ``STATUS`` and the prefetch reserve
-  count each tag bank's entries in full. The block as delivered has 48
-  entries, for which nothing changes.
+  count each tag bank's entries in full, and with 60 or 64 entries every
+  entry can be in use while L2 holds ``l2_req_ready`` low. The block as
+  delivered has 48 entries, for which nothing changes.
 
 Release 1.3 is not yet signed off: its layout change, views and sign-off
 run are still to be made (see Sign-off status).

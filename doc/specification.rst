@@ -268,7 +268,7 @@ E1               The first synchronizer stage samples ``rst_n`` low (one edge
 E2               The synchronized reset request rises, and ``core_quiesce``
                  with it
 E3               ``req_ready`` and ``l2_fill_ready`` fall, the register port
-                 stops completing accesses, and ``core_reset`` rises (with
+                 stops performing accesses, and ``core_reset`` rises (with
                  ``power_on_reset`` if ``reg_rst_n`` is low too)
 E4               The first edge that applies the reset, and ``tex_valid``
                  falls
@@ -652,9 +652,12 @@ testbench changes are the patch ``eco/fix.patch``, applied after release
   a group or ``walk_wait`` is high.
 - ``pin_table`` holds the per-bank counts of free, valid and outstanding
   entries in ``$clog2(PIN_ENTRIES / 4 + 1)`` bits, so that a quarter of 64 to
-  96 entries is counted in full. At 48 entries the counts stay 4 bits wide
-  and the netlist does not change. The other widths that the table size sets
-  (entry index, ids, miss queue, ``STATUS`` sums) already hold 96 entries.
+  96 entries is counted in full, and its miss queue has
+  ``1 << $clog2(PIN_ENTRIES + 12)`` slots, so that it holds every entry with
+  the room it keeps for three decisions of four misses (64 slots held 52
+  queued misses, short of a table of 60 or 64 entries). At 48 entries both
+  stay as they were and the netlist does not change. The other widths that
+  the table size sets (entry index, ids, ``STATUS`` sums) hold 96 entries.
 
 In the layout (``flow/eco_fix.tcl``), each of the 33 flops of ``core_ack``
 and ``read_data`` has one pin at its next-state gate that the core reset

@@ -166,7 +166,13 @@ Run                    What release 1.3 adds
                        N - R entries at reserves R of 0, 8, 20 and 40. Walks
                        whose groups need four lines of one tag bank take
                        min(N / 4, N - 40) entries at a reserve of 40, and 30
-                       of them finish within a limit that the run prints
+                       of them finish within a limit that the run prints.
+                       With ``l2_req_ready`` held low, fills held and no
+                       reserve, N + 4 one-line samples taken in turn from the
+                       four tag banks, at most two in a set, read ``STATUS``
+                       with N entries in use and none outstanding. Once L2
+                       takes requests, exactly N are sent while the fills are
+                       held, and all N + 4 samples return after them
 =====================  ==========================================================
 
 The bench declares the L2 ids 7 bits wide, for 96 entries, and takes the
@@ -178,8 +184,11 @@ the 6-bit id port of 48 and 64 entries. ``make fix-entries`` runs
 fail; both are in CI, with ``make fix-front`` (bench, coverage and mutants of
 the patched copy with the bars of the base). The new checks fail on the RTL
 of release 1.2 (18 wrong reads in ``core_reset``, ``STALLS`` reads of 0 and 9
-in ``pinning``, and 4 and 8 errors in ``entries`` at 64 and 96 entries). At
-48 entries ``entries`` passes on both releases.
+in ``pinning``, and 6 and 11 errors in ``entries`` at 64 and 96 entries). With
+``l2_req_ready`` low, release 1.2 has 59 of 64 entries in use, because its
+miss queue keeps room for 12 misses in 64 slots, and 32 of 96, the limit of
+8 entries in each tag bank that the earlier checks of the run also show at
+that size. At 48 entries ``entries`` passes on both releases.
 
 The ten cases that the protocol models produced run inside ``conflicts``,
 ``pinning``, ``core_reset`` and ``register_reset``, as the Protocol models

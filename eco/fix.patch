@@ -1,15 +1,19 @@
 diff -ruN a/rtl/pin_table.sv b/rtl/pin_table.sv
 --- a/rtl/pin_table.sv
 +++ b/rtl/pin_table.sv
-@@ -61,6 +61,7 @@
+@@ -61,7 +61,10 @@
    localparam int QUARTER = PIN_ENTRIES / 4;
    localparam int INDEX_WIDTH = $clog2(QUARTER);
    localparam int COUNT_WIDTH = 10;
+-  localparam int MISS_DEPTH = 1 << ID_WIDTH;
 +  localparam int TALLY_WIDTH = $clog2(QUARTER + 1);
-   localparam int MISS_DEPTH = 1 << ID_WIDTH;
++  // the miss queue holds every entry and three decisions of four misses more
++  localparam int MISS_WIDTH = $clog2(PIN_ENTRIES + 12);
++  localparam int MISS_DEPTH = 1 << MISS_WIDTH;
  
    // entry storage, state one-hot (pending, issued, resident) with a valid copy
-@@ -94,9 +95,9 @@
+   logic [PIN_ENTRIES-1:0] entry_valid;
+@@ -94,9 +97,9 @@
    logic [2:0]             allocate_count;
    logic                   any_miss;
    logic                   miss_room;
@@ -22,7 +26,18 @@ diff -ruN a/rtl/pin_table.sv b/rtl/pin_table.sv
    logic [8:0]             headroom;
    logic [2:0]             last_count;
    logic [4:0]             reserve_met;
-@@ -230,9 +231,9 @@
+@@ -105,8 +108,8 @@
+ 
+   // miss queue and request path
+   logic [ID_WIDTH-1:0]    miss_queue [MISS_DEPTH];
+-  logic [ID_WIDTH:0]      miss_write;
+-  logic [ID_WIDTH:0]      miss_read;
++  logic [MISS_WIDTH:0]    miss_write;
++  logic [MISS_WIDTH:0]    miss_read;
+   logic                   miss_empty;
+   logic [ID_WIDTH-1:0]    miss_head;
+   logic                   head_pending;
+@@ -230,9 +233,9 @@
      end
  
      always_ff @(posedge clk) begin
@@ -35,6 +50,59 @@ diff -ruN a/rtl/pin_table.sv b/rtl/pin_table.sv
      end
  
      // first and second free entry, registered for the next decision
+@@ -489,8 +492,8 @@
+   assign fill_match_slot = {set_row(fill_line[12:2]), fill_line[1:0], entry_way[fill_match_id]};
+ 
+   // miss queue in allocation order
+-  logic [ID_WIDTH:0] miss_used;
+-  logic [ID_WIDTH:0] miss_slot [4];
++  logic [MISS_WIDTH:0] miss_used;
++  logic [MISS_WIDTH:0] miss_slot [4];
+   logic              miss_pop;
+   logic              miss_clk;
+ 
+@@ -502,10 +505,10 @@
+     if (core_reset) begin
+       miss_room <= 1'b1;
+     end else begin
+-      miss_room <= miss_used <= (ID_WIDTH + 1)'(MISS_DEPTH - 12);
++      miss_room <= miss_used <= (MISS_WIDTH + 1)'(MISS_DEPTH - 12);
+     end
+   end
+-  assign miss_head = miss_queue[miss_read[ID_WIDTH-1:0]];
++  assign miss_head = miss_queue[miss_read[MISS_WIDTH-1:0]];
+   assign head_pending = ~miss_empty & entry_pending[miss_head];
+ 
+   // a head that a demand pick has already sent is dropped without a pick
+@@ -520,15 +523,15 @@
+ 
+   always_comb begin
+     miss_slot[0] = miss_write;
+-    miss_slot[1] = miss_write + (ID_WIDTH + 1)'(last_miss[0]);
+-    miss_slot[2] = miss_write + (ID_WIDTH + 1)'($countones(last_miss[1:0]));
+-    miss_slot[3] = miss_write + (ID_WIDTH + 1)'($countones(last_miss[2:0]));
++    miss_slot[1] = miss_write + (MISS_WIDTH + 1)'(last_miss[0]);
++    miss_slot[2] = miss_write + (MISS_WIDTH + 1)'($countones(last_miss[1:0]));
++    miss_slot[3] = miss_write + (MISS_WIDTH + 1)'($countones(last_miss[2:0]));
+   end
+ 
+   always_ff @(posedge miss_clk) begin
+     for (int k = 0; k < 4; k++) begin
+       if (last_miss[k]) begin
+-        miss_queue[miss_slot[k][ID_WIDTH-1:0]] <= last_entry[k];
++        miss_queue[miss_slot[k][MISS_WIDTH-1:0]] <= last_entry[k];
+       end
+     end
+   end
+@@ -554,7 +557,7 @@
+       miss_read <= '0;
+       pick_valid <= 1'b0;
+     end else begin
+-      miss_write <= miss_write + (ID_WIDTH + 1)'($countones(last_miss));
++      miss_write <= miss_write + (MISS_WIDTH + 1)'($countones(last_miss));
+       if (miss_pop) begin
+         miss_read <= miss_read + 1'b1;
+       end
 diff -ruN a/rtl/probe_walk.sv b/rtl/probe_walk.sv
 --- a/rtl/probe_walk.sv
 +++ b/rtl/probe_walk.sv
@@ -558,7 +626,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
        int beats_before;
        register_read(ADDRESS_STALLS, stalls_before);
        phase_start = cycle;
-@@ -2509,15 +2672,157 @@
+@@ -2509,15 +2672,229 @@
          sent++;
        end
        wait_drained(100000);
@@ -576,9 +644,11 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
  
 +  // entries run, on a design whose PIN_ENTRIES default is pin_entries
 +
-+  // texel (8i + 1.5, 1.5) of a 1024 x 1024 texture, one line of tag bank 0 for each i
-+  function automatic logic [127:0] bank_line_sample(int base_block, int i);
-+    return texture_request('{base_block, 64, 1024, 1024, 1'b0}, (8 * i + 1) * 256 + 128, 384, 0, 0, 1);
++  // texel (8i + 4 (bank % 2) + 1.5, 4 (bank / 2) + 1.5) of a 1024 x 1024 texture, one line of the tag bank for each i,
++  // and at most two of them in one set while i is below 32
++  function automatic logic [127:0] bank_line_sample(int base_block, int i, int bank = 0);
++    return texture_request('{base_block, 64, 1024, 1024, 1'b0}, (8 * i + 4 * (bank % 2) + 1) * 256 + 128,
++                           (4 * (bank / 2) + 1) * 256 + 128, 0, 0, 1);
 +  endfunction
 +
 +  // 16 probes 7.99 texels apart along texel row 8 * row + 1, all in tag bank 0, so every group needs four lines of
@@ -696,6 +766,75 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
 +    l2_defaults();
 +  endtask
 +
++  // with l2_req_ready low, N + 4 one-line samples in turn over the four tag banks take every entry with none
++  // outstanding, L2 then takes exactly N requests while the fills are held, and the last four samples wait for a fill
++  task automatic entries_ready_low();
++    logic [127:0] samples[$];
++    int set_lines[int];
++    int most_in_set;
++    int sent;
++    int requests_before;
++    int samples_before;
++    int beats_before;
++    logic [31:0] status;
++    logic [31:0] expected;
++    sent = pin_entries + 4;
++    most_in_set = 0;
++    for (int n = 0; n < sent; n++) begin
++      int set;
++      samples.push_back(bank_line_sample(32'h140000, n / 4, n % 4));
++      set = int'(set_index(sample_line(samples[n])));
++      set_lines[set] = set_lines.exists(set) ? set_lines[set] + 1 : 1;
++      if (set_lines[set] > most_in_set)
++        most_in_set = set_lines[set];
++    end
++    if (most_in_set > 2)
++      fail($sformatf("%0d one-line samples over four tag banks put %0d lines in one set, expected at most 2", sent,
++                     most_in_set));
++
++    // nothing taken by L2
++    register_write(ADDRESS_CONFIG, 32'h0);
++    hold_fills = 1'b1;
++    l2_ready_percent = 0;
++    requests_before = l2_requests;
++    samples_before = samples_accepted;
++    beats_before = beats_checked;
++    foreach (samples[index])
++      request_queue.push_back(samples[index]);
++    wait_cycles(8 * sent);
++    expected = {14'd0, 2'b10, 1'b0, 7'd0, 1'b0, 7'(pin_entries)};
++    register_read(ADDRESS_STATUS, status);
++    $display("INFO %0d one-line samples over four tag banks, %0d per bank, at most %0d in a set, l2_req_ready low: STATUS %h, expected %h",
++             sent, sent / 4, most_in_set, status, expected);
++    if (status !== expected)
++      fail($sformatf("STATUS reads %h with l2_req_ready low: %0d entries in use and %0d outstanding, expected %0d and 0",
++                     status, status[6:0], status[14:8], pin_entries));
++    expect_requests(requests_before, 0, "l2_req_ready low");
++
++    // requests taken, fills held
++    l2_ready_percent = 100;
++    wait_requests_settled(2000);
++    expected = {14'd0, 2'b10, 1'b0, 7'(pin_entries), 1'b0, 7'(pin_entries)};
++    register_read(ADDRESS_STATUS, status);
++    $display("INFO after l2_req_ready rose with fills held: %0d L2 requests, expected %0d, STATUS %h, expected %h",
++             l2_requests - requests_before, pin_entries, status, expected);
++    expect_requests(requests_before, pin_entries, "one-line samples over four tag banks with fills held");
++    if (status !== expected)
++      fail($sformatf("STATUS reads %h with fills held: %0d entries in use and %0d outstanding, expected %0d and %0d",
++                     status, status[6:0], status[14:8], pin_entries, pin_entries));
++
++    // fills released
++    hold_fills = 1'b0;
++    wait_drained(20000);
++    l2_defaults();
++    $display("INFO after the fills: %0d L2 requests, %0d samples and %0d beats, expected %0d of each",
++             l2_requests - requests_before, samples_accepted - samples_before, beats_checked - beats_before, sent);
++    expect_requests(requests_before, sent, "one-line samples over four tag banks");
++    if (samples_accepted - samples_before != sent || beats_checked - beats_before != sent)
++      fail($sformatf("%0d samples accepted and %0d beats checked of %0d one-line samples over four tag banks",
++                     samples_accepted - samples_before, beats_checked - beats_before, sent));
++  endtask
++
 +  task automatic run_entries();
 +    int bank_entries;
 +    bank_entries = pin_entries / 4;
@@ -706,6 +845,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
 +    entries_status(bank_entries);
 +    entries_groups();
 +    entries_bank_walks(bank_entries);
++    entries_ready_low();
 +    register_write(ADDRESS_CONFIG, CONFIG_RESET);
 +
 +    // mixed traffic
@@ -718,7 +858,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
    task automatic end_run();
      $display("INFO %0d samples, %0d beats checked, %0d L2 requests, %0d errors", samples_accepted, beats_checked,
               l2_requests, error_count);
-@@ -2533,6 +2838,10 @@
+@@ -2533,6 +2910,10 @@
      real watchdog_us;
      watchdog_us = 300.0;
      #0;
@@ -729,7 +869,7 @@ diff -ruN a/tb/texel_cache_tb.sv b/tb/texel_cache_tb.sv
      fork
        begin
          #(watchdog_us * 1000.0);
-@@ -2554,6 +2863,7 @@
+@@ -2554,6 +2935,7 @@
        "pinning": run_pinning();
        "rates": run_rates();
        "miss_count": run_miss_count();

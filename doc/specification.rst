@@ -677,7 +677,9 @@ clock trunk rule near them. No cell of release 1.2 moves.
 The four cells after ``issue_valid`` and ``~decide_fail`` are SLVT, because
 these signals arrive late in the cycle, and the others RVT. On the base's
 clock-tree database (Runs, Run 33) the script adds 17 cells and changes the
-pins of 35 nets, among them the leaf clock net of the new flop. With
+pins of 35 nets, among them the leaf clock net of the new flop. On the
+first ECO round's routed database it changes the same 35 nets and routes 5
+nets of the clock trunk rule with them, the supply nets left out. With
 placement parasitics the new paths had +200.2 ps of setup at SS (``issue``
 to ``event_stall``) and +212.6 ps (the decision to ``retry_wait``), and
 ``stage7_valid`` lost 17.4 ps. On the base's placed and clock-tree

@@ -389,11 +389,14 @@ proc pin_box {net} {
                 [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
+# The supply nets lose the pins of the removed fill, but their wires are
+# special and stay, so they are left out here, and their boxes with them,
+# which would otherwise reach every net of the trunk rule.
 set changed {}
 set changed_boxes {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $kept $name] && [dict get $kept $name] eq [pin_places $net]} {
+    if {[$net isSpecial] || ([dict exists $kept $name] && [dict get $kept $name] eq [pin_places $net])} {
         continue
     }
     if {[$net getWire] ne "NULL"} {

@@ -31,9 +31,10 @@ reason = "release 1.3 changes the logic of release 1.2 in three places, so netli
 
 # the plan of the change, from flow/eco_fix.tcl on the base's clock-tree
 # database: 17 new cells, no cell of release 1.2 moved, resized or removed,
-# and 35 nets whose pins change. The rest of the bound leaves room for nets
-# of the clock trunk rule near them and for neighbours that the router
-# moves. Leakage stays within release 1.2's goal.
+# and 35 nets whose pins change, with 5 nets of the clock trunk rule near
+# them on the first ECO round's database. The rest of the bound leaves room
+# for neighbours that the router moves. Leakage stays within release 1.2's
+# goal.
 [[goal]]
 figure = "cells_added"
 max = 17

@@ -682,7 +682,9 @@ first ECO round's routed database it changes the same 35 nets and routes 5
 nets of the clock trunk rule with them, the supply nets left out. With
 placement parasitics the new paths had +200.2 ps of setup at SS (``issue``
 to ``event_stall``) and +212.6 ps (the decision to ``retry_wait``), and
-``stage7_valid`` lost 17.4 ps. On the base's placed and clock-tree
+``stage7_valid`` lost 17.4 ps. On release 1.2's database the same trial
+took ``event_stall`` from +98.5 to +73.6 ps and ``stage7_valid`` from
++109.0 to +106.0 ps, and gave ``retry_wait`` +116.0 ps. On the base's placed and clock-tree
 databases the equivalence check of the sign-off command found every register
 equal to the synthesized patched RTL but the 132 that release 1.1's clear
 changes, which those databases lack. The sign-off configuration of the

@@ -77,8 +77,10 @@ Open:
   so it has no layout, views or sign-off run. Its patch passes bench,
   coverage and mutants (`make fix-front`), `make fix-entries` and
   `fix-xprop`, and the layout script was tried on the base's placed and
-  clock-tree databases only (run 33). The build folder of this machine was
-  lost, and a clean rebuild of release 1.2's database (run 32) was under way.
+  clock-tree databases and, cut before routing, on release 1.2's database
+  (run 33). Release 1.2's database was built again from an empty folder
+  (run 32, figures equal to runs 16 to 28); its views and sign-off runs were
+  not run on that folder.
 - `make signoff` of all releases has run only from a build folder that a
   clean checkout began (run 22) and later sessions resumed; building from
   an empty folder takes longer than one session (see Stage times).

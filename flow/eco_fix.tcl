@@ -19,9 +19,14 @@ foreach corner $::env(CORNERS) {
 # - the per-bank counts of the pin table are wider, which changes nothing at
 #   48 entries
 # Every flop has only an inverted output, so each input is taken from the QN
-# of its register, and retry_wait is held inverted. The cells after
+# of its register, and retry_wait is held inverted. issue == tail is the
+# comparator that release 1.2 already has for issue_valid. The cells after
 # issue_valid and ~decide_fail are SLVT, because these signals arrive late in
 # the cycle. The others are RVT, the flavour of most cells of release 1.2.
+# Every load that the change adds to a net of release 1.2 is kept off the
+# weak drivers of the ring's critical paths: an XOR2 on each issue flop and an
+# OR2 at issue_valid's gate (an AOI211x1 with 12 fF) cost those paths 35 ps
+# at SS after routing (Runs, Run 34).
 
 proc slack_line {stage} {
     foreach corner $::env(CORNERS) {
@@ -99,6 +104,31 @@ proc trace_source {net} {
         }
         set net [[input_of $inst] getNet]
     }
+}
+
+# of a net and the nets that buffers copy it to, the one with the strongest
+# driver
+proc strongest_buffered {net} {
+    set best $net
+    set best_drive 0
+    set waiting [list $net]
+    while {[llength $waiting] > 0} {
+        set waiting [lassign $waiting here]
+        foreach iterm [$here getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+                continue
+            }
+            set out [[output_among [$inst getITerms]] getNet]
+            regexp {x([0-9]+)} [[$inst getMaster] getName] -> drive
+            if {$drive > $best_drive} {
+                set best $out
+                set best_drive $drive
+            }
+            lappend waiting $out
+        }
+    }
+    return $best
 }
 
 # the gate that computes a flop's next state, through buffers and one inverter
@@ -237,21 +267,71 @@ foreach iterm [$stage7_gate getITerms] {
 if {[llength $local_reset] != 1 || [llength $decide_pass] != 1 || [llength $issue_valid] != 1} {
     utl::error FLW 38 "eco fix: [$stage7_gate getName] has [llength $local_reset] reset, [llength $decide_pass] decision and [llength $issue_valid] issue inputs"
 }
-# issue_valid is taken at its gate, ahead of the buffers to its many loads
+# issue_valid is taken at the strongest buffer of its tree, whose drive
+# hides the new load from the gate
 lassign [trace_source [lindex $issue_valid 0]] issue_valid inverted
 if {$inverted % 2} {
     utl::error FLW 41 "eco fix: issue_valid reaches [$stage7_gate getName] inverted"
 }
+set issue_valid [strongest_buffered $issue_valid]
 set not_reset [lindex $local_reset 0]
 set decide_pass [lindex $decide_pass 0]
 
-set issue_tail {}
+# issue == tail: the AND3 of three equality gates, one for each bit of the
+# ring's pointers, both taken at QN through buffers
+set equal_nets {}
 foreach bit {0 1 2} {
     set issue_qn [qn_net "u_tag_lookup.issue\\\[$bit\\\]\$_SDFFE_PP0P_"]
     set tail_qn [qn_net "u_tag_lookup.tail\\\[$bit\\\]\$_SDFFE_PP0P_"]
-    lappend issue_tail [add_cell XOR2x1_ASAP7_75t_R eco_fix_differ$bit [list $issue_qn $tail_qn]]
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match XNOR2* $master]} {
+            set want 0
+        } elseif {[string match XOR2* $master]} {
+            set want 1
+        } else {
+            continue
+        }
+        set sources {}
+        set parity $want
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [trace_source [$iterm getNet]] source inverted
+                lappend sources $source
+                incr parity $inverted
+            }
+        }
+        if {[lsort $sources] eq [lsort [list $issue_qn $tail_qn]] && $parity % 2 == 0} {
+            lappend found [[output_among [$inst getITerms]] getNet]
+        }
+    }
+    lappend equal_nets $found
 }
-set same [add_cell NOR3x1_ASAP7_75t_R eco_fix_same $issue_tail]
+set same {}
+foreach net [lindex $equal_nets 0] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match AND3* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}]
+        set matched 1
+        foreach want $equal_nets {
+            if {[llength [lmap net $inputs {expr {$net in $want ? $net : [continue]}}]] != 1} {
+                set matched 0
+            }
+        }
+        if {$matched} {
+            lappend same [[output_among [$inst getITerms]] getNet]
+        }
+    }
+}
+if {[llength $same] != 1} {
+    utl::error FLW 42 "eco fix: [llength $same] gates compare issue with tail"
+}
+set same [lindex $same 0]
+utl::report "eco fix: issue == tail taken at net [$same getName], issue_valid at net [$issue_valid getName]"
 set not_held [add_cell OR2x2_ASAP7_75t_SL eco_fix_not_held [list $same $issue_valid]]
 
 # retry_wait: D = ~(core_reset | ~decide_fail & (~retry_wait | decide_valid)),
@@ -296,8 +376,9 @@ foreach inst [$block getInsts] {
 utl::report "eco fix: [llength $added] cells added"
 
 # placement
-# Each new cell starts at the centre of the placed cells it connects, nearest
-# first, and only the new cells move in legalization.
+# Each new cell starts at the centre of the placed cells it connects (the
+# drivers of its inputs and the loads of its output), nearest first, and only
+# the new cells move in legalization.
 proc centre_of {inst} {
     set xs {}
     set ys {}
@@ -306,7 +387,12 @@ proc centre_of {inst} {
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
             continue
         }
-        foreach other [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set others [driver_of $net]
+        } else {
+            set others [$net getITerms]
+        }
+        foreach other $others {
             set cell [$other getInst]
             if {$cell ne $inst && [$cell isPlaced]} {
                 lassign [$cell getLocation] x y

@@ -29,15 +29,14 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_tag_lookup.retry_wait$_SDFFE_PP0P_"]
 reason = "release 1.3 changes the logic of release 1.2 in three places, so netlist and logic are not kept; the one new flop (retry_wait) is a new sink of a leaf clock net, and no cell of the tree changes"
 
-# the plan of the change, from flow/eco_fix.tcl on the base's clock-tree
-# database: 17 new cells, no cell of release 1.2 moved, resized or removed,
-# and 35 nets whose pins change, with 5 nets of the clock trunk rule near
-# them on the first ECO round's database. The rest of the bound leaves room
-# for neighbours that the router moves. Leakage stays within release 1.2's
-# goal.
+# the plan of the change, from flow/eco_fix.tcl on release 1.2's database:
+# 13 new cells, no cell of release 1.2 moved, resized or removed, and 26
+# nets whose pins change, with 5 nets of the clock trunk rule near them. The
+# rest of the bound leaves room for neighbours that the router moves.
+# Leakage stays within release 1.2's goal.
 [[goal]]
 figure = "cells_added"
-max = 17
+max = 13
 
 [[goal]]
 figure = "cells_removed"

@@ -576,8 +576,45 @@ changes, and no cell of release 1.2 moves.
   entry can be in use while L2 holds ``l2_req_ready`` low. The block as
   delivered has 48 entries, for which nothing changes.
 
-Release 1.3 is not yet signed off: its layout change, views and sign-off
-run are still to be made (see Sign-off status).
+On release 1.2's database the change adds 13 cells (5 tie cells, the
+``retry_wait`` flop and 7 gates), and the sign-off run counts 29 nets
+routed again; no cell of
+release 1.2 moves or changes, and the clock tree gains only the new flop as
+a sink of a leaf net. ``make fix-handoff`` writes the views under
+``build/handoff_1_3``, with the files and names of the Deliverables table.
+Against release 1.2's views (run 37):
+
+- the LEF is equal byte for byte (own check);
+- the largest loads by edge are release 1.2's at every corner (the table
+  of the section Release 1.2), since no output driver changes;
+- every arc lies within 1 ps of the block's own timing (worst +0.93 ps, a
+  clock-to-output arc of ``tex_data[302]``), and the fast view's
+  clock-to-output arcs are the fast corner's (273.4 ps for that arc, 462.0
+  ps at SS), since each view is written in a session of its own corner;
+- the clock figures of the own script move by 0.1 ps at most: for ``clk``,
+  282.8 ps of insertion and 37.0 ps of skew at SS, 224.1 and 34.2 ps at TT,
+  196.1 and 44.5 ps at FF; for ``reg_clk``, 265.9 and 6.1 ps at SS and
+  154.8 and 3.2 ps at FF.
+
+The sign-off figures of release 1.3 (run 37), beside release 1.2's:
+
+=====================  ===================  ===================
+Figure                 Release 1.2          Release 1.3
+=====================  ===================  ===================
+Setup SS/TT/FF         +10.3/+120.8/+178.8  +10.0/+119.6/+180.0
+Hold func              +25.9/+12.0/+4.9     +25.9/+12.0/+4.9
+Hold shift             +16.0/+9.3/+4.9      +16.0/+9.8/+4.9
+Worst slew             287.9/278.7/283.6    287.9/278.7/283.6
+Leakage at TT (mW)     0.117                0.117
+Workload power (mW)    65.1                 65.1
+=====================  ===================  ===================
+
+Times in ps at SS/TT/FF. The worst setup path at SS (+9.98 ps, from
+``last_commit`` to ``entry_resident[5]`` in the pin table) has no new cell
+and no net that the change routed again; the output net of one of its gates
+reads 0.17 fF more than in release 1.2, by coupling to wires routed again
+nearby, and the path lost 1.5 ps. The release keeps 0.02 ps less than the
++10 ps that release 1.2 kept beyond the limit.
 
 Sign-off status
 ---------------
@@ -595,10 +632,19 @@ Release  Commit        Change                                         Signed off
                        ECO on the database of 1.0.1
 1.2      ba25c45       Leakage recovery: cells take a higher          runs 28 to 31
                        threshold flavour on the database of 1.1
-1.3      not released  A read across a core reset, ``STALLS`` and     not signed off
-                       the per-bank counts of large tables, as an
+1.3      not yet       A read across a core reset, ``STALLS`` and     runs 35 to 37
+         released      the per-bank counts of large tables, as an
                        ECO on the database of 1.2
 =======  ============  =============================================  ==============================
+
+Release 1.3 is signed off on its own database and views: its sign-off run,
+with its own configuration, read SIGNOFF PASS as the last of one ``make
+signoff`` of all four releases (run 36), whose frozen check found no change
+to the ports, pins, pin order, outline, clock tree (the new flop aside) or
+placement of release 1.2, and whose goals bound the cells added, removed,
+moved and resized, the nets routed again and the leakage; equivalence
+proved every register and output equal to the synthesized patched RTL, and
+every project check passed.
 
 Release 1.2 is signed off on its own database and views: ``make
 leakage-signoff`` read SIGNOFF PASS with its own configuration, whose

@@ -663,30 +663,31 @@ In the layout (``flow/eco_fix.tcl``), each of the 33 flops of ``core_ack``
 and ``read_data`` has one pin at its next-state gate that the core reset
 reaches through buffers and inverters. That pin moves to a tie cell at its
 level outside a reset (20 pins high, 13 low, one tie cell for every eight
-pins). The stall count takes twelve new cells, with the ``retry_wait`` flop
-(a non-scan DFFHQNx1 on the leaf clock net of ``decide_valid``). The
-registers give the inputs: ``issue`` and ``tail`` of the ring, ``decide_valid``
-and the core reset, with ``~decide_fail`` and ``issue_valid`` from the
-next-state gate of ``stage7_valid``, ``issue_valid`` at its own gate ahead of
-its buffers. The old next state of ``event_stall`` enters an AO21 with
-``~core_reset & walk_wait``. The new cells are legalized on free sites near
-their pins, the fill cells give way and are placed again after routing, and
-only the nets whose pins changed are routed again, with the nets of the
-clock trunk rule near them. No cell of release 1.2 moves.
+pins). The stall count takes eight new cells, with the ``retry_wait`` flop
+(a non-scan DFFHQNx1 on the leaf clock net of ``decide_valid``). It takes
+``issue == tail`` from the comparator that release 1.2 already has for
+``issue_valid`` (an AND3 of three XNOR2, one for each bit of the ring's
+pointers), ``issue_valid`` at the strongest buffer of its tree (a
+BUFx16f), ``~decide_fail`` from the next-state gate of ``stage7_valid``, and
+``decide_valid`` and the core reset from their registers. No new load sits
+on a flop of the ring's pointers or on ``issue_valid``'s gate, an AOI211x1
+with 12 fF whose paths to the pointers' next state have about 14 ps of
+setup slack at SS. The old next state of ``event_stall`` enters an AO21
+with ``~core_reset & walk_wait``. Each new cell is legalized on free sites
+near the drivers of its inputs and the loads of its output, the fill cells
+give way and are placed again after routing, and only the nets whose pins
+changed are routed again, with the nets of the clock trunk rule near them.
+No cell of release 1.2 moves or changes its size or flavour.
 
 The four cells after ``issue_valid`` and ``~decide_fail`` are SLVT, because
-these signals arrive late in the cycle, and the others RVT. On the base's
-clock-tree database (Runs, Run 33) the script adds 17 cells and changes the
-pins of 35 nets, among them the leaf clock net of the new flop. On the
-first ECO round's routed database it changes the same 35 nets and routes 5
-nets of the clock trunk rule with them, the supply nets left out. With
-placement parasitics the new paths had +200.2 ps of setup at SS (``issue``
-to ``event_stall``) and +212.6 ps (the decision to ``retry_wait``), and
-``stage7_valid`` lost 17.4 ps. On release 1.2's database the same trial
-took ``event_stall`` from +98.5 to +73.6 ps and ``stage7_valid`` from
-+109.0 to +106.0 ps, and gave ``retry_wait`` +116.0 ps. On the base's placed and clock-tree
-databases the equivalence check of the sign-off command found every register
-equal to the synthesized patched RTL but the 132 that release 1.1's clear
-changes, which those databases lack. The sign-off configuration of the
-release is ``signoff/texel_cache_fix.toml``, whose frozen check keeps the
-clock tree but for the new flop.
+these signals arrive late in the cycle, and the others RVT. On release
+1.2's database the script adds 13 cells and changes the pins of 26 nets,
+among them the leaf clock net of the new flop, and routes 5 nets of the
+clock trunk rule with them, the supply nets left out (Runs, Run 35). Cut
+before routing, with placement parasitics before and after, it took
+``event_stall`` from +98.5 to +69.6 ps of setup at SS and left the ring's
+pointers and ``stage7_valid`` within 0.1 ps (``issue[0]`` within 4.3 ps,
+at +54.2 ps); routed and extracted, the flow reads the worst setup and hold
+slack of release 1.2. The sign-off configuration of the release is
+``signoff/texel_cache_fix.toml``, whose frozen check keeps the clock tree
+but for the new flop.

@@ -37,6 +37,25 @@ texel_cache_eco,setup_slack_ns,0.025242
 texel_cache_eco,synth_cells,79300
 texel_cache_eco,timed_endpoints,64782
 texel_cache_eco,wire_length_um,850087
+texel_cache_fix,bench_hit_latency_cycles,15
+texel_cache_fix,bench_short_texels_per_cycle,16
+texel_cache_fix,bench_single_samples_per_cycle,1
+texel_cache_fix,bench_texels_per_cycle,16
+texel_cache_fix,bench_workload_end_ns,1306
+texel_cache_fix,bench_workload_start_ns,769
+texel_cache_fix,cell_area_um2,13242.3
+texel_cache_fix,core_area_um2,46284.7
+texel_cache_fix,die_area_um2,48212.3
+texel_cache_fix,excepted_endpoints,234
+texel_cache_fix,exceptions,12
+texel_cache_fix,hold_slack_ns,0.004883
+texel_cache_fix,max_delays_ns,1
+texel_cache_fix,period_ns,1
+texel_cache_fix,power_mw,65.1266
+texel_cache_fix,setup_slack_ns,0.009978
+texel_cache_fix,synth_cells,78974
+texel_cache_fix,timed_endpoints,64784
+texel_cache_fix,wire_length_um,850261
 texel_cache_leakage,bench_hit_latency_cycles,15
 texel_cache_leakage,bench_short_texels_per_cycle,16
 texel_cache_leakage,bench_single_samples_per_cycle,1

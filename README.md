@@ -12,15 +12,13 @@ on the signed-off database.
 
 ![routed layout with the placement density, runs 18 and 19](runs/routed.png)
 
-Releases 1.0.1, 1.1 and 1.2 are signed off. Release 1.2 (commit ba25c45)
-read SIGNOFF PASS with every own check passing (run 29) and in its
-`--release` run (run 31); one `make signoff`
-of all three releases read SIGNOFF PASS for each, with every own check
-passing (run 30, at 5cea1b6, resumed from the build folder). Release 1.3,
-which mends a register read across a core reset, the `STALLS` count and the
-per-bank counts of large pin tables, has its patch, testbench, layout
-script and sign-off configuration, but has not been laid out or signed off
-yet. The Runs document under `runs/` has every run and its record.
+Releases 1.0.1, 1.1, 1.2 and 1.3 are signed off. Release 1.3, an ECO of
+13 cells on release 1.2's database that mends a register read across a
+core reset, the `STALLS` count and the per-bank counts of large pin tables,
+read SIGNOFF PASS, each release with every own check passing, in one
+`make signoff` of all four releases (run 36, at ab590e9, resumed from the
+build folder of run 32). Release 1.2 is commit
+ba25c45 (runs 28 to 31). The Runs document under `runs/` has every run and its record.
 
 ## Releases
 
@@ -30,7 +28,7 @@ yet. The Runs document under `runs/` has every run and its record.
 | 1.0.1 | 412d47a | `max_capacitance` and `max_transition` in the views; clock figures of `reg_clk` and of `clk` at TT. Same database as 1.0 | run 24 |
 | 1.1 | e43bbed | A write clears a statistics counter: an ECO of 27 cells on 1.0.1's database, LEF unchanged | runs 25 to 27 |
 | 1.2 | ba25c45 | Leakage recovery: 27,438 cells take a higher threshold flavour on 1.1's database, with no cell moved and no wire changed | runs 28 to 31 |
-| 1.3 | not released | Three mends (a read across a core reset, `STALLS`, per-bank counts of 64 to 96 pin entries): an ECO on 1.2's database | not signed off |
+| 1.3 | not yet released | Three mends (a read across a core reset, `STALLS`, per-bank counts of 64 to 96 pin entries): an ECO of 13 cells on 1.2's database, LEF unchanged | runs 35 to 37 |
 
 ## Targets
 
@@ -38,28 +36,28 @@ Each release's figures come from its own database and views, in the run
 named at the column's head (1.0.1's again in runs 19, 24 and 26, 1.1's in
 run 26).
 
-| Target | Limit | 1.0.1 (run 18) | 1.1 (run 25) | 1.2 (run 29) |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | >= 0; >= +10 ps kept in 1.2 | +25.2 ps | +25.2 ps | +10.3 ps |
-| Hold, functional, SS / TT / FF | >= 0 | +22.7 / +9.2 / +2.4 ps | the same | +25.9 / +12.0 / +4.9 ps |
-| Hold, scan shift, SS / TT / FF | >= 0 | +5.2 / +6.4 / +2.4 ps | +5.0 / +6.4 / +2.4 ps | +16.0 / +9.3 / +4.9 ps |
-| Port budgets, slew, capacitance | SDC and Liberty | pass; worst slew 277.6 ps | the same | pass; worst slew 287.9 ps |
-| Clock insertion, `clk` at SS / TT / FF (own script) | <= 350 ps | 283.0 / 224.2 / 196.2 ps | 283.1 / 224.3 / 196.2 ps | 282.9 / 224.1 / 196.1 ps |
-| Clock skew, `clk` at SS / TT / FF (own script) | <= 80 ps | 37.1 / 34.5 / 44.8 ps | 37.1 / 34.3 / 44.6 ps | 37.0 / 34.2 / 44.5 ps |
-| `reg_clk` insertion and skew, SS / FF (own script) | <= 350, <= 80 ps | 265.6 and 6.2 / 154.7 and 3.2 ps | 266.1 and 6.3 / 154.9 and 3.3 ps | 266.0 and 6.2 / 154.9 and 3.2 ps |
-| Hold buffers; SLVT cells (own script) | < 10% of area; <= 25% | 3.91%; 11.21% | the same | 3.91%; 4.06% |
-| Standard-cell leakage at SS, 100 C (own script) | 1.2: a third below 1.1 | not measured | 0.955 mW | 0.538 mW (-43.7%) |
-| Leakage at TT (sign-off power run) | 1.2: from the plan, <= 0.125 mW | 0.260 mW | 0.260 mW | 0.117 mW |
-| Workload power at TT | none stated | 65.9 mW | 65.9 mW | 65.1 mW |
-| Static IR drop, VDD / VSS | <= 3% | 1.71% / 1.58% | the same | 1.70% / 1.57% |
-| Routing, DRC, LVS | clean | pass (see Open) | pass | pass |
-| Equivalence and RTL match | proved | pass, 78 of 14,845 registers on random runs | pass against the patched RTL | pass against the patched RTL |
-| Frozen database and goals | as configured | not applicable | 27 cells added, none moved, 71 nets rerouted | nothing frozen changed, metal and vias included; 27,438 cells resized, none added, removed or moved, no net rerouted |
-| Throughput, latency, coverage, mutants (bench) | 16 texels per cycle, 16 cycles, 90%, 85% and 70% | 16 and 16, 15 cycles, 100%, 100% and 100% | the same | the same |
-| Die area, utilization | <= 48,250 um2 | 48,212 um2; 56.9% | the same, LEF equal | the same, LEF equal |
-| Size, scan | about 50,000 cells; 16 chains | 79,163 cells after synthesis, 14,551 flops; 16 chains of 908 or 909 | 79,300 cells | 79,300 cells; shift simulation passes |
-| Feedthrough, four-state simulation | none | none; none at 155 edges | the same | the same |
-| Hand-off views against the block (own script) | within 1 ps | pass, worst +0.91 ps | pass; Liberty within 0.51 ps of 1.0.1's | pass, worst +0.93 ps; LEF equal to 1.1's |
+| Target | Limit | 1.0.1 (run 18) | 1.1 (run 25) | 1.2 (run 29) | 1.3 (run 37) |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty | >= 0; >= +10 ps kept in 1.2, not in 1.3 (see Open) | +25.2 ps | +25.2 ps | +10.3 ps | +9.98 ps |
+| Hold, functional, SS / TT / FF | >= 0 | +22.7 / +9.2 / +2.4 ps | the same | +25.9 / +12.0 / +4.9 ps | +25.9 / +12.0 / +4.9 ps |
+| Hold, scan shift, SS / TT / FF | >= 0 | +5.2 / +6.4 / +2.4 ps | +5.0 / +6.4 / +2.4 ps | +16.0 / +9.3 / +4.9 ps | +16.0 / +9.8 / +4.9 ps |
+| Port budgets, slew, capacitance | SDC and Liberty | pass; worst slew 277.6 ps | the same | pass; worst slew 287.9 ps | pass; worst slew 287.9 ps |
+| Clock insertion, `clk` at SS / TT / FF (own script) | <= 350 ps | 283.0 / 224.2 / 196.2 ps | 283.1 / 224.3 / 196.2 ps | 282.9 / 224.1 / 196.1 ps | 282.8 / 224.1 / 196.1 ps |
+| Clock skew, `clk` at SS / TT / FF (own script) | <= 80 ps | 37.1 / 34.5 / 44.8 ps | 37.1 / 34.3 / 44.6 ps | 37.0 / 34.2 / 44.5 ps | 37.0 / 34.2 / 44.5 ps |
+| `reg_clk` insertion and skew, SS / FF (own script) | <= 350, <= 80 ps | 265.6 and 6.2 / 154.7 and 3.2 ps | 266.1 and 6.3 / 154.9 and 3.3 ps | 266.0 and 6.2 / 154.9 and 3.2 ps | 265.9 and 6.1 / 154.8 and 3.2 ps |
+| Hold buffers; SLVT cells (own script) | < 10% of area; <= 25% | 3.91%; 11.21% | the same | 3.91%; 4.06% | 3.91%; 4.06% |
+| Standard-cell leakage at SS, 100 C (own script) | 1.2: a third below 1.1 | not measured | 0.955 mW | 0.538 mW (-43.7%) | not measured |
+| Leakage at TT (sign-off power run) | 1.2: from the plan, <= 0.125 mW | 0.260 mW | 0.260 mW | 0.117 mW | 0.117 mW |
+| Workload power at TT | none stated | 65.9 mW | 65.9 mW | 65.1 mW | 65.1 mW |
+| Static IR drop, VDD / VSS | <= 3% | 1.71% / 1.58% | the same | 1.70% / 1.57% | 1.70% / 1.57% |
+| Routing, DRC, LVS | clean | pass (see Open) | pass | pass | pass |
+| Equivalence and RTL match | proved | pass, 78 of 14,845 registers on random runs | pass against the patched RTL | pass against the patched RTL | pass against the patched RTL |
+| Frozen database and goals | as configured | not applicable | 27 cells added, none moved, 71 nets rerouted | nothing frozen changed, metal and vias included; 27,438 cells resized, none added, removed or moved, no net rerouted | nothing frozen changed; 13 cells added, none removed, resized or moved, 29 nets rerouted |
+| Throughput, latency, coverage, mutants (bench) | 16 texels per cycle, 16 cycles, 90%, 85% and 70% | 16 and 16, 15 cycles, 100%, 100% and 100% | the same | the same | the same |
+| Die area, utilization | <= 48,250 um2 | 48,212 um2; 56.9% | the same, LEF equal | the same, LEF equal | the same, LEF equal |
+| Size, scan | about 50,000 cells; 16 chains | 79,163 cells after synthesis, 14,551 flops; 16 chains of 908 or 909 | 79,300 cells | 79,300 cells; shift simulation passes | 78,974 cells after synthesis of its RTL, 14,552 flops; shift simulation passes |
+| Feedthrough, four-state simulation | none | none; none at 155 edges | the same | the same | the same |
+| Hand-off views against the block (own script) | within 1 ps | pass, worst +0.91 ps | pass; Liberty within 0.51 ps of 1.0.1's | pass, worst +0.93 ps; LEF equal to 1.1's | pass, worst +0.93 ps; LEF equal to 1.2's |
 
 `runs/signoff.csv` holds the last recorded sign-off figures of each
 release, and `signoff/pending` is empty.
@@ -69,28 +67,33 @@ release, and `signoff/pending` is empty.
 Closed: every release in the table, each with its views, sign-off
 configuration and own checks (each own check seen to fail on a bad input);
 release 1.2's plan is in the specification (section Release 1.2: leakage
-recovery) and its leakage measure is `scripts/leakage.py`.
+recovery) and its leakage measure is `scripts/leakage.py`. Release 1.3's
+new checks fail on release 1.2's RTL and pass on its own (the Verification
+chapter gives the counts); `make fix-entries-before` keeps the failing
+case in CI.
 
 Open:
 
-- Release 1.3: `make fix-eco`, `fix-handoff` and `fix-signoff` have not run,
-  so it has no layout, views or sign-off run. Its patch passes bench,
-  coverage and mutants (`make fix-front`), `make fix-entries` and
-  `fix-xprop`, and the layout script was tried on the base's placed and
-  clock-tree databases and, cut before routing, on release 1.2's database
-  (run 33). Release 1.2's database was built again from an empty folder
-  (run 32, figures equal to runs 16 to 28); its views and sign-off runs were
-  not run on that folder.
+- Release 1.3 keeps +9.98 ps of setup slack at SS, 0.02 ps short of the
+  +10 ps that release 1.2 kept beyond the limit of 0. The worst path
+  (`last_commit` to `entry_resident[5]` in the pin table) has no new cell
+  and no net that the change routed again; the output net of one of its
+  gates reads 0.17 fF more than in release 1.2, by coupling to wires routed
+  again nearby (the neighbour was not singled out), and the path lost
+  1.5 ps (run 37).
 - `make signoff` of all releases has run only from a build folder that a
-  clean checkout began (run 22) and later sessions resumed; building from
-  an empty folder takes longer than one session (see Stage times).
+  clean checkout began (runs 22 and 32) and later sessions resumed;
+  building from an empty folder takes longer than one session (see Stage
+  times).
+- `flow/eco_fix.tcl` repeats procedures of `flow/eco_counter_clear.tcl`,
+  a stage input of release 1.1 that stays as it is.
 - Release 1.2 exchanged the cells that drive outputs too, so at SS 27
   outputs allow less than 30 fF before their slew reaches 320 ps (north
-  edge 18.06 fF, from 21.21 fF; see the integration notes). Keeping the
-  flavour of the output drivers would restore the figures; it was not
-  tried.
+  edge 18.06 fF, from 21.21 fF; see the integration notes), and release
+  1.3 keeps those figures. Keeping the flavour of the output drivers would
+  restore them; it was not tried.
 - Hold inside the block at FF has +2.4 ps (releases 1.0.1 and 1.1) and
-  +4.9 ps (1.2) beyond its 10 ps of uncertainty, with an ideal clock edge
+  +4.9 ps (1.2 and 1.3) beyond its 10 ps of uncertainty, with an ideal clock edge
   at its pins; no flat timing at the chip was run.
 - The views' setup, hold and insertion arcs are scalars timed with an ideal
   edge.
@@ -137,6 +140,8 @@ counts, from the runs named:
 | Sign-off run and own checks of a release | about 50 min | 24 to 26 |
 | Release 1.1's layout change (`make eco-clear`) | 37 min | 25 |
 | Release 1.2's layout change (`make leakage-eco`) | about 29 min | 28 |
+| Release 1.3's layout change (`make fix-eco`) | 33 min | 35 |
 | `make signoff` of three releases, no stage remade | 157 min | 30 |
+| `make signoff` of four releases, no stage remade | 188 min | 36 |
 
 From an empty build folder, `make signoff` takes about 9 hours.

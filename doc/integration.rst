@@ -632,8 +632,8 @@ Release  Commit        Change                                         Signed off
                        ECO on the database of 1.0.1
 1.2      ba25c45       Leakage recovery: cells take a higher          runs 28 to 31
                        threshold flavour on the database of 1.1
-1.3      not yet       A read across a core reset, ``STALLS`` and     runs 35 to 37
-         released      the per-bank counts of large tables, as an
+1.3      66749bd       A read across a core reset, ``STALLS`` and     runs 35 to 38
+                       the per-bank counts of large tables, as an
                        ECO on the database of 1.2
 =======  ============  =============================================  ==============================
 
@@ -644,7 +644,9 @@ to the ports, pins, pin order, outline, clock tree (the new flop aside) or
 placement of release 1.2, and whose goals bound the cells added, removed,
 moved and resized, the nets routed again and the leakage; equivalence
 proved every register and output equal to the synthesized patched RTL, and
-every project check passed.
+every project check passed. ``signoff run
+signoff/texel_cache_fix.toml --release`` read SIGNOFF PASS at 66749bd with
+nothing open or pending (run 38).
 
 Release 1.2 is signed off on its own database and views: ``make
 leakage-signoff`` read SIGNOFF PASS with its own configuration, whose

@@ -17,7 +17,8 @@ Releases 1.0.1, 1.1, 1.2 and 1.3 are signed off. Release 1.3, an ECO of
 core reset, the `STALLS` count and the per-bank counts of large pin tables,
 read SIGNOFF PASS, each release with every own check passing, in one
 `make signoff` of all four releases (run 36, at ab590e9, resumed from the
-build folder of run 32). Release 1.2 is commit
+build folder of run 32), and in its `--release` run at 66749bd (run 38).
+Release 1.3 is commit 66749bd. Release 1.2 is commit
 ba25c45 (runs 28 to 31). The Runs document under `runs/` has every run and its record.
 
 ## Releases
@@ -28,7 +29,7 @@ ba25c45 (runs 28 to 31). The Runs document under `runs/` has every run and its r
 | 1.0.1 | 412d47a | `max_capacitance` and `max_transition` in the views; clock figures of `reg_clk` and of `clk` at TT. Same database as 1.0 | run 24 |
 | 1.1 | e43bbed | A write clears a statistics counter: an ECO of 27 cells on 1.0.1's database, LEF unchanged | runs 25 to 27 |
 | 1.2 | ba25c45 | Leakage recovery: 27,438 cells take a higher threshold flavour on 1.1's database, with no cell moved and no wire changed | runs 28 to 31 |
-| 1.3 | not yet released | Three mends (a read across a core reset, `STALLS`, per-bank counts of 64 to 96 pin entries): an ECO of 13 cells on 1.2's database, LEF unchanged | runs 35 to 37 |
+| 1.3 | 66749bd | Three mends (a read across a core reset, `STALLS`, per-bank counts of 64 to 96 pin entries): an ECO of 13 cells on 1.2's database, LEF unchanged | runs 35 to 38 |
 
 ## Targets
 

@@ -20,7 +20,7 @@ First review
      - Fix
      - Covered by
    * - R1
-     - note
+     - serious
      - Group X misses line Q in set 1 and takes way 0 (holding P) in cycle 6, while group Y reads the same row in that cycle and still sees P valid. Y pins P on a slot that fill Q then overwrites, and returns the wrong texels. A stale row write for way 1 restores P's tag over Q's data.
      - A tag write takes the bank's port for one cycle and a following group that reads the bank waits. Recent tag writes are forwarded into the way compare and the partner way of row writes. A tag hit on a slot that an entry holds for another line counts as a miss.
      - Lookup-pipeline model; ``test=conflicts``
@@ -238,7 +238,7 @@ as the table says, and the patch was written from it.
    * - C10
      - note
      - The text gave no bound on the time from ``reg_req`` to ``reg_ack``.
-     - Not changed by this release. The testbench's watchdog fails a lost acknowledge.
+     - Release 1.3's interface gives the bound in its Register port section. The testbench's watchdog fails a lost acknowledge.
      - the testbench's watchdog on ``reg_ack``
    * - C11
      - note

@@ -393,9 +393,10 @@ Event                  Effect at the ports
                        it.
 ``rst_n`` rises        The tag valid bits are cleared in 32 cycles.
                        ``req_ready`` and ``l2_fill_ready`` rise at most 40 edges
-                       of ``clk`` after ``rst_n``, ``reg_ack`` stays low until
-                       then, and the configuration registers are back at their
-                       reset values.
+                       of ``clk`` after ``rst_n``, a register access that was
+                       not performed before ``req_ready`` fell is acknowledged
+                       only after then, and the configuration registers are
+                       back at their reset values.
 ``reg_rst_n`` falls    ``reg_ack`` and ``reg_rdata`` fall to 0 at the third
                        rising edge of ``reg_clk`` (or the fourth). An access in
                        progress is abandoned, and a write in it must be
